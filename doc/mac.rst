@@ -200,7 +200,10 @@ counts frames sent or aborted, on a counter that tx_rst does not clear and that
 crosses back in Gray code. When the writer side sees tx_rst end, the
 difference is the number lost. It then passes that number to tx_clk as a
 Gray-coded total that advances by one per scan clock. The frame that the
-writer was in the middle of has its remaining beats accepted and dropped.
+writer was in the middle of when tx_rst was seen has its remaining beats
+accepted and dropped at once, while the reset lasts, so that the frame behind
+it can leave as soon as the reset ends. A frame that starts while tx_rst is
+seen waits, and tx_ready stays low for it.
 
 Resets
 ------

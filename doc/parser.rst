@@ -218,11 +218,17 @@ Sessions and reset
 ------------------
 
 When ``scan_active`` falls, each lane's engine writes every slot of its half
-of the table free with stamp and advances at zero, which takes 1,024 clocks,
-and empties its closing queue. Frames keep arriving meanwhile and wait in the
-frame buffer. A frame that is in flight when the session ends still gets its
-frame info but writes nothing. The same clear runs after reset. Lookups wait
-for the clear, so a session that starts during it still finds a clean table.
+of the table free with stamp and advances at zero, one slot per clock in the
+background, which takes 1,024 clocks. Frames keep arriving meanwhile and are
+handled as frames outside a session: their lookups and ends do not read or
+write the table, so they leave without waiting for the clear. Block, flag and
+DONE requests and closing slots of the ended session are taken and dropped
+while the clear runs, and idle scans wait for its end. A frame that is in
+flight when the session ends still gets its frame info but writes nothing.
+The same clear runs after reset. A lookup during the clear is outside a
+session even if ``scan_active`` has risen again, which cannot happen in a
+device, because a session starts only after the SRAM clear of 2^20 chain
+clocks.
 
 Frame buffer and throughput
 ---------------------------

@@ -579,7 +579,8 @@ chain domain is reset. At its end every flow ends and every slot is freed, and
 frames in the scan and chain pipeline are flagged with STATE_DISCARD. The next
 session clears the SRAMs again, so no state survives from one session to the
 next. Frames that arrive outside a session are not scanned. They are counted
-per lane as unscanned and passed or dropped by ``FLAG_POLICY``.
+per lane as unscanned and passed or dropped by ``FLAG_POLICY``. The end of a
+session does not delay them: the flow tables are cleared in the background.
 
 A table load is done outside a session: the host clears ``SCAN_ENABLE``, writes
 the tables and sets it again.
@@ -597,8 +598,13 @@ rx_clk[n]       The receive MAC of port n and the write side of its FIFO are
                 and every flow and state are kept. The lane receives again
                 from the next preamble after its clock and link return.
 tx_clk          The transmit MACs and the read sides of their FIFOs are reset.
-                Frames in the transmit FIFOs are lost and counted per lane. No
-                flow or state changes.
+                Frames in the transmit FIFOs are lost and counted per lane,
+                and the rest of a frame cut by the reset is dropped at the
+                FIFO input while the reset lasts. Frames decided meanwhile wait
+                in the frame buffers and leave when it ends; for them the
+                2 µs forwarding bound counts from the end of the reset, as
+                from the end of the frame before them. No flow or state
+                changes.
 scan_clk        The session ends. Parsers, flow tables, scanners, verifiers,
                 verdict units and their frame buffers are reset, and the
                 frames in them are lost and counted.

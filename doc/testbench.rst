@@ -162,7 +162,14 @@ File             Records
 
 Times are in nanoseconds from the traffic origin, which the testbench sets
 1 µs after the tables are loaded. ``S`` and ``R`` writes start 4.5 µs early,
-so that the write ends, and takes effect, at the record's time. Counters and
+so that the write ends, and takes effect, at the record's time. The event
+drain that runs in mid-traffic reads only as many events as fit before the
+next record's write starts (a count read is taken as 6 µs and an event as
+10.5 µs of SPI time at 12.5 MHz), and a record whose write starts more than
+1 µs late is a testbench error, because the model applies it at its own
+time. A record due before the testbench reads it, such as the session start
+at time 0, is due when it is read; before that exemption the check failed
+every scenario on that record, 3.5 µs late. Counters and
 sticky bits return to zero at a host reset, so the counters are read before
 it, at a time when the read delays no record that changes the session.
 IDLE_TIMEOUT and BLOCK_HOLD come from the case's ``seed.txt`` in ticks, as
@@ -221,7 +228,9 @@ checks are made on every scenario:
 * Every transmitted frame was received on its lane's port, once and in order.
 * No frame leaves more than 2 µs after its last byte was received and the
   port was free. A frame that waits for the one before it to leave is
-  charged from the end of that frame.
+  charged from the end of that frame, and a frame that waits for the end of
+  a tx_clk domain reset from the end of the reset (specification, Sessions
+  and resets).
 * No inter-frame gap is shorter than 8 bytes.
 * The simulation log holds no ``ERROR`` line and the completion line.
 

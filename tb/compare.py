@@ -444,14 +444,19 @@ def check(args):
         summary.append((lane, len(expected), len(have), lost, len(want_events), len(got_events), len(flows)))
 
     # timing at the ports; a frame that waits for the one before it to
-    # leave the port is charged only from the end of that frame
+    # leave the port, or for the end of a transmit reset, is charged only
+    # from the end of that frame or reset
     latencies = []
     added = []
+    tx_resets = [(asserted * 1000, released * 1000) for d, asserted, released in resets if d == "tx"]
     for lane in range(PORTS):
         previous_end = None
         for frame, start, end, gap in sent[lane]:
             raw = (start - frame.rx_end_ps) / 1000
             ready = frame.rx_end_ps if previous_end is None else max(frame.rx_end_ps, previous_end + 64_000)
+            for asserted, released in tx_resets:
+                if asserted <= start and released > ready:
+                    ready = released
             extra = (start - ready) / 1000
             latencies.append(raw)
             added.append(extra)

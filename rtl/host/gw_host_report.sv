@@ -40,15 +40,12 @@ module gw_host_report (
     if (scan_side_rst) turn <= 1'b0;
     else turn <= !turn;
 
-  // reports are taken and dropped while the host bus is in reset, so that a
-  // host reset never holds up the verdicts and the frames behind them
-  logic host_down;
-
-  gw_sync sync_host_rst (.clk(scan_clk), .rst(scan_rst), .d(host_rst), .q(host_down));
-
+  // no report is taken while the host bus is in reset: the write side and
+  // the scan_quiet flag are held in reset by its copy in scan_clk, so reports
+  // wait until two scan clocks after that copy is released
   assign open = fifo_ready && !scan_quiet;
-  assign report_ready[0] = (open && !turn) || (host_down && !scan_quiet);
-  assign report_ready[1] = (open && turn) || (host_down && !scan_quiet);
+  assign report_ready[0] = open && !turn;
+  assign report_ready[1] = open && turn;
   assign offered = report[turn];
 
   logic    crossed_valid, crossed_ready;

@@ -38,7 +38,9 @@ module gw_mac_tx_in
   logic at_start, discarding;
   logic take;
 
-  assign tx_ready = !tx_down && (discarding || fifo_ready);
+  // the rest of a frame cut by a transmit reset is taken and dropped at once,
+  // during the reset, so that the next frame can leave as soon as it ends
+  assign tx_ready = discarding || (!tx_down && fifo_ready);
   assign fifo_valid = tx_valid && !tx_down && !discarding;
   assign fifo_data = tx_beat;
   assign take = tx_valid && tx_ready;

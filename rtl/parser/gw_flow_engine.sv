@@ -161,7 +161,6 @@ module gw_flow_engine #(
 
   typedef enum logic [3:0] {
     ST_IDLE,
-    ST_CLEAR,
     ST_EVENT,
     ST_WAIT,
     ST_END_STAMP,
@@ -179,8 +178,7 @@ module gw_flow_engine #(
     OP_SCAN,
     OP_END,
     OP_LOOKUP,
-    OP_TAKE,
-    OP_CLEAR
+    OP_TAKE
   } op_e;
 
   state_e      state;
@@ -190,6 +188,8 @@ module gw_flow_engine #(
   logic [2:0]  event_mask;
   logic [9:0]  event_slot [3];
   logic [9:0]  clear_index;
+  logic        clearing;
+  logic        start_clear;
   logic        scan_pending;
   logic [9:0]  scan_index;
 
@@ -240,16 +240,22 @@ module gw_flow_engine #(
   logic [10:0] end_first;
 
   // next operation
+  // The table is cleared in the background after a reset or at the end of a
+  // session, one slot per clock. Frames meanwhile are outside a session, so
+  // their lookups and ends do not touch the memory; events and closing slots
+  // of the ended session are taken and dropped, and idle scans wait.
   logic start_end, start_lookup, start_close, start_scan, idle_free;
-  assign idle_free = state == ST_IDLE && !clear_req && !event_valid;
+  assign start_clear = state == ST_IDLE && clear_req;
+  assign idle_free = state == ST_IDLE && !clear_req && (clearing || !event_valid);
   assign start_end = idle_free && awaiting_end && end_valid && !info_valid && !item_valid && closing_room;
   assign start_lookup = idle_free && !awaiting_end && lookup_valid && !item_valid;
-  assign start_close = idle_free && !start_end && !start_lookup && closing_expired && !item_valid;
-  assign start_scan = idle_free && !start_end && !start_lookup && !start_close && scan_pending && !item_valid;
+  assign start_close = idle_free && !clearing && !start_end && !start_lookup && closing_expired && !item_valid;
+  assign start_scan = idle_free && !clearing && !start_end && !start_lookup && !start_close && scan_pending
+    && !item_valid;
   assign end_ready = start_end;
   assign lookup_ready = start_lookup;
-  assign event_pop = state == ST_IDLE && !clear_req && event_valid;
-  assign closing_pop = start_close || (state == ST_CLEAR && closing_valid);
+  assign event_pop = event_valid && (clearing || (state == ST_IDLE && !clear_req));
+  assign closing_pop = start_close || (clearing && closing_valid);
 
   // word update for the operation whose read has returned
   slot_word_t  update;
@@ -331,13 +337,6 @@ module gw_flow_engine #(
         update.tick = tick_now;
         update_write = 1'b1;
       end
-      OP_CLEAR: begin
-        update.state = SLOT_FREE;
-        update.stamp = '0;
-        update.y = '0;
-        update.sweep = SWEEP_NONE;
-        update_write = 1'b1;
-      end
       OP_END: begin
         update.offset = end_offset;
         update.stamp = word.stamp + {10'd0, end_cross};
@@ -368,15 +367,16 @@ module gw_flow_engine #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state <= ST_CLEAR;
-      clear_req <= 1'b1;
+      state <= ST_IDLE;
+      clear_req <= 1'b0;
       clear_index <= '0;
+      clearing <= 1'b1;
       ram_we <= 1'b0;
       ram_addr <= '0;
       ram_wdata <= '0;
       read_request <= 1'b0;
       read_request_index <= '0;
-      op <= OP_CLEAR;
+      op <= OP_LOOKUP;
       op_slot <= '0;
       op_restore <= 1'b0;
       event_mask <= '0;
@@ -466,24 +466,12 @@ module gw_flow_engine #(
       end
 
       case (state)
-        ST_CLEAR: begin
-          ram_we <= 1'b1;
-          ram_addr <= clear_index;
-          clear_index <= clear_index + 10'd1;
-          if (clear_index == 10'd1023) begin
-            state <= ST_IDLE;
-            clear_req <= active && !scan_active;
-          end
-        end
-
         ST_IDLE: begin
           if (clear_req) begin
-            state <= ST_CLEAR;
-            op <= OP_CLEAR;
-            clear_index <= '0;
+            clear_req <= 1'b0;
             ctx_valid <= 1'b0;
             scan_pending <= 1'b0;
-          end else if (event_valid) begin
+          end else if (event_valid && !clearing) begin
             event_mask <= {event_head[10], event_head[21], event_head[32]};
             event_slot[0] <= event_head[31:22];
             event_slot[1] <= event_head[20:11];
@@ -513,9 +501,9 @@ module gw_flow_engine #(
             free_seen <= '0;
             for (int i = 0; i < 4; i++) free_count[i] <= '0;
             read_count <= '0;
-            lookup_live <= active;
+            lookup_live <= active && !clearing;
             awaiting_end <= 1'b1;
-            if (active) state <= ST_LOOKUP_READ;
+            if (active && !clearing) state <= ST_LOOKUP_READ;
             else state <= ST_LOOKUP_CHOOSE;
           end else if (start_close) begin
             op <= OP_CLOSE;
@@ -668,6 +656,19 @@ module gw_flow_engine #(
 
         default: state <= ST_IDLE;
       endcase
+
+      // the background clear owns the write port, which no operation
+      // started while it runs needs
+      if (start_clear) begin
+        clearing <= 1'b1;
+        clear_index <= '0;
+      end else if (clearing) begin
+        ram_we <= 1'b1;
+        ram_addr <= clear_index;
+        ram_wdata <= '0;
+        clear_index <= clear_index + 10'd1;
+        if (clear_index == 10'd1023) clearing <= 1'b0;
+      end
     end
 
 endmodule

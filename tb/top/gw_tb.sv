@@ -38,6 +38,13 @@ module gw_tb #(
   localparam int TABLE_WORDS = 38912;
   localparam longint WRITE_NS = 4500;
   localparam realtime DRAIN_PERIOD_PS = 40_000_000.0;
+  // SPI time of a one-word register read and of one event record (four
+  // words), each with its header and gaps, at 12.5 MHz SCLK
+  localparam realtime COUNT_READ_PS = 6_000_000.0;
+  localparam realtime EVENT_READ_PS = 10_500_000.0;
+  // a control record that starts its write later than this is a testbench
+  // failure, because the model applied it at its own time
+  localparam realtime CONTROL_SLIP_PS = 1_000_000.0;
   localparam realtime QUIET_PS = 40_000_000.0;
   localparam realtime SETTLE_LIMIT_PS = 3_000_000_000.0;
 
@@ -374,12 +381,19 @@ module gw_tb #(
   endtask
 
   // host side
-  task automatic drain_events();
+  // The next control record's write start. A drain in mid-traffic reads only
+  // as many events as fit before it, so that the write starts on time.
+  realtime control_due = 0.0;
+
+  task automatic drain_events(input bit bounded = 1'b0);
     logic [31:0] count;
     int taken;
     do begin
+      if (bounded && $realtime + COUNT_READ_PS + EVENT_READ_PS > control_due) break;
       spi.read_register(REG_EVENT_COUNT, count);
       taken = count > 32 ? 32 : count;
+      if (bounded && (control_due - $realtime) / EVENT_READ_PS < taken)
+        taken = $rtoi((control_due - $realtime) / EVENT_READ_PS);
       if (taken == 0) break;
       spi.read_words(WINDOW_EVENTS, 4 * taken);
       for (int k = 0; k < taken; k++) begin
@@ -477,11 +491,19 @@ module gw_tb #(
       if (count != 2) $fatal(1, "control stimulus ends without E");
       if (kind == "E") begin
         end_ns = time_ns;
+        control_due = 1.0e30;
         break;
       end
       // the write ends, and takes effect, at the record's time
+      // a record due before it is read (the session start at time 0) is
+      // due when it is read
+      control_due = origin + (kind == "C" ? time_ns : time_ns - WRITE_NS) * 1000.0;
+      if (control_due < $realtime) control_due = $realtime;
       wait_until(kind == "C" ? time_ns : time_ns - WRITE_NS);
       spi.lock();
+      if (kind != "C" && $realtime > control_due + CONTROL_SLIP_PS)
+        fail($sformatf("control record %s at %0d ns started its write %0.0f ns late", kind, time_ns,
+                       ($realtime - control_due) / 1000.0));
       if (kind == "S") begin
         count = $fscanf(source, " %d", value);
         if (count != 1) $fatal(1, "bad S record");
@@ -511,7 +533,7 @@ module gw_tb #(
       #(DRAIN_PERIOD_PS);
       if (finished) break;
       spi.lock();
-      drain_events();
+      drain_events(1'b1);
       spi.unlock();
     end
   endtask

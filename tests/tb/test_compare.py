@@ -318,3 +318,25 @@ def test_everything_flagged_compares_nothing(case, capsys):
                         for l in lines])
     assert run(case) == 1
     assert "nothing was compared" in capsys.readouterr().out
+
+
+def test_frame_waiting_for_a_transmit_reset_is_charged_from_its_end(case, capsys):
+    lane = busy_lane(case)
+    with open(transmitted_lane(case, lane)) as source:
+        start = int(source.read().splitlines()[1].split()[3]) + 1_500_000
+
+    def slow(lines):
+        words = lines[1].split()
+        words[3] = str(int(words[3]) + 1_500_000)
+        lines[1] = " ".join(words)
+        return lines
+    edit(transmitted_lane(case, lane), slow)
+    assert run(case) == 1
+    assert "and the port was free, over 2000 ns" in capsys.readouterr().out
+    # a transmit reset that ends 100 ns before the frame leaves covers the wait
+    write_lines(output(case, "resets.txt"), [f"B tx {start // 1000 - 5000} {start // 1000 - 100} tx_valid=0000"])
+    assert run(case, ["allow_loss tx"]) == 0
+    # one that ends before the frame was ready does not
+    write_lines(output(case, "resets.txt"), [f"B tx {start // 1000 - 9000} {start // 1000 - 4000} tx_valid=0000"])
+    assert run(case, ["allow_loss tx"]) == 1
+    assert "and the port was free, over 2000 ns" in capsys.readouterr().out
