@@ -74,9 +74,19 @@ module gw_mac_tx
   logic       enable, error, sent, aborted, ready_to_start;
   logic [3:0] gap_limit;
 
+  // Whether enough of the frame has arrived is registered, to keep the
+  // prefetch FIFO's level off the path to the output bits. While the sender
+  // waits in IDLE the beat being sent is held and the level only grows, so
+  // the value one clock old is never more than what holds now, and the gap
+  // of at least eight clocks after a frame renews it before the next start.
+  logic enough;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) enough <= 1'b0;
+    else enough <= current_valid && (current.last || lasts != '0 || level >= 4'(START_BEATS - 1));
+
   assign gap_limit = short_gap ? 4'd8 : 4'd12;
-  assign ready_to_start = !scan_down && current_valid && gap >= gap_limit
-                          && (current.last || lasts != '0 || level >= 4'(START_BEATS - 1));
+  assign ready_to_start = !scan_down && current_valid && gap >= gap_limit && enough;
 
   always_comb begin
     next_state = state;
