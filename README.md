@@ -54,19 +54,19 @@ known-issues list.
 | Item | Target | Status | Figure | Source |
 |---|---|---|---|---|
 | Units at full size | all units of the architecture, 4 lanes, 2,048 signatures, 4,096 fragments, 1,024 slots per lane, 2 x 1M x 36 SRAM | built | every unit in `rtl/` | commit 0c602ef |
-| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,070 LUT4 + 4,073 CCU2C (43,216 LUTs against the 52,700 estimate), 1,738 DPR16X4, 32,492 FF, 164 of 208 DP16KD, no multipliers; packed 57,122 of 83,640 TRELLIS_COMB | `make synth pack`, commit ad4de58 |
+| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,683 LUT4 + 4,021 CCU2C (43,725 LUTs against the 52,700 estimate), 1,734 DPR16X4, 35,925 FF, 164 of 208 DP16KD, no multipliers; placed 57,591 of 83,640 TRELLIS_COMB | `make synth`, `runs/pnr-04-retimed-chain`, commit 516846d |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
-| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | best of seeds 1 to 3: chain_clk 48.6 MHz, scan_clk 76.5, tx_clk 112.2, host_clk and all four receive clocks met on seed 3; every clock crossing within its bound on seed 3; hold unchecked (not reported by nextpnr); seed 4 still routing when recorded | `runs/pnr-03-reset-copies`, commit 0c602ef (first run: `runs/pnr-02-first-full`) |
+| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | best of seeds 1 to 4: chain_clk 77.0 MHz, scan_clk 68.1, tx_clk 119.0; host_clk and all four receive clocks met on every seed; every clock crossing within its bound on seeds 2 to 4; hold unchecked (not reported by nextpnr) | `runs/pnr-04-retimed-chain`, commit 516846d (earlier: `runs/pnr-03-reset-copies`, `runs/pnr-02-first-full`) |
 | Out-of-context unit timing | a third faster than each clock | met except the chaining unit | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz; chaining unit 96.4 MHz against 120 (meets its own 90) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
-| Top-level scenarios (CI set) | match the model on every unflagged flow | not met | 13 of 16 pass; reset_chain, reset_tx and reset_host are listed misses | `make sim`, commit 0c602ef |
+| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 16 of 16 pass, no listed miss | `make sim`, commit a0d4b73 |
 | CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 14 min 0 s | `.ci/run` on commit c96834e |
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions, 0.56 M simulated reads, 5 planted faults caught | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; F011 missed (release row) | `make faults` |
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | not met | full-length runs not passing | known issues |
-| Forwarding latency | 2 µs beyond the frame time | not met | met in the 13 passing scenarios; 5.9 µs at a host reset, 2.2 µs after a tx reset; short frames at 200 ppm exceed it by analysis | `make sim`, `doc/rates.rst` |
+| Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not run | | known issues |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
@@ -74,11 +74,18 @@ known-issues list.
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Chain reset.** reset_chain loses lane 0 frame 22 after a chain domain
-   reset (listed miss).
-2. **Latency at a tx or host reset.** reset_tx sees a frame leave 2.2 µs and
-   reset_host 5.9 µs after its last byte, over the 2 µs bound, although
-   reports are now taken and dropped during a host reset (listed misses).
+1. **Reports during a host reset.** No report is taken while the host domain
+   is in reset and for the 128 host clocks that clear the flag words after
+   it, so a verdict lane whose frame needs a report waits that long, and the
+   frames behind it with it (at least 3.8 µs for the shortest reset of 64
+   host clocks). The reset_host scenario passes, so no frame in it was held
+   past the bound. Dropping reports at the verdict side while the host bus is
+   down is the planned fix.
+2. **Chain reset boundary.** At the end of a chain_clk reset the session has
+   ended, so no hit is offered to the chaining units in their first clock;
+   the first transfer into the domain is the next session's. The reset_chain
+   scenario checks that traffic is running at the boundary, not that a
+   transfer lands in that clock.
 3. **Chaining unit testbench SRAM model.** The chaining unit's own testbench
    drove read data one clock later than the part, which hid a read timing
    fault that the top-level scenarios found (fixed in e908fab, model
@@ -91,17 +98,17 @@ Every missed target, failing test and unbuilt part, with its reason.
 5. **Chaining unit timing and size.** The unit reaches 96.4 MHz out of context
    against the 120 MHz target (the loop from the rule in C2 back to the next
    hit on the same key), uses 5,970 LUT4 against its 4,680 budget and 11 block
-   RAMs against about 10. In the whole device it reached 48.6 MHz on the last
-   full place and route, which predates the retiming
-   (`runs/pnr-03-reset-copies`).
-6. **Whole-device timing.** chain_clk reaches 48.6 MHz against 90, scan_clk
-   76.5 against 80 and tx_clk 112.2 against 125 on the best seed
-   (`runs/pnr-03-reset-copies`). The critical paths are the chaining unit's
-   stash-to-gap-table path, the verdict to host report handshake and the
-   transmit MAC's prefetch FIFO. Hold is not reported by nextpnr-ecp5 0.11.1
-   and is unchecked. Seed 4 of that run was still routing with heavy
-   congestion when it was recorded. On the first run two clock crossings
-   exceeded their bound; on seed 3 of the second none does.
+   RAMs against about 10. In the whole device it reaches 57.5 to 77.0 MHz
+   (`runs/pnr-04-retimed-chain`, commit 516846d).
+6. **Whole-device timing.** chain_clk reaches 77.0 MHz against 90, scan_clk
+   68.1 against 80 and tx_clk 119.0 against 125 on the best seed of
+   `runs/pnr-04-retimed-chain` (commit 516846d). The critical paths are the
+   chaining unit's D1 address into an early-match compare and its C1 distance
+   sign, a verdict lane's decision (outcome FIFO read into a large fanout of
+   register enables) and the transmit MAC's start condition, which 70f8d98
+   registers after that run. Hold is not reported by nextpnr-ecp5 0.11.1 and
+   is unchecked. On seed 1 the scan_clk to phy_rxc[2] crossing takes 8.21 ns
+   against its 8 ns bound.
 7. **Split fragments (second review, R2).** A fragment split across two frames
    of a flow is never found. The fix (scanning each flow's last 31 bytes ahead
    of its next frame) needs about 56 block RAMs against 44 free. The model test
