@@ -28,7 +28,7 @@ First review of the architecture
      - Offsets count the scanned bytes of the flow. The flow tracker keeps
        each slot's offset and the frame marker carries it.
      - Model test ``test_interleaved_flows_gap`` (passes). Scenario
-       ``interleave`` (fails, listed miss: matches across frames).
+       ``interleave`` (passes).
    * - 2
      - A 2.9 s flow holding F0 * F1 has its entry read as stale by a
        modulo-2^29 position test, so F1 is missed. An old flow's fragment that
@@ -47,9 +47,12 @@ First review of the architecture
      - Offsets and stamps live in the flow tracker, which a lane reset keeps.
        A scan or chain reset or a table load ends the session, and the next
        session clears both SRAMs first.
-     - Scenarios ``link_drop`` and ``reset_scan`` (pass), ``reset_chain``,
-       ``reset_tx`` and ``reset_host`` (fail, listed misses), each in
-       mid-traffic with a transfer in the first cycle after the reset ends.
+     - Scenarios ``link_drop``, ``reset_scan``, ``reset_chain``, ``reset_tx``
+       and ``reset_host`` (pass), each in mid-traffic. A transfer is offered
+       in the first cycle after the tx and host resets end. After a scan
+       reset the receive MACs restart at the next preamble, and after a chain
+       reset the session has ended, so nothing is offered in that cycle
+       (README, known issues).
    * - 4
      - With the SRAM chosen by one signature bit, a 60/40 hit split loads one
        SRAM with 33.3 M updates/s against 31.5 M/s, and its backlog grows
@@ -85,8 +88,8 @@ First review of the architecture
      - medium
      - The transmit MAC shortens the inter-frame gap to 8 bytes while the
        lane backlog is high. A full frame buffer flags the flow.
-     - Scenario ``drift`` in CI (fails, listed miss: a match across frames).
-       Full-set run ``drift_long`` (fails). MAC unit testbench gap of 8
+     - Scenario ``drift`` in CI (passes). Full-set run ``drift_long``
+       (failed before the SRAM read timing fix, not rerun since). MAC unit testbench gap of 8
        bytes (passes).
    * - 8
      - Consecutive anchor positions whose fragments fail give two candidates

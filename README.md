@@ -81,11 +81,14 @@ Every missed target, failing test and unbuilt part, with its reason.
    host clocks). The reset_host scenario passes, so no frame in it was held
    past the bound. Dropping reports at the verdict side while the host bus is
    down is the planned fix.
-2. **Chain reset boundary.** At the end of a chain_clk reset the session has
-   ended, so no hit is offered to the chaining units in their first clock;
-   the first transfer into the domain is the next session's. The reset_chain
-   scenario checks that traffic is running at the boundary, not that a
-   transfer lands in that clock.
+2. **Scan and chain reset boundaries.** At the end of a chain_clk reset the
+   session has ended, so no hit is offered to the chaining units in their
+   first clock, and at the end of a scan_clk reset the receive MACs wait for
+   the next preamble, so no beat is offered to the parsers in theirs. The
+   reset_scan and reset_chain scenarios check that traffic is running at the
+   boundary, not that a transfer lands in that clock. The requirement of an
+   access in the first cycle after each reset is met for the tx_clk and
+   host_clk resets only.
 3. **Chaining unit testbench SRAM model.** The chaining unit's own testbench
    drove read data one clock later than the part, which hid a read timing
    fault that the top-level scenarios found (fixed in e908fab, model
