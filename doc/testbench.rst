@@ -160,20 +160,20 @@ File             Records
 ``traffic.txt``  the retimed traffic that the model runs
 ================ ==============================================================
 
-Times are in nanoseconds from the traffic origin, which the testbench sets
-1 µs after the tables are loaded. ``S`` and ``R`` writes start 4.5 µs early,
-so that the write ends, and takes effect, at the record's time. The event
-drain that runs in mid-traffic reads only as many events as fit before the
-next record's write starts (a count read is taken as 6 µs and an event as
-10.5 µs of SPI time at 12.5 MHz), and a record whose write starts more than
-1 µs late is a testbench error, because the model applies it at its own
-time. A record due before the testbench reads it, such as the session start
-at time 0, is due when it is read; before that exemption the check failed
-every scenario on that record, 3.5 µs late. Counters and
-sticky bits return to zero at a host reset, so the counters are read before
-it, at a time when the read delays no record that changes the session.
-IDLE_TIMEOUT and BLOCK_HOLD come from the case's ``seed.txt`` in ticks, as
-the model rounds them, and are written again after a host reset.
+Times are in nanoseconds from the traffic origin, which the testbench sets 1
+µs after the tables are loaded. ``S`` and ``R`` writes start 4.5 µs early, so
+that the write ends, and takes effect, at the record's time. The event drain
+that runs in mid-traffic reads only as many events as fit before the next
+record's write starts (a count read takes 5.4 µs of SPI time at 12.5 MHz, and
+a read of events 2.8 µs plus 10.3 µs per event), and a record whose write
+starts more than 1 µs late is a testbench error, because the model applies it
+at its own time. A record due before the testbench reads it, such as the
+session start at time 0, is due when it is read; before that exemption the
+check failed every scenario on that record, 3.5 µs late. Counters and sticky
+bits return to zero at a host reset, so the counters are read before it, at a
+time when the read delays no record that changes the session. IDLE_TIMEOUT and
+BLOCK_HOLD come from the case's ``seed.txt`` in ticks, as the model rounds
+them, and are written again after a host reset.
 
 Sequence numbers count every frame of a port and restart at a scan reset, as
 the model counts them.
@@ -249,6 +249,9 @@ Line                            Meaning
                                 tx 20 and 10)
 ``expect_event_slot_reused``    a reported event's slot was taken by another
                                 flow before the event was read
+``allow_all_flagged``           every flow with a result may be flagged, so
+                                that nothing is compared; needs an
+                                ``expect_flag`` line
 ``expect_clock_offset_ppm x``   the measured tx_clk offset is x within 5 ppm
 ``max_raw_latency_ns n``        last byte in to first byte out, no exception
 ``max_latency_ns n``            replaces the 2,000 ns limit

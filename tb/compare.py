@@ -38,6 +38,7 @@ class Scenario:
     boundaries: list = field(default_factory=list)
     losses: dict = field(default_factory=dict)
     slot_reuse: bool = False
+    all_flagged: bool = False
     latency_ns: int = DEFAULT_LATENCY_NS
     raw_latency_ns: int = None
     gap_bytes: int = DEFAULT_GAP_BYTES
@@ -69,6 +70,8 @@ def read_scenario(path):
                 elif key == "allow_loss" and len(rest) in (1, 3) and rest[0] in DOMAINS:
                     before, after = DEFAULT_LOSS_US[rest[0]] if len(rest) == 1 else map(float, rest[1:])
                     scenario.losses[rest[0]] = (before, after)
+                elif key == "allow_all_flagged" and not rest:
+                    scenario.all_flagged = True
                 elif key == "expect_event_slot_reused" and not rest:
                     scenario.slot_reuse = True
                 elif key == "max_latency_ns" and len(rest) == 1:
@@ -542,7 +545,7 @@ def check(args):
     if total_expected == 0 and not any(expected_events):
         report.fail("the model expects nothing, so the case checks nothing")
         print("FAIL the model expects nothing, so the case checks nothing")
-    elif compared == 0:
+    elif compared == 0 and not (scenario.all_flagged and scenario.flags):
         report.fail("every flow with a result was flagged, so nothing was compared")
         print("FAIL every flow with a result was flagged, so nothing was compared")
     print("compare " + ("passed" if not report.failures else f"failed with {len(report.failures)} problems"))

@@ -38,10 +38,11 @@ module gw_tb #(
   localparam int TABLE_WORDS = 38912;
   localparam longint WRITE_NS = 4500;
   localparam realtime DRAIN_PERIOD_PS = 40_000_000.0;
-  // SPI time of a one-word register read and of one event record (four
-  // words), each with its header and gaps, at 12.5 MHz SCLK
-  localparam realtime COUNT_READ_PS = 6_000_000.0;
-  localparam realtime EVENT_READ_PS = 10_500_000.0;
+  // SPI time at 12.5 MHz SCLK of a read's header, dummy byte and gaps, of a
+  // one-word register read, and of each event record (four words)
+  localparam realtime READ_OVERHEAD_PS = 2_800_000.0;
+  localparam realtime COUNT_READ_PS = 5_400_000.0;
+  localparam realtime EVENT_READ_PS = 10_300_000.0;
   // a control record that starts its write later than this is a testbench
   // failure, because the model applied it at its own time
   localparam realtime CONTROL_SLIP_PS = 1_000_000.0;
@@ -389,11 +390,11 @@ module gw_tb #(
     logic [31:0] count;
     int taken;
     do begin
-      if (bounded && $realtime + COUNT_READ_PS + EVENT_READ_PS > control_due) break;
+      if (bounded && $realtime + COUNT_READ_PS + READ_OVERHEAD_PS + EVENT_READ_PS > control_due) break;
       spi.read_register(REG_EVENT_COUNT, count);
       taken = count > 32 ? 32 : count;
-      if (bounded && (control_due - $realtime) / EVENT_READ_PS < taken)
-        taken = $rtoi((control_due - $realtime) / EVENT_READ_PS);
+      if (bounded && (control_due - $realtime - READ_OVERHEAD_PS) / EVENT_READ_PS < taken)
+        taken = $rtoi((control_due - $realtime - READ_OVERHEAD_PS) / EVENT_READ_PS);
       if (taken == 0) break;
       spi.read_words(WINDOW_EVENTS, 4 * taken);
       for (int k = 0; k < taken; k++) begin

@@ -318,6 +318,10 @@ def test_everything_flagged_compares_nothing(case, capsys):
                         for l in lines])
     assert run(case) == 1
     assert "nothing was compared" in capsys.readouterr().out
+    # an overload case may flag everything, but only with a flag it expects
+    assert run(case, ["allow_all_flagged"]) == 1
+    assert "nothing was compared" in capsys.readouterr().out
+    assert run(case, ["allow_all_flagged", "expect_flag DEADLINE lane 0"]) == 0
 
 
 def test_frame_waiting_for_a_transmit_reset_is_charged_from_its_end(case, capsys):
