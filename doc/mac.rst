@@ -118,6 +118,17 @@ configured to send in-band status.
 A clock-loss detector in scan_clk watches bit 2 of a counter that runs on the
 receive clock, which toggles every 32 ns. When it has not changed for 64 scan
 clocks (800 ns) the clock is lost. The counter is reset only by scan_rst.
+The bit may last have changed 24 ns before the final receive clock edge, and
+its synchronizer, the comparison and the ``link_up`` register add four scan
+clocks, so ``link_up`` falls at most 874 ns after that edge. The testbench
+allows 900 ns.
+
+The loss is held in scan_clk until the receive domain is seen in reset. A
+clock that returns before the parser has read the FIFO is therefore still a
+loss. The held loss is synchronized into the receive clock, where the link
+monitor takes it as bad status, so the receiver closes the open frame
+truncated when RX_DV falls and the domain is reset once the FIFO is empty,
+as on link down.
 
 ============================= ===================================================
 Event                         Sequence
@@ -131,6 +142,10 @@ Receive clock stops           Once the parser has read every beat the stopped
                               then ends a frame that the parser has seen start
                               with an empty beat carrying ``last`` and
                               ``truncated``.
+Clock returns before the      The held loss reaches the link monitor as bad
+reset                         status. The receiver closes the open frame
+                              truncated, and the receive domain is reset once
+                              the parser has read every beat, as on link down.
 Clock and link return         The reset is released in the receive clock after
                               1,024 clocks with good status. The receiver waits
                               for RX_DV low and starts at the next preamble.
@@ -141,7 +156,7 @@ scan_rst                      The receive domain is reset with it, and released
 Waiting for the parser to empty the FIFO keeps every complete frame. The scan
 side also drops a beat that arrives with no frame open and without ``first``,
 so a cut frame never continues into the next. ``link_up`` is low while the
-receive domain is in reset or its clock is lost.
+receive domain is in reset or a clock loss is held.
 
 Transmit path
 -------------
@@ -232,6 +247,7 @@ receive reset          rgmii_rxc    scan_clk     ``gw_sync`` in the FIFO
 heartbeat bit          rgmii_rxc    scan_clk     ``gw_sync``, toggles every
                                                  32 ns
 scan_rst, hold         scan_clk     rgmii_rxc    ``gw_reset_sync``
+held clock loss        scan_clk     rgmii_rxc    ``gw_sync``
 transmit beats         scan_clk     tx_clk       ``gw_async_fifo``
 scan_rst               scan_clk     tx_clk       ``gw_sync``, ``gw_reset_sync``
 backlog_high           scan_clk     tx_clk       ``gw_sync``
@@ -309,19 +325,19 @@ Transmit    91.8-92.8 ns 0.15 µs
 Verification
 ------------
 
-The unit testbench (``tb/unit/mac``) runs two MACs side by side. Lane 1
-carries steady traffic in both directions while lane 0 takes the faults, and
-the two receive clocks sit at +200 and -200 ppm, then swap.
-Each PHY model plays a queue of byte times on its own receive clock, with the
-offset in ppm, and can stop the clock or change the in-band status between
-any two byte times. A parser model drops ``rx_ready`` on one clock in ten at
-random and can stall. The transmit writer sends one beat per scan clock and
-can pause once inside a frame. A monitor in the PHY model takes TXD and TX_CTL
-on the TXC edges and records each frame's bytes, TX_ER, preamble and the gap
-before it. The I/O cells are simulated by models written from the ECP5
-high-speed I/O technical note. ``make sim`` lints the RTL with Verilator and runs the testbench in
-Verilator (``--timing``) and Icarus, each run passing only on its final PASS
-line.
+The unit testbench (``tb/unit/mac``) runs two MACs side by side. Lane 1 carries
+steady traffic in both directions while lane 0 takes the faults, and the two
+receive clocks sit at +200 and -200 ppm, then swap. Each PHY model plays a
+queue of byte times on its own receive clock, with the offset in ppm, and can
+stop the clock, for a set time or until the testbench restarts it, or change
+the in-band status between any two byte times. A parser model drops
+``rx_ready`` on one clock in ten at random and can stall. The transmit writer
+sends one beat per scan clock and can pause once inside a frame. A monitor in
+the PHY model takes TXD and TX_CTL on the TXC edges and records each frame's
+bytes, TX_ER, preamble and the gap before it. The I/O cells are simulated by
+models written from the ECP5 high-speed I/O technical note. ``make sim`` lints
+the RTL with Verilator and runs the testbench in Verilator (``--timing``) and
+Icarus, each run passing only on its final PASS line.
 
 =============================================== ==================================
 Scenario                                        Checked
@@ -336,6 +352,17 @@ Link drop inside a frame                        one truncated frame, ``link_up``
                                                 falls once and returns
 Receive clock stops for 3 µs inside a frame     truncated beat from the scan side,
                                                 resume at the next preamble
+Receive clock stops inside a frame while the    ``link_up`` down within 900 ns with
+parser stalls, parser resumes, clock returns    beats still in the FIFO, earlier
+                                                frames intact, cut frame ends with
+                                                an empty truncated beat and is
+                                                counted, ``link_up`` low until
+                                                1,024 clocks after the clock
+                                                returns, then frames intact
+Receive clock returns before the stalled        ``link_up`` stays low, earlier
+parser has read the FIFO                        frames intact, cut frame truncated,
+                                                ``link_up`` back only after the
+                                                reset and 1,024 clocks
 In-band status reports 100 Mb/s                 link down, then up again
 Parser stalls of 7.5 µs and 10 µs               no loss at 7.5 µs, a truncated or
                                                 dropped frame at 10 µs
@@ -347,15 +374,17 @@ scan_rst with frames arriving                   both lanes resume, no stray beat
 Whole run                                       lane 1 never loses its link
 =============================================== ==================================
 
-Both simulators pass with the same counts: lane 0 received 111 whole frames,
-3 truncated and 3 lost and sent 93 whole and 2 lost, lane 1 received 86 whole
-and 3 lost (all at the scan reset) and sent 122 whole and 2 lost.
+Both simulators pass with the same counts: lane 0 received 121 whole frames,
+5 truncated and 3 lost and sent 93 whole and 2 lost, lane 1 received 110 whole
+and 3 lost (all at the scan reset) and sent 146 whole and 2 lost.
 
-``make faults`` plants each of eight faults in a copy of the RTL and requires
+``make faults`` plants each of eleven faults in a copy of the RTL and requires
 the testbench to fail: a gap one byte short, a wrong CRC residue, keep 2'b11
 on odd frames, the oversize limit one byte high, no FIFO space check, no
-truncated beat after clock loss, 100 Mb/s taken as link up, and no count of
-frames lost at a transmit reset. All eight are caught.
+truncated beat after clock loss, 100 Mb/s taken as link up, ``link_up``
+blind to clock loss, a clock loss dropped when the clock returns, a held loss
+not seen by the link monitor, and no count of frames lost at a transmit reset.
+All eleven are caught.
 
 Implementation
 --------------
@@ -372,8 +401,8 @@ every clock meets its target.
 =================== ========= ====== ====== ======= ============= ============= =============
 Run                 LUT4      FF     DP16KD LUT RAM rgmii_rxc     tx_clk        scan_clk
 =================== ========= ====== ====== ======= ============= ============= =============
-Out of context      841       528    1      15      184.9-205.0   185.9-200.0   120.9-143.0
-On pins             821       491    1      15      188.6-206.0   172.8-185.2   124.9-136.1
+Out of context      848       532    1      15      187.1-191.9   194.4-206.9   122.7-145.7
+On pins             824       495    1      15      178.5-192.3   185.1-203.7   130.1-134.6
 =================== ========= ====== ====== ======= ============= ============= =============
 
 Frequencies are in MHz over seeds 1 to 4. LUT4 is nextpnr's count of used
@@ -395,7 +424,7 @@ reductions                                                        inside ``gw_as
 Counter events registered, binary counters      142.6     160.9   sender reading the prefetch
                                                                   LUT RAM
 ``gw_mac_rx_fifo``, registered beat in sender   194.7     199.8   none below the targets
-Final design                                    198.6     193.6   none below the targets
+Final design                                    190.5     203.4   none below the targets
 =============================================== ========= ======= ==================================
 
 The scan_clk limit is the block RAM's read register (4.1 ns clock to output)
@@ -411,4 +440,8 @@ Limitations
 * A PHY that reports link down later than the status nibble right after the
   frame leaves that frame closed with fcs_bad instead of truncated, unless its
   clock also stops inside the frame.
+* A receive clock that returns within about 40 ns of being found lost, with
+  RX_DV low, can leave the open frame closed with fcs_bad instead of
+  truncated, because the held loss reaches the link monitor after the framer
+  has closed the frame. The receive domain is still reset.
 * The testbench does not run a scan reset while a frame is being sent.

@@ -20,6 +20,7 @@ module gw_mac_link #(
 
   logic rx_base_rst, rx_qual_rst;
   logic rx_hold;
+  logic loss_held, loss_held_at_rx;
 
   // heartbeat, runs whenever the receive clock does
   logic [2:0] heartbeat;
@@ -37,7 +38,12 @@ module gw_mac_link #(
 
   gw_reset_sync qual_reset (.clk(rx_clk), .rst_in(rx_hold), .rst_out(rx_qual_rst));
 
-  assign status_now = status_valid ? (status[0] && status[2:1] == 2'b10) : status_good;
+  // a clock that returns before the receive domain was reset counts as link
+  // down, so the open frame closes truncated and the domain is reset once drained
+  gw_sync sync_loss (.clk(rx_clk), .rst(rx_base_rst), .d(loss_held), .q(loss_held_at_rx));
+
+  assign status_now = !loss_held_at_rx
+                      && (status_valid ? (status[0] && status[2:1] == 2'b10) : status_good);
 
   always_ff @(posedge rx_clk or posedge rx_qual_rst)
     if (rx_qual_rst) begin
@@ -66,16 +72,18 @@ module gw_mac_link #(
 
   gw_sync sync_heartbeat (.clk(scan_clk), .rst(scan_rst), .d(heartbeat[2]), .q(heartbeat_at_scan));
 
-  assign clock_lost = quiet[QUIET_LOG2];
+  assign clock_lost = quiet[QUIET_LOG2] || loss_held;
 
   always_ff @(posedge scan_clk or posedge scan_rst)
     if (scan_rst) begin
       heartbeat_last <= 1'b0;
       quiet <= '0;
+      loss_held <= 1'b0;
     end else begin
       heartbeat_last <= heartbeat_at_scan;
       if (heartbeat_at_scan != heartbeat_last) quiet <= '0;
-      else if (!clock_lost) quiet <= quiet + 1'b1;
+      else if (!quiet[QUIET_LOG2]) quiet <= quiet + 1'b1;
+      loss_held <= clock_lost && !rx_down;
     end
 
   // the hold waits until the parser has read what the stopped domain wrote

@@ -44,7 +44,7 @@ sim-icarus:
 	grep -q '^tb_gw_mac: PASS' $(BUILD)/icarus/sim.log
 
 faults:
-	python3 $(HERE)/plant_faults.py
+	python3 $(HERE)/plant_faults.py $(BUILD)/faults
 
 # nextpnr places IOLOGIC only on pin-constrained ports, so the unit is timed
 # out of context with the I/O cells replaced by fabric registers, and packed

@@ -91,6 +91,8 @@ module mac_lane #(
     rx_expected_mode.push_back(mode);
   endtask
 
+  int clock_stop_ns = 3000;
+
   // kind GOOD, BAD_FCS, RX_ERROR, LINK_DROP or CLOCK_STOP; where is the byte
   // of RX_ER, or the bytes sent before the link drops or the clock stops
   task automatic send_rx(input int length, input int kind, input int where, input int gap,
@@ -104,7 +106,7 @@ module mac_lane #(
     for (int i = 0; i < sent; i++)
       phy.line.push_back(phy.cycle_symbol(1'b1, kind == RX_ERROR && i == where, frame[i]));
     if (kind == LINK_DROP) phy.link_down();
-    if (kind == CLOCK_STOP) phy.stop_clock(3000);
+    if (kind == CLOCK_STOP) phy.stop_clock(clock_stop_ns);
     phy.push_idle(gap);
 
     flags = {kind == BAD_FCS || kind == RX_ERROR, length < 64, length > 1522, 1'b0};

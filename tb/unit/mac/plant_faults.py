@@ -8,7 +8,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-BUILD = ROOT / "build" / "mac" / "faults"
+BUILD = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "mac" / "faults"
 
 FAULTS = [
     ("gw_mac_tx.sv", "short_gap ? 4'd8 : 4'd12", "short_gap ? 4'd8 : 4'd11",
@@ -21,6 +21,12 @@ FAULTS = [
     ("gw_mac_rx_out.sv", "end else if (rx_down && in_frame) begin",
      "end else if (1'b0 && rx_down && in_frame) begin", "no truncated beat after clock loss"),
     ("gw_mac_link.sv", "status[2:1] == 2'b10", "status[2:1] != 2'b00", "100 Mb/s taken as link up"),
+    ("gw_mac_link.sv", "else link_up <= !rx_down && !clock_lost;", "else link_up <= !rx_down;",
+     "link_up ignores clock loss"),
+    ("gw_mac_link.sv", "loss_held <= clock_lost && !rx_down;", "loss_held <= 1'b0;",
+     "clock loss forgotten when the clock returns"),
+    ("gw_mac_link.sv", "assign status_now = !loss_held_at_rx", "assign status_now = 1'b1",
+     "held clock loss not seen by the receiver"),
     ("gw_mac_tx_in.sv", "pending + (reset_over ? accepted - retired : 8'd0)", "pending + 8'd0",
      "frames lost at a transmit reset not counted"),
 ]

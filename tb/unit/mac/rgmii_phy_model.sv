@@ -22,6 +22,8 @@ module rgmii_phy_model (
 
   real     ppm = 0.0;
   logic    link = 1'b1;
+  logic    clock_stopped = 1'b0;
+  realtime clock_stop_time = 0.0;
   logic [1:0] speed = 2'b10;
   symbol_t line[$];
   realtime frame_ends[$];
@@ -46,8 +48,13 @@ module rgmii_phy_model (
     push_control(SET_SPEED, {30'd0, value});
   endtask
 
+  // a stop of 0 ns lasts until resume_clock
   task automatic stop_clock(input int ns);
     push_control(STOP, ns);
+  endtask
+
+  task automatic resume_clock;
+    clock_stopped = 1'b0;
   endtask
 
   task automatic push_idle(input int cycles);
@@ -72,7 +79,13 @@ module rgmii_phy_model (
         case (now[43:42])
           SET_LINK: link = now[0];
           SET_SPEED: speed = now[1:0];
-          default: #(1.0 * now[31:0]);
+          default:
+            if (now[31:0] != 0) #(1.0 * now[31:0]);
+            else begin
+              clock_stopped = 1'b1;
+              clock_stop_time = $realtime;
+              wait (!clock_stopped);
+            end
         endcase
         now = line.size() != 0 ? line.pop_front() : cycle_symbol(1'b0, 1'b0, 8'h00);
       end

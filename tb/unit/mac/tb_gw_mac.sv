@@ -76,6 +76,26 @@ module tb_gw_mac;
   endtask
 
   int truncated_before, lost_before, drops_before;
+  realtime link_fall, link_return, resume_time;
+
+  task automatic wait_clock_stopped(input int limit_us);
+    int waited;
+    waited = 0;
+    while (!lane0.phy.clock_stopped && waited < limit_us * 80) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    check(lane0.phy.clock_stopped, "lane 0 receive clock never stopped");
+  endtask
+
+  task automatic wait_truncated(input int count, input int limit_us);
+    int waited;
+    waited = 0;
+    while (lane0.rx_frames_truncated < count && waited < limit_us * 80) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+  endtask
 
   initial begin : scenario
     lane0.phy.ppm = 200.0;
@@ -167,6 +187,91 @@ module tb_gw_mac;
     settle();
     check(lane0.link_drops == drops_before + 1, "lane 0 clock loss seen once");
     check(lane0.rx_frames_truncated == truncated_before + 1, "lane 0 truncated frame after clock loss");
+
+    $display("%t receive clock stops inside a frame while the parser stalls", $realtime);
+    drops_before = lane0.link_drops;
+    truncated_before = lane0.rx_frames_truncated;
+    background(12);
+    lane0.stall_cycles = 1000000;
+    lane0.clock_stop_ns = 0;
+    for (int i = 0; i < 3; i++) lane0.send_rx(120 + 41 * i, GOOD, 0, 12, EXACT);
+    lane0.send_rx(1000, CLOCK_STOP, 301, 12, EXACT);
+    lane0.clock_stop_ns = 3000;
+    wait_clock_stopped(20);
+
+    // detection takes 64 scan clocks after the heartbeat bit last toggled,
+    // which is up to 24 ns before the stop, plus synchronizer and registers
+    while (lane0.link_up === 1'b1 && $realtime - lane0.phy.clock_stop_time < 2000.0)
+      @(posedge scan_clk);
+    link_fall = $realtime - lane0.phy.clock_stop_time;
+    $display("%t link_up fell %0.1f ns after the receive clock stopped", $realtime, link_fall);
+    check(lane0.link_up === 1'b0 && link_fall <= 900.0,
+          $sformatf("lane 0 link_up took %0.1f ns to fall after the clock stopped", link_fall));
+    check(lane0.dut.rx_rd_empty === 1'b0 && lane0.rx_valid === 1'b1,
+          "lane 0 receive FIFO already empty when link_up fell");
+    check(lane0.rx_frames_truncated == truncated_before, "lane 0 frame closed before the parser resumed");
+    wait_scan(160);
+    check(lane0.link_up === 1'b0, "lane 0 link_up returned while the clock is stopped");
+
+    lane0.stall_cycles = 0;
+    wait_truncated(truncated_before + 1, 30);
+    check(lane0.rx_frames_truncated == truncated_before + 1, "lane 0 cut frame not ended truncated");
+    check(lane0.rx_expected_length.size() == 0,
+          $sformatf("lane 0: %0d frames before the cut not received", lane0.rx_expected_length.size()));
+    check(lane0.last_beat.keep == 2'b00 && lane0.last_beat.truncated
+          && !lane0.last_beat.fcs_bad && !lane0.last_beat.runt && !lane0.last_beat.oversize,
+          $sformatf("lane 0 cut frame ended with keep %b, flags %b", lane0.last_beat.keep,
+                    lane0.last_beat[3:0]));
+    wait_scan(400);
+    check(lane0.link_up === 1'b0, "lane 0 link_up returned while the clock is stopped");
+    check(lane0.rx_valid === 1'b0, "lane 0 beat after the cut frame while the clock is stopped");
+
+    lane0.phy.resume_clock();
+    resume_time = $realtime;
+    wait_link(1'b1, 30);
+    link_return = $realtime - resume_time;
+    $display("%t link_up returned %0.1f ns after the receive clock", $realtime, link_return);
+    check(link_return >= 1024 * 8.0 / (1.0 + lane0.phy.ppm * 1.0e-6),
+          $sformatf("lane 0 link_up returned %0.1f ns after the clock, before 1,024 clocks", link_return));
+    lane0.send_rx(64, GOOD, 0, 12, EXACT);
+    lane0.send_rx(1518, GOOD, 0, 12, EXACT);
+    lane0.send_rx(65, GOOD, 0, 12, EXACT);
+    settle();
+    check(lane0.link_drops == drops_before + 1, "lane 0 clock loss with stalled parser seen once");
+    check(lane0.rx_frames_truncated == truncated_before + 1,
+          "lane 0 one truncated frame after clock loss with stalled parser");
+
+    $display("%t receive clock returns before the stalled parser has read the FIFO", $realtime);
+    drops_before = lane0.link_drops;
+    truncated_before = lane0.rx_frames_truncated;
+    background(12);
+    lane0.stall_cycles = 1000000;
+    lane0.clock_stop_ns = 0;
+    for (int i = 0; i < 2; i++) lane0.send_rx(200 + 33 * i, GOOD, 0, 12, EXACT);
+    lane0.send_rx(900, CLOCK_STOP, 250, 12, EXACT);
+    lane0.clock_stop_ns = 3000;
+    wait_clock_stopped(20);
+    wait_link(1'b0, 2);
+    wait_scan(80);
+    lane0.phy.resume_clock();
+    resume_time = $realtime;
+    wait_scan(160);
+    check(lane0.link_up === 1'b0, "lane 0 link_up returned at once with the parser stalled");
+    check(lane0.rx_frames_truncated == truncated_before, "lane 0 frame closed before the parser resumed");
+
+    lane0.stall_cycles = 0;
+    wait_link(1'b1, 30);
+    link_return = $realtime - resume_time;
+    $display("%t link_up returned %0.1f ns after the receive clock", $realtime, link_return);
+    check(link_return >= 1024 * 8.0 / (1.0 + lane0.phy.ppm * 1.0e-6),
+          $sformatf("lane 0 link_up returned %0.1f ns after the clock, before 1,024 clocks", link_return));
+    check(lane0.rx_frames_truncated == truncated_before + 1, "lane 0 cut frame not ended truncated");
+    check(lane0.rx_expected_length.size() == 0,
+          $sformatf("lane 0: %0d frames before the cut not received", lane0.rx_expected_length.size()));
+    lane0.send_rx(64, GOOD, 0, 12, EXACT);
+    lane0.send_rx(1518, GOOD, 0, 12, EXACT);
+    settle();
+    check(lane0.link_drops == drops_before + 1, "lane 0 clock loss seen once when the clock returns first");
 
     $display("%t in-band status reports 100 Mb/s", $realtime);
     drops_before = lane0.link_drops;

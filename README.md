@@ -64,7 +64,7 @@ known-issues list.
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions, 0.56 M simulated reads, 5 planted faults caught | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
-| Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; F011 missed (release row) | `make faults` |
+| Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | not met | full-length runs not passing | known issues |
 | Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not run | | known issues |
@@ -138,10 +138,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     which is not the full four-state check.
 13. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
-14. **Planted fault F011** (the clock-loss term of the MAC link status) is
-    missed by the MAC testbench, because no case holds bytes in the receive
-    FIFO across a clock loss; a first attempt at such a case showed a frame
-    ending with a bad FCS instead of truncated, which is not yet explained.
+14. **Receive clock that returns at once.** If a receive clock returns within
+    about 40 ns of being declared lost while RX_DV is low, the cut frame can
+    still close with a bad FCS instead of truncated; the domain is reset as
+    required. Not simulated (`doc/mac.rst`, Limitations).
 15. **Protocol rules not yet checked in RTL.** The rules that the message model
     fixed (specification, Hit-path protocol rules) were stated after the
     parser and verdict units were written; the parser holds a closing flow's
