@@ -65,7 +65,7 @@ known-issues list.
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
-| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | not met | full-length runs not passing | known issues |
+| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | not met | rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) pass with no flag; reference_rate (10,000 frames) flags one flow with QUEUE_OVERFLOW; stash_churn not built | `run_scenarios.py --set full` at commit 56ac4e7 |
 | Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not run | | known issues |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
@@ -89,21 +89,17 @@ Every missed target, failing test and unbuilt part, with its reason.
    boundary, not that a transfer lands in that clock. The requirement of an
    access in the first cycle after each reset is met for the tx_clk and
    host_clk resets only.
-3. **Chaining unit testbench SRAM model.** The chaining unit's own testbench
-   drove read data one clock later than the part, which hid a read timing
-   fault that the top-level scenarios found (fixed in e908fab, model
-   corrected in a2df4c1).
-4. **Pipeline model liveness.** The drain check of liveness passes on the
+3. **Pipeline model liveness.** The drain check of liveness passes on the
    smallest traffic budget (575,943 states); on the larger budgets it reaches
    the 300 s limit with millions of states left to prove. The model leaves out
    stamps and uses two lanes, two entries and two-cycle latencies
    (`runs/model-pipeline.rst`).
-5. **Chaining unit timing and size.** The unit reaches 96.4 MHz out of context
+4. **Chaining unit timing and size.** The unit reaches 96.4 MHz out of context
    against the 120 MHz target (the loop from the rule in C2 back to the next
    hit on the same key), uses 5,970 LUT4 against its 4,680 budget and 11 block
    RAMs against about 10. In the whole device it reaches 57.5 to 77.0 MHz
    (`runs/pnr-04-retimed-chain`, commit 516846d).
-6. **Whole-device timing.** chain_clk reaches 77.0 MHz against 90, scan_clk
+5. **Whole-device timing.** chain_clk reaches 77.0 MHz against 90, scan_clk
    68.1 against 80 and tx_clk 119.0 against 125 on the best seed of
    `runs/pnr-04-retimed-chain` (commit 516846d). The critical paths are the
    chaining unit's D1 address into an early-match compare and its C1 distance
@@ -112,27 +108,34 @@ Every missed target, failing test and unbuilt part, with its reason.
    registers after that run. Hold is not reported by nextpnr-ecp5 0.11.1 and
    is unchecked. On seed 1 the scan_clk to phy_rxc[2] crossing takes 8.21 ns
    against its 8 ns bound.
-7. **Split fragments (second review, R2).** A fragment split across two frames
+6. **Split fragments (second review, R2).** A fragment split across two frames
    of a flow is never found. The fix (scanning each flow's last 31 bytes ahead
    of its next frame) needs about 56 block RAMs against 44 free. The model test
    `test_fragment_across_frames` is an expected failure.
-8. **Stash capacity (second review, R5).** A flow with more than 512 live
+7. **Stash capacity (second review, R5).** A flow with more than 512 live
    signatures, or many flows with about 24 each, overflows the stash at the
    permitted hit rate and is flagged. The planned SRAM overflow table is not
    built.
-9. **Scheduler efficiency and deadline.** The queueing analysis
+8. **Scheduler efficiency and deadline.** The queueing analysis
    (`doc/rates.rst`) shows about 3 in 10^4 minimum frames passing the verdict
    deadline even with a 32-place in-flight table and paced sweeps, 20% with
    the unit as built, and that the architecture's 80% efficiency is not
    enough at minimum frames. Sweeps cost about 4 M accesses/s per SRAM
    against the 1.6 M the architecture assumed.
-10. **Clock offset at short frames.** At 200 ppm every frame below about 1,490
+9. **Clock offset at short frames.** At 200 ppm every frame below about 1,490
     bytes passes the 2 µs bound after about 2.2 ms, because the backlog
     threshold counts bytes rather than waiting time (`doc/rates.rst`).
-11. **Full-length runs not run on the current design.** rate_hot, drift_long
-    and epochs in the full set failed before the SRAM read timing fix and have
-    not been rerun; stash_churn is not built. No run yet shows the stated hit
-    rate without flags (design review findings 4 and 5).
+10. **Full-length runs.** In the full set at commit 56ac4e7, rate_hot,
+    drift_long and epochs pass with no flag. reference_rate flags one flow of
+    lane 0 with QUEUE_OVERFLOW, because router lane 0's hit FIFO to a chaining
+    unit overflows once in 10,000 frames, as the queueing figures of
+    `doc/router.rst` predict at 77% load (listed miss). stash_churn is not
+    built (design review finding 5).
+11. **Matches missed with the full table.** With the 2,048-signature table of
+    the full_table scenario the design reports 4 or 5 events per lane where
+    the model reports 7 to 13, with the table loaded over SPI in full or
+    sparse mode alike; the CI cases use smaller tables and pass. The cause is
+    under investigation (listed miss).
 12. **Coverage, gate-level smoke test and four-state run** have not been run.
     Icarus ran the interleave scenario with no unknown value on any output,
     which is not the full four-state check.
