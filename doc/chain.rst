@@ -59,11 +59,12 @@ D2     stamps H and stamp(t) from the marker's stamp and the 2^18 crossings; in-
 Q      the queue head leaves once its word has arrived; the stash set is read
 K      the in-flight word is read
 R      block RAM output and word registered; writes of W1 to W3 fixed in
-L1     the op's state is predicted from its word and stash set
-L2     gap table addresses; writes of W1 and W2 fixed in; state of the same key taken
-       from C2, W1 or W2
-C1     where the state is and where the new state goes; distance s - e; sweep writes
-C2     the chaining rule, results
+L1     the op's state is predicted from its word and stash set; gap table addresses
+L2     gap table output registered; writes of W1 and W2 fixed in; state of the same
+       key taken from C2, W1 or W2; distance s - e and stamp difference
+C1     where the state is and where the new state goes; gap compares registered;
+       sweep writes
+C2     the chaining rule as a select of the C1 registers, results
 W1     in-flight word write, stash write, result push, release of the table entry
 W2, W3 copies of the writes for the fixes
 ====== ================================================================================
@@ -96,15 +97,17 @@ Gap table
 
 The gap table holds 4,096 entries of 33 bits (min, max, unbounded), written by
 the host as two words per entry. A write reads the entry on port B and writes
-the merged entry on port A one cycle later, with a forward for a write to the
-same entry in the next cycle. Tables are loaded outside a session, so the
+the merged entry on port A from a register one cycle later, with a two-deep
+forward for writes to the same entry in the next two cycles. Tables are loaded outside a session, so the
 pipeline does not read the table while it changes.
 
 In a session, port B reads entry c + 1 (g of fragment j + 1) and port A reads
 entry c (g_j), except for fragment 0, where it reads entry c + p for the
 predicted progress p. The restart rule needs the gap after the state's
 progress, which only a fragment-0 hit can use, and which the predicted state
-gives two stages before the rule. A state that comes from C2, W1 or W2 brings
+gives three stages before the rule. The table is read in L1 and its output is
+registered at the end of L2, because the block RAM data arrive too late in the
+cycle for a compare. A state that comes from C2, W1 or W2 brings
 its own next gap along, because the op that wrote it had read that entry on
 port B.
 
@@ -261,58 +264,87 @@ Resources and timing
 
 Figures are from Yosys (read_slang, synth_ecp5) and nextpnr-ecp5 out of context
 (--85k, CABGA554, speed 8) on ``gw_chain`` with plain registers in place of the
-I/O cells, against 120 MHz.
+I/O cells, against 120 MHz. The target is a third above chain_clk, because the
+placement of the whole device takes about that much back.
 
 =================== ========= =========================
 Figure              Result    Target
 =================== ========= =========================
-LUT4, total         5,970     4,680 (5,200 less 10%)
-of which logic      4,190
-of which carry      748
+LUT4, total         6,301     4,680 (5,200 less 10%)
+of which logic      4,463
+of which carry      806
 of which RAM        1,032
-flip-flops          5,143
+flip-flops          5,314
 DP16KD              11        about 10
-Fmax, chain_clk     96.4 MHz  120 MHz
+Fmax, chain_clk     128.3 MHz 120 MHz
 =================== ========= =========================
 
 The block RAMs are eight for the gap table and three for the stash (256 x 98 in
-512 x 36 cells). The LUT RAM holds the op queue (16 x 200 bits), the four result
+512 x 36 cells). The LUT RAM holds the op queue (16 x 201 bits), the four result
 FIFOs (16 x 77 bits each) and the in-flight words. The unit is over its LUT
-estimate by 1,300 and misses 120 MHz by 2.0 ns. It meets 90 MHz out of context
-with 0.7 ns to spare, which the placement of the whole design may take. Placer
-seeds 2 and 3 give 99.3 MHz and 97.9 MHz on the same netlist.
+estimate by 1,620 and meets 120 MHz with 0.5 ns to spare. Placer seeds 2 and 3
+give 129.4 MHz and 130.5 MHz on the same netlist.
 
-The critical path is the chaining rule in C2 and the forward of the new state
-into the C1 registers of a hit on the same key two stages behind: 10.4 ns, of
-which 8.2 ns is routing. About 600 endpoints fail at 120 MHz, the worst by
-2.0 ns, in the rule of C2 and the lookup of L1. Each change below moved the
-critical path to another stage.
+The rule loop from C2 back into the C1 registers now carries only flags and a
+select. L1 sends the gap table addresses, with the test for a state passed on
+from the ops ahead made in R, and the table output is registered at the end of
+L2, so C1 compares the distance s - e with registered gaps. The distance and
+the stamp difference are worked out in L2, once against the state that C2 may
+still change and once against every other state, and the rule picks one of the
+two. The entry tests of the lookups and the sweep decisions are made a stage
+ahead, in R and L2, on the fixed word and set, and which write to fix in is
+decided a stage before that.
 
-============================================================ ======== ======
-Change                                                       Fmax     LUT4
-============================================================ ======== ======
-first RTL: rule in one stage, inferred gap table (19 BRAM)   57.3 MHz 8,870
-in-flight words in LUT RAM, gap table in DP16KD cells        57.3 MHz 5,651
-rule over C1 and C2 with the queue-head wait                 58.4 MHz 6,088
-stash read as the op leaves the queue, stages R, L1 and L2   79.8 MHz 6,472
-fixes from W1 moved from L1 to L2                            82.1 MHz 6,667
-in-flight word written in W1                                 81.3 MHz 6,631
-grant limits registered, all four beats registered in D1     94.1 MHz 6,426
-boundary crossings added to the stamps in D2                 91.6 MHz 6,594
-sweep writes worked out in C1                                99.7 MHz 6,576
-new stash way merged into the set in W1                      97.8 MHz 6,179
-in-flight address compare made in D1                         96.4 MHz 5,970
-gap comparisons in C1 (not kept)                             93.0 MHz 6,015
-============================================================ ======== ======
+Three paths limited chain_clk in the whole device, and each is cut as follows.
 
-The gap comparisons cannot simply move into C1, because the gap table has no
-output register and its data arrive 4.1 ns after the clock. The rule loop can
-be cut in two ways. The gap table can be read a stage earlier with the DP16KD
-output register, which needs the gap address in L1, and with it the test for a
-state passed on from the hits ahead. Or the queue-head wait can keep a hit three stages
-behind the hit ahead on its key, so that the state comes from W1, which lowers
-the hot-address rate to one hit in three cycles (30 M hits/s) and must be
-checked in the pipeline model first.
+* The in-flight address of D1 is formed in A for every lane, with a marker in
+  D1 taken over, and D1 picks one of five registered addresses on a registered
+  select that is kept apart from the grant, so the table compare no longer
+  follows the lane decode.
+* The chaining rule starts from registered compares (c_negative, c_far and the
+  three gap tests) instead of the distance c_distance and its carry chains.
+* The bus enable flop on the falling edge has no reset. It follows drive_q,
+  which the reset clears, at the next falling edge, so no reset copy reaches it
+  in half a cycle.
+
+The worst paths are now the entry tests and sweep decisions in R and L2 behind
+the fix of the W1 stash write (7.8 ns, of which 5.6 ns is routing), and on other
+seeds the gap table load, from the port B output through the merge into its
+register (7.7 ns). Figures move by several MHz from seed to seed, so a single
+change below can look worse than it is.
+
+============================================================= ========= =====
+Change                                                        Fmax      LUT4
+============================================================= ========= =====
+first RTL: rule in one stage, inferred gap table (19 BRAM)    57.3 MHz  8,870
+in-flight words in LUT RAM, gap table in DP16KD cells         57.3 MHz  5,651
+rule over C1 and C2 with the queue-head wait                  58.4 MHz  6,088
+stash read as the op leaves the queue, stages R, L1 and L2    79.8 MHz  6,472
+fixes from W1 moved from L1 to L2                             82.1 MHz  6,667
+in-flight word written in W1                                  81.3 MHz  6,631
+grant limits registered, all four beats registered in D1      94.1 MHz  6,426
+boundary crossings added to the stamps in D2                  91.6 MHz  6,594
+sweep writes worked out in C1                                 99.7 MHz  6,576
+new stash way merged into the set in W1                       97.8 MHz  6,179
+in-flight address compare made in D1                          96.4 MHz  5,970
+gap comparisons in C1 (not kept)                              93.0 MHz  6,015
+distance in L2, gap compares in C1, D1 address formed in A    91.7 MHz  6,328
+gap table read from L1 and registered in L2, window compares  96.4 MHz  6,437
+entry tests in R and L2 on the fixed word and set             90.2 MHz  6,506
+scheduler keeps its own counts of the read and write queues   101.2 MHz 6,529
+fix selects from K and L1, sweep write flags without compares 96.4 MHz  6,423
+sweep queue counted, credit counters on late selects          104.2 MHz 6,337
+sweep decisions made in L2                                    104.7 MHz 6,113
+allocation from a kept hit net and the first free entry       100.7 MHz 6,120
+round robin without the modulo adder, fix selects registered  109.0 MHz 6,217
+gap table load merge registered before its write              109.7 MHz 6,148
+small distances tested bit by bit                             123.7 MHz 6,091
+sweep write flags combined in C1                              128.3 MHz 6,301
+============================================================= ========= =====
+
+The last change added about 200 logic LUTs through a different mapping by ABC
+rather than through new logic. The unit remains over its LUT estimate by about a
+third.
 
 Verification
 ------------

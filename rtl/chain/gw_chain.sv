@@ -52,7 +52,9 @@ module gw_chain #(
     OP_SWEEP_STASH = 2'd3
   } op_kind_e;
 
-  // stamp is H for a hit and S0 for a sweep, and span is stamp + 1 - start_stamp
+  // stamp is H for a hit and S0 for a sweep. an entry belongs to the op when
+  // its stamp lies from start_stamp to window_end = stamp + 1, a window that
+  // passes the top of the stamp range when window_wrap is set.
   typedef struct packed {
     op_kind_e              kind;
     logic [1:0]            lane;
@@ -69,7 +71,8 @@ module gw_chain #(
     logic [10:0]           stamp;
     logic [10:0]           end_stamp;
     logic [10:0]           start_stamp;
-    logic [10:0]           span;
+    logic [10:0]           window_end;
+    logic                  window_wrap;
     logic [15:0]           index;
     logic [15:0]           seq;
     logic                  lost;
@@ -85,14 +88,33 @@ module gw_chain #(
     logic [18:0] finish;
   } state_t;
 
+  // the entry tests of reading an entry, made a stage ahead of their use
   typedef struct packed {
-    logic   stash;
-    logic   found;
-    logic   way;
-    logic   free_found;
-    logic   free_way;
-    state_t state;
+    logic       own_belongs;
+    logic       own_sig;
+    logic [1:0] way_live;
+    logic [1:0] way_free;
+  } tests_t;
+
+  typedef struct packed {
+    logic own;
+    logic stash;
+    logic found;
+    logic way;
+    logic free_found;
+    logic free_way;
   } lookup_t;
+
+  // what a sweep does to the word and to each stash way; a clear wins over
+  // a restamp, and a change is a restamp that moves the stamp
+  typedef struct packed {
+    logic       word_clear;
+    logic       word_restamp;
+    logic       word_change;
+    logic [1:0] way_clear;
+    logic [1:0] way_restamp;
+    logic [1:0] way_change;
+  } sweep_t;
 
   typedef struct packed {
     logic        unbounded;
@@ -111,7 +133,10 @@ module gw_chain #(
 
   // rule 1 of reading an entry
   function automatic logic belongs(input state_t state, input op_t op);
-    return state.progress != 4'd0 && 11'(state.stamp - op.start_stamp) <= op.span;
+    logic after_start, before_end;
+    after_start = state.stamp >= op.start_stamp;
+    before_end = state.stamp <= op.window_end;
+    return state.progress != 4'd0 && (op.window_wrap ? after_start || before_end : after_start && before_end);
   endfunction
 
   function automatic state_t word_state(input logic [35:0] word);
@@ -122,58 +147,79 @@ module gw_chain #(
     return way[33:0];
   endfunction
 
-  function automatic lookup_t lookup(input logic [35:0] word, input logic [97:0] set, input op_t op);
+  function automatic logic way_live(input logic [48:0] way, input op_t op);
+    return way[48:34] == key_of(op) && belongs(way_state(way), op);
+  endfunction
+
+  function automatic logic way_free(input logic [48:0] way, input op_t op);
+    return way[33:30] == 4'd0 || (way[48:37] == {op.lane, op.slot} && !belongs(way_state(way), op));
+  endfunction
+
+  function automatic tests_t entry_tests(input logic [35:0] word, input logic [97:0] set, input op_t op);
+    tests_t result;
+    result.own_belongs = belongs(word_state(word), op);
+    result.own_sig = word[31:30] == op.sig[1:0];
+    result.way_live = {way_live(set[97:49], op), way_live(set[48:0], op)};
+    result.way_free = {way_free(set[97:49], op), way_free(set[48:0], op)};
+    return result;
+  endfunction
+
+  // the word holds the key, or another key of the flow and the key is looked
+  // for in the stash, or nothing of the flow
+  function automatic lookup_t lookup(input tests_t tests);
     lookup_t result;
-    state_t  own;
-    logic [48:0] way [2];
-    logic    live_way [2];
-    logic    same_slot [2];
-    own = word_state(word);
-    way[0] = set[48:0];
-    way[1] = set[97:49];
-    result = '0;
-    for (int k = 0; k < 2; k++) begin
-      same_slot[k] = way[k][48:37] == {op.lane, op.slot};
-      live_way[k] = way[k][48:34] == key_of(op) && belongs(way_state(way[k]), op);
-    end
-    if (belongs(own, op) && word[31:30] == op.sig[1:0])
-      result.state = own;
-    else if (belongs(own, op)) begin
-      result.stash = 1'b1;
-      if (live_way[0]) begin
-        result.found = 1'b1;
-        result.state = way_state(way[0]);
-      end else if (live_way[1]) begin
-        result.found = 1'b1;
-        result.way = 1'b1;
-        result.state = way_state(way[1]);
-      end
-      for (int k = 1; k >= 0; k--)
-        if (way[k][33:30] == 4'd0 || (same_slot[k] && !belongs(way_state(way[k]), op))) begin
-          result.free_found = 1'b1;
-          result.free_way = k[0];
-        end
-    end
+    result.own = tests.own_belongs && tests.own_sig;
+    result.stash = tests.own_belongs && !tests.own_sig;
+    result.found = result.stash && tests.way_live != 2'b00;
+    result.way = result.stash && !tests.way_live[0] && tests.way_live[1];
+    result.free_found = result.stash && tests.way_free != 2'b00;
+    result.free_way = result.stash && !tests.way_free[0] && tests.way_free[1];
     return result;
   endfunction
 
   // live sweep: keep an entry written since the sweep started (its stamp is at
   // or after S0), clear one of another flow, and bring a far one to S0 - 2.
   // a newer entry can fail the entry test with H = S0 once its flow has
-  // passed an epoch while the sweep waited.
-  function automatic state_t swept(input state_t state, input op_t op);
-    state_t result;
+  // passed an epoch while the sweep waited. a restamp changes the state
+  // unless it is already at S0 - 2.
+  function automatic logic sweep_clears(input state_t state, input op_t op);
     logic [10:0] behind;
-    result = state;
     behind = op.stamp - state.stamp;
-    if (!op.live)
-      result = '0;
-    else if (behind[10] || behind == 11'd0)
-      result = state;
-    else if (!belongs(state, op))
-      result = '0;
-    else if (behind >= 11'd2)
-      result.stamp = op.stamp - 11'd2;
+    return state.progress == 4'd0 || !op.live || (!behind[10] && behind != 11'd0 && !belongs(state, op));
+  endfunction
+
+  // small distances are tested bit by bit, to keep carry chains out of them
+  function automatic logic sweep_restamps(input state_t state, input op_t op);
+    logic [10:0] behind;
+    behind = op.stamp - state.stamp;
+    return !behind[10] && behind[9:1] != 9'd0;
+  endfunction
+
+  function automatic logic sweep_changes(input state_t state, input op_t op);
+    logic [10:0] behind;
+    behind = op.stamp - state.stamp;
+    return !behind[10] && (behind[9:2] != 8'd0 || behind[1:0] == 2'b11);
+  endfunction
+
+  function automatic logic way_swept(input logic [48:0] way, input op_t op);
+    return way[48:37] == {op.lane, op.slot} && way[33:30] != 4'd0;
+  endfunction
+
+  function automatic sweep_t sweep_plan(input logic [35:0] word, input logic [97:0] set, input op_t op);
+    sweep_t result;
+    state_t own, way0, way1;
+    own = word_state(word);
+    way0 = way_state(set[48:0]);
+    way1 = way_state(set[97:49]);
+    result.word_clear = sweep_clears(own, op);
+    result.word_restamp = sweep_restamps(own, op);
+    result.word_change = sweep_changes(own, op);
+    result.way_clear = {way_swept(set[97:49], op) && sweep_clears(way1, op),
+                        way_swept(set[48:0], op) && sweep_clears(way0, op)};
+    result.way_restamp = {way_swept(set[97:49], op) && sweep_restamps(way1, op),
+                          way_swept(set[48:0], op) && sweep_restamps(way0, op)};
+    result.way_change = {way_swept(set[97:49], op) && sweep_changes(way1, op),
+                         way_swept(set[48:0], op) && sweep_changes(way0, op)};
     return result;
   endfunction
 
@@ -243,13 +289,16 @@ module gw_chain #(
   end
   assign request[4] = sweep_active;
 
-  // round robin over the lanes and the sweep engine
+  // round robin over the lanes and the sweep engine, one fixed order for
+  // each turn so that no adder sits in front of the grant
   always_comb begin : arbiter
     logic [4:0] chosen;
     chosen = '0;
     if (open)
-      for (int step = 4; step >= 0; step--)
-        if (request[(int'(turn) + step) % 5]) chosen = 5'b1 << ((int'(turn) + step) % 5);
+      for (int first = 0; first < 5; first++)
+        if (turn == 3'(first))
+          for (int step = 4; step >= 0; step--)
+            if (request[(first + step) % 5]) chosen = 5'b1 << ((first + step) % 5);
     grant = chosen;
   end
 
@@ -265,7 +314,7 @@ module gw_chain #(
   logic sweep_push;
   logic [1:0] sweep_push_lane;
   sweep_marker_t sweep_push_marker;
-  logic sweep_fifo_valid;
+  logic [SWEEP_LOG2:0] sweep_queued;
   logic [$bits(sweep_marker_t)+1:0] sweep_fifo_out;
 
   // the grant checks sweep_pending, so the fifo always has room
@@ -273,12 +322,18 @@ module gw_chain #(
   gw_fifo #(.WIDTH($bits(sweep_marker_t) + 2), .DEPTH_LOG2(SWEEP_LOG2)) sweep_fifo (
     .clk(clk), .rst(rst),
     .wr_valid(sweep_push), .wr_ready(), .wr_data({sweep_push_lane, sweep_push_marker}),
-    .rd_valid(sweep_fifo_valid), .rd_ready(sweep_pop), .rd_data(sweep_fifo_out), .level());
+    .rd_valid(), .rd_ready(sweep_pop), .rd_data(sweep_fifo_out), .level());
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // the fifo is counted here too, so that the grant does not wait for its
+  // pointers to be subtracted
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sweep_queued <= '0;
+    else sweep_queued <= sweep_queued + (SWEEP_LOG2+1)'(sweep_push) - (SWEEP_LOG2+1)'(sweep_pop);
 
   assign sweep_head = sweep_fifo_out[$bits(sweep_marker_t)-1:0];
   assign sweep_head_lane = sweep_fifo_out[$bits(sweep_marker_t)+1 -: 2];
-  assign sweep_active = sweep_fifo_valid;
+  assign sweep_active = sweep_queued != '0;
   assign sweep_pop = grant[4] && sweep_stash_phase && sweep_count == 8'hff;
 
   always_ff @(posedge clk or posedge rst)
@@ -290,13 +345,16 @@ module gw_chain #(
       if (sweep_count == 8'hff) sweep_stash_phase <= !sweep_stash_phase;
     end
 
+  // the counts that follow the grant add and subtract ahead of it, and the
+  // grant only picks the result
+  logic sweep_taken;
+  assign sweep_taken = |(grant[3:0] & {in_beat[3].kind == HIT_SWEEP, in_beat[2].kind == HIT_SWEEP,
+                                       in_beat[1].kind == HIT_SWEEP, in_beat[0].kind == HIT_SWEEP});
+
   always_ff @(posedge clk or posedge rst)
     if (rst) sweep_pending <= '0;
-    else
-      sweep_pending <= sweep_pending
-        + (SWEEP_LOG2+1)'(|(grant[3:0] & {in_beat[3].kind == HIT_SWEEP, in_beat[2].kind == HIT_SWEEP,
-                                          in_beat[1].kind == HIT_SWEEP, in_beat[0].kind == HIT_SWEEP}))
-        - (SWEEP_LOG2+1)'(sweep_pop);
+    else if (sweep_taken && !sweep_pop) sweep_pending <= sweep_pending + 1'b1;
+    else if (!sweep_taken && sweep_pop) sweep_pending <= sweep_pending - 1'b1;
 
   // D1: markers, sweeps and offsets
   logic       d1_valid, d1_engine;
@@ -305,7 +363,8 @@ module gw_chain #(
   op_kind_e   d1_engine_kind;
   logic [1:0] d1_engine_lane;
   sweep_marker_t d1_engine_marker;
-  logic [10:0] d1_engine_span;
+  logic [10:0] d1_engine_window_end;
+  logic        d1_engine_window_wrap;
   logic       d1_engine_last;
   logic [7:0] d1_engine_set;
 
@@ -324,7 +383,8 @@ module gw_chain #(
     d1_engine_kind <= op_kind_e'(sweep_stash_phase ? OP_SWEEP_STASH : OP_SWEEP_WORD);
     d1_engine_lane <= sweep_head_lane;
     d1_engine_marker <= sweep_head;
-    d1_engine_span <= sweep_head.stamp + 11'd1 - sweep_head.start_stamp;
+    d1_engine_window_end <= sweep_head.stamp + 11'd1;
+    d1_engine_window_wrap <= sweep_head.start_stamp > 11'(sweep_head.stamp + 11'd1);
     d1_engine_last <= sweep_stash_phase && sweep_count == 8'hff;
     d1_engine_set <= sweep_count;
   end
@@ -338,6 +398,41 @@ module gw_chain #(
     d1_beat = d1_beats[lane];
   end
 
+  // the in-flight address of every lane's beat is formed in A, so that D1
+  // only picks it and the table compare stays off the decode. a marker in D1
+  // is written into its lane context at the same edge, so it is taken here.
+  logic [3:0][17:0] d1_lane_address;
+  logic [3:0]       d1_lane_drop;
+  logic [19:0]      d1_engine_address;
+  (* keep *) logic [4:1] d1_address_select;
+
+  for (genvar l = 0; l < 4; l++) begin : lane_address
+    /* verilator lint_off UNUSEDSIGNAL */
+    frame_marker_t marker, current;
+    hit_t hit;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [9:0] slot;
+
+    assign marker = d1_beats[l].payload;
+    assign current = lane_context[l];
+    assign hit = in_beat[l].payload[$bits(hit_t)-1:0];
+    logic       marker_taken, chained;
+
+    assign marker_taken = d1_valid && d1_grant[l] && d1_beats[l].kind == HIT_MARKER;
+    assign slot = marker_taken ? marker.slot : current.slot;
+    assign chained = marker_taken ? marker.chained : current.chained;
+
+    always_ff @(posedge clk) begin
+      d1_lane_address[l] <= {slot, in_beat[l].kind == HIT_END ? set_of(2'(l), slot, hit.sig) : hit.sig[10:3]};
+      d1_lane_drop[l] <= in_beat[l].kind == HIT_HIT && !chained;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d1_engine_address <= {sweep_head_lane, sweep_head.slot, sweep_count};
+    d1_address_select <= grant[4:1];
+  end
+
   frame_marker_t d1_context;
   hit_t          d1_hit;
   frame_end_t    d1_end;
@@ -345,7 +440,7 @@ module gw_chain #(
   logic [31:0]   d1_end_full;
   logic          d1_start_cross, d1_end_cross;
   op_t           d1_op;
-  logic          d1_keep, d1_drop;
+  logic          d1_keep;
 
   assign d1_context = lane_context[d1_lane];
   assign d1_hit = d1_beat.payload[$bits(hit_t)-1:0];
@@ -384,7 +479,8 @@ module gw_chain #(
       op.slot = d1_engine_marker.slot;
       op.stamp = d1_engine_marker.stamp;
       op.start_stamp = d1_engine_marker.start_stamp;
-      op.span = d1_engine_span;
+      op.window_end = d1_engine_window_end;
+      op.window_wrap = d1_engine_window_wrap;
       op.set = d1_engine_set;
     end
     op.live = d1_engine && d1_engine_marker.live;
@@ -392,10 +488,10 @@ module gw_chain #(
     d1_op = op;
   end
 
-  // a hit of a frame that is not chained is dropped here
+  // a hit of a frame that is not chained is dropped here, and its place in
+  // the lane's result credit is given back
   assign d1_keep = d1_valid && (d1_engine || d1_beat.kind == HIT_END
                                 || (d1_beat.kind == HIT_HIT && d1_context.chained));
-  assign d1_drop = d1_valid && !d1_engine && d1_beat.kind == HIT_HIT && !d1_context.chained;
   assign sweep_push = d1_valid && !d1_engine && d1_beat.kind == HIT_SWEEP;
   assign sweep_push_lane = d1_lane;
   assign sweep_push_marker = d1_beat.payload[$bits(sweep_marker_t)-1:0];
@@ -424,7 +520,12 @@ module gw_chain #(
 
   logic [19:0] d1_address;
 
-  assign d1_address = {d1_op.lane, d1_op.slot, d1_op.kind == OP_HIT ? d1_op.sig[10:3] : d1_op.set};
+  always_comb
+    if (d1_address_select[4]) d1_address = d1_engine_address;
+    else if (d1_address_select[3]) d1_address = {2'd3, d1_lane_address[3]};
+    else if (d1_address_select[2]) d1_address = {2'd2, d1_lane_address[2]};
+    else if (d1_address_select[1]) d1_address = {2'd1, d1_lane_address[1]};
+    else d1_address = {2'd0, d1_lane_address[0]};
 
   always_ff @(posedge clk) begin
     d2_op <= d1_op;
@@ -448,7 +549,8 @@ module gw_chain #(
     if (d2_op.kind == OP_HIT || d2_op.kind == OP_END) begin
       op.stamp = d2_op.stamp + 11'(d2_start_cross);
       op.end_stamp = d2_op.stamp + 11'(d2_end_cross);
-      op.span = d2_op.stamp + 11'(d2_start_cross) + 11'd1 - d2_op.start_stamp;
+      op.window_end = d2_op.stamp + (d2_start_cross ? 11'd2 : 11'd1);
+      op.window_wrap = d2_op.start_stamp > op.window_end;
     end
     op.entry = lookup_index;
     op.tag = lookup_tag;
@@ -543,48 +645,89 @@ module gw_chain #(
     logic [97:0]           set;
   } write_t;
 
+  // the fixes are decided a stage ahead, so parts of the W2 write go unread
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [35:0] word_fixed(input logic [35:0] word, input op_t op, input write_t write);
-    return (write.word_write && write.entry == op.entry) ? write.word : word;
-  endfunction
-
-  function automatic logic [97:0] set_fixed(input logic [97:0] set, input op_t op, input write_t write);
-    return (write.set_write && write.set_index == op.set) ? write.set : set;
-  endfunction
-
+  write_t w1_write, w2_write;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  write_t w1_write, w2_write, w3_write;
+  logic [97:0] w3_set;
+  logic   l2_valid, c1_valid, c_valid;
+  op_t    l2_op, c1_op, c_op;
+  logic   c_word_write, c_set_write;
 
   // R fixes the writes that the ops in W3, W2 and W1 made, oldest first, and
   // L1 predicts the op's state from that
   logic        l1_valid;
   op_t         l1_op;
-  logic [35:0] l1_word;
-  logic [97:0] l1_set;
+  logic [35:0] r_word_fixed, l1_word;
+  logic [97:0] r_set_fixed, l1_set;
+  logic [11:0] l1_gap_own, l1_gap_way [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  tests_t      l1_tests;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        l1_from_c1, l1_from_c2, l1_from_w1;
+
+  // which write to fix in is decided a stage ahead, from the writes one stage
+  // short of where they will be when the op is fixed
+  logic [2:1] r_word_fix;
+  logic [3:1] r_set_fix;
+
+  always_ff @(posedge clk) begin
+    r_word_fix[1] <= c_word_write && c_op.entry == k_op.entry;
+    r_word_fix[2] <= w1_write.word_write && w1_write.entry == k_op.entry;
+    r_set_fix[1] <= c_set_write && c_op.set == k_op.set;
+    r_set_fix[2] <= w1_write.set_write && w1_write.set_index == k_op.set;
+    r_set_fix[3] <= w2_write.set_write && w2_write.set_index == k_op.set;
+  end
+
+  always_comb begin : r_fix
+    if (r_word_fix[1]) r_word_fixed = w1_write.word;
+    else if (r_word_fix[2]) r_word_fixed = w2_write.word;
+    else r_word_fixed = r_word;
+    if (r_set_fix[1]) r_set_fixed = w1_write.set;
+    else if (r_set_fix[2]) r_set_fixed = w2_write.set;
+    else if (r_set_fix[3]) r_set_fixed = w3_set;
+    else r_set_fixed = r_set;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) l1_valid <= 1'b0;
     else l1_valid <= r_valid;
 
+  // the gap entry of each place the state can come from is added up in R,
+  // so that L1 only picks the address
   always_ff @(posedge clk) begin
     l1_op <= r_op;
-    l1_word <= word_fixed(word_fixed(r_word, r_op, w2_write), r_op, w1_write);
-    l1_set <= set_fixed(set_fixed(set_fixed(r_set, r_op, w3_write), r_op, w2_write), r_op, w1_write);
+    l1_word <= r_word_fixed;
+    l1_set <= r_set_fixed;
+    l1_gap_own <= r_op.chain + 12'(r_word_fixed[35:32]);
+    l1_gap_way[0] <= r_op.chain + 12'(r_set_fixed[33:30]);
+    l1_gap_way[1] <= r_op.chain + 12'(r_set_fixed[82:79]);
+  end
+
+  // the entry tests of the lookup are made in R on the fixed word and set,
+  // and the same-key tests against the ops that will be in C1, C2 and W1
+  // when this op is in L1, because nothing after the queue stalls
+  always_ff @(posedge clk) begin
+    l1_tests <= entry_tests(r_word_fixed, r_set_fixed, r_op);
+    l1_from_c1 <= l2_valid && same_key(l2_op, r_op);
+    l1_from_c2 <= c1_valid && same_key(c1_op, r_op);
+    l1_from_w1 <= c_valid && same_key(c_op, r_op);
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
   lookup_t     l1_lookup;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        l1_way0_taken, l1_way1_taken;
   state_t      l1_state;
 
-  assign l1_lookup = lookup(l1_word, l1_set, l1_op);
-  assign l1_state = (l1_lookup.stash && !l1_lookup.found) ? '0 : l1_lookup.state;
+  assign l1_lookup = lookup(l1_tests);
+  assign l1_way0_taken = l1_lookup.found && !l1_lookup.way;
+  assign l1_way1_taken = l1_lookup.found && l1_lookup.way;
+  assign l1_state = l1_lookup.own ? word_state(l1_word) : l1_way0_taken ? way_state(l1_set[48:0])
+                  : l1_way1_taken ? way_state(l1_set[97:49]) : '0;
 
-  // L2: gap addresses, the fixes from W2 and W1, and the state of the same
+  // L2: gap table read, the fixes from W2 and W1, and the state of the same
   // key from C2, W1 or W2
-  logic        l2_valid;
-  op_t         l2_op;
   logic [35:0] l2_word;
   logic [97:0] l2_set;
   state_t      l2_predicted;
@@ -601,61 +744,114 @@ module gw_chain #(
   end
 
   // outputs of C2 and the W1 copy of them, for the op on the same key behind
-  logic        c_valid;
-  op_t         c_op;
-  logic        c_word_write, c_set_write;
   gap_t        c_gap_next;
-  state_t      c_key_state;
+  state_t      c_state, c_new_state, c_key_state;
   logic        c_key_changed;
   logic        c_stash, c_found, c_way, c_free_found, c_free_way;
-  logic        w1_valid, w2_valid;
-  op_t         w1_op, w2_op;
+  logic        w1_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t         w1_op;
+  /* verilator lint_on UNUSEDSIGNAL */
   state_t      w1_key_state, w2_key_state;
   gap_t        w1_gap_next, w2_gap_next;
 
   logic from_c2, from_w1, from_w2;
-  assign from_c2 = c_valid && same_key(c_op, l2_op);
-  assign from_w1 = w1_valid && same_key(w1_op, l2_op);
-  assign from_w2 = w2_valid && same_key(w2_op, l2_op);
+
+  // C1: the target of the write and how far the state lies behind the hit
+  logic [35:0] l2_word_fixed, c1_word;
+  logic [97:0] l2_set_fixed, c1_set;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tests_t      c1_tests;
+  /* verilator lint_on UNUSEDSIGNAL */
+  sweep_t      c1_sweep;
+  state_t      c1_state;
+  logic [3:0]  c1_predicted;
+  logic        c1_forwarded, c1_overridden;
+  logic        c1_stash, c1_found, c1_way, c1_free_found, c1_free_way;
+  gap_t        c1_carried;
+  logic [10:0] c1_behind;
+  logic [18:0] c1_distance;
+
+  logic [2:1] l2_word_fix, l2_set_fix;
+
+  always_ff @(posedge clk) begin
+    l2_word_fix[1] <= c_word_write && c_op.entry == l1_op.entry;
+    l2_word_fix[2] <= w1_write.word_write && w1_write.entry == l1_op.entry;
+    l2_set_fix[1] <= c_set_write && c_op.set == l1_op.set;
+    l2_set_fix[2] <= w1_write.set_write && w1_write.set_index == l1_op.set;
+  end
+
+  always_comb begin : l2_fix
+    if (l2_word_fix[1]) l2_word_fixed = w1_write.word;
+    else if (l2_word_fix[2]) l2_word_fixed = w2_write.word;
+    else l2_word_fixed = l2_word;
+    if (l2_set_fix[1]) l2_set_fixed = w1_write.set;
+    else if (l2_set_fix[2]) l2_set_fixed = w2_write.set;
+    else l2_set_fixed = l2_set;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      c1_valid <= 1'b0;
+      from_c2 <= 1'b0;
+      from_w1 <= 1'b0;
+      from_w2 <= 1'b0;
+    end else begin
+      c1_valid <= l2_valid;
+      from_c2 <= l1_from_c1;
+      from_w1 <= l1_from_c2;
+      from_w2 <= l1_from_w1;
+    end
 
   // port A reads the gap before the fragment, or for fragment 0 the gap after
   // the predicted progress, which only the restart rule uses. a state taken
-  // from C2, W1 or W2 brings that gap along.
-  logic [11:0] gap_a_address, gap_b_address;
-  assign gap_a_address = (l2_op.frag == 4'd0 && !from_c2 && !from_w1 && !from_w2)
-                       ? l2_op.chain + 12'(l2_predicted.progress) : l2_op.chain;
-  assign gap_b_address = l2_op.chain + 12'd1;
+  // from C2, W1 or W2 brings that gap along. the addresses go out in L1 and
+  // the data are registered at the end of L2, because the block RAM output
+  // comes too late in the cycle for a compare behind it.
+  logic [11:0] l1_gap_predicted, gap_a_address, gap_b_address;
 
-  gap_t gap_a, gap_b;
+  assign l1_gap_predicted = l1_lookup.own ? l1_gap_own : l1_way0_taken ? l1_gap_way[0]
+                          : l1_way1_taken ? l1_gap_way[1] : l1_op.chain;
+  assign gap_a_address = (l1_op.frag == 4'd0 && !l1_from_c1 && !l1_from_c2 && !l1_from_w1)
+                       ? l1_gap_predicted : l1_op.chain;
+  assign gap_b_address = l1_op.chain + 12'd1;
+
+  gap_t gap_a, gap_b, c1_gap_a, c1_gap_b;
 
   gw_chain_gap gap_table (
     .clk(clk), .rst(rst), .tw_valid(tw_valid), .tw(tw),
     .a_address(gap_a_address), .a_data(gap_a),
     .b_address(gap_b_address), .b_data(gap_b));
 
-  // C1: the target of the write and how far the state lies behind the hit
-  logic        c1_valid;
-  op_t         c1_op;
-  logic [35:0] c1_word;
-  logic [97:0] c1_set;
-  state_t      c1_state;
-  logic [3:0]  c1_predicted;
-  logic        c1_forwarded, c1_overridden;
-  logic        c1_stash, c1_found, c1_way, c1_free_found, c1_free_way;
-  gap_t        c1_carried;
+  // s - e from the stamps, as in reading an entry, worked out in L2 for the
+  // state that C2 may still change and for every other, so that only a
+  // select waits for the rule
+  state_t      l2_known;
+  logic        l2_take_new;
+  logic [10:0] l2_behind_new, l2_behind_known;
+  logic [18:0] l2_distance_new, l2_distance_known;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) c1_valid <= 1'b0;
-    else c1_valid <= l2_valid;
+  assign l2_known = from_c2 ? c_state : from_w1 ? w1_key_state : from_w2 ? w2_key_state : l2_predicted;
+  assign l2_take_new = from_c2 && c_key_changed;
+  assign l2_behind_new = l2_op.stamp - c_op.end_stamp;
+  assign l2_behind_known = l2_op.stamp - l2_known.stamp;
+  assign l2_distance_new = l2_op.start_offset - c_op.end_offset[18:0];
+  assign l2_distance_known = l2_op.start_offset - l2_known.finish;
 
   always_ff @(posedge clk) begin
     c1_op <= l2_op;
-    c1_word <= word_fixed(word_fixed(l2_word, l2_op, w2_write), l2_op, w1_write);
-    c1_set <= set_fixed(set_fixed(l2_set, l2_op, w2_write), l2_op, w1_write);
+    c1_word <= l2_word_fixed;
+    c1_set <= l2_set_fixed;
+    c1_tests <= entry_tests(l2_word_fixed, l2_set_fixed, l2_op);
+    c1_sweep <= sweep_plan(l2_word_fixed, l2_set_fixed, l2_op);
     c1_predicted <= l2_predicted.progress;
     c1_forwarded <= from_c2 || from_w1 || from_w2;
     c1_overridden <= from_c2;
-    c1_state <= from_c2 ? c_key_state : from_w1 ? w1_key_state : from_w2 ? w2_key_state : l2_predicted;
+    c1_gap_a <= gap_a;
+    c1_gap_b <= gap_b;
+    c1_state <= l2_take_new ? c_new_state : l2_known;
+    c1_behind <= l2_take_new ? l2_behind_new : l2_behind_known;
+    c1_distance <= l2_take_new ? l2_distance_new : l2_distance_known;
     c1_carried <= from_c2 ? c_gap_next : from_w1 ? w1_gap_next : w2_gap_next;
     // the key's place is where the hit ahead left it
     c1_stash <= c_stash;
@@ -669,37 +865,29 @@ module gw_chain #(
   lookup_t     c1_lookup;
   /* verilator lint_on UNUSEDSIGNAL */
   gap_t        c1_gap_next;
-  logic [10:0] c1_behind;
-  logic [18:0] c1_distance;
+  logic        c1_next_b;
 
-  assign c1_lookup = lookup(c1_word, c1_set, c1_op);
+  assign c1_lookup = lookup(c1_tests);
 
   // port A holds g_j, and g_p unless p = j + 1 or the state was forwarded
-  assign c1_gap_next = c1_forwarded ? c1_carried
-                     : (5'(c1_state.progress) == 5'(c1_op.frag) + 5'd1) ? gap_b : gap_a;
+  assign c1_next_b = 5'(c1_state.progress) == 5'(c1_op.frag) + 5'd1;
+  assign c1_gap_next = c1_forwarded ? c1_carried : c1_next_b ? c1_gap_b : c1_gap_a;
 
-  // s - e from the stamps, as in reading an entry
-  assign c1_behind = c1_op.stamp - c1_state.stamp;
-  assign c1_distance = c1_op.start_offset - c1_state.finish;
-
-  // sweeps need no rule, so their writes are worked out here
+  // sweeps need no rule, so their writes are decided in L2 and made here
   logic [35:0] c1_sweep_word;
   logic [97:0] c1_sweep_set;
+  logic [10:0] c1_sweep_stamp;
 
-  always_comb begin : sweep_writes
-    state_t      state;
-    logic [97:0] set;
-    state = swept(word_state(c1_word), c1_op);
-    if (state.progress == 4'd0) c1_sweep_word = '0;
-    else c1_sweep_word = {state.progress, c1_word[31:30], state.stamp, c1_word[18:0]};
-    set = c1_set;
-    for (int k = 0; k < 2; k++)
-      if (c1_set[49*k+48 -: 12] == {c1_op.lane, c1_op.slot} && c1_set[49*k+33 -: 4] != 4'd0) begin
-        state = swept(c1_set[49*k+33 -: 34], c1_op);
-        if (state.progress == 4'd0) set[49*k+48 -: 49] = '0;
-        else set[49*k+33 -: 34] = state;
-      end
-    c1_sweep_set = set;
+  assign c1_sweep_stamp = c1_op.stamp - 11'd2;
+  assign c1_sweep_word = c1_sweep.word_clear ? '0
+                       : c1_sweep.word_restamp ? {c1_word[35:30], c1_sweep_stamp, c1_word[18:0]} : c1_word;
+
+  always_comb begin : sweep_set
+    c1_sweep_set = c1_set;
+    if (c1_sweep.way_clear[0]) c1_sweep_set[48:0] = '0;
+    else if (c1_sweep.way_restamp[0]) c1_sweep_set[29:19] = c1_sweep_stamp;
+    if (c1_sweep.way_clear[1]) c1_sweep_set[97:49] = '0;
+    else if (c1_sweep.way_restamp[1]) c1_sweep_set[78:68] = c1_sweep_stamp;
   end
 
   // C2: the chaining rule
@@ -709,10 +897,11 @@ module gw_chain #(
   logic [3:0]  c_predicted;
   logic        c_forwarded;
   /* verilator lint_on UNUSEDSIGNAL */
-  state_t      c_state;
-  gap_t        gap_own, gap_next, gap_after;
+  gap_t        gap_next, gap_after;
+  logic        own_unbounded;
   logic        c_negative, c_far;
-  logic [18:0] c_distance;
+  logic        c_min_met, c_max_met, c_next_passed, c_next_open;
+  logic        c_at_frag, c_after_frag, c_no_room;
   logic [35:0] c_sweep_word;
   logic [97:0] c_sweep_set;
   logic        c_sweep_word_write, c_sweep_set_write;
@@ -732,35 +921,42 @@ module gw_chain #(
     c_way <= c1_overridden ? c1_way : c1_lookup.way;
     c_free_found <= c1_overridden ? c1_free_found : c1_lookup.free_found;
     c_free_way <= c1_overridden ? c1_free_way : c1_lookup.free_way;
-    gap_own <= gap_a;
+    own_unbounded <= c1_gap_a.unbounded;
     gap_next <= c1_gap_next;
-    gap_after <= gap_b;
+    gap_after <= c1_gap_b;
     c_negative <= c1_behind == 11'h7ff || (c1_behind == 11'd0 && c1_distance[18]);
-    c_far <= !c1_behind[10] && c1_behind >= 11'd2;
-    c_distance <= c1_distance;
+    c_far <= !c1_behind[10] && c1_behind[9:1] != 9'd0;
+    c_min_met <= c1_distance >= 19'(c1_gap_a.min);
+    c_max_met <= c1_distance <= 19'(c1_gap_a.max);
+    c_next_passed <= c1_forwarded ? c1_distance > 19'(c1_carried.max)
+                   : c1_next_b ? c1_distance > 19'(c1_gap_b.max) : c1_distance > 19'(c1_gap_a.max);
+    c_next_open <= c1_gap_next.min == 16'd0;
+    c_at_frag <= c1_state.progress == c1_op.frag;
+    c_after_frag <= c1_next_b;
+    c_no_room <= c1_overridden ? c1_stash && !c1_found && !c1_free_found
+                               : c1_lookup.stash && !c1_lookup.found && !c1_lookup.free_found;
     c_sweep_word <= c1_sweep_word;
     c_sweep_set <= c1_sweep_set;
-    c_sweep_word_write <= c1_sweep_word != c1_word;
-    c_sweep_set_write <= c1_sweep_set != c1_set;
+    c_sweep_word_write <= c1_sweep.word_clear ? c1_word != '0 : c1_sweep.word_change;
+    c_sweep_set_write <= c1_sweep.way_clear != 2'b00 || c1_sweep.way_change != 2'b00;
   end
 
   logic        own_min, own_max, own_holds, next_expired;
   logic        advance, renew, restart, changed, complete;
-  state_t      c_new_state;
   logic        c_lost, c_insert;
   logic        c_result_valid;
   result_beat_t c_result;
   logic        stash_failed [4];
 
-  assign own_min = !c_negative && (c_far || c_distance >= 19'(gap_own.min));
-  assign own_max = !c_negative && !c_far && c_distance <= 19'(gap_own.max);
-  assign own_holds = own_min && (gap_own.unbounded || own_max);
-  assign next_expired = !gap_next.unbounded && !c_negative && (c_far || c_distance > 19'(gap_next.max));
+  assign own_min = !c_negative && (c_far || c_min_met);
+  assign own_max = !c_negative && !c_far && c_max_met;
+  assign own_holds = own_min && (own_unbounded || own_max);
+  assign next_expired = !gap_next.unbounded && !c_negative && (c_far || c_next_passed);
 
-  assign advance = 5'(c_op.frag) == 5'(c_state.progress) && (c_op.frag == 4'd0 || own_holds);
-  assign renew = !advance && c_state.progress != 4'd0 && 5'(c_op.frag) + 5'd1 == 5'(c_state.progress)
-              && (c_op.frag == 4'd0 || gap_own.unbounded) && !c_op.last
-              && (gap_next.min == 16'd0 || next_expired);
+  assign advance = c_at_frag && (c_op.frag == 4'd0 || own_holds);
+  assign renew = !advance && c_state.progress != 4'd0 && c_after_frag
+              && (c_op.frag == 4'd0 || own_unbounded) && !c_op.last
+              && (c_next_open || next_expired);
   assign restart = !advance && !renew && c_op.frag == 4'd0 && c_state.progress >= 4'd2 && !c_op.last
                 && next_expired;
   // a completing hit leaves the entry at p = n - 1, because progress has four bits
@@ -785,7 +981,7 @@ module gw_chain #(
   assign c_progress_next = c_new_state.progress;
   assign c_target_way = c_found ? c_way : c_free_way;
   assign c_way_write = c_valid && c_op.kind == OP_HIT && changed && c_stash && (c_found || c_free_found);
-  assign c_lost = c_valid && c_op.kind == OP_HIT && changed && c_stash && !c_found && !c_free_found;
+  assign c_lost = c_valid && c_op.kind == OP_HIT && changed && c_no_room;
   assign c_insert = c_way_write && !c_found;
   assign c_word_write = c_valid && (c_op.kind == OP_HIT ? changed && !c_stash
                                    : c_op.kind == OP_SWEEP_WORD && c_sweep_word_write);
@@ -860,22 +1056,18 @@ module gw_chain #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       w1_valid <= 1'b0;
-      w2_valid <= 1'b0;
       w1_word_write <= 1'b0;
       w1_way_write <= 1'b0;
       w1_set_write <= 1'b0;
       w2_write <= '0;
-      w3_write <= '0;
       w_result_valid <= 1'b0;
       w_retire <= 1'b0;
     end else begin
       w1_valid <= c_valid;
-      w2_valid <= w1_valid;
       w1_word_write <= c_word_write;
       w1_way_write <= c_way_write;
       w1_set_write <= c_set_write;
       w2_write <= w1_write;
-      w3_write <= w2_write;
       w_result_valid <= c_result_valid;
       w_retire <= c_valid && (c_op.kind != OP_SWEEP_WORD)
                 && (c_op.kind != OP_SWEEP_STASH || c_op.sweep_last);
@@ -894,8 +1086,8 @@ module gw_chain #(
     w1_op <= c_op;
     w1_key_state <= c_key_state;
     w1_gap_next <= c_gap_next;
-    w2_op <= w1_op;
     w2_key_state <= w1_key_state;
+    w3_set <= w2_write.set;
     w2_gap_next <= w1_gap_next;
     w_lane <= c_op.lane;
     w_result <= c_result;
@@ -973,17 +1165,19 @@ module gw_chain #(
     logic take, give, drop;
     assign take = grant[l] && in_beat[l].kind != HIT_MARKER;
     assign give = w_retire && w_lane == 2'(l);
-    assign drop = d1_drop && d1_lane == 2'(l);
+    assign drop = d1_grant[l] && d1_lane_drop[l];
+
+    logic [RESULT_LOG2:0] kept;
+    assign kept = outstanding[l] - (RESULT_LOG2+1)'(give) - (RESULT_LOG2+1)'(drop);
 
     always_ff @(posedge clk or posedge rst)
       if (rst) outstanding[l] <= '0;
-      else outstanding[l] <= outstanding[l] + (RESULT_LOG2+1)'(take)
-                           - (RESULT_LOG2+1)'(give) - (RESULT_LOG2+1)'(drop);
+      else outstanding[l] <= take ? kept + 1'b1 : kept;
   end
 
   // clear
   assign pipeline_empty = !d1_valid && !d2_valid && !queue_valid && !k_valid && !r_valid
-                       && !l1_valid && !l2_valid && !c1_valid && !c_valid && !w1_valid && table_empty && !sweep_fifo_valid
+                       && !l1_valid && !l2_valid && !c1_valid && !c_valid && !w1_valid && table_empty && !sweep_active
                        && sweep_pending == '0;
 
   logic [3:0] flush_count;

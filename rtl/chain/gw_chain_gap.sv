@@ -13,15 +13,18 @@ module gw_chain_gap (
 );
 
   // each host word holds part of an entry, so a write reads the entry on port
-  // B and writes the merged entry on port A one cycle later. tables are loaded
-  // outside a session, when the pipeline reads nothing.
+  // B and writes the merged entry on port A two cycles later, from a register,
+  // because the block RAM output leaves no time for the merge in front of the
+  // write. the two merges still to be written are forwarded to a word of the
+  // same entry. tables are loaded outside a session, when the pipeline reads
+  // nothing.
   logic        load, load_q;
   logic [11:0] load_entry_q;
   logic        load_high_q;
   logic [31:0] load_data_q;
-  logic [32:0] merged_q;
-  logic        merged_valid_q;
-  logic [11:0] merged_entry_q;
+  logic [32:0] merged_q, merged_prev;
+  logic        merged_valid_q, merged_valid_prev;
+  logic [11:0] merged_entry_q, merged_entry_prev;
 
   assign load = tw_valid && tw.table_id == gw_pkg::TABLE_GAP && tw.addr[14:13] == 2'b00;
 
@@ -29,9 +32,11 @@ module gw_chain_gap (
     if (rst) begin
       load_q <= 1'b0;
       merged_valid_q <= 1'b0;
+      merged_valid_prev <= 1'b0;
     end else begin
       load_q <= load;
       merged_valid_q <= load_q;
+      merged_valid_prev <= merged_valid_q;
     end
 
   always_ff @(posedge clk) begin
@@ -42,16 +47,19 @@ module gw_chain_gap (
 
   logic [32:0] current, merged;
 
-  assign current = (merged_valid_q && merged_entry_q == load_entry_q) ? merged_q : b_data;
+  assign current = (merged_valid_q && merged_entry_q == load_entry_q) ? merged_q
+                 : (merged_valid_prev && merged_entry_prev == load_entry_q) ? merged_prev : b_data;
   assign merged = load_high_q ? {load_data_q[0], current[31:0]} : {current[32], load_data_q};
 
   always_ff @(posedge clk) begin
     merged_q <= merged;
     merged_entry_q <= load_entry_q;
+    merged_prev <= merged_q;
+    merged_entry_prev <= merged_entry_q;
   end
 
   logic [11:0] port_a, port_b;
-  assign port_a = load_q ? load_entry_q : a_address;
+  assign port_a = merged_valid_q ? merged_entry_q : a_address;
   assign port_b = load ? tw.addr[12:1] : b_address;
 
   // yosys gives each read port its own copy of an inferred memory, which would
@@ -71,8 +79,8 @@ module gw_chain_gap (
       gw_chain_gap_ram ram (
         .clk(clk),
         .a_address(port_a[10:0]),
-        .a_write(load_q && load_entry_q[11] == row[0]),
-        .a_data_in(9'({3'b000, merged} >> (9 * column))),
+        .a_write(merged_valid_q && merged_entry_q[11] == row[0]),
+        .a_data_in(9'({3'b000, merged_q} >> (9 * column))),
         .a_data_out(a_row[row][9*column +: 9]),
         .b_address(port_b[10:0]),
         .b_data_out(b_row[row][9*column +: 9]));

@@ -54,9 +54,11 @@ module gw_chain_table #(
   logic [ENTRIES-1:0][TAG_BITS-1:0] last_tag;
   logic [ENTRIES-1:0][1:0] settle;
 
-  // lookup
-  logic [ENTRIES-1:0] match, free;
-  logic               hit;
+  // lookup. hit is kept as a net, so that synthesis leaves the allocation
+  // a short AND behind the match tree rather than folding it into the index
+  // encoders.
+  logic [ENTRIES-1:0] match, free, free_first;
+  (* keep *) logic    hit;
   logic [TABLE_LOG2-1:0] hit_index, free_index;
 
   // the addresses are compared a cycle early with the op behind, and an entry
@@ -92,6 +94,15 @@ module gw_chain_table #(
     free_index = free_at;
   end
 
+  always_comb begin : first_free
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_first[i] = free[i] && !below;
+      below = below || free[i];
+    end
+  end
+
   assign hit = |match;
   assign lookup_index = hit ? hit_index : free_index;
   assign lookup_bypass = lookup_valid && hit;
@@ -125,23 +136,36 @@ module gw_chain_table #(
 
   assign read_word = updated[read_index] ? current_k[read_index] : returned[read_index];
 
-  // read and write queues of entries
-  logic [TABLE_LOG2:0] writes_level;
+  // read and write queues of entries. each entry is queued at most once, so
+  // neither queue can overflow. the scheduler keeps its own counts of them in
+  // registers rather than wait for the fifo pointers to be subtracted.
+  logic [TABLE_LOG2:0] reads_count, writes_count;
 
-  // each entry is queued at most once, so neither queue can overflow
   /* verilator lint_off PINCONNECTEMPTY */
   gw_fifo #(.WIDTH(TABLE_LOG2), .DEPTH_LOG2(TABLE_LOG2)) read_queue (
     .clk(clk), .rst(rst),
     .wr_valid(allocate), .wr_ready(), .wr_data(free_index),
-    .rd_valid(reads_valid), .rd_ready(read_pop), .rd_data(reads_head),
+    .rd_valid(), .rd_ready(read_pop), .rd_data(reads_head),
     .level());
 
   gw_fifo #(.WIDTH(TABLE_LOG2), .DEPTH_LOG2(TABLE_LOG2)) write_queue (
     .clk(clk), .rst(rst),
     .wr_valid(write_push), .wr_ready(), .wr_data(update_index),
-    .rd_valid(writes_valid), .rd_ready(write_pop), .rd_data(writes_head),
-    .level(writes_level));
+    .rd_valid(), .rd_ready(write_pop), .rd_data(writes_head),
+    .level());
   /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reads_count <= '0;
+      writes_count <= '0;
+    end else begin
+      reads_count <= reads_count + (TABLE_LOG2+1)'(allocate) - (TABLE_LOG2+1)'(read_pop);
+      writes_count <= writes_count + (TABLE_LOG2+1)'(write_push) - (TABLE_LOG2+1)'(write_pop);
+    end
+
+  assign reads_valid = reads_count != '0;
+  assign writes_valid = writes_count != '0;
 
   // scheduler: runs of reads, then a batch of writes once one is due
   localparam int BATCH_BITS = $clog2(BATCH + 1);
@@ -154,7 +178,7 @@ module gw_chain_table #(
   logic turn_to_write, turn_to_read;
 
   assign batch_full = batch == BATCH_BITS'(BATCH);
-  assign due = writes_level >= (TABLE_LOG2+1)'(BATCH)
+  assign due = writes_count >= (TABLE_LOG2+1)'(BATCH)
             || (writes_valid && write_age == WAIT_BITS'(BATCH_WAIT));
 
   always_comb begin
@@ -247,7 +271,7 @@ module gw_chain_table #(
       updated <= '0;
     end else
       for (int i = 0; i < ENTRIES; i++) begin
-        if (allocate && free_index == TABLE_LOG2'(i)) begin
+        if (taken[i]) begin
           valid[i] <= 1'b1;
           ready[i] <= 1'b0;
           updated[i] <= 1'b0;
@@ -275,7 +299,7 @@ module gw_chain_table #(
 
   always_comb
     for (int i = 0; i < ENTRIES; i++) begin
-      taken[i] = allocate && free_index == TABLE_LOG2'(i);
+      taken[i] = allocate && free_first[i];
       touched[i] = taken[i] || (lookup_valid && match[i]);
       released[i] = last_left && release_index == TABLE_LOG2'(i);
       issued[i] = write_pop && writes_head == TABLE_LOG2'(i);
@@ -304,7 +328,7 @@ module gw_chain_table #(
 
   always_ff @(posedge clk)
     for (int i = 0; i < ENTRIES; i++)
-      if (allocate && free_index == TABLE_LOG2'(i))
+      if (taken[i])
         address[i] <= lookup_address;
 
   logic [TABLE_LOG2:0] free_total;

@@ -71,9 +71,11 @@ module gw_sram_port #(
   // drive_q is half a cycle with no logic in it.
   logic drive_fall;
 
-  always_ff @(negedge clk or posedge rst)
-    if (rst) drive_fall <= 1'b0;
-    else drive_fall <= drive_q;
+  // no reset here, because drive_q clears with the reset and reaches this
+  // flop at the next falling edge, while a reset on this flop would be a
+  // half-cycle recovery path from every reset copy
+  always_ff @(negedge clk)
+    drive_fall <= drive_q;
 
   logic [35:0] dq_out, dq_in;
 
