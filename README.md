@@ -57,7 +57,7 @@ known-issues list.
 | Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,683 LUT4 + 4,021 CCU2C (43,725 LUTs against the 52,700 estimate), 1,734 DPR16X4, 35,925 FF, 164 of 208 DP16KD, no multipliers; placed 57,591 of 83,640 TRELLIS_COMB | `make synth`, `runs/pnr-04-retimed-chain`, commit 516846d |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | best of seeds 1 to 4: chain_clk 77.0 MHz, scan_clk 68.1, tx_clk 119.0; host_clk and all four receive clocks met on every seed; every clock crossing within its bound on seeds 2 to 4; hold unchecked (not reported by nextpnr) | `runs/pnr-04-retimed-chain`, commit 516846d (earlier: `runs/pnr-03-reset-copies`, `runs/pnr-02-first-full`) |
-| Out-of-context unit timing | a third faster than each clock | met except the chaining unit | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz; chaining unit 96.4 MHz against 120 (meets its own 90) | unit documents, `doc/chain.rst` |
+| Out-of-context unit timing | a third faster than each clock | met | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 16 of 16 pass, no listed miss | `make sim`, commit a0d4b73 |
 | CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 14 min 0 s | `.ci/run` on commit c96834e |
@@ -94,11 +94,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    the 300 s limit with millions of states left to prove. The model leaves out
    stamps and uses two lanes, two entries and two-cycle latencies
    (`runs/model-pipeline.rst`).
-4. **Chaining unit timing and size.** The unit reaches 96.4 MHz out of context
-   against the 120 MHz target (the loop from the rule in C2 back to the next
-   hit on the same key), uses 5,970 LUT4 against its 4,680 budget and 11 block
-   RAMs against about 10. In the whole device it reaches 57.5 to 77.0 MHz
-   (`runs/pnr-04-retimed-chain`, commit 516846d).
+4. **Chaining unit size.** The unit reaches 128.3 MHz out of context against
+   120 MHz (commit 685d519) but uses 6,301 LUT4 against its 4,680 estimate and
+   11 block RAMs against about 10. Its worst paths keep about 0.5 ns of
+   margin. The two-deep forward of repeated gap-table writes is exercised only
+   by the unit testbench's normal table loads.
 5. **Whole-device timing.** chain_clk reaches 77.0 MHz against 90, scan_clk
    68.1 against 80 and tx_clk 119.0 against 125 on the best seed of
    `runs/pnr-04-retimed-chain` (commit 516846d). The critical paths are the
