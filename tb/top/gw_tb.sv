@@ -268,9 +268,18 @@ module gw_tb #(
 
   // tables
   logic [31:0] image [0:TABLE_WORDS - 1];
-  int table_base [1:5] = '{0, 2048, 6144, 14336, 22528};
+  int table_base [1:5] = '{0, 2048, 6144, 14336, 30720};
   int table_size [1:5] = '{2048, 4096, 8192, 16384, 8192};
   string table_files [1:5] = '{"bitmap.hex", "bucket.hex", "meta.hex", "bytes.hex", "gap.hex"};
+
+  // the tables share one image, so an overlap would load one over another
+  initial begin
+    for (int id = 2; id <= 5; id++)
+      if (table_base[id] != table_base[id - 1] + table_size[id - 1])
+        $fatal(1, "table %0d starts at %0d, not where table %0d ends", id, table_base[id], id - 1);
+    if (table_base[5] + table_size[5] != TABLE_WORDS)
+      $fatal(1, "the tables fill %0d words of the %0d-word image", table_base[5] + table_size[5], TABLE_WORDS);
+  end
 
   task automatic wait_status_clear(input int bit_index);
     logic [31:0] status;
