@@ -29,8 +29,9 @@ A lane works in these steps:
    their causes, and the match with the lowest hit index.
 4. The oldest frame is decided when its info and its copy are both in and it
    is not chained, both DONE beats are in, its deadline has passed, or the
-   session has ended. The verdict, the counts, the pulses to the flow tracker
-   and the report job are all produced in that cycle.
+   session has ended. The verdict and the report job are produced in that
+   cycle, and the transmit queue entry, the counts and the pulses to the flow
+   tracker in the next.
 5. Decided frames that were stored go to the transmit queue in arrival order.
    The reader streams a forwarded frame to ``tx_*`` and releases a dropped
    one at once.
@@ -169,7 +170,10 @@ is late. When no frame is waiting, a beat whose seq is not past the last
 decided frame is late. Each beat is classified in the cycle before it is
 taken, and a take or a verdict voids the class, so a lane takes a result at
 most every other scan clock. Results also wait in any cycle in which the
-oldest frame can be decided.
+oldest frame can be decided. The oldest frame is held in flip-flops, and in
+the cycle after a verdict no frame is waiting while the next one is copied in,
+so a beat compared in that cycle waits for the next comparison unless it is
+late.
 
 A late DONE is discarded. A late MATCH still blocks the flow of its frame,
 unless that frame was already dropped as blocked or matched, or the lane's
@@ -211,26 +215,31 @@ another seq is dropped. The record of a frame is written in three cycles while
 its info is taken, and the reads follow in the same word order, so a late job
 that races the write of a newer frame to the same record sees the newer seq.
 ``report_ready`` held low stops the verdicts of a lane once it has a job
-waiting.
+waiting. A report counts as sent in the cycle after its handshake, and
+``report_valid`` is low in that cycle, so ``report_ready`` drives a single
+flip-flop. A unit offers at most one report every second scan clock, which is
+the rate at which the host bus serves it.
 
 Resources and timing
 --------------------
 
 ``make -C tb/unit/verdict ooc`` synthesizes the unit alone with
 ``synth_ecp5`` and places and routes it with ``nextpnr-ecp5
---out-of-context`` on seed 1 at 107 MHz, a third above scan_clk.
+--out-of-context`` on seed 1 at 107 MHz, a third above scan_clk. Seeds 2
+and 3 were placed from the same netlist with the same options.
 
-================================ ===============
-Figure                           Result
-================================ ===============
-LUT4 cells (synthesis)           1,714
-Carry cells (``CCU2C``)          170
-Distributed RAM (``DPR16X4``)    82
-Flip-flops                       1,132
-Block RAM (DP16KD)               5
-Logic cells (nextpnr COMB)       2,664
-Fmax                             123.9 MHz
-================================ ===============
+================================ ================ ================
+Figure                           Before           Now
+================================ ================ ================
+LUT4 cells (synthesis)           1,714            1,802
+Carry cells (``CCU2C``)          170              164
+Distributed RAM (``DPR16X4``)    82               82
+Flip-flops                       1,132            1,363
+Block RAM (DP16KD)               5                5
+Logic cells (nextpnr COMB)       2,664            2,732
+Fmax, seed 1                     123.9 MHz        147.1 MHz
+Fmax, seeds 2 and 3              120.1, 114.5 MHz 142.7, 147.7 MHz
+================================ ================ ================
 
 The block RAMs are two frame buffers of 2,048 x 18 per lane and one 512 x 36
 block of flow records for both lanes. The logic is about 1.8 times the 1,500-LUT
@@ -238,8 +247,8 @@ estimate. The parts that the estimate did not foresee are the slot compare of
 the waiting frames, the late-match path with its records and history, the
 ordered 16-bit seq compares of both result streams, and about 50 LUTs per
 block RAM that Yosys adds to give a read in the same cycle as a write the old
-data. The longest path runs from the waiting queue through the flag mark to
-the result classification.
+data. The longest path now runs from the result classification through the
+pick between the units to the enables of the gathered match.
 
 The first version took each result in the cycle it was compared with the
 waiting frame and kept the waiting frames in flip-flops. It routed at
@@ -247,6 +256,46 @@ waiting frame and kept the waiting frames in flip-flops. It routed at
 in one cycle. Classifying each beat a cycle ahead, and keeping the frame info
 in distributed RAM with only the slots in flip-flops, brought it to 123.9 MHz
 and from 3,712 to 2,664 logic cells.
+
+In the whole device that version met only 60.9 to 68.1 MHz in scan_clk, and
+the worst path of every seed ran through the verdict signal (``decide``) of a
+lane. It was formed from the distributed RAM reads at the heads of the frame
+info and outcome queues, and it drove the enables of the report job flops,
+which placement pulls toward the report FIFO of the host bus, with 2.2 ns of
+logic and up to 14.3 ns of routing. The lane is now arranged as follows:
+
+* The heads of the frame info, outcome and transmit queues are copies in
+  flip-flops (``gw_verdict_fifo``), and the queues test full and empty by
+  pointer compares. A copy is empty for the cycle after each pop.
+* While a lane holds no job, its job flops load the oldest frame's values,
+  or the picked late match when no frame can be decided, in every cycle.
+  ``decide`` or a late match only sets ``job_valid``.
+* The transmit queue write, the block and flag pulses and the count strobes
+  are registered in every cycle and applied in the cycle after a verdict. The
+  gathered results are cleared in that cycle as well.
+* ``scan_active`` is registered once in each unit, under the unit's reset,
+  and the lanes and the report block use that copy. The unit therefore sees
+  a session start or end one scan clock after the router.
+
+``decide`` is now formed from flip-flops through four logic cells and drives
+18 cell inputs, against ten cells with a RAM read and 65 or 73 inputs
+before. ``tb/unit/verdict/decide_cone.py``, given the ``gw_verdict.json``
+written by the ``ooc`` target, fails when ``decide`` reads a RAM or drives
+more than 24 inputs. The earlier netlist fails it on both counts.
+
+The costs are 231 flip-flops and one scan clock between a verdict and the
+first transmitted word. The first word of a frame decided by the default
+deadline leaves 105 clocks after the frame's last byte, against 104 before
+and within the 108 that the testbench allows.
+
+A whole-device place and route of the design with the first three of these
+changes (seeds 1, 3 and 4, same options as before) reached 74.9, 69.9 and
+71.1 MHz in scan_clk. The worst paths of seeds 1 and 3 lie in the parser and
+the verifier. That of seed 4 ran from the router's ``scan_active`` flop
+(4.45 ns of routing) through the frame's ready test to the take of a result
+and the enables of the gathered match, with 2.0 ns of logic and 12.0 ns of
+routing. The retimed copy of ``scan_active`` removes that net from the path,
+but the whole device has not been placed again since.
 
 Verification
 ------------

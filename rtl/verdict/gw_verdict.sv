@@ -39,6 +39,15 @@ module gw_verdict #(
     if (rst) now <= '0;
     else now <= now + 1'b1;
 
+  // The session flag is retimed here because it comes from the router across
+  // the die and feeds the verdict and result paths. The unit's own reset keeps
+  // the copies of the two units apart.
+  logic session;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) session <= 1'b0;
+    else session <= scan_active;
+
   logic [1:0]       info_want;
   logic [1:0]       store_ready;
   logic [1:0]       job_valid;
@@ -71,7 +80,7 @@ module gw_verdict #(
       .clk             (clk),
       .rst             (rst),
       .now             (now),
-      .scan_active     (scan_active),
+      .scan_active     (session),
       .flag_policy     (flag_policy[lane]),
       .deadline        (deadline),
       .copy_valid      (copy_valid[lane]),
@@ -116,7 +125,7 @@ module gw_verdict #(
   gw_verdict_report #(.PAIR(PAIR)) reports (
     .clk             (clk),
     .rst             (rst),
-    .scan_active     (scan_active),
+    .scan_active     (session),
     .info_want       (info_want),
     .store_ready     (store_ready),
     .info            (info),

@@ -124,7 +124,7 @@ module gw_verdict_lane (
   logic                 outcome_stored;
   logic [BUFFER_LOG2:0] outcome_end;
 
-  gw_fifo #(.WIDTH(16 + 1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(PENDING_LOG2)) outcomes (
+  gw_verdict_fifo #(.WIDTH(16 + 1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(PENDING_LOG2)) outcomes (
     .clk     (clk),
     .rst     (rst),
     .wr_valid(copy_fire && copy_beat.last),
@@ -132,8 +132,7 @@ module gw_verdict_lane (
     .wr_data ({now, !abort_now, write_word ? wr_ptr + 1'b1 : wr_ptr}),
     .rd_valid(outcome_valid),
     .rd_ready(outcome_pop),
-    .rd_data ({outcome_time, outcome_stored, outcome_end}),
-    .level   ()
+    .rd_data ({outcome_time, outcome_stored, outcome_end})
   );
 
   // frame info awaiting a verdict; the slots are also kept in flops for the compare
@@ -144,6 +143,7 @@ module gw_verdict_lane (
   logic [PENDING-1:0]       pending_blocked;
   logic [PENDING-1:0]       pending_flagged;
   logic                     info_space;
+  logic                     info_waiting;
   logic                     info_present;
   logic                     info_fire;
   logic                     decide;
@@ -152,8 +152,8 @@ module gw_verdict_lane (
 
   assign head = info_rd[PENDING_LOG2-1:0];
   assign tail = info_wr[PENDING_LOG2-1:0];
-  assign info_space = (info_wr - info_rd) != PENDING[PENDING_LOG2:0];
-  assign info_present = info_wr != info_rd;
+  assign info_space = info_wr[PENDING_LOG2] == info_rd[PENDING_LOG2] || tail != head;
+  assign info_waiting = info_wr != info_rd;
   assign info_want = info_valid && info_space;
   assign info_ready = info_space && store_ready;
   assign info_fire = info_valid && info_ready;
@@ -163,6 +163,9 @@ module gw_verdict_lane (
       pending_info[tail] <= {info.slot, info.seq[15:0], info.chained, info.no_slot, info.blocked,
         info.flagged, info.fcs_bad, info.runt, info.oversize, info.truncated};
 
+  // The oldest entry is copied to flops and stays there through its verdict
+  // cycle. The copy is empty in the cycle after a verdict, so no frame is
+  // waiting then.
   logic [9:0]  head_slot;
   logic [15:0] head_seq;
   logic        head_chained;
@@ -174,8 +177,17 @@ module gw_verdict_lane (
   logic        head_oversize;
   logic        head_truncated;
 
-  assign {head_slot, head_seq, head_chained, head_no_slot, head_blocked, head_flagged,
-    head_fcs_bad, head_runt, head_oversize, head_truncated} = pending_info[head];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      info_present <= 1'b0;
+      {head_slot, head_seq, head_chained, head_no_slot, head_blocked, head_flagged,
+        head_fcs_bad, head_runt, head_oversize, head_truncated} <= '0;
+    end else begin
+      info_present <= info_present ? !decide : info_waiting;
+      if (!info_present && info_waiting)
+        {head_slot, head_seq, head_chained, head_no_slot, head_blocked, head_flagged,
+          head_fcs_bad, head_runt, head_oversize, head_truncated} <= pending_info[head];
+    end
 
   // A block or flag is applied to every frame of the slot still awaiting its
   // verdict, because the flow tracker looked those frames up before it heard of it.
@@ -207,13 +219,14 @@ module gw_verdict_lane (
 
   // deadline of the oldest frame
   logic expired;
-  logic settle;
+  logic decided;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) expired <= 1'b0;
     else expired <= outcome_valid && (now - outcome_time) >= {6'd0, deadline};
 
-  // results of the frame awaiting its verdict
+  // Results of the frame awaiting its verdict. They are cleared in the cycle
+  // after its verdict, when the head is empty and no result is taken.
   logic [1:0]  done;
   logic [7:0]  unit_causes;
   logic        match_valid;
@@ -244,6 +257,7 @@ module gw_verdict_lane (
   logic [1:0][9:0]     beat_slot;
   match_result_t [1:0] beat_match;
   logic                take;
+  logic                gather;
   logic                pick;
   logic                picked_done;
   logic [15:0]         picked_seq;
@@ -308,6 +322,7 @@ module gw_verdict_lane (
   assign res_ready[0] = take && !pick;
   assign res_ready[1] = take && pick;
   assign late_issue = take && class_late_match[pick];
+  assign gather = take && !class_sweep[pick] && !class_late[pick] && class_current[pick];
   assign picked_done = pick ? res_beat[1].kind == RESULT_DONE : res_beat[0].kind == RESULT_DONE;
   assign picked_seq = pick ? beat_seq[1] : beat_seq[0];
   assign picked_causes = pick ? beat_causes[1] : beat_causes[0];
@@ -324,11 +339,11 @@ module gw_verdict_lane (
       match_end <= '0;
     end else begin
       if (take) turn <= !pick;
-      if (decide) begin
+      if (decided) begin
         done <= '0;
         unit_causes <= '0;
         match_valid <= 1'b0;
-      end else if (take && !class_sweep[pick] && !class_late[pick] && class_current[pick]) begin
+      end else if (gather) begin
         if (picked_done) begin
           done[pick] <= 1'b1;
           unit_causes <= unit_causes | picked_causes;
@@ -409,15 +424,54 @@ module gw_verdict_lane (
     || ((flagged || unscanned) && flag_policy);
   assign ready_now = !head_chained || both_done || expired || discard;
   assign decide_possible = info_present && outcome_valid && ready_now;
-  assign decide = decide_possible && !settle && !late_block_valid && job_free
-    && (!outcome_stored || tx_push_ready);
+  assign decide = decide_possible && job_free && (!outcome_stored || tx_push_ready);
   assign outcome_pop = decide;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) settle <= 1'b0;
-    else settle <= decide;
+  // The verdict's effects are registered every cycle and applied in the next,
+  // when decided is set, to keep decide off their enables. The transmit queue
+  // cannot fill meanwhile, because nothing else writes it.
+  logic                 verdict_stored;
+  logic                 verdict_forward;
+  logic [BUFFER_LOG2:0] verdict_end;
+  logic                 verdict_block;
+  logic                 verdict_flag;
+  logic [9:0]           verdict_slot;
+  logic [8:0]           verdict_counts;
 
-  // report jobs
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      decided <= 1'b0;
+      verdict_stored <= 1'b0;
+      verdict_forward <= 1'b0;
+      verdict_end <= '0;
+      verdict_block <= 1'b0;
+      verdict_flag <= 1'b0;
+      verdict_slot <= '0;
+      verdict_counts <= '0;
+    end else begin
+      decided <= decide;
+      verdict_stored <= outcome_stored;
+      verdict_forward <= !drop;
+      verdict_end <= outcome_end;
+      verdict_block <= event_now && !head_no_slot && scan_active;
+      verdict_flag <= causes != '0 && !head_no_slot && scan_active;
+      verdict_slot <= head_slot;
+      verdict_counts[0] <= 1'b1;
+      verdict_counts[1] <= head_fcs_bad;
+      verdict_counts[2] <= head_runt;
+      verdict_counts[3] <= head_oversize;
+      verdict_counts[4] <= head_truncated;
+      verdict_counts[5] <= !error && (was_blocked || match_valid);
+      verdict_counts[6] <= !error && !was_blocked && !match_valid && flagged
+        && (flag_policy || !outcome_stored);
+      verdict_counts[7] <= !error && !was_blocked && !match_valid && flagged
+        && !flag_policy && outcome_stored;
+      verdict_counts[8] <= unscanned;
+    end
+
+  // Report jobs. While no job is held, the job flops follow the oldest frame,
+  // or the picked result when no frame can be decided, and decide or a late
+  // match only sets job_valid.
   assign job_free = !job_valid;
 
   always_ff @(posedge clk or posedge rst)
@@ -433,8 +487,8 @@ module gw_verdict_lane (
       job_causes <= '0;
     end else begin
       if (job_ready) job_valid <= 1'b0;
-      if (decide && (event_now || flagged)) begin
-        job_valid <= 1'b1;
+      if ((decide && (event_now || flagged)) || late_issue) job_valid <= 1'b1;
+      if (job_free && decide_possible) begin
         job_late <= 1'b0;
         job_event <= event_now;
         job_flag <= flagged;
@@ -443,8 +497,7 @@ module gw_verdict_lane (
         job_sig <= match_sig;
         job_end_offset <= match_end;
         job_causes <= causes;
-      end else if (late_issue) begin
-        job_valid <= 1'b1;
+      end else if (job_free) begin
         job_late <= 1'b1;
         job_event <= 1'b1;
         job_flag <= 1'b0;
@@ -456,11 +509,12 @@ module gw_verdict_lane (
       end
     end
 
-  // Blocks and flags toward the flow tracker. A late block holds the verdict
-  // back for its cycle, so one slot serves both marks.
-  assign mark_block = late_block_valid || (decide && event_now && !head_no_slot && scan_active);
-  assign mark_flag = decide && causes != '0 && !head_no_slot && scan_active;
-  assign mark_slot = late_block_valid ? late_block_slot : head_slot;
+  // Blocks and flags toward the flow tracker. A late block comes only while
+  // its lane holds the job, so it never meets a verdict and one slot serves
+  // both marks.
+  assign mark_block = late_block_valid || (decided && verdict_block);
+  assign mark_flag = decided && verdict_flag;
+  assign mark_slot = late_block_valid ? late_block_slot : verdict_slot;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -475,30 +529,21 @@ module gw_verdict_lane (
       count_strobe <= '0;
     end else begin
       block_valid <= mark_block;
+      block_slot <= mark_slot;
       flag_valid <= mark_flag;
+      flag_slot <= mark_slot;
       if (mark_block) begin
-        block_slot <= mark_slot;
         last_block_valid <= 1'b1;
         last_block_slot <= mark_slot;
       end
-      if (mark_flag) flag_slot <= mark_slot;
 
-      count_strobe <= '0;
-      if (decide) begin
+      // the head leaves only by a verdict, so its last seq is the last decided
+      if (info_present) begin
         last_valid <= 1'b1;
         last_seq <= head_seq;
-        count_strobe[0] <= 1'b1;
-        count_strobe[1] <= head_fcs_bad;
-        count_strobe[2] <= head_runt;
-        count_strobe[3] <= head_oversize;
-        count_strobe[4] <= head_truncated;
-        count_strobe[5] <= !error && (was_blocked || match_valid);
-        count_strobe[6] <= !error && !was_blocked && !match_valid && flagged
-          && (flag_policy || !outcome_stored);
-        count_strobe[7] <= !error && !was_blocked && !match_valid && flagged
-          && !flag_policy && outcome_stored;
-        count_strobe[8] <= unscanned;
       end
+
+      count_strobe <= decided ? verdict_counts : '0;
     end
 
   // the history has no reset, because a stale bit can only hold back a late event
@@ -517,16 +562,15 @@ module gw_verdict_lane (
   logic [2:0]           out_level;
   logic [18:0]          out_data;
 
-  gw_fifo #(.WIDTH(1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(FRAMES_LOG2)) tx_queue (
+  gw_verdict_fifo #(.WIDTH(1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(FRAMES_LOG2), .BYPASS(1'b1)) tx_queue (
     .clk     (clk),
     .rst     (rst),
-    .wr_valid(decide && outcome_stored),
+    .wr_valid(decided && verdict_stored),
     .wr_ready(tx_push_ready),
-    .wr_data ({!drop, outcome_end}),
+    .wr_data ({verdict_forward, verdict_end}),
     .rd_valid(tx_entry_valid),
     .rd_ready(frame_released),
-    .rd_data ({tx_entry_forward, tx_entry_end}),
-    .level   ()
+    .rd_data ({tx_entry_forward, tx_entry_end})
   );
 
   assign read_word = tx_entry_valid && tx_entry_forward

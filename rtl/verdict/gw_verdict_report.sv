@@ -115,6 +115,8 @@ module gw_verdict_report #(
   logic [63:0] hash;
   logic        pick;
   logic        finish;
+  logic        sending;
+  logic        taken;
 
   logic        late;
   logic        want_flag;
@@ -143,8 +145,8 @@ module gw_verdict_report #(
   always_comb
     case (state)
       CHECK: finish = late && !late_ok;
-      SEND_EVENT: finish = report_ready && !want_flag;
-      SEND_FLAG: finish = report_ready;
+      SEND_EVENT: finish = taken && !want_flag;
+      SEND_FLAG: finish = taken;
       default: finish = 1'b0;
     endcase
 
@@ -195,14 +197,21 @@ module gw_verdict_report #(
           end
         end
         SEND_EVENT:
-          if (report_ready && want_flag) state <= SEND_FLAG;
-          else if (report_ready) state <= IDLE;
+          if (taken && want_flag) state <= SEND_FLAG;
+          else if (taken) state <= IDLE;
         default:
-          if (report_ready) state <= IDLE;
+          if (taken) state <= IDLE;
       endcase
     end
 
-  assign report_valid = state == SEND_EVENT || state == SEND_FLAG;
+  // A report is counted as sent in the cycle after the handshake, with valid
+  // low meanwhile, so report_ready drives only the taken flop.
+  assign sending = state == SEND_EVENT || state == SEND_FLAG;
+  assign report_valid = sending && !taken;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) taken <= 1'b0;
+    else taken <= report_valid && report_ready;
 
   always_comb begin
     report = '0;

@@ -27,6 +27,7 @@ sim-icarus:
 ooc:
 	mkdir -p $(OUT)
 	yosys -q -l $(OUT)/synth.log -p "read_slang $(RTL) --top gw_verdict; synth_ecp5 -top gw_verdict -json $(OUT)/gw_verdict.json; tee -o $(OUT)/synth_stat.txt stat"
+	python3 $(CURDIR)/decide_cone.py $(OUT)/gw_verdict.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
 	  --json $(OUT)/gw_verdict.json --pre-pack $(CURDIR)/ooc_clocks.py \
 	  --report $(OUT)/pnr_report.json -l $(OUT)/pnr.log
