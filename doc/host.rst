@@ -327,17 +327,21 @@ Resets of the host bus
 
 A host reset returns the SPI slave, the registers, the table port, the event
 queue, the flag bits and the counters to their reset values. The flag words are
-cleared one per host clock in the first 128 clocks after the reset. Reads of
-them return zero meanwhile, and reports wait. A transaction may start in the
-first host clock after the reset ends.
+cleared at once by a flag per word, which the reset clears and the first write
+of the word sets; a word without its flag reads as zero. A transaction may
+start in the first host clock after the reset ends.
 
 The host bus takes no transfer from a domain in reset. report_ready stays low
 while the host domain is in reset and for five scan clocks after it. It is
 also low from two scan clocks after a scan reset starts until two scan clocks
-after it ends, and a verdict unit in reset offers nothing before that. Reports taken before a scan reset
-are kept and still reach the queue, the flag bits and the counters, because the
-write side of their FIFO belongs to the host bus. Table beats into a domain in
-reset are reported as described under `Table port`_.
+after it ends, and a verdict unit in reset offers nothing before that.
+report_drop, the host reset synchronized into scan_clk, is high from two scan
+clocks after a host reset starts until two scan clocks after it ends, and the
+verdict units drop the reports they make meanwhile instead of holding their
+frames for the length of the reset. Reports taken before a scan reset are kept
+and still reach the queue, the flag bits and the counters, because the write
+side of their FIFO belongs to the host bus. Table beats into a domain in reset
+are reported as described under `Table port`_.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -351,6 +355,7 @@ scan_rst, chain_rst, tx_rst various      host_clk     gw_sync, reset value one
 host_rst                    host_clk     scan, chain, gw_reset_sync, asserted at once,
                                          tx           released on the third edge
 scan_rst as a level         scan_clk     scan_clk     gw_sync, for report_ready
+host_rst as a level         host_clk     scan_clk     gw_sync, report_drop
 settings bundle, 47 bits    host_clk     scan_clk     two-phase handshake, request
                                                       and acknowledge through gw_sync
 table_write_t, 50 bits      host_clk     scan, chain  gw_async_fifo, 16 words

@@ -466,9 +466,11 @@ order is free. Each row names the document that settles it.
    * - A reset of one domain while its neighbour sends
      - No port accepts a transfer while the logic behind it is in reset.
        Hit and result FIFOs of the router are held while no session runs, so
-       the verifiers never wait on a chain domain in reset. Reports wait
-       while the host domain is in reset and for five scan clocks after it.
-       Reports taken before a scan reset still reach the host. Table beats
+       the verifiers never wait on a chain domain in reset. No report is
+       taken while the host domain is in reset and for five scan clocks after
+       it; the verdict units drop the reports they make while the host
+       domain is in reset, like the events queued when it starts. Reports
+       taken before a scan reset still reach the host. Table beats
        sent towards a domain in reset set TABLE_STATUS.LOST. The transmit
        side of a MAC counts the frames that a tx reset loses. What each
        domain reset does to the traffic is given in the specification.

@@ -613,7 +613,9 @@ chain_clk       The session ends. The chaining units, the chain side of the
                 pass their deadline and are flagged with STATE_DISCARD.
 host_clk        The SPI slave, registers, table loader, event queue, sticky
                 bits and counters return to their reset values, which clears
-                SCAN_ENABLE and so ends the session. Tables are kept.
+                SCAN_ENABLE and so ends the session. Tables are kept. Event
+                and flag reports made while the host domain is in reset are
+                dropped, and the frames they belong to are not held.
 =============== ================================================================
 
 A receive clock that stops for 64 scan clocks, or in-band status that reports

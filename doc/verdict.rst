@@ -215,7 +215,8 @@ another seq is dropped. The record of a frame is written in three cycles while
 its info is taken, and the reads follow in the same word order, so a late job
 that races the write of a newer frame to the same record sees the newer seq.
 ``report_ready`` held low stops the verdicts of a lane once it has a job
-waiting. A report counts as sent in the cycle after its handshake, and
+waiting. While ``report_drop`` is high (the host bus is in reset) the block
+drops each report instead of offering it, so the lane goes on deciding. A report counts as sent in the cycle after its handshake, and
 ``report_valid`` is low in that cycle, so ``report_ready`` drives a single
 flip-flop. A unit offers at most one report every second scan clock, which is
 the rate at which the host bus serves it.

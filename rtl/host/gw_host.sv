@@ -18,6 +18,7 @@ module gw_host (
   output logic [3:0] reset_request,
 
   input  logic [1:0] report_valid, output logic [1:0] report_ready, input gw_pkg::report_t [1:0] report,
+  output logic report_drop,
 
   input  logic [36:0] scan_strobe,
   input  logic [7:0] tx_strobe,
@@ -48,6 +49,9 @@ module gw_host (
   gw_reset_sync reset_tx (.clk(tx_clk), .rst_in(host_rst), .rst_out(host_rst_tx));
 
   assign settings_rst = scan_rst || host_rst_scan;
+
+  // reports made while the host bus is in reset are dropped by their senders
+  gw_sync sync_host_down (.clk(scan_clk), .rst(scan_rst), .d(host_rst), .q(report_drop));
 
   // spi
   logic        write_valid, fetch_valid, fetch_done, commit_valid, selected;
@@ -166,7 +170,7 @@ module gw_host (
     .clear_valid(flag_clear), .clear_word(flag_word), .clear_mask(write_data),
     .read_valid(flag_read), .read_word(flag_word),
     .read_done(flag_done), .read_data(flag_data),
-    .flag_words(flag_words), .clearing());
+    .flag_words(flag_words));
 
   // counters
   logic [15:0] chain_used;

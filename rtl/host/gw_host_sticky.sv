@@ -16,52 +16,47 @@ module gw_host_sticky (
   output logic        read_done,
   output logic [31:0] read_data,
 
-  output logic [7:0]  flag_words,
-  output logic        clearing
+  output logic [7:0]  flag_words
 );
 
   // host accesses take the slot, flag reports wait
-  assign set_ready = !clearing && !clear_valid && !read_valid;
+  assign set_ready = !clear_valid && !read_valid;
 
-  // stage a, one access per clock. After reset every word is cleared in
-  // turn, and reads return zero meanwhile.
-  logic [6:0]  clear_pointer;
+  // stage a, one access per clock
   logic [6:0]  select_word;
-  logic        b_write, b_set, b_read, b_zero;
+  logic        b_write, b_set, b_read;
   logic [6:0]  b_word;
   logic [31:0] b_mask;
 
   always_comb begin
-    if (clearing) select_word = clear_pointer;
-    else if (read_valid) select_word = read_word;
+    if (read_valid) select_word = read_word;
     else if (clear_valid) select_word = clear_word;
     else select_word = {set_lane, set_slot[9:5]};
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      clearing <= 1'b1;
-      clear_pointer <= '0;
       b_write <= 1'b0;
       b_set <= 1'b0;
       b_read <= 1'b0;
-      b_zero <= 1'b0;
       b_word <= '0;
       b_mask <= '0;
     end else begin
-      if (clearing) begin
-        clear_pointer <= clear_pointer + 1'b1;
-        if (clear_pointer == 7'd127) clearing <= 1'b0;
-      end
       b_set <= set_valid && set_ready;
-      b_write <= clearing || (set_valid && set_ready) || (clear_valid && !read_valid);
+      b_write <= (set_valid && set_ready) || (clear_valid && !read_valid);
       b_read <= read_valid;
-      b_zero <= clearing;
       b_word <= select_word;
-      if (clearing) b_mask <= '1;
-      else if (clear_valid) b_mask <= clear_mask;
+      if (clear_valid) b_mask <= clear_mask;
       else b_mask <= 32'b1 << set_slot[4:0];
     end
+
+  // A reset clears a flag per word instead of the memory, so reports need
+  // not wait out a clear. A word without its flag reads as zero.
+  logic [127:0] word_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) word_valid <= '0;
+    else if (b_write) word_valid[b_word] <= 1'b1;
 
   // stage b, merge and write back
   logic [31:0] stored, old_bits, new_bits;
@@ -72,6 +67,7 @@ module gw_host_sticky (
 
   always_comb begin
     if (last_valid && last_word == b_word) old_bits = last_bits;
+    else if (!word_valid[b_word]) old_bits = '0;
     else old_bits = stored;
     if (b_set) new_bits = old_bits | b_mask;
     else new_bits = old_bits & ~b_mask;
@@ -90,10 +86,10 @@ module gw_host_sticky (
       last_valid <= b_write;
       last_word <= b_word;
       last_bits <= new_bits;
-      last_counted <= b_write && !b_zero;
+      last_counted <= b_write;
       last_was_set <= old_bits != '0;
       read_done <= b_read;
-      if (b_read) read_data <= b_zero ? '0 : old_bits;
+      if (b_read) read_data <= old_bits;
     end
 
   // stage c, words with a bit set

@@ -106,6 +106,7 @@ module gw_top #(
 
   // reports and counters
   logic [1:0] report_valid, report_ready;
+  logic       report_drop;
   report_t [1:0] report;
   logic [1:0][17:0] verdict_strobe;
   logic [36:0] scan_strobe;
@@ -166,6 +167,7 @@ module gw_top #(
       .flag_valid(flag_valid[L0 +: 2]), .flag_slot(flag_slot[L0 +: 2]),
       .sweep_done_valid(sweep_done_valid[L0 +: 2]), .sweep_done_slot(sweep_done_slot[L0 +: 2]),
       .report_valid(report_valid[pair]), .report_ready(report_ready[pair]), .report(report[pair]),
+      .report_drop,
       .count_strobe(verdict_strobe[pair]));
   end
 
@@ -218,7 +220,7 @@ module gw_top #(
     .tw_scan_valid, .tw_scan, .tw_chain_valid, .tw_chain,
     .scan_enable, .flag_policy, .idle_timeout, .block_hold, .deadline,
     .reset_request,
-    .report_valid, .report_ready, .report,
+    .report_valid, .report_ready, .report, .report_drop,
     .scan_strobe, .tx_strobe,
     .chain_strobe({8'd0, chain_stat[1], 8'd0, chain_stat[0]}),
     .link_up, .scan_active);

@@ -27,6 +27,7 @@ module gw_verdict #(
   output logic [1:0][9:0]                   sweep_done_slot,
   output logic                              report_valid,
   input  logic                              report_ready,
+  input  logic                              report_drop,
   output gw_pkg::report_t                   report,
   output logic [17:0]                       count_strobe
 );
@@ -145,6 +146,7 @@ module gw_verdict #(
     .late_block_slot (late_block_slot),
     .report_valid    (report_valid),
     .report_ready    (report_ready),
+    .report_drop     (report_drop),
     .report          (report)
   );
 

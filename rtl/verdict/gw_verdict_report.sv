@@ -26,6 +26,7 @@ module gw_verdict_report #(
 
   output logic                          report_valid,
   input  logic                          report_ready,
+  input  logic                          report_drop,
   output gw_pkg::report_t               report
 );
 
@@ -205,13 +206,15 @@ module gw_verdict_report #(
     end
 
   // A report is counted as sent in the cycle after the handshake, with valid
-  // low meanwhile, so report_ready drives only the taken flop.
+  // low meanwhile, so report_ready drives only the taken flop. While the host
+  // bus is in reset the report is dropped instead, so that the frames behind
+  // it are not held for the length of the reset.
   assign sending = state == SEND_EVENT || state == SEND_FLAG;
-  assign report_valid = sending && !taken;
+  assign report_valid = sending && !taken && !report_drop;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) taken <= 1'b0;
-    else taken <= report_valid && report_ready;
+    else taken <= sending && !taken && (report_drop || report_ready);
 
   always_comb begin
     report = '0;

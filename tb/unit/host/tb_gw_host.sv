@@ -57,6 +57,7 @@ module tb_gw_host;
   logic [31:0] chain_strobe = '0;
   logic [3:0] link_up = '0;
   logic scan_active = 0;
+  logic report_drop;
 
   gw_host dut (.*);
 
@@ -231,7 +232,7 @@ module tb_gw_host;
   int      unit_tail [0:1];
   report_t accepted [0:8191];
   int      accepted_count = 0;
-  int      scan_reset_cycles = 0, host_reset_cycles = 0;
+  int      scan_reset_cycles = 0, host_reset_cycles = 0, host_release_cycles = 0, scan_running_cycles = 0;
   realtime scan_release_time = 0;
   bit      scan_first_pending = 0;
 
@@ -240,8 +241,11 @@ module tb_gw_host;
     for (int i = 0; i < COUNTERS; i++) strobe_model[i] = 0;
   end
 
-  // a report is offered during resets too, and it must not be taken then
+  // a report is offered during resets too, and it must not be taken then;
+  // the senders are told to drop it while the host bus is in reset
   always @(posedge scan_clk) begin
+    if (host_reset_cycles > 3 && scan_running_cycles > 3) check(report_drop === 1'b1, "report_drop low during host reset");
+    if (!host_rst && host_release_cycles > 3) check(report_drop === 1'b0, "report_drop high outside a host reset");
     for (int u = 0; u < 2; u++)
       if (report_valid[u] && report_ready[u]) begin
         if (scan_reset_cycles > 2) check(0, "report taken during scan reset");
@@ -264,6 +268,8 @@ module tb_gw_host;
       end
     scan_reset_cycles = scan_rst ? scan_reset_cycles + 1 : 0;
     host_reset_cycles = host_rst ? host_reset_cycles + 1 : 0;
+    host_release_cycles = host_rst ? 0 : host_release_cycles + 1;
+    scan_running_cycles = scan_rst ? 0 : scan_running_cycles + 1;
   end
 
   task automatic offer(input int unit, input report_t item);

@@ -37,6 +37,7 @@ module tb_verdict;
   logic [1:0][9:0] sweep_done_slot;
   logic report_valid;
   logic report_ready = 1'b1;
+  logic report_drop = 1'b0;
   report_t report;
   logic [17:0] count_strobe;
 

@@ -74,13 +74,11 @@ known-issues list.
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. **Reports during a host reset.** No report is taken while the host domain
-   is in reset and for the 128 host clocks that clear the flag words after
-   it, so a verdict lane whose frame needs a report waits that long, and the
-   frames behind it with it (at least 3.8 µs for the shortest reset of 64
-   host clocks). The reset_host scenario passes, so no frame in it was held
-   past the bound. Dropping reports at the verdict side while the host bus is
-   down is the planned fix.
+1. **Counting during a host reset.** A host reset ends the session and holds
+   the counters in reset, so frames that pass unscanned during the reset
+   (5.12 µs for a RESET write) are not counted, and the flag and event
+   reports made meanwhile are dropped by the verdict units, as the
+   specification states for the host_clk reset.
 2. **Scan and chain reset boundaries.** At the end of a chain_clk reset the
    session has ended, so no hit is offered to the chaining units in their
    first clock, and at the end of a scan_clk reset the receive MACs wait for
