@@ -65,7 +65,7 @@ known-issues list.
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
-| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | not met | rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) pass with no flag; reference_rate (10,000 frames) flags one flow with QUEUE_OVERFLOW; stash_churn not built | `run_scenarios.py --set full` at commit 56ac4e7 |
+| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at 56ac4e7; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
 | Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not run | | known issues |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
@@ -123,41 +123,38 @@ Every missed target, failing test and unbuilt part, with its reason.
 9. **Clock offset at short frames.** At 200 ppm every frame below about 1,490
     bytes passes the 2 µs bound after about 2.2 ms, because the backlog
     threshold counts bytes rather than waiting time (`doc/rates.rst`).
-10. **Full-length runs.** In the full set at commit 56ac4e7, rate_hot,
-    drift_long and epochs pass with no flag. reference_rate flags one flow of
-    lane 0 with QUEUE_OVERFLOW, because router lane 0's hit FIFO to a chaining
-    unit overflows once in 10,000 frames, as the queueing figures of
-    `doc/router.rst` predict at 77% load (listed miss). stash_churn is not
-    built (design review finding 5).
-11. **Matches missed with the full table.** With the 2,048-signature table of
-    the full_table scenario the design reports 4 or 5 events per lane where
-    the model reports 7 to 13, with the table loaded over SPI in full or
-    sparse mode alike; the CI cases use smaller tables and pass. The cause is
-    under investigation (listed miss).
-12. **Coverage, gate-level smoke test and four-state run** have not been run.
+10. **Full-length runs.** rate_hot, drift_long and epochs pass with no flag
+    at commit 56ac4e7, and reference_rate and full_table at b8e0914. At
+    56ac4e7 reference_rate flagged one flow with QUEUE_OVERFLOW when router
+    lane 0's hit FIFO to a chaining unit overflowed once in 10,000 frames,
+    which the queueing figures of `doc/router.rst` allow at 77% load (about
+    3 in 10^4 hits); after the chaining unit's retiming the same run passes,
+    which shows the margin is thin rather than that the overflow cannot
+    recur. stash_churn is not built (design review finding 5).
+11. **Coverage, gate-level smoke test and four-state run** have not been run.
     Icarus ran the interleave scenario with no unknown value on any output,
     which is not the full four-state check.
-13. **Field upgrade** (offset-anchored signatures as a multiboot image beside
+12. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
-14. **Receive clock that returns at once.** If a receive clock returns within
+13. **Receive clock that returns at once.** If a receive clock returns within
     about 40 ns of being declared lost while RX_DV is low, the cut frame can
     still close with a bad FCS instead of truncated; the domain is reset as
     required. Not simulated (`doc/mac.rst`, Limitations).
-15. **Protocol rules not yet checked in RTL.** The rules that the message model
+14. **Protocol rules not yet checked in RTL.** The rules that the message model
     fixed (specification, Hit-path protocol rules) were stated after the
     parser and verdict units were written; the parser holds a closing flow's
     slot for 512 clocks instead of until its DONE beats, and the verdict unit
     blocks at the MATCH beat.
-16. **LUT use per unit above the estimates.** Verifier 7,210 LUT4 against
+15. **LUT use per unit above the estimates.** Verifier 7,210 LUT4 against
     2,400 (32-byte alignment for two lanes alone needs 2,560), host 4,109
     against 2,500, parser 4,148 against 2,500, verdict 2,664 cells against
     1,500. The whole design stays under the 52,700 total.
-17. **Parser event queues.** Block, flag and sweep-done requests to the parser
+16. **Parser event queues.** Block, flag and sweep-done requests to the parser
     are queued 16 deep per lane and lost silently beyond that.
-18. **Sessions.** Flows that span the end of a scan session restart as new
+17. **Sessions.** Flows that span the end of a scan session restart as new
     flows and are not flagged one by one; the unscanned and session counters
     show the boundary.
-19. **DEADLINE default.** The host bus resets DEADLINE to 128 scan clocks
+18. **DEADLINE default.** The host bus resets DEADLINE to 128 scan clocks
     against the 100 derived from the latency budget.
-20. **Board reset pin and sweep threshold in CI.** The board reset pin is used
+19. **Board reset pin and sweep threshold in CI.** The board reset pin is used
     only at power-up, and no CI case reuses a slot past its 768-advance sweep.
