@@ -21,6 +21,7 @@ LPF := constraints/gw_top.lpf
 .PHONY: ci lint pins-check stamp-check test-model sim synth pack pnr pnr-seeds bit model ooc release clean
 
 include tests/faults/faults.mk
+include flow/release.mk
 
 # continuous integration
 ci: pins-check stamp-check lint test-model sim synth pack faults
@@ -91,7 +92,7 @@ model:
 	model/murphi/run_model.sh messages $(BUILD)/murphi
 	model/murphi/run_model.sh pipeline $(BUILD)/murphi
 
-release: ci faults-release model pnr-seeds bit
+release: ci faults-release model coverage gate-smoke four-state pnr-seeds bit
 
 clean:
 	rm -rf $(BUILD)/*

@@ -89,7 +89,7 @@ def icarus_primitives(sources, directory):
     return [copy if path == original else path for path in sources]
 
 
-def build(simulator, directory):
+def build(simulator, directory, coverage=False):
     sources = rtl_sources()
     os.makedirs(directory, exist_ok=True)
     if simulator == "icarus":
@@ -101,6 +101,8 @@ def build(simulator, directory):
                    "--top-module", "gw_tb", f"-GCLEAR_ADDRESSES={CLEAR_ADDRESSES}",
                    "-Mdir", os.path.join(directory, "obj"), "-o", os.path.abspath(binary),
                    "--build-jobs", "8"] + sources
+        if coverage:
+            command[1:1] = ["--coverage-line"]
     else:
         binary = os.path.join(directory, "gw_tb.vvp")
         command = ["iverilog", "-g2012", "-s", "gw_tb", f"-Pgw_tb.CLEAR_ADDRESSES={CLEAR_ADDRESSES}",
@@ -180,8 +182,8 @@ def prepare(name, case, frames, work):
     return scenario_path, scenario.settings, table
 
 
-def run_one(name, case, frames, simulator, binary, build_dir, timeout):
-    work = os.path.join(build_dir, simulator, name)
+def run_one(name, case, frames, simulator, binary, build_dir, timeout, coverage=False):
+    work = os.path.join(build_dir, simulator + ("-coverage" if coverage else ""), name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(os.path.join(work, "output"))
     started = time.time()
@@ -201,6 +203,8 @@ def run_one(name, case, frames, simulator, binary, build_dir, timeout):
         command = ["vvp", "-n", binary] + plusargs
     else:
         command = [binary] + plusargs
+    if coverage:
+        command.append(f"+verilator+coverage+file+{os.path.join(work, 'coverage.dat')}")
     log_path = os.path.join(work, "output", "sim.log")
     simulated = time.time()
     with open(log_path, "w") as log:
@@ -242,7 +246,12 @@ def main(argv=None):
     parser.add_argument("--timeout", type=float, default=None,
                         help="wall seconds per simulation (900 for a CI scenario in Verilator, "
                              "14,400 otherwise)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage into its own folder, one coverage.dat per scenario")
     args = parser.parse_args(argv)
+    if args.coverage and args.simulator != "verilator":
+        print("FAIL line coverage needs verilator")
+        return 1
 
     chosen = [s for s in SCENARIOS if (args.scenario and s[0] in args.scenario)
               or (not args.scenario and args.set in s[2].split())]
@@ -252,7 +261,8 @@ def main(argv=None):
         return 1
 
     build_dir = os.path.abspath(args.build)
-    binary = build(args.simulator, os.path.join(build_dir, args.simulator, "build"))
+    variant = args.simulator + ("-coverage" if args.coverage else "")
+    binary = build(args.simulator, os.path.join(build_dir, variant, "build"), args.coverage)
     if binary is None:
         print("FAIL the simulation did not build, so no scenario ran")
         return 1
@@ -262,7 +272,7 @@ def main(argv=None):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, name, case, frames, args.simulator, binary, build_dir,
                                args.timeout or (900.0 if "ci" in sets.split() and args.simulator == "verilator"
-                                                else 14400.0))
+                                                else 14400.0), args.coverage)
                    for name, case, sets, frames in chosen]
         for future in concurrent.futures.as_completed(futures):
             name, passed, detail, simulated, total = future.result()

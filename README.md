@@ -39,6 +39,9 @@ Full-size runs are make targets outside CI:
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bit` | the bitstream of the committed seed |
 | `make model` | both Murphi models with rumur (Debian package `rumur`) |
+| `make coverage` | line coverage of the RTL over the CI scenarios (Verilator), failing below 90% |
+| `make gate-smoke` | one scenario on the synthesized netlist in Verilator |
+| `make four-state` | one scenario from power-up in Icarus, every output pin checked for an unknown value after reset |
 | `make release` | everything above from a clean checkout |
 
 `build/` is a symbolic link to a folder under `/var/cache` on the development
@@ -67,7 +70,7 @@ known-issues list.
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at 56ac4e7; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
 | Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
-| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not run | | known issues |
+| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 95.5% of RTL lines (2,763 of 2,893) over the 16 CI scenarios at commit 4600d0a; min_max_frames passes on the synthesized netlist in Verilator and from power-up in Icarus with no unknown value on any output pin in 1,092,530 checks, at commit 70f8d98 | `make coverage gate-smoke four-state`, `doc/verification.rst` |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
 ## Known issues
@@ -131,9 +134,14 @@ Every missed target, failing test and unbuilt part, with its reason.
     3 in 10^4 hits); after the chaining unit's retiming the same run passes,
     which shows the margin is thin rather than that the overflow cannot
     recur. stash_churn is not built (design review finding 5).
-11. **Coverage, gate-level smoke test and four-state run** have not been run.
-    Icarus ran the interleave scenario with no unknown value on any output,
-    which is not the full four-state check.
+11. **Limits of the release checks.** Verilator marks only statements in
+    procedural blocks, so eight RTL files have no line points, and the lines
+    left uncovered are the slot sweeps and idle timers, chain stash ways, late
+    verdict matches, drops at full queues and MAC error paths. The gate-level
+    and four-state checks each run one scenario; the netlist for simulation
+    keeps seven nets the testbench watches (93 LUT4 and 264 flip-flops more)
+    and uses a DP16KD model written from how Yosys wires the cell, whose
+    placement of 1- to 4-bit words in a row is assumed.
 12. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
 13. **Receive clock that returns at once.** If a receive clock returns within
