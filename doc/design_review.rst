@@ -147,9 +147,8 @@ Second review of the plan
      - high
      - A live sweep moves the flow's start stamp to the oldest stamp it left
        and clears entries of earlier flows.
-     - ``make stamp-check`` catches the fault ``no-start-advance``. A
-       chaining unit testbench case of a stamp wrap is written but not yet
-       committed.
+     - ``make stamp-check`` catches the fault ``no-start-advance``. Chaining
+       unit testbench case ``stamp_wrap`` (passes).
    * - R5
      - 2,048 two-fragment signatures whose first fragments all occur in one
        flow fill its 512 addresses and the 512-entry stash, so the flow is
@@ -170,9 +169,8 @@ Second review of the plan
        offset, adding one where the offset crosses a 2^18 boundary. The
        entry takes the stamp of its end and the comparison uses the start.
      - Model test ``test_epoch_boundary_inside_frame`` (passes).
-       ``make stamp-check`` catches the fault ``frame-stamp``. A chaining
-       unit testbench case of an epoch crossing is written but not yet
-       committed.
+       ``make stamp-check`` catches the fault ``frame-stamp``. Chaining unit
+       testbench case ``epoch_crossing`` (passes).
 
 Findings from the derivations and the models
 --------------------------------------------
