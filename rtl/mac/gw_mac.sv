@@ -19,6 +19,21 @@ module gw_mac #(parameter int PORT = 0) (
   localparam int RX_FIFO_LOG2 = 9;
   localparam int TX_FIFO_LOG2 = 5;
 
+  // A second level of reset copies, one per side of the MAC, so that each
+  // copy is placed beside its own flops; the one from the top level spans
+  // the pins and the fabric and failed recovery at 125 MHz. Each side is
+  // released one clock after the top-level copy.
+  logic [1:0] tx_rst_side, scan_rst_side;
+  logic       tx_rst_fifo, tx_rst_sender, scan_rst_rx, scan_rst_tx;
+
+  gw_reset_fanout #(.COPIES(2)) tx_reset_sides (
+    .clk(tx_clk), .rst_async(tx_rst), .rst_root(tx_rst), .rst(tx_rst_side));
+  gw_reset_fanout #(.COPIES(2)) scan_reset_sides (
+    .clk(scan_clk), .rst_async(scan_rst), .rst_root(scan_rst), .rst(scan_rst_side));
+
+  assign {tx_rst_sender, tx_rst_fifo} = tx_rst_side;
+  assign {scan_rst_tx, scan_rst_rx} = scan_rst_side;
+
   // receive
   logic [4:0] rx_rise, rx_fall;
   logic       rx_rst, rx_good, rx_idle, rx_drained, rx_down;
@@ -46,18 +61,18 @@ module gw_mac #(parameter int PORT = 0) (
     .rx_clk(rgmii_rxc), .status(status), .status_valid(status_valid),
     .rx_idle(rx_idle), .rx_drained(rx_drained),
     .rx_good(rx_good), .rx_rst(rx_rst),
-    .scan_clk(scan_clk), .scan_rst(scan_rst), .scan_drained(rx_rd_empty),
+    .scan_clk(scan_clk), .scan_rst(scan_rst_rx), .scan_drained(rx_rd_empty),
     .rx_down(rx_down), .link_up(link_up));
 
   gw_mac_rx_fifo #(.WIDTH($bits(rx_beat_t)), .DEPTH_LOG2(RX_FIFO_LOG2)) rx_fifo (
     .wr_clk(rgmii_rxc), .wr_rst(rx_rst),
     .wr_valid(rx_wr_valid), .wr_data(rx_wr_data), .wr_level(rx_wr_level),
-    .rd_clk(scan_clk), .rd_rst(scan_rst),
+    .rd_clk(scan_clk), .rd_rst(scan_rst_rx),
     .rd_valid(rx_rd_valid), .rd_ready(rx_rd_ready), .rd_data(rx_rd_data),
     .rd_empty(rx_rd_empty), .wr_down(rx_down));
 
   gw_mac_rx_out receive_out (
-    .scan_clk(scan_clk), .scan_rst(scan_rst), .rx_down(rx_down),
+    .scan_clk(scan_clk), .scan_rst(scan_rst_rx), .rx_down(rx_down),
     .fifo_valid(rx_rd_valid), .fifo_ready(rx_rd_ready), .fifo_data(rx_rd_data),
     .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat));
 
@@ -70,21 +85,21 @@ module gw_mac #(parameter int PORT = 0) (
   logic [4:0]            tx_rise, tx_fall;
 
   gw_mac_tx_in transmit_in (
-    .scan_clk(scan_clk), .scan_rst(scan_rst), .tx_rst(tx_rst),
+    .scan_clk(scan_clk), .scan_rst(scan_rst_tx), .tx_rst(tx_rst_fifo),
     .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_beat(tx_beat),
     .fifo_valid(tx_wr_valid), .fifo_ready(tx_wr_ready), .fifo_data(tx_wr_data),
     .retired_gray(retired_gray), .lost_gray(lost_gray));
 
   /* verilator lint_off PINCONNECTEMPTY */
   gw_async_fifo #(.WIDTH($bits(tx_beat_t)), .DEPTH_LOG2(TX_FIFO_LOG2)) tx_fifo (
-    .wr_clk(scan_clk), .wr_rst(scan_rst),
+    .wr_clk(scan_clk), .wr_rst(scan_rst_tx),
     .wr_valid(tx_wr_valid), .wr_ready(tx_wr_ready), .wr_data(tx_wr_data), .wr_level(),
-    .rd_clk(tx_clk), .rd_rst(tx_rst),
+    .rd_clk(tx_clk), .rd_rst(tx_rst_fifo),
     .rd_valid(tx_rd_valid), .rd_ready(tx_rd_ready), .rd_data(tx_rd_data));
   /* verilator lint_on PINCONNECTEMPTY */
 
   gw_mac_tx transmitter (
-    .tx_clk(tx_clk), .tx_rst(tx_rst), .scan_rst(scan_rst), .backlog_high(backlog_high),
+    .tx_clk(tx_clk), .tx_rst(tx_rst_sender), .scan_rst(scan_rst_tx), .backlog_high(backlog_high),
     .fifo_valid(tx_rd_valid), .fifo_ready(tx_rd_ready), .fifo_data(tx_rd_data),
     .rise(tx_rise), .fall(tx_fall),
     .retired_gray(retired_gray), .lost_gray(lost_gray), .tx_strobe(tx_strobe));

@@ -6,6 +6,7 @@ SEED ?= 1
 RTL := $(ROOT)/rtl/gw_pkg.sv \
        $(ROOT)/rtl/lib/gw_sync.sv \
        $(ROOT)/rtl/lib/gw_reset_sync.sv \
+       $(ROOT)/rtl/lib/gw_reset_fanout.sv \
        $(ROOT)/rtl/lib/gw_fifo.sv \
        $(ROOT)/rtl/lib/gw_async_fifo.sv \
        $(ROOT)/rtl/lib/gw_ram_sdp.sv \
