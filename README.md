@@ -59,7 +59,7 @@ known-issues list.
 | Units at full size | all units of the architecture, 4 lanes, 2,048 signatures, 4,096 fragments, 1,024 slots per lane, 2 x 1M x 36 SRAM | built | every unit in `rtl/` | commit 0c602ef |
 | Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,683 LUT4 + 4,021 CCU2C (43,725 LUTs against the 52,700 estimate), 1,734 DPR16X4, 35,925 FF, 164 of 208 DP16KD, no multipliers; placed 57,591 of 83,640 TRELLIS_COMB | `make synth`, `runs/pnr-04-retimed-chain`, commit 516846d |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
-| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | best of seeds 1 to 4: chain_clk 77.0 MHz, scan_clk 68.1, tx_clk 119.0; host_clk and all four receive clocks met on every seed; every clock crossing within its bound on seeds 2 to 4; hold unchecked (not reported by nextpnr) | `runs/pnr-04-retimed-chain`, commit 516846d (earlier: `runs/pnr-03-reset-copies`, `runs/pnr-02-first-full`) |
+| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | seed 1: chain_clk 85.7 MHz, scan_clk 79.4, tx_clk 105.1, host_clk and all four receive clocks met, every crossing within its bound; seed 2: chain_clk 88.0, scan_clk 69.2, tx_clk 116.8, phy_rxc[0] 102.5; seeds 3 and 4 did not finish routing; hold unchecked (not reported by nextpnr) | `runs/pnr-05-verdict-retimed`, commit b93e783 (earlier: `runs/pnr-04-retimed-chain`) |
 | Out-of-context unit timing | a third faster than each clock | met | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 16 of 16 pass, no listed miss | `make sim`, commit a0d4b73 |
@@ -100,15 +100,15 @@ Every missed target, failing test and unbuilt part, with its reason.
    11 block RAMs against about 10. Its worst paths keep about 0.5 ns of
    margin. The two-deep forward of repeated gap-table writes is exercised only
    by the unit testbench's normal table loads.
-5. **Whole-device timing.** chain_clk reaches 77.0 MHz against 90, scan_clk
-   68.1 against 80 and tx_clk 119.0 against 125 on the best seed of
-   `runs/pnr-04-retimed-chain` (commit 516846d). The critical paths are the
-   chaining unit's D1 address into an early-match compare and its C1 distance
-   sign, a verdict lane's decision (outcome FIFO read into a large fanout of
-   register enables) and the transmit MAC's start condition, which 70f8d98
-   registers after that run. Hold is not reported by nextpnr-ecp5 0.11.1 and
-   is unchecked. On seed 1 the scan_clk to phy_rxc[2] crossing takes 8.21 ns
-   against its 8 ns bound.
+5. **Whole-device timing.** chain_clk reaches 85.7 and 88.0 MHz against 90,
+   scan_clk 79.4 and 69.2 against 80 and tx_clk 105.1 and 116.8 against 125
+   on the two seeds of `runs/pnr-05-verdict-retimed` that finished (commit
+   b93e783); seeds 3 and 4 stayed congested in the router. The worst paths
+   are long reset and enable nets (a reset copy used as data in the verdict
+   lane, top-level tx reset copies into the MACs, a receive FIFO's block RAM
+   output, a wide register enable in chaining unit B). Hold is not reported
+   by nextpnr-ecp5 0.11.1 and is unchecked. On seed 2 a tx reset copy reaches
+   a scan_clk synchronizer in 8.34 ns against its 8 ns bound.
 6. **Split fragments (second review, R2).** A fragment split across two frames
    of a flow is never found. The fix (scanning each flow's last 31 bytes ahead
    of its next frame) needs about 56 block RAMs against 44 free. The model test
