@@ -221,8 +221,12 @@ specification or stands in the known issues.
      - At 200 ppm, frames below about 1,490 bytes pass the 2 µs bound after
        about 2.2 ms, because the backlog threshold counts bytes.
      - medium
-     - None yet. A threshold on waiting time is the planned fix.
-     - ``tools/queue_model.py drift``.
+     - ``backlog_high`` follows the lag of the oldest decided frame, its wait
+       plus the line time ahead of it from a model of the transmit line,
+       with a limit of 0.30 µs (rates, Clock offset).
+     - ``tools/queue_model.py drift`` (at most 1.86 µs at every size at
+       200 ppm). Scenario ``drift_short`` in CI (passes; fails with the
+       threshold on bytes).
    * - D6
      - A MATCH that blocks the flow on arrival drops an older frame of the
        same flow that still waits for the other unit's DONE.

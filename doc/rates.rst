@@ -173,8 +173,9 @@ Each lane is received on its link partner's clock and sent on the board
 oscillator's. With each within 100 ppm, the receive clock can run 200 ppm
 faster than the transmit clock, and a lane of back-to-back frames then gains
 200 ns of transmit lag per millisecond, whatever the frame size. The 0.5 µs
-reserve is used after 2.5 ms. While ``backlog_high`` is set the transmitter
-shortens the gap from 12 to 8 bytes, which gains 4 / (N + 20) of the line.
+reserve would be used after 2.5 ms. While ``backlog_high`` is set the
+transmitter shortens the gap from 12 to 8 bytes, which gains 4 / (N + 20) of
+the line.
 
 ============= ===================== ==========================
 Frame (bytes) Gain of the short gap Against 200 ppm
@@ -184,49 +185,70 @@ Frame (bytes) Gain of the short gap Against 200 ppm
 1,518         2,600 ppm             13 times
 ============= ===================== ==========================
 
-The short gap therefore absorbs the offset at every size once it is on. What
-fails is the threshold that turns it on. ``backlog_high`` is set while a lane
-holds more than 800 words (1,600 bytes), a count of bytes that stands for very
-different lags at different frame sizes. When frame k has been sent, the lane
-holds frame k + 1 less the 82 bytes already in the transmit FIFO, plus the
-bytes of later frames received since the last byte of k + 1. The lag of
-frame k + 1 is therefore steady where
+The short gap therefore absorbs the offset at every size once it is on, and
+the threshold that turns it on decides how much lag is left. A count of bytes
+held stands for very different lags at different frame sizes, because it
+includes the frame itself and the bytes that arrive during its verdict. A
+threshold of 800 words (1,600 bytes) lets frames below about 1,470 bytes pass
+the 2 µs bound after about 2 ms, and keeps the short gap on with no offset at
+all from 1,470 bytes up (table below).
 
-.. code-block:: text
+``backlog_high`` is therefore set on the lag of the oldest decided frame. The
+waiting time in the lane alone is not enough. The output FIFO of the lane and
+the MAC's FIFO hold up to 45 words, 0.72 µs of line time, so a frame can lag
+by that much while its first word is still read at once. With a threshold of
+50 ns on the waiting time alone the latency settles at 2.32 to 2.51 µs
+(``--rule wait --limit 100``). The lane therefore adds the line time of the
+words already handed to the MAC, which it takes from a model of the line
+(verdict unit, Backlog). The lag is counted in sixteenths of a byte time, 25
+to a scan clock, which is exact because tx_clk and scan_clk come from the
+same oscillator.
 
-   N - 82 + r_N (T - 0.16 µs) = 1,600 bytes,   r_N = 125 N / (N + 20) bytes/µs
+The limit is 600 sixteenths, 0.30 µs. The estimate is held at the limit, and
+the short gap takes 32 ns off per frame, so it overshoots by at most that
+much.
+The model runs ahead of the MAC by the four words and the clock crossing that
+the MAC waits for before it starts a frame, and this lead cancels against the
+same wait of a frame on an idle line. It grows only when the MAC waits for a
+frame that the model has already started, by at most 0.1 µs, and the lag can
+exceed the estimate by that much.
+That gives at most 0.30 + 0.03 + 0.10 = 0.43 µs against the 0.5 µs reserve.
+With no offset the estimate stays below 62 ns, so the limit leaves the short
+gap off. It can be set for a frame or two when a frame waits behind an
+earlier one that was held to its deadline.
 
-with T the time from the last byte of frame k + 1 to the end of frame k. The
-forwarding latency is then about 0.51 µs + (1,682 - N) x 8.1 ns, which reaches
-2 µs at N = 1,498. The drift simulation confirms it. It plays one lane with
-the receive clock 200 ppm fast and the verdict at the deadline, the transmit
-FIFO of 41 beats and the short gap, for 15 ms (120 ms at 64 bytes), with
-``tools/queue_model.py drift --size N --ms 15`` (``--verdict-ns 600`` for the
-faster verdicts below).
+The drift simulation plays one lane with the receive clock 200 ppm fast and
+every verdict at the deadline, steps the lane's reader, its line model and the
+MAC one scan clock at a time, and runs for 15 ms (120 ms at 64 bytes) with
+``tools/queue_model.py drift --size N --ms 15``, ``--rule words`` for the
+threshold on bytes held. Latency counts from the last received bit to the
+first transmitted bit and is 1.61 µs without lag in this model.
 
-============= ======================== =================== =====================
-Frame (bytes) 2 µs bound passed after  backlog_high first  Steady latency
-============= ======================== =================== =====================
-64            2.19 ms                  79.4 ms             17.4 µs
-1,300         2.21 ms                  10.0 ms             3.53 µs
-1,400         2.21 ms                  6.01 ms             2.73 µs
-1,450         2.21 ms                  4.01 ms             2.35 µs
-1,470         never                    0.01 ms             1.56 µs
-1,518         never                    0.01 ms             1.56 µs
-============= ======================== =================== =====================
+============= ================= ========== ================= ==========
+Frame         800 words held               Lag limit 0.30 µs
+------------- ---------------------------- ----------------------------
+(bytes)       2 µs bound passed Highest    Short gap first   Highest
+              after             latency    on after          latency
+============= ================= ========== ================= ==========
+64            1.94 ms           4.61 µs    1.20 ms           1.85 µs
+64, 120 ms    1.94 ms           17.47 µs   1.20 ms           1.85 µs
+594           1.96 ms           4.61 µs    1.22 ms           1.86 µs
+1,300         1.99 ms           3.59 µs    1.28 ms           1.86 µs
+1,400         1.99 ms           2.79 µs    1.26 ms           1.86 µs
+1,450         1.99 ms           2.39 µs    1.26 ms           1.86 µs
+1,470         never             1.61 µs    1.24 ms           1.86 µs
+1,518         never             1.61 µs    1.26 ms           1.86 µs
+============= ================= ========== ================= ==========
 
-With a verdict latency of 0.6 µs instead of the full deadline, 1,518-byte
-frames settle at 1.80 µs and 1,490-byte frames at 2.02 µs. The verdict unit's
-own statement that short frames can pass the bound before the threshold is
-reached is therefore correct, and it holds for every frame below about
-1,490 bytes, not only for short ones. At 64 bytes the threshold holds 25
-frames, 16.8 µs of line time, and the latency settles at 17.4 µs, not the
-12 µs that the verdict document gives. A threshold on
-the time that the oldest decided frame has waited for the transmitter, rather
-than on bytes held, would hold the lag below the reserve at every size. The
-table also shows that at the full deadline, frames of 1,470 bytes and more
-set ``backlog_high`` with no offset at all, so the transmitter then sends
-8-byte gaps continuously.
+With 800 words, the latency at 64 and 594 bytes still grows at 15 ms. At 64
+bytes the threshold is first reached after 78.7 ms, when the lane holds 25
+frames, and the latency settles at 17.5 µs. With the lag limit, 86 or 87
+short gaps in 15 ms hold every size at 1.82 to 1.86 µs. With no offset
+(``--ppm 0``) the lag limit gives no short gap at 64, 594 and 1,518 bytes,
+where 800 words gave 502 of 1,258 gaps at 1,470 bytes and 827 of 1,219 at
+1,518. A verdict latency of 0.6 µs (``--verdict-ns 600``) gives 1.20 µs at 64
+and 1,518 bytes with the lag limit, against 2.07 µs at 1,490 bytes with 800
+words.
 
 The analysis takes the link partner's gap as 12 bytes. A partner or a
 repeater that delivers shorter gaps (802.3 lets a receiver see 8) adds a
@@ -738,8 +760,9 @@ customer's figure is kept and the arithmetic is recorded here.
        slack in the later stages
    * - Transmit lag covered by ``backlog_high``
      - the flag is set before the lag passes the reserve (verdict unit)
-     - only for frames of about 1,490 bytes and more. 800 words of 64-byte
-       frames are 25 frames or 16.8 µs of line time, not 12 µs.
+     - with the threshold on bytes held, only for frames of about 1,490 bytes
+       and more; the lag limit of the Clock offset section covers every
+       size.
    * - Chaining queue
      - the lane FIFOs, M/D/1 tail 1.65^-n (hit router)
      - the in-flight table and in-order queue hold the waiting hits, and the

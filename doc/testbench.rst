@@ -310,6 +310,11 @@ reset_host         CI      host reset in mid-traffic, an SPI access in the
 drift              CI      receive clocks at +100 ppm and the oscillator at
                            -100 ppm with 1,518-byte frames back to back
                            (review finding 7)
+drift_short        CI      the same offsets with 64-byte frames on port 0 and
+                           594-byte frames on port 2 back to back for 7 ms.
+                           A threshold on bytes held passes the 2 µs bound
+                           after 5.3 and 6.3 ms, and the lag limit holds the
+                           lanes to 1.11 and 0.99 µs
 dense_anchors      CI      runs of consecutive failing anchors, short ones
                            absorbed, a full payload flagged with
                            QUEUE_OVERFLOW (review finding 8)
@@ -332,14 +337,21 @@ drift_long         full    1,600 full-size frames at ±100 ppm
 
 Cases that the reference model generates keep their ``gwmodel`` profiles. The
 testbench's own cases are written by ``tb/top/cases.py``, whose first output
-line names it, and can be rewritten with ``python3 tb/top/cases.py``.
+line names it, and can be rewritten with ``python3 tb/top/cases.py``. A case
+whose row in the scenario runner gives a frame count (drift_short and the
+long runs) is generated from its ``seed.txt`` in the run folder, so only its
+seed, scenario and signatures are committed.
 
 Limits
 ------
 
-* The EHXPLLL model rounds its half periods to 1 ps, so an oscillator offset
-  smaller than 125 ppm does not reach tx_clk. The drift scenario measures
-  tx_clk and fails while its -100 ppm is lost.
+* The EHXPLLL model derives its half periods from the measured input period,
+  4,000.4 ps for tx_clk at -100 ppm. Rounded to 1 ps they would lose any
+  oscillator offset below 125 ppm, so the primitive models are compiled with
+  a time precision of 1 fs. Both drift scenarios split their 200 ppm into
+  +100 ppm on the receive clocks and -100 ppm on the oscillator, measure
+  tx_clk (8,000.8 ps in Verilator) and fail if the offset is lost. The PLL
+  model alone gives the same period in Icarus.
 * The SRAM models wipe their contents at every clear request in place of the
   2^20 - 2^14 addresses that the shortened clear does not write.
 * The sparse table load relies on memories that start at zero. The full load
@@ -366,9 +378,9 @@ Run                               Simulated time        Wall time
 Verilator build                                         45 s
 Icarus build                                            5 s
 One CI scenario, Verilator        2.6 to 4.5 ms         15 to 80 s
-CI set, Verilator                 16 scenarios          about 70 s after the
-                                                        build
-One scenario, Icarus              2.6 ms (interleave)   about 16 min
+CI set, Verilator                 17 scenarios          about 3 min after the
+                                                        build on 8 cores
+One scenario, Icarus              2.6 to 4.5 ms         26 to 43 min
 ================================= ===================== ========================
 
 Each scenario spends about 1 ms loading the tables over SPI, 1.2 ms waiting

@@ -149,16 +149,52 @@ effect.
 Backlog
 -------
 
-``backlog_high`` is set while a lane holds more than 800 words (1,600 bytes):
-a stored 1,536-byte frame plus the 62.5 bytes that a lane receives in the
-0.5 µs reserve. With back-to-back maximum frames, the case of design review
-finding 7, the bytes held just before a frame leaves are the frame plus what
-arrived during its verdict latency and the transmit lag, so the flag is set
-before the lag passes the reserve, whatever the verdict latency. The TX MAC
-then shortens its inter-frame gap to 8 bytes, which recovers over 2,000 ppm.
-The flag may also be set with no lag at all, when the verdict latency alone
-passes 0.5 µs, and the shortened gap then only lets a waiting frame go
-sooner.
+``backlog_high`` tells the MAC of the partner port to shorten the next
+inter-frame gap to 8 bytes. It is set while the lag of the oldest decided
+frame is above 0.30 µs (``LAG_LIMIT``, 600 sixteenths of a byte time). The
+lag is the time by which the frame starts later than it would on an idle
+line. The limit is derived from the 0.5 µs reserve in Rates and latency
+(Clock offset).
+
+The lane cannot see most of that lag by itself. Its output FIFO and the MAC's
+FIFO hold up to 45 words, and the reader hands the next frame's first word to
+them as soon as there is room, so a frame can be 0.72 µs late while its first
+word leaves the buffer at once. The lane therefore keeps a model of its
+transmit line. Time is counted in sixteenths of a byte time, 25 to a scan
+clock, which is exact because tx_clk and scan_clk come from the same
+oscillator.
+
+=================== ===========================================================
+Register            Use
+=================== ===========================================================
+``line_handed``     units handed to the output FIFO: 32 per word (16 per byte
+                    by ``keep``) and 128 for the preamble before each frame
+``line_sent``       units that the model has sent, 25 per scan clock, never
+                    past ``line_handed`` or the next frame end
+``line_ends``       ``line_handed`` at each frame's last word, four places
+``lag``             lag of the oldest decided frame, in the same units
+=================== ===========================================================
+
+When the model reaches a frame end it moves ``line_sent`` back by the gap, 192
+units or 128 while ``lag`` is above the limit, so that the gap is sent like
+data. ``backlog_high`` takes its new value at that moment, or while the model
+is idle, and at no other time. The MAC reaches the same frame end about 0.1 µs
+later, sees the same value and sends the same gap. A model that chose its gaps
+at another moment would drift from the MAC by 4 bytes for every gap that
+differs. The model catches up with the MAC whenever both run dry.
+
+Each transmit queue entry carries the scan clock of its verdict. While the
+oldest decided frame waits for its first word to be read, ``lag`` is 25 times
+its waiting clocks (at most 31) plus the units ahead of it in the model, with
+a full gap for each frame end still ahead. The value is frozen when the
+frame's first word is read, and it grows by 25 per clock only while the model
+is idle under a started frame, which means that the MAC has stopped taking
+words. ``lag`` returns to zero once the model is idle with no decided frame.
+
+Only frames that wait behind others are affected. With no clock offset and
+verdicts at a steady latency the lag stays below 62 ns and the gap is not
+shortened. A stalled transmitter sets ``backlog_high`` within about 35
+clocks.
 
 Results
 -------
@@ -227,29 +263,41 @@ Resources and timing
 ``make -C tb/unit/verdict ooc`` synthesizes the unit alone with
 ``synth_ecp5`` and places and routes it with ``nextpnr-ecp5
 --out-of-context`` on seed 1 at 107 MHz, a third above scan_clk. Seeds 2
-and 3 were placed from the same netlist with the same options.
+to 5 were placed from the same netlist with the same options.
 
 ================================ ================ ================
-Figure                           Before           Now
+Figure                           Bytes held       Lag limit
 ================================ ================ ================
-LUT4 cells (synthesis)           1,714            1,802
-Carry cells (``CCU2C``)          170              164
-Distributed RAM (``DPR16X4``)    82               82
-Flip-flops                       1,132            1,363
+LUT4 cells (synthesis)           1,808            2,190
+Carry cells (``CCU2C``)          164              314
+Distributed RAM (``DPR16X4``)    82               106
+Flip-flops                       1,363            1,563
 Block RAM (DP16KD)               5                5
-Logic cells (nextpnr COMB)       2,664            2,732
-Fmax, seed 1                     123.9 MHz        147.1 MHz
-Fmax, seeds 2 and 3              120.1, 114.5 MHz 142.7, 147.7 MHz
+Logic cells (nextpnr COMB)       2,738            3,652
+Fmax, seed 1                     151.9 MHz        138.5 MHz
+Fmax, seeds 2 and 3              141.9, 152.1 MHz 145.8, 139.4 MHz
+Fmax, seeds 4 and 5              147.0, 149.0 MHz 148.5, 143.0 MHz
 ================================ ================ ================
+
+The two columns are the lane with the threshold on bytes held and with the
+line model and lag limit (Backlog), placed with the same tools. With the
+copy port's ready taken from a registered flag instead of the reset, the
+unit reaches 148.1 MHz on seed 1. The line model
+and the lag take about 190 LUTs and 100 flip-flops per lane, and the verdict
+time in the transmit queue 8 ``DPR16X4`` per lane. None of the new logic lies
+on a critical path. Seeds 1, 3 and 5 end on the path from the retimed
+``scan_active`` through the classification of a result and its take to the
+enables of the report job, with 1.8 to 1.9 ns of logic and 5.1 to 5.4 ns of
+routing, and seeds 2 and 4 on the block RAM read into the output FIFO. The
+loss of 5 MHz on average comes from placement around the larger lane.
 
 The block RAMs are two frame buffers of 2,048 x 18 per lane and one 512 x 36
-block of flow records for both lanes. The logic is about 1.8 times the 1,500-LUT
-estimate. The parts that the estimate did not foresee are the slot compare of
-the waiting frames, the late-match path with its records and history, the
-ordered 16-bit seq compares of both result streams, and about 50 LUTs per
-block RAM that Yosys adds to give a read in the same cycle as a write the old
-data. The longest path now runs from the result classification through the
-pick between the units to the enables of the gathered match.
+block of flow records for both lanes. The logic is about 2.4 times the
+1,500-LUT estimate. The parts that the estimate did not foresee are the slot
+compare of the waiting frames, the late-match path with its records and
+history, the ordered 16-bit seq compares of both result streams, the transmit
+line model, and about 50 LUTs per block RAM that Yosys adds to give a read in
+the same cycle as a write the old data.
 
 The first version took each result in the cycle it was compared with the
 waiting frame and kept the waiting frames in flip-flops. It routed at
@@ -278,8 +326,8 @@ logic and up to 14.3 ns of routing. The lane is now arranged as follows:
   and the lanes and the report block use that copy. The unit therefore sees
   a session start or end one scan clock after the router.
 
-``decide`` is now formed from flip-flops through four logic cells and drives
-18 cell inputs, against ten cells with a RAM read and 65 or 73 inputs
+``decide`` is now formed from flip-flops through four or five logic cells and
+drives 18 cell inputs, against ten cells with a RAM read and 65 or 73 inputs
 before. ``tb/unit/verdict/decide_cone.py``, given the ``gw_verdict.json``
 written by the ``ooc`` target, fails when ``decide`` reads a RAM or drives
 more than 24 inputs. The earlier netlist fails it on both counts.
@@ -344,9 +392,13 @@ late match accepted for a reused record         event with the wrong flow
 Limits
 ------
 
-* A long run of short frames at the worst clock offset can let the transmit
-  lag pass the 2 µs bound before ``backlog_high`` is set, because 800 words of
-  64-byte frames stand for about 12 µs.
+* The line model assumes that the MAC sends every word it is given at line
+  rate. A transmit reset or an underrun makes the model run ahead of the MAC
+  until both run dry, and a frame end that meets four ends already held is
+  not recorded. The lag is then misjudged for the rest of that busy period.
+* A frame decided at once after an earlier frame that was held to its
+  deadline waits behind it, and that wait counts as lag, so the short gap can
+  be on for a frame or two with no clock offset.
 * Two late matches of different frames of one flow, with a block of another
   flow between them, can give the flow a second event.
 * The age of a waiting frame is counted in 16 bits. A frame whose info is

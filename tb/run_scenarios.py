@@ -37,6 +37,7 @@ SCENARIOS = (
     ("reset_tx", "reset_tx", "ci full", None),
     ("reset_host", "reset_host", "ci full", None),
     ("drift", "drift", "ci full", None),
+    ("drift_short", "drift_short", "ci full", 10500),
     ("dense_anchors", "dense_anchors", "ci full", None),
     ("event_overflow", "event_overflow", "ci full", None),
     ("event_after_reuse", "event_after_reuse", "ci full", None),

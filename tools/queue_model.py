@@ -519,78 +519,203 @@ def run(profile_name, seed, duration_ns, line_bytes_per_hit, params, skew, hot_u
     return result
 
 
-# clock offset: one lane of back-to-back frames, received faster than sent
+# clock offset: one lane of back-to-back frames, received faster than sent.
+# Time is counted in sixteenths of a byte time of the board oscillator, 25 to
+# a scan clock, and the simulation steps one scan clock at a time.
 
-TX_FIFO_BEATS = 41
+LINE_CLOCK = 25
+LINE_BYTE = 16
+PREAMBLE = 8 * LINE_BYTE
+GAP = 12 * LINE_BYTE
+SHORT_GAP = 8 * LINE_BYTE
+MAC_BEATS = 41
+OUT_BEATS = 4
+CROSS_CLOCKS = 3
+START_BEATS = 4
+SYNC_CLOCKS = 2
+QUEUE_CLOCKS = 2
 BACKLOG_WORDS = 800
-TX_START_NS = 24.0
+LAG_LIMIT = 600
+WAITED_MAX = 31
+LAG_MAX = 2047
 
 
-def drift(size, ppm, verdict_ns, duration_ns, threshold=BACKLOG_WORDS, short_gap=8):
-    rx_byte = BYTE_NS * (1 - ppm * 0.5e-6)
-    tx_byte = BYTE_NS * (1 + ppm * 0.5e-6)
+def drift(size, ppm, verdict_ns, duration_ns, rule="lag", limit=LAG_LIMIT, words=BACKLOG_WORDS):
+    scale = 1 + ppm * 0.5e-6
+    unit_ns = 0.5 * scale
+    rx = LINE_BYTE * (1 - ppm * 0.5e-6) / scale
     beats = (size + 1) // 2
-    frames = int(duration_ns / ((size + 20) * rx_byte))
-    arrive = (np.arange(frames) * (size + 20) + 8) * rx_byte
-    last = arrive + size * rx_byte
-    reads = np.zeros(frames * beats)
-    leaves = np.zeros(frames * beats)
-    latency = np.zeros(frames)
-    high = np.zeros(frames, dtype=bool)
+    frames = int(duration_ns / unit_ns / ((size + 20) * rx))
+    begin = np.arange(frames) * (size + 20) * rx
+    last = begin + (8 + size) * rx
+    decided = np.ceil((last + 2 * verdict_ns) / LINE_CLOCK).astype(np.int64)
+    beat_bytes = [2] * (beats - 1) + [2 - size % 2]
+    start = np.zeros(frames)
+    short = np.zeros(frames, dtype=bool)
+    read_clock = np.zeros(frames * beats, dtype=np.int64)
+
+    # lane reader and the words it holds
+    reader_frame = reader_beat = reads = 0
+    head_open = False
+    written = 0
+    write_frame = write_beat = 0
     held_peak = 0
-    reader = 0.0
-    line_free = 0.0
-    read_pointer = 0
 
-    decided = last + verdict_ns
+    # line model of the lane
+    handed = sent = 0
+    line_open = False
+    ends = collections.deque()
+    handover = collections.deque([None, None])
 
-    # words held at the end of a frame; later frames that are already decided
-    # have up to a transmit FIFO of beats read out, which the loop has not
-    # reached yet
-    def held(time, frame):
-        index = int(np.searchsorted(arrive, time, side="right")) - 1
-        written = index * beats + min(beats, int((time - arrive[index]) / (2 * rx_byte)) + 1)
-        nonlocal read_pointer
-        while read_pointer < len(reads) and reads[read_pointer] and reads[read_pointer] <= time:
-            read_pointer += 1
-        later = max(int(np.searchsorted(decided, time, side="right")) - frame - 1, 0)
-        return written - read_pointer - min(TX_FIFO_BEATS, later * beats)
+    # lag of the oldest decided frame, registered in two steps
+    waited_r = ahead_r = lag = 0
+    fresh_r = False
+    flag = False
+    flags = collections.deque([False] * SYNC_CLOCKS)
+    first_high = None
+    lag_peak = 0
 
-    for frame in range(frames):
-        base = frame * beats
-        ready = decided[frame]
-        for beat in range(min(4, beats)):
-            index = base + beat
-            room = leaves[index - TX_FIFO_BEATS] if index >= TX_FIFO_BEATS else 0.0
-            reader = max(reader + SCAN_NS, ready, room)
-            reads[index] = reader
-        start = max(line_free, reads[base + min(4, beats) - 1] + TX_START_NS)
-        for beat in range(beats):
-            leaves[base + beat] = start + (8 + 2 * beat + 2) * tx_byte
-        for beat in range(4, beats):
-            index = base + beat
-            room = leaves[index - TX_FIFO_BEATS] if index >= TX_FIFO_BEATS else 0.0
-            reader = max(reader + SCAN_NS, room)
-            reads[index] = reader
-        latency[frame] = RECEIVE_NS + (start - last[frame]) + TRANSMIT_NS
-        finish = start + (8 + size) * tx_byte
-        words = held(finish, frame)
-        held_peak = max(held_peak, words)
-        high[frame] = words > threshold
-        line_free = finish + (short_gap if high[frame] else 12) * tx_byte
+    # transmit mac
+    mode = "gap"
+    gap_count = GAP
+    preamble_left = beat_left = 0
+    mac_frame = mac_beat = consumed = 0
 
+    clock = 0
+    while mac_frame < frames:
+        now = clock * LINE_CLOCK
+
+        # line model: the words handed over, up to the next frame end, where it
+        # steps back by the gap so that the gap is sent like data
+        stop = ends[0] if ends else handed
+        line_idle = not ends and sent == handed
+        boundary = bool(ends) and stop - sent < LINE_CLOCK
+        if rule == "words":
+            flag = written - reads > words
+        elif rule == "wait":
+            flag = lag > limit
+        elif boundary or line_idle:
+            flag = lag > limit
+        if boundary:
+            ends.popleft()
+            sent += LINE_CLOCK - (SHORT_GAP if flag else GAP)
+        else:
+            sent = stop if stop - sent < LINE_CLOCK else sent + LINE_CLOCK
+        if flag and first_high is None:
+            first_high = clock
+
+        # words handed over, two clocks after their read
+        handing = handover.popleft()
+        if handing is not None:
+            count, is_last = handing
+            handed += LINE_BYTE * count + (0 if line_open else PREAMBLE)
+            line_open = not is_last
+            if is_last:
+                ends.append(handed)
+
+        # lag: the oldest decided frame's wait and the line time ahead of it
+        forward = reader_frame < frames and decided[reader_frame] + QUEUE_CLOCKS <= clock
+        if fresh_r:
+            lag = min(waited_r * LINE_CLOCK + ahead_r, LAG_MAX)
+        elif rule == "wait":
+            lag = lag if forward else 0
+        elif line_idle:
+            lag = min(lag + LINE_CLOCK, LAG_MAX) if forward else 0
+        lag_peak = max(lag_peak, lag)
+        fresh_r = forward and not head_open
+        if forward:
+            waited_r = min(clock - int(decided[reader_frame]), WAITED_MAX)
+        ahead_r = 0 if rule == "wait" else min(handed - sent + GAP * len(ends), LAG_MAX)
+
+        # reader
+        handover.append(None)
+        if forward and reads - consumed < MAC_BEATS + OUT_BEATS:
+            read_clock[reads] = clock
+            is_last = reader_beat == beats - 1
+            handover[-1] = (beat_bytes[reader_beat], is_last)
+            reads += 1
+            head_open = not is_last
+            reader_beat += 1
+            if is_last:
+                reader_frame += 1
+                reader_beat = 0
+
+        # words written by the copy writer
+        if rule == "words":
+            while write_frame < frames and begin[write_frame] + (10 + 2 * write_beat) * rx <= now:
+                written += 1
+                write_beat += 1
+                if write_beat == beats:
+                    write_frame += 1
+                    write_beat = 0
+            held_peak = max(held_peak, written - reads)
+
+        # mac: the gap, the preamble and the frame, one byte per 16 units
+        flags.append(flag)
+        short_gap = flags.popleft()
+        credit = LINE_CLOCK
+        while credit:
+            if mode == "gap":
+                need = (SHORT_GAP if short_gap else GAP) - gap_count
+                if need > 0:
+                    step = min(need, credit)
+                    gap_count += step
+                    credit -= step
+                    continue
+                available = np.searchsorted(read_clock[:reads], clock - CROSS_CLOCKS, side="right") \
+                    if reads else 0
+                if available - mac_frame * beats < min(START_BEATS, beats):
+                    gap_count += credit
+                    credit = 0
+                    continue
+                start[mac_frame] = now + LINE_CLOCK - credit
+                short[mac_frame] = gap_count < GAP
+                mode = "preamble"
+                preamble_left = PREAMBLE
+            elif mode == "preamble":
+                step = min(preamble_left, credit)
+                preamble_left -= step
+                credit -= step
+                if not preamble_left:
+                    mode = "data"
+                    beat_left = LINE_BYTE * beat_bytes[0]
+                    mac_beat = 0
+            else:
+                step = min(beat_left, credit)
+                beat_left -= step
+                credit -= step
+                if beat_left:
+                    continue
+                consumed += 1
+                mac_beat += 1
+                if mac_beat == beats:
+                    mode = "gap"
+                    gap_count = 0
+                    mac_frame += 1
+                    if mac_frame == frames:
+                        break
+                else:
+                    beat_left = LINE_BYTE * beat_bytes[mac_beat]
+        clock += 1
+
+    latency = RECEIVE_NS + (start - last) * unit_ns + TRANSMIT_NS
     over = np.nonzero(latency > 2000.0)[0]
-    first_high = np.nonzero(high)[0]
+    tail = latency[frames // 2:]
     return {
         "size": size,
         "ppm": ppm,
         "verdict_ns": verdict_ns,
+        "rule": rule,
+        "limit": limit if rule != "words" else words,
         "frames": frames,
-        "latency_max_ns": float(latency.max()),
-        "latency_last_ns": float(latency[-1]),
-        "bound_passed_ms": float(last[over[0]] / 1e6) if len(over) else None,
-        "backlog_high_ms": float(last[first_high[0]] / 1e6) if len(first_high) else None,
-        "held_peak_words": int(held_peak),
+        "latency_max_ns": round(float(latency.max()), 1),
+        "latency_last_ns": round(float(latency[-1]), 1),
+        "latency_second_half_ns": [round(float(tail.min()), 1), round(float(tail.max()), 1)],
+        "bound_passed_ms": round(float(last[over[0]] * unit_ns / 1e6), 3) if len(over) else None,
+        "backlog_high_ms": round(first_high * LINE_CLOCK * unit_ns / 1e6, 3) if first_high is not None else None,
+        "short_gaps": int(short.sum()),
+        "lag_peak_ns": round(lag_peak * unit_ns, 1),
+        "held_peak_words": int(held_peak) if rule == "words" else None,
     }
 
 
@@ -601,11 +726,17 @@ def main():
         parser.add_argument("--size", type=int, nargs="+", default=[64, 1518])
         parser.add_argument("--ppm", type=float, default=200.0)
         parser.add_argument("--verdict-ns", type=float, default=DEADLINE_NS)
-        parser.add_argument("--ms", type=float, default=30.0)
-        parser.add_argument("--threshold", type=int, default=BACKLOG_WORDS)
+        parser.add_argument("--ms", type=float, default=15.0)
+        parser.add_argument("--rule", choices=("lag", "wait", "words"), default="lag",
+                            help="lag of the oldest decided frame with the line model (as built), "
+                                 "its wait alone, or the words held")
+        parser.add_argument("--limit", type=int, default=LAG_LIMIT,
+                            help="lag limit in sixteenths of a byte time")
+        parser.add_argument("--threshold", type=int, default=BACKLOG_WORDS, help="words, for --rule words")
         args = parser.parse_args()
         for size in args.size:
-            print(json.dumps(drift(size, args.ppm, args.verdict_ns, args.ms * 1e6, args.threshold)))
+            print(json.dumps(drift(size, args.ppm, args.verdict_ns, args.ms * 1e6, args.rule, args.limit,
+                                   args.threshold)))
         return
     parser = argparse.ArgumentParser()
     parser.add_argument("profile", choices=sorted(PROFILES))

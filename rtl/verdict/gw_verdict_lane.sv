@@ -56,7 +56,6 @@ module gw_verdict_lane (
   localparam int FRAMES_LOG2 = 5;
   localparam int PENDING_LOG2 = 3;
   localparam int PENDING = 1 << PENDING_LOG2;
-  localparam logic [BUFFER_LOG2:0] BACKLOG_WORDS = 12'd800;
 
   // copy writer
   logic [BUFFER_LOG2:0] wr_ptr;
@@ -76,7 +75,15 @@ module gw_verdict_lane (
   logic [17:0]          read_data;
 
   assign used = wr_ptr - rd_ptr;
-  assign copy_ready = outcome_push_ready && !rst;
+  // a registered flag in place of the reset itself, which would otherwise
+  // carry the reset copy's long net into the parser's FIFO enables
+  logic running;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else running <= 1'b1;
+
+  assign copy_ready = outcome_push_ready && running;
   assign copy_fire = copy_valid && copy_ready;
   assign starting = copy_beat.first || !in_frame;
 
@@ -554,6 +561,7 @@ module gw_verdict_lane (
 
   // transmit in arrival order
   logic                 tx_entry_valid;
+  logic [15:0]          tx_entry_time;
   logic                 tx_entry_forward;
   logic [BUFFER_LOG2:0] tx_entry_end;
   logic                 read_last;
@@ -562,15 +570,15 @@ module gw_verdict_lane (
   logic [2:0]           out_level;
   logic [18:0]          out_data;
 
-  gw_verdict_fifo #(.WIDTH(1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(FRAMES_LOG2), .BYPASS(1'b1)) tx_queue (
+  gw_verdict_fifo #(.WIDTH(16 + 1 + BUFFER_LOG2 + 1), .DEPTH_LOG2(FRAMES_LOG2), .BYPASS(1'b1)) tx_queue (
     .clk     (clk),
     .rst     (rst),
     .wr_valid(decided && verdict_stored),
     .wr_ready(tx_push_ready),
-    .wr_data ({verdict_forward, verdict_end}),
+    .wr_data ({now, verdict_forward, verdict_end}),
     .rd_valid(tx_entry_valid),
     .rd_ready(frame_released),
-    .rd_data ({tx_entry_forward, tx_entry_end})
+    .rd_data ({tx_entry_time, tx_entry_forward, tx_entry_end})
   );
 
   assign read_word = tx_entry_valid && tx_entry_forward
@@ -606,8 +614,134 @@ module gw_verdict_lane (
   assign tx_beat.keep = out_data[17:16];
   assign tx_beat.data = out_data[15:0];
 
+  // Transmit line model, in sixteenths of a byte time (25 to a scan clock).
+  // The MAC and the output fifo hold up to 45 words, so a frame can lag by
+  // 0.7 us before the reader sees it wait. The model counts the words handed
+  // over, with a preamble before each frame, and sends them at line rate. At a
+  // frame end it steps back by the gap, so the gap is sent like data, and it
+  // catches up with the MAC whenever both run dry.
+  localparam int LINE_BITS = 14;
+  localparam logic [LINE_BITS-1:0] LINE_CLOCK = 14'd25;
+  localparam logic [7:0] PREAMBLE = 8'd128;
+  localparam logic [LINE_BITS-1:0] AFTER_GAP = LINE_CLOCK - 14'd192;
+  localparam logic [LINE_BITS-1:0] AFTER_SHORT_GAP = LINE_CLOCK - 14'd128;
+
+  logic                 head_open;
+  logic                 handing;
+  logic                 handing_last;
+  logic [1:0]           handing_keep;
+  logic                 line_open;
+  logic [7:0]           handed_units;
+  logic [LINE_BITS-1:0] line_handed;
+  logic [LINE_BITS-1:0] line_sent;
+  logic                 end_valid;
+  logic [LINE_BITS-1:0] end_head;
+  logic                 ends_room;
+  logic [2:0]           ends_held;
+  logic                 end_pop;
+  logic [LINE_BITS-1:0] to_end;
+  logic [LINE_BITS-1:0] to_handed;
+  logic                 line_dry;
+  logic                 line_boundary;
+  logic                 line_idle;
+  logic                 lag_high;
+
+  assign handed_units = {2'd0, 2'(handing_keep[1]) + 2'(handing_keep[0]), 4'd0} + (line_open ? 8'd0 : PREAMBLE);
+  assign to_end = end_head - line_sent;
+  assign to_handed = line_handed - line_sent;
+  assign line_boundary = end_valid && to_end < LINE_CLOCK;
+  assign line_dry = !end_valid && to_handed < LINE_CLOCK;
+  assign line_idle = ends_held == '0 && line_sent == line_handed;
+
+  // Frame ends handed over. An end is popped a clock after the model passes
+  // it, and the head is empty for the clock after that. Both are harmless,
+  // because the model then spends at least four clocks in the gap.
+  gw_verdict_fifo #(.WIDTH(LINE_BITS), .DEPTH_LOG2(2), .BYPASS(1'b1)) line_ends (
+    .clk     (clk),
+    .rst     (rst),
+    .wr_valid(handing && handing_last),
+    .wr_ready(ends_room),
+    .wr_data (line_handed + LINE_BITS'(handed_units)),
+    .rd_valid(end_valid),
+    .rd_ready(end_pop),
+    .rd_data (end_head)
+  );
+
+  // The gap after a frame is taken from lag_high where the model ends the
+  // frame, and backlog_high changes only there or while the model is idle.
+  // The MAC ends the same frame about 0.1 us later and so picks the same gap,
+  // which keeps the model from drifting by 4 bytes a frame.
   always_ff @(posedge clk or posedge rst)
-    if (rst) backlog_high <= 1'b0;
-    else backlog_high <= used > BACKLOG_WORDS;
+    if (rst) begin
+      head_open <= 1'b0;
+      handing <= 1'b0;
+      handing_last <= 1'b0;
+      handing_keep <= '0;
+      line_open <= 1'b0;
+      line_handed <= '0;
+      line_sent <= '0;
+      ends_held <= '0;
+      end_pop <= 1'b0;
+      backlog_high <= 1'b0;
+    end else begin
+      if (read_word) head_open <= !read_last;
+
+      // words are counted a clock after they leave the buffer, to keep the
+      // block RAM output off the adders
+      handing <= read_pending;
+      handing_last <= read_pending_last;
+      handing_keep <= read_data[17:16];
+      if (handing) begin
+        line_handed <= line_handed + LINE_BITS'(handed_units);
+        line_open <= !handing_last;
+      end
+      ends_held <= ends_held + (handing && handing_last && ends_room) - end_pop;
+      end_pop <= line_boundary;
+
+      if (line_boundary) line_sent <= line_sent + (lag_high ? AFTER_SHORT_GAP : AFTER_GAP);
+      else line_sent <= line_dry ? line_handed : line_sent + LINE_CLOCK;
+
+      if (line_boundary || line_idle) backlog_high <= lag_high;
+    end
+
+  // The lag of the oldest decided frame is its wait plus the line time ahead
+  // of it, with a full gap for each frame end, and is kept from the read of
+  // its first word. A started frame gains lag only while the model has run
+  // dry under it, which means that the MAC has stalled.
+  localparam int LAG_BITS = 11;
+  localparam logic [LAG_BITS-1:0] LAG_LIMIT = 11'd600;
+
+  logic [15:0]          waited;
+  logic [4:0]           waited_clocks;
+  logic [LINE_BITS-1:0] ahead;
+  logic [LAG_BITS-1:0]  ahead_units;
+  logic                 fresh;
+  logic                 forward_head;
+  logic [LINE_BITS-1:0] lag_sum;
+  logic [LAG_BITS-1:0]  lag;
+
+  assign waited = now - tx_entry_time;
+  assign ahead = line_handed - line_sent + LINE_BITS'({ends_held, 7'd0}) + LINE_BITS'({ends_held, 6'd0});
+  assign lag_sum = LINE_BITS'({waited_clocks, 4'd0}) + LINE_BITS'({waited_clocks, 3'd0})
+    + LINE_BITS'(waited_clocks) + LINE_BITS'(ahead_units);
+  assign lag_high = lag > LAG_LIMIT;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      waited_clocks <= '0;
+      ahead_units <= '0;
+      fresh <= 1'b0;
+      forward_head <= 1'b0;
+      lag <= '0;
+    end else begin
+      waited_clocks <= |waited[15:5] ? '1 : waited[4:0];
+      ahead_units <= |ahead[LINE_BITS-1:LAG_BITS] ? '1 : ahead[LAG_BITS-1:0];
+      fresh <= tx_entry_valid && tx_entry_forward && !head_open;
+      forward_head <= tx_entry_valid && tx_entry_forward;
+
+      if (fresh) lag <= |lag_sum[LINE_BITS-1:LAG_BITS] ? '1 : lag_sum[LAG_BITS-1:0];
+      else if (line_idle && !forward_head) lag <= '0;
+      else if (line_idle && lag < LAG_LIMIT + 1'b1) lag <= lag + 11'd25;
+    end
 
 endmodule

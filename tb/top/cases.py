@@ -237,6 +237,29 @@ def drift(case, rng, frames):
     case.expect("expect_no_flags")
 
 
+# the same offset with short frames back to back on two lanes, long enough
+# for a threshold on bytes held to let the lag pass the bound
+
+def drift_short(case, rng, frames):
+    noise = noise_signatures(case, rng, "ds", 3)
+    lanes = {0: (64, frames), 2: (594, max(4, frames * 84 // 614))}
+    for port in range(PORTS):
+        case.records.append((0, len(case.records), f"P 0 {port} 100"))
+    for port, (length, count) in lanes.items():
+        flows = [random_flow(rng, tcp=0.5, ipv6=0.0, vlan=0.0) for _ in range(8)]
+        for index in range(count):
+            flow = flows[index % len(flows)]
+            body = bytearray(rng.randbytes(flow.capacity(length)))
+            if length > 200 and index % 50 == 3:
+                piece = rng.choice(noise).fragments[0].data
+                body[40:40 + len(piece)] = piece
+            case.frame(port, flow.frame(bytes(body)))
+    case.expect("osc_ppm -100")
+    case.expect("expect_clock_offset_ppm -100")
+    case.expect("max_raw_latency_ns 2000")
+    case.expect("expect_no_flags")
+
+
 # consecutive anchors whose fragment fails: short runs are absorbed by the
 # candidate queue, a full payload of them overflows it
 
@@ -324,6 +347,7 @@ PROFILES = {
     "slot_reuse_short": (slot_reuse_short, 1100),
     "back_pressure": (back_pressure, 240),
     "drift": (drift, 160),
+    "drift_short": (drift_short, 10500),
     "dense_anchors": (dense_anchors, 48),
     "event_overflow": (event_overflow, 700),
     "event_after_reuse": (event_after_reuse, 1100),

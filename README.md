@@ -62,7 +62,7 @@ known-issues list.
 | Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | seed 1: chain_clk 85.7 MHz, scan_clk 79.4, tx_clk 105.1, host_clk and all four receive clocks met, every crossing within its bound; seed 2: chain_clk 88.0, scan_clk 69.2, tx_clk 116.8, phy_rxc[0] 102.5; seeds 3 and 4 did not finish routing; hold unchecked (not reported by nextpnr) | `runs/pnr-05-verdict-retimed`, commit b93e783 (earlier: `runs/pnr-04-retimed-chain`) |
 | Out-of-context unit timing | a third faster than each clock | met | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
-| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 16 of 16 pass, no listed miss | `make sim`, commit a0d4b73 |
+| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass (drift_short added), no listed miss | `make sim` |
 | CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 14 min 0 s | `.ci/run` on commit c96834e |
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions, 0.56 M simulated reads, 5 planted faults caught | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
@@ -123,9 +123,12 @@ Every missed target, failing test and unbuilt part, with its reason.
    the unit as built, and that the architecture's 80% efficiency is not
    enough at minimum frames. Sweeps cost about 4 M accesses/s per SRAM
    against the 1.6 M the architecture assumed.
-9. **Clock offset at short frames.** At 200 ppm every frame below about 1,490
-    bytes passes the 2 µs bound after about 2.2 ms, because the backlog
-    threshold counts bytes rather than waiting time (`doc/rates.rst`).
+9. **Transmit lag model.** ``backlog_high`` follows a model of the transmit
+    line kept in the verdict lane, which assumes that the MAC sends every
+    word at line rate. After a transmit reset, an underrun or a fifth pending
+    frame end the lag is misjudged until the line goes idle, and a wait behind
+    a predecessor held to its deadline counts as lag, so the short gap can
+    come on briefly with no offset.
 10. **Full-length runs.** rate_hot, drift_long and epochs pass with no flag
     at commit 56ac4e7, and reference_rate and full_table at b8e0914. At
     56ac4e7 reference_rate flagged one flow with QUEUE_OVERFLOW when router
