@@ -70,7 +70,7 @@ known-issues list.
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at 56ac4e7; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
 | Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
-| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 95.5% of RTL lines (2,763 of 2,893) over the 16 CI scenarios at commit 4600d0a; min_max_frames passes on the synthesized netlist in Verilator and from power-up in Icarus with no unknown value on any output pin in 1,092,530 checks, at commit 70f8d98 | `make coverage gate-smoke four-state`, `doc/verification.rst` |
+| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 95.5% of RTL lines (2,763 of 2,893) over the 16 CI scenarios at commit 4600d0a; min_max_frames passes on the synthesized netlist in Verilator (2,290 s) and from power-up in Icarus with no unknown value on any output pin in 1,093,022 checks (2,208 s), at commit 589ac55 | `make coverage gate-smoke four-state`, `doc/verification.rst` |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
 ## Known issues
