@@ -32,7 +32,7 @@ Module                  Contents
 ``gw_rgmii_rx``         DELAYG and IDDRX1F on RX_CTL and RXD
 ``gw_mac_rx``           framing, CRC, status, beat writer (receive clock)
 ``gw_mac_link``         in-band status, clock-loss detector, receive resets
-``gw_mac_rx_fifo``      receive crossing, block RAM
+``gw_mac_rx_fifo``      receive crossing, block RAM, output register
 ``gw_mac_rx_out``       output register and truncation (scan_clk)
 ``gw_mac_tx_in``        transmit writer side and loss accounting (scan_clk)
 ``gw_mac_tx``           prefetch, sender, gap, counters (tx_clk)
@@ -76,10 +76,21 @@ Receive FIFO
 The crossing is ``gw_mac_rx_fifo``: Gray pointers synchronized by
 ``gw_sync``, storage in ``gw_ram_sdp``, and each side held empty while the
 other is in reset, as in ``gw_async_fifo``. It differs in two points. Its
-level is registered on the write side, and its output is the block RAM's read
-register. The library FIFO computes ``wr_ready`` from the synchronized read
-pointer and feeds it into the RAM write enable, which limited the receive
-clock to 142 MHz at 128 places, and its asynchronous read rules out block RAM.
+level is registered on the write side, and its output is a fabric register
+that the block RAM's read register feeds with no logic between them. The
+library FIFO computes ``wr_ready`` from the synchronized read pointer and
+feeds it into the RAM write enable, which limited the receive clock to
+142 MHz at 128 places, and its asynchronous read rules out block RAM.
+
+The block RAM's clock to output takes a third of the scan clock period, and
+its route into the fabric can take most of the rest, so nothing but the output
+register may follow it. The RAM reads one beat ahead into its read register
+while the output register is full, and the output register loads whenever it
+is empty or being read. The pair delivers one beat per scan clock while the
+parser is ready, at the cost of one scan clock of latency. The output stage
+(``gw_mac_rx_out``) decides from the output register and its own state, so
+none of its enables depends on the RAM. The read side reports empty to the
+drain rules (Link and clock loss) only when both registers are empty as well.
 
 The beats arrive at 62.5 M/s (one per two receive clocks, 62.51 M/s at
 +200 ppm), and the parser takes up to 80 M/s while it is ready. The FIFO
@@ -223,6 +234,12 @@ seen waits, and tx_ready stays low for it.
 Resets
 ------
 
+The MAC registers tx_rst and scan_rst once more, one kept copy for each side
+(sender and transmit FIFO read side in tx_clk, receive side and transmit
+input in scan_clk), so that each copy is placed beside its own flip-flops.
+Each side therefore leaves reset one clock after the copy that the top level
+gives the MAC.
+
 ================ ===============================================================
 Reset            Effect on the MAC
 ================ ===============================================================
@@ -318,9 +335,14 @@ ODDRX1F's two clocks of pipeline.
 =========== ============ ======================================================
 Path        Measured     Share in the architecture's latency budget
 =========== ============ ======================================================
-Receive     92.1 ns      0.10 µs
+Receive     104.6 ns     0.10 µs
 Transmit    91.8-92.8 ns 0.15 µs
 =========== ============ ======================================================
+
+The receive figure is Verilator's, and Icarus gives 105.0 ns. It includes the
+scan clock added by the receive FIFO's output register (12.5 ns), which takes
+the receive path 4.6 ns past its share. The excess comes out of the
+forwarding budget's reserve.
 
 Verification
 ------------
@@ -374,9 +396,10 @@ scan_rst with frames arriving                   both lanes resume, no stray beat
 Whole run                                       lane 1 never loses its link
 =============================================== ==================================
 
-Both simulators pass with the same counts: lane 0 received 121 whole frames,
-5 truncated and 3 lost and sent 93 whole and 2 lost, lane 1 received 110 whole
-and 3 lost (all at the scan reset) and sent 146 whole and 2 lost.
+Both simulators pass. Lane 0 received 121 whole frames, 5 truncated and 3
+lost and sent 93 whole and 2 lost, and lane 1 sent 146 whole and 2 lost. Lane 1
+received 110 whole and 3 lost in Icarus and 109 whole and 4 lost in
+Verilator, all at the scan reset, where the testbench allows losses.
 
 ``make faults`` plants each of eleven faults in a copy of the RTL and requires
 the testbench to fail: a gap one byte short, a wrong CRC residue, keep 2'b11
@@ -401,8 +424,8 @@ every clock meets its target.
 =================== ========= ====== ====== ======= ============= ============= =============
 Run                 LUT4      FF     DP16KD LUT RAM rgmii_rxc     tx_clk        scan_clk
 =================== ========= ====== ====== ======= ============= ============= =============
-Out of context      848       532    1      15      187.1-191.9   194.4-206.9   122.7-145.7
-On pins             824       495    1      15      178.5-192.3   185.1-203.7   130.1-134.6
+Out of context      860       559    1      15      180.0-191.8   177.0-196.7   142.8-145.1
+On pins             833       522    1      15      185.2-194.6   166.5-191.6   149.7-152.8
 =================== ========= ====== ====== ======= ============= ============= =============
 
 Frequencies are in MHz over seeds 1 to 4. LUT4 is nextpnr's count of used
@@ -427,8 +450,17 @@ Counter events registered, binary counters      142.6     160.9   sender reading
 Final design                                    190.5     203.4   none below the targets
 =============================================== ========= ======= ==================================
 
-The scan_clk limit is the block RAM's read register (4.1 ns clock to output)
-through the output register's load logic to the read enable.
+The scan_clk limit in every run is the transmit writer's space count into
+``tx_ready``. With the block RAM's read register (4.1 ns clock to output)
+driving the receive output stage directly, the whole device had its scan_clk
+limit on the path from the RAM through the load logic to the clock enables of
+``rx_beat``, at 69.2 MHz with 9.8 ns of routing. The receive FIFO's output
+register ends that path at a register with no logic before it.
+
+The transmit logic is sensitive to small changes elsewhere in the MAC, since
+``synth_ecp5`` maps the flattened netlist as one. The run on pins reached
+tx_clk 166.5 MHz at seed 3, and an earlier form of the receive output stage
+failed it at seed 1 (163.1 MHz) with no change to the transmit side.
 
 Limitations
 -----------

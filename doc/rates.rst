@@ -121,7 +121,8 @@ last received bit to the first transmitted bit. The budget is split by stage.
 =========================== ======= ==========================================
 Stage                       Budget  Figure behind it
 =========================== ======= ==========================================
-Receive path                0.10 µs 92.1 ns measured (MAC unit testbench)
+Receive path                0.10 µs 104.6 ns measured (MAC unit testbench),
+                                    4.6 ns taken from the reserve
 Parser and scanner          0.20 µs 0.25 µs at 64-byte frames, 0.04 µs at
                                     1,518 bytes (below)
 Verifier                    0.25 µs 13 clocks mean measured, 56 clocks with a

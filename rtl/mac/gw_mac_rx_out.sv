@@ -17,11 +17,12 @@ module gw_mac_rx_out
   logic in_frame;
   logic load, stray;
 
-  // a beat with no frame open can only be the tail of a frame that was cut
-  // off at a reset, and is dropped
+  // A beat with no frame open can only be the tail of a frame that was cut
+  // off at a reset, and is dropped. It is taken only when the output register
+  // could load, so that the FIFO's read enable never depends on beat data.
   assign stray = !in_frame && !fifo_data.first;
   assign load = !rx_valid || rx_ready;
-  assign fifo_ready = !rx_down && (load || stray);
+  assign fifo_ready = !rx_down && load;
 
   always_ff @(posedge scan_clk or posedge scan_rst)
     if (scan_rst) begin

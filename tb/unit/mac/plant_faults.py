@@ -46,7 +46,7 @@ def run(index, fault):
         (work / "mac" / source.name).write_text(text)
     sources = [HERE / "tb_gw_mac.sv", ROOT / "rtl" / "gw_pkg.sv"]
     sources += [ROOT / "rtl" / "lib" / f for f in
-                ("gw_sync.sv", "gw_reset_sync.sv", "gw_fifo.sv", "gw_async_fifo.sv", "gw_ram_sdp.sv")]
+                ("gw_sync.sv", "gw_reset_sync.sv", "gw_reset_fanout.sv", "gw_fifo.sv", "gw_async_fifo.sv", "gw_ram_sdp.sv")]
     sources += sorted((work / "mac").glob("*.sv"))
     sources += [HERE / f for f in ("ecp5_cells.sv", "rgmii_phy_model.sv", "mac_lane.sv")]
     build = subprocess.run(["iverilog", "-g2012", "-o", str(work / "tb.vvp"), "-s", "tb_gw_mac"]
