@@ -233,5 +233,7 @@ specification or stands in the known issues.
      - high
      - The flow is blocked when the frame holding the match is decided
        (specification, Hit-path protocol rules).
-     - Message model fault ``block when the MATCH arrives`` (caught). RTL not
-       yet checked against the rule.
+     - Message model fault ``block when the MATCH arrives`` (caught). The
+       verdict lane raises the block at the decision (``mark_block``), read
+       in the RTL; no testbench case yet holds an older frame of the flow
+       waiting for the other unit's DONE when the MATCH arrives.

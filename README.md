@@ -60,7 +60,7 @@ known-issues list.
 | Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,683 LUT4 + 4,021 CCU2C (43,725 LUTs against the 52,700 estimate), 1,734 DPR16X4, 35,925 FF, 164 of 208 DP16KD, no multipliers; placed 57,591 of 83,640 TRELLIS_COMB | `make synth`, `runs/pnr-04-retimed-chain`, commit 516846d |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | seed 1: chain_clk 85.7 MHz, scan_clk 79.4, tx_clk 105.1, host_clk and all four receive clocks met, every crossing within its bound; seed 2: chain_clk 88.0, scan_clk 69.2, tx_clk 116.8, phy_rxc[0] 102.5; seeds 3 and 4 did not finish routing; hold unchecked (not reported by nextpnr) | `runs/pnr-05-verdict-retimed`, commit b93e783 (earlier: `runs/pnr-04-retimed-chain`) |
-| Out-of-context unit timing | a third faster than each clock | met | MAC 185/186/121 MHz, scanner 171, verifier 112, parser 112.5, router 160/161, verdict 124, host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
+| Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, router 160/161, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass (drift_short added), no listed miss | `make sim` |
 | CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 14 min 0 s | `.ci/run` on commit c96834e |
@@ -69,7 +69,7 @@ known-issues list.
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at 56ac4e7; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
-| Forwarding latency | 2 µs beyond the frame time | not met | met in all 16 CI scenarios (at most 1,248 ns past a free port); short frames at 200 ppm exceed it by analysis | `make sim` at commit a0d4b73, `doc/rates.rst` |
+| Forwarding latency | 2 µs beyond the frame time | met in simulation | met in all 17 CI scenarios (at most 1,288 ns past a free port; drift_short with 64- and 594-byte frames at 200 ppm at 1.12 µs); the queueing model of the transmit lag gives at most 1.86 µs at every frame size at 200 ppm | `make sim`, `tools/queue_model.py drift`, commit 79a9481 |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 95.5% of RTL lines (2,763 of 2,893) over the 16 CI scenarios at commit 4600d0a; min_max_frames passes on the synthesized netlist in Verilator (2,290 s) and from power-up in Icarus with no unknown value on any output pin in 1,093,022 checks (2,208 s), at commit 589ac55 | `make coverage gate-smoke four-state`, `doc/verification.rst` |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
@@ -153,9 +153,11 @@ Every missed target, failing test and unbuilt part, with its reason.
     required. Not simulated (`doc/mac.rst`, Limitations).
 14. **Protocol rules not yet checked in RTL.** The rules that the message model
     fixed (specification, Hit-path protocol rules) were stated after the
-    parser and verdict units were written; the parser holds a closing flow's
-    slot for 512 clocks instead of until its DONE beats, and the verdict unit
-    blocks at the MATCH beat.
+    parser and verdict units were written. The parser holds a closing flow's
+    slot for 512 clocks instead of until its DONE beats (rule 1). The verdict
+    unit blocks a flow at the decision of the frame that holds the match
+    (rule 3), as read in the RTL, but no testbench case holds an older frame
+    of the flow waiting for the other unit's DONE when the MATCH arrives.
 15. **LUT use per unit above the estimates.** Verifier 7,210 LUT4 against
     2,400 (32-byte alignment for two lanes alone needs 2,560), host 4,109
     against 2,500, parser 4,148 against 2,500, verdict 2,664 cells against
