@@ -270,20 +270,20 @@ placement of the whole device takes about that much back.
 =================== ========= =========================
 Figure              Result    Target
 =================== ========= =========================
-LUT4, total         6,301     4,680 (5,200 less 10%)
-of which logic      4,463
+LUT4, total         6,271     4,680 (5,200 less 10%)
+of which logic      4,433
 of which carry      806
 of which RAM        1,032
-flip-flops          5,314
+flip-flops          5,337
 DP16KD              11        about 10
-Fmax, chain_clk     128.3 MHz 120 MHz
+Fmax, chain_clk     129.8 MHz 120 MHz
 =================== ========= =========================
 
 The block RAMs are eight for the gap table and three for the stash (256 x 98 in
 512 x 36 cells). The LUT RAM holds the op queue (16 x 201 bits), the four result
 FIFOs (16 x 77 bits each) and the in-flight words. The unit is over its LUT
-estimate by 1,620 and meets 120 MHz with 0.5 ns to spare. Placer seeds 2 and 3
-give 129.4 MHz and 130.5 MHz on the same netlist.
+estimate by 1,591 and meets 120 MHz with 0.6 ns to spare. Placer seeds 2 and 3
+give 127.2 MHz and 127.1 MHz on the same netlist.
 
 The rule loop from C2 back into the C1 registers now carries only flags and a
 select. L1 sends the gap table addresses, with the test for a state passed on
@@ -307,10 +307,9 @@ Three paths limited chain_clk in the whole device, and each is cut as follows.
   which the reset clears, at the next falling edge, so no reset copy reaches it
   in half a cycle.
 
-The worst paths are now the entry tests and sweep decisions in R and L2 behind
-the fix of the W1 stash write (7.8 ns, of which 5.6 ns is routing), and on other
-seeds the gap table load, from the port B output through the merge into its
-register (7.7 ns). Figures move by several MHz from seed to seed, so a single
+On seeds 1 to 3 the worst path is now the gap table load, from the port B
+output through the merge into its register (7.7 ns to 7.9 ns, of which 4.3 ns is
+the block RAM output). Figures move by several MHz from seed to seed, so a single
 change below can look worse than it is.
 
 ============================================================= ========= =====
@@ -340,9 +339,11 @@ round robin without the modulo adder, fix selects registered  109.0 MHz 6,217
 gap table load merge registered before its write              109.7 MHz 6,148
 small distances tested bit by bit                             123.7 MHz 6,091
 sweep write flags combined in C1                              128.3 MHz 6,301
+entry enables registered, end crossing formed in D2           124.4 MHz 6,233
+stash way merge on registered selects for each way            129.8 MHz 6,271
 ============================================================= ========= =====
 
-The last change added about 200 logic LUTs through a different mapping by ABC
+Combining the sweep write flags added about 200 logic LUTs through a different mapping by ABC
 rather than through new logic. The unit remains over its LUT estimate by about a
 third.
 

@@ -438,7 +438,7 @@ module gw_chain #(
   frame_end_t    d1_end;
   logic [18:0]   d1_start_full;
   logic [31:0]   d1_end_full;
-  logic          d1_start_cross, d1_end_cross;
+  logic          d1_start_cross;
   op_t           d1_op;
   logic          d1_keep;
 
@@ -449,7 +449,6 @@ module gw_chain #(
   assign d1_end_full = d1_context.offset + {20'd0, 12'(d1_hit.start) + 12'(d1_hit.len_m1) + 12'd1};
   // a hit crosses at most one 2^18 boundary after its frame's first byte
   assign d1_start_cross = d1_start_full[18] ^ d1_context.offset[18];
-  assign d1_end_cross = d1_end_full[18] ^ d1_context.offset[18];
 
   always_comb begin : decode
     op_t op;
@@ -496,11 +495,14 @@ module gw_chain #(
   assign sweep_push_lane = d1_lane;
   assign sweep_push_marker = d1_beat.payload[$bits(sweep_marker_t)-1:0];
 
+  // each lane takes its own marker, so the lane decode stays off the enables
   always_ff @(posedge clk or posedge rst)
     if (rst)
       for (int l = 0; l < 4; l++) lane_context[l] <= '0;
-    else if (d1_valid && !d1_engine && d1_beat.kind == HIT_MARKER)
-      lane_context[d1_lane] <= d1_beat.payload;
+    else
+      for (int l = 0; l < 4; l++)
+        if (d1_valid && d1_grant[l] && d1_beats[l].kind == HIT_MARKER)
+          lane_context[l] <= d1_beats[l].payload;
 
   // D2: in-flight table
   logic d2_valid;
@@ -515,8 +517,11 @@ module gw_chain #(
     if (rst) d2_valid <= 1'b0;
     else d2_valid <= d1_keep;
 
-  // D2 adds the boundary crossings to the stamps of a hit
+  // D2 adds the boundary crossings to the stamps of a hit. the end crossing
+  // is formed here from the registered end offset, so that the longer sum in
+  // D1 ends at a register.
   logic d2_start_cross, d2_end_cross;
+  logic d2_offset_high;
 
   logic [19:0] d1_address;
 
@@ -531,8 +536,11 @@ module gw_chain #(
     d2_op <= d1_op;
     d2_address <= d1_address;
     d2_start_cross <= d1_start_cross && !d1_engine;
-    d2_end_cross <= d1_end_cross && !d1_engine;
+    d2_offset_high <= d1_context.offset[18];
   end
+
+  // a sweep op leaves it unused
+  assign d2_end_cross = d2_op.end_offset[18] ^ d2_offset_high;
 
   assign d2_lookup = d2_valid && (d2_op.kind == OP_HIT || d2_op.kind == OP_SWEEP_WORD);
 
@@ -1046,7 +1054,8 @@ module gw_chain #(
   logic [1:0] w_lane;
   result_beat_t w_result;
 
-  logic        w1_word_write, w1_way_write, w1_set_write, w1_way;
+  logic        w1_word_write, w1_set_write;
+  logic [1:0]  w1_way_write;
   logic [TABLE_LOG2-1:0] w1_entry;
   logic [35:0] w1_word;
   logic [7:0]  w1_set_index;
@@ -1057,7 +1066,7 @@ module gw_chain #(
     if (rst) begin
       w1_valid <= 1'b0;
       w1_word_write <= 1'b0;
-      w1_way_write <= 1'b0;
+      w1_way_write <= '0;
       w1_set_write <= 1'b0;
       w2_write <= '0;
       w_result_valid <= 1'b0;
@@ -1065,7 +1074,7 @@ module gw_chain #(
     end else begin
       w1_valid <= c_valid;
       w1_word_write <= c_word_write;
-      w1_way_write <= c_way_write;
+      w1_way_write <= {c_way_write && c_target_way, c_way_write && !c_target_way};
       w1_set_write <= c_set_write;
       w2_write <= w1_write;
       w_result_valid <= c_result_valid;
@@ -1082,7 +1091,6 @@ module gw_chain #(
     if (clear_state == CLEAR_RUN) w1_base <= '0;
     else w1_base <= c_op.kind == OP_SWEEP_STASH ? c_sweep_set : c_set;
     w1_payload <= {key_of(c_op), c_progress_next, c_op.end_stamp, c_op.end_offset[18:0]};
-    w1_way <= c_target_way;
     w1_op <= c_op;
     w1_key_state <= c_key_state;
     w1_gap_next <= c_gap_next;
@@ -1101,8 +1109,8 @@ module gw_chain #(
     write.set_write = w1_set_write;
     write.set_index = w1_set_index;
     write.set = w1_base;
-    if (w1_way_write && w1_way) write.set[97:49] = w1_payload;
-    if (w1_way_write && !w1_way) write.set[48:0] = w1_payload;
+    if (w1_way_write[1]) write.set[97:49] = w1_payload;
+    if (w1_way_write[0]) write.set[48:0] = w1_payload;
     w1_write = write;
   end
 

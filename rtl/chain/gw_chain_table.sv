@@ -131,7 +131,9 @@ module gw_chain_table #(
       current_k[update_index] <= update_word;
       current_w[update_index] <= update_word;
     end
-    if (allocate) issue_table[free_index] <= lookup_address;
+    // any free entry can take the address, so the write does not wait for
+    // the hit. with no entry free, free_index points at a live one.
+    if (free != '0) issue_table[free_index] <= lookup_address;
   end
 
   assign read_word = updated[read_index] ? current_k[read_index] : returned[read_index];
@@ -295,13 +297,19 @@ module gw_chain_table #(
   logic [ENTRIES-1:0] touched, released, issued;
   logic last_left;
 
+  // last_tag is written a cycle late from registered enables, which keeps the
+  // match tree off its wide enable. a release in that cycle cannot be the
+  // last one, because the op that touched the entry is still queued.
+  logic [ENTRIES-1:0]  touched_last;
+  logic [TAG_BITS-1:0] tag_last;
+
   assign last_left = release_valid && last_tag[release_index] == release_tag;
 
   always_comb
     for (int i = 0; i < ENTRIES; i++) begin
       taken[i] = allocate && free_first[i];
       touched[i] = taken[i] || (lookup_valid && match[i]);
-      released[i] = last_left && release_index == TABLE_LOG2'(i);
+      released[i] = last_left && release_index == TABLE_LOG2'(i) && !touched_last[i];
       issued[i] = write_pop && writes_head == TABLE_LOG2'(i);
     end
 
@@ -318,17 +326,25 @@ module gw_chain_table #(
         else if (settle[i] != 2'd0) settle[i] <= settle[i] - 1'b1;
       end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) touched_last <= '0;
+    else touched_last <= touched;
+
+  always_ff @(posedge clk) begin
+    tag_last <= lookup_tag;
     for (int i = 0; i < ENTRIES; i++)
-      if (touched[i]) last_tag[i] <= lookup_tag;
+      if (touched_last[i]) last_tag[i] <= tag_last;
+  end
 
   always_comb
     for (int i = 0; i < ENTRIES; i++)
       settling[i] = settle[i] != 2'd0;
 
+  // every free entry follows the lookup address, so the one taken holds it
+  // without an enable from the match tree
   always_ff @(posedge clk)
     for (int i = 0; i < ENTRIES; i++)
-      if (taken[i])
+      if (free[i])
         address[i] <= lookup_address;
 
   logic [TABLE_LOG2:0] free_total;
