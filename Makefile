@@ -9,6 +9,7 @@ JOBS ?= 4
 DEVICE := --85k --package CABGA554 --speed 8
 STAGE := $(PYTHON) tools/stage.py --stamps $(BUILD)/stamps
 PNR_DIR ?= $(BUILD)/pnr
+FLOORPLAN ?=
 
 RTL := rtl/gw_pkg.sv \
   $(sort $(wildcard rtl/lib/*.sv)) \
@@ -71,11 +72,11 @@ pack: synth
 pnr: synth
 	mkdir -p $(PNR_DIR)/seed$(SEED)
 	status=0; nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/gw_top.json --lpf $(LPF) --seed $(SEED) \
-	  --placer static --router router2 \
+	  --placer static --router router2 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	  --textcfg $(PNR_DIR)/seed$(SEED)/gw_top.config --write $(PNR_DIR)/seed$(SEED)/routed.json \
 	  --placed-svg $(PNR_DIR)/seed$(SEED)/placed.svg \
 	  --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
-	  -l $(PNR_DIR)/seed$(SEED)/nextpnr.log > /dev/null 2>&1 || status=$$?; \
+	  -l $(PNR_DIR)/seed$(SEED)/nextpnr.log > $(PNR_DIR)/seed$(SEED)/nextpnr.out 2>&1 || status=$$?; \
 	  echo $$status > $(PNR_DIR)/seed$(SEED)/exit_code
 	$(PYTHON) tools/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placement.png
 	$(PYTHON) tools/report.py pnr $(PNR_DIR)/seed$(SEED)
