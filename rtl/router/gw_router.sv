@@ -79,6 +79,9 @@ module gw_router (
       logic [RESULT_BEAT_BITS-1:0] result_data;
 
       // hits into chain_clk
+      logic                     crossed_valid, crossed_ready;
+      logic [HIT_BEAT_BITS-1:0] crossed_data;
+
       gw_async_fifo #(.WIDTH(HIT_BEAT_BITS), .DEPTH_LOG2(HIT_DEPTH_LOG2)) hits (
         .wr_clk  (scan_clk),
         .wr_rst  (scan_flush),
@@ -88,9 +91,24 @@ module gw_router (
         .wr_level(hit_level),
         .rd_clk  (chain_clk),
         .rd_rst  (chain_flush),
+        .rd_valid(crossed_valid),
+        .rd_ready(crossed_ready),
+        .rd_data (crossed_data)
+      );
+
+      // A two-place buffer at the chaining unit's side, so that the unit's
+      // round robin over the four lanes reads registers near it instead of
+      // the read pointers of FIFOs spread over the die.
+      gw_fifo #(.WIDTH(HIT_BEAT_BITS), .DEPTH_LOG2(1)) hits_near (
+        .clk     (chain_clk),
+        .rst     (chain_flush),
+        .wr_valid(crossed_valid),
+        .wr_ready(crossed_ready),
+        .wr_data (crossed_data),
         .rd_valid(chain_valid[unit][lane]),
         .rd_ready(chain_ready[unit][lane]),
-        .rd_data (hit_data)
+        .rd_data (hit_data),
+        .level   ()
       );
 
       assign push_full[unit] = hit_level[HIT_DEPTH_LOG2];
