@@ -57,14 +57,14 @@ known-issues list.
 | Item | Target | Status | Figure | Source |
 |---|---|---|---|---|
 | Units at full size | all units of the architecture, 4 lanes, 2,048 signatures, 4,096 fragments, 1,024 slots per lane, 2 x 1M x 36 SRAM | built | every unit in `rtl/` | commit 0c602ef |
-| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 35,683 LUT4 + 4,021 CCU2C (43,725 LUTs against the 52,700 estimate), 1,734 DPR16X4, 35,925 FF, 164 of 208 DP16KD, no multipliers; placed 57,591 of 83,640 TRELLIS_COMB | `make synth`, `runs/pnr-04-retimed-chain`, commit 516846d |
+| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 37,632 LUT4 + 4,364 CCU2C (46,360 LUTs against the 52,700 estimate), 1,950 DPR16X4, 37,441 FF, 164 of 208 DP16KD, no multipliers; packed 61,714 of 83,640 TRELLIS_COMB | `.ci/run` (make synth pack) on commit 6cacd23 |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
 | Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | seed 1: chain_clk 85.7 MHz, scan_clk 79.4, tx_clk 105.1, host_clk and all four receive clocks met, every crossing within its bound; seed 2: chain_clk 88.0, scan_clk 69.2, tx_clk 116.8, phy_rxc[0] 102.5; seeds 3 and 4 did not finish routing; hold unchecked (not reported by nextpnr) | `runs/pnr-05-verdict-retimed`, commit b93e783 (earlier: `runs/pnr-04-retimed-chain`) |
 | Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, router 160/161, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
-| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass (drift_short added), no listed miss | `make sim` |
-| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 14 min 0 s | `.ci/run` on commit c96834e |
+| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass in Verilator, no listed miss; the 16 that predate drift_short also pass in Icarus (commit 551fe06, `runs/sim-icarus-ci.rst`) | `.ci/run` on commit 6cacd23 |
+| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 19 min 16 s, with four place-and-route runs sharing the machine | `.ci/run` on a clean clone of commit 6cacd23 |
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions, 0.56 M simulated reads, 5 planted faults caught | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
