@@ -64,7 +64,7 @@ known-issues list.
 | Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, router 160/161, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass in Verilator, no listed miss; the 16 that predate drift_short also pass in Icarus (commit 551fe06, `runs/sim-icarus-ci.rst`) | `.ci/run` on commit 6cacd23 |
-| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 19 min 16 s, with four place-and-route runs sharing the machine | `.ci/run` on a clean clone of commit 6cacd23 |
+| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 19 min 16 s, with eleven place-and-route runs sharing the machine | `.ci/run` on a clean clone of commit 6cacd23 |
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions, 0.56 M simulated reads, 5 planted faults caught | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
