@@ -44,10 +44,11 @@ phy_rxc[3]   125    153.8 143.9 140.9 148.3 145.6 150.1 156.3 133.7 149.0 160.8
 ============ ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Seed 1 of 6cacd23 meets every clock but chain_clk (77.4 MHz), and seed 2
-misses chain_clk by 0.2 MHz and scan_clk by 3.7 MHz. With the floorplan all
-four receive clocks are met on the three seeds that finished, against three
-of four without it, and chain_clk and scan_clk are a little better on two of
-three. Every routed clock-to-clock path stays within the shorter period of
+misses chain_clk by 0.2 MHz and scan_clk by 3.7 MHz. On the same seeds of
+39e6983 the floorplan raised scan_clk on all three (74.9, 75.0 and 78.0 MHz
+against 66.9, 73.0 and 67.1) and chain_clk on two. All four receive clocks
+are met on every seed of 39e6983 with and without it; on seed 3 of 6cacd23,
+which ran without it, phy_rxc[0] reaches 106.0 MHz. Every routed clock-to-clock path stays within the shorter period of
 its pair on every seed of both runs. Hold is not reported by this
 nextpnr-ecp5 and is unchecked.
 
@@ -81,6 +82,6 @@ scan_clk paths on seeds 2 and 3 are a parser lane's flow engine read into its
 output stage and a router pointer synchronizer into a verifier register.
 What remains is wire rather than logic: 1.7 to 3.0 ns of cells against 9 to
 11 ns of routing on every worst path, at 73% of the logic cells. The next
-steps are regions for the chaining units like those of the MACs, the
-floorplan in the default flow, and a register on the D1 grant's path to the
-early match.
+steps are the floorplan in the default flow, regions for the chaining units
+like those of the MACs, and a register on the D1 grant's path to the early
+match.
