@@ -60,7 +60,7 @@ known-issues list.
 | Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met | 37,632 LUT4 + 4,364 CCU2C (46,360 LUTs against the 52,700 estimate), 1,950 DPR16X4, 37,441 FF, 164 of 208 DP16KD, no multipliers; packed 61,714 of 83,640 TRELLIS_COMB | `.ci/run` (make synth pack) on commit 6cacd23 |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
-| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | seed 1: chain_clk 85.7 MHz, scan_clk 79.4, tx_clk 105.1, host_clk and all four receive clocks met, every crossing within its bound; seed 2: chain_clk 88.0, scan_clk 69.2, tx_clk 116.8, phy_rxc[0] 102.5; seeds 3 and 4 did not finish routing; hold unchecked (not reported by nextpnr) | `runs/pnr-05-verdict-retimed`, commit b93e783 (earlier: `runs/pnr-04-retimed-chain`) |
+| Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | commit 6cacd23, seed 1: every clock met but chain_clk (77.4 MHz); seed 2: chain_clk 89.8, scan_clk 76.3, the rest met; with the MAC floorplan at 39e6983 scan_clk 74.9 to 78.0 and chain_clk 81.4 to 89.3 on three seeds; tx_clk, host_clk and every clock crossing met on every seed; hold unchecked (not reported by nextpnr) | `runs/pnr-07-router-buffers` (earlier: `runs/pnr-06-six-seeds`, `pnr-05`, `pnr-04`) |
 | Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, router 160/161, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass in Verilator, no listed miss; the 16 that predate drift_short also pass in Icarus (commit 551fe06, `runs/sim-icarus-ci.rst`) | `.ci/run` on commit 6cacd23 |
@@ -101,15 +101,17 @@ Every missed target, failing test and unbuilt part, with its reason.
    11 block RAMs against about 10. Its worst paths keep about 0.5 ns of
    margin. The two-deep forward of repeated gap-table writes is exercised only
    by the unit testbench's normal table loads.
-5. **Whole-device timing.** chain_clk reaches 85.7 and 88.0 MHz against 90,
-   scan_clk 79.4 and 69.2 against 80 and tx_clk 105.1 and 116.8 against 125
-   on the two seeds of `runs/pnr-05-verdict-retimed` that finished (commit
-   b93e783); seeds 3 and 4 stayed congested in the router. The worst paths
-   are long reset and enable nets (a reset copy used as data in the verdict
-   lane, top-level tx reset copies into the MACs, a receive FIFO's block RAM
-   output, a wide register enable in chaining unit B). Hold is not reported
-   by nextpnr-ecp5 0.11.1 and is unchecked. On seed 2 a tx reset copy reaches
-   a scan_clk synchronizer in 8.34 ns against its 8 ns bound.
+5. **Whole-device timing.** No seed meets every clock. At commit 6cacd23
+   seed 1 meets all but chain_clk (77.4 MHz against 90) and seed 2 reaches
+   chain_clk 89.8 and scan_clk 76.3 against 80 (`runs/pnr-07-router-buffers`).
+   Every worst path is 1.7 to 3.0 ns of cells and 9 to 11 ns of wire at 73%
+   of the logic cells: inside chaining unit B (D1 grant into the table's
+   early match, C1 target way into the L1 tests) and in scan_clk units that
+   differ from seed to seed. The MAC floorplan (`flow/floorplan.py`) raised
+   scan_clk on three seeds of 39e6983 but is not yet in the default flow and
+   was not run on 6cacd23. Hold is not reported by nextpnr-ecp5 0.11.1 and is
+   unchecked. Routing did not converge on some seeds (one of eleven in the
+   last runs) and such seeds were stopped.
 6. **Split fragments (second review, R2).** A fragment split across two frames
    of a flow is never found. The fix (scanning each flow's last 31 bytes ahead
    of its next frame) needs about 56 block RAMs against 44 free. The model test
