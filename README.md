@@ -61,7 +61,7 @@ known-issues list.
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
 | Clocks on the whole device | 80/90/125/50 MHz and 125 MHz receive clocks, setup and hold | not met | commit 6cacd23, seed 1: every clock met but chain_clk (77.4 MHz); seed 2: chain_clk 89.8, scan_clk 76.3, the rest met; with the MAC floorplan at 39e6983 scan_clk 74.9 to 78.0 and chain_clk 81.4 to 89.3 on three seeds; tx_clk, host_clk and every clock crossing met on every seed; hold unchecked (not reported by nextpnr) | `runs/pnr-07-router-buffers` (earlier: `runs/pnr-06-six-seeds`, `pnr-05`, `pnr-04`) |
-| Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, router 160/161, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, chaining unit 128.3 MHz against 120 (commit 685d519) | unit documents, `doc/chain.rst` |
+| Out-of-context unit timing | a third faster than each clock | met | MAC 180-192/177-197/143-145 MHz (receive, transmit, scan clocks, seeds 1 to 4, commit 6da54b5), scanner 171, verifier 112, parser 112.5, verdict 148.1 (commit 79a9481), host 95/141/300/329 MHz, router 143.4/151.0 (commit 6cacd23), chaining unit 129.8 MHz against 120 (commit 1f99d0e) | unit documents, `doc/chain.rst` |
 | Reference model and compiler | bit-exact semantics and table images | met | 213 model tests pass, 1 listed expected failure | `make test-model` |
 | Top-level scenarios (CI set) | match the model on every unflagged flow | met | 17 of 17 pass in Verilator, no listed miss; the 16 that predate drift_short also pass in Icarus (commit 551fe06, `runs/sim-icarus-ci.rst`) | `.ci/run` on commit 6cacd23 |
 | CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 19 min 16 s, with eleven place-and-route runs sharing the machine | `.ci/run` on a clean clone of commit 6cacd23 |
@@ -96,9 +96,9 @@ Every missed target, failing test and unbuilt part, with its reason.
    the 300 s limit with millions of states left to prove. The model leaves out
    stamps and uses two lanes, two entries and two-cycle latencies
    (`runs/model-pipeline.rst`).
-4. **Chaining unit size.** The unit reaches 128.3 MHz out of context against
-   120 MHz (commit 685d519) but uses 6,301 LUT4 against its 4,680 estimate and
-   11 block RAMs against about 10. Its worst paths keep about 0.5 ns of
+4. **Chaining unit size.** The unit reaches 129.8 MHz out of context against
+   120 MHz (commit 1f99d0e) but uses 6,271 LUT4 against its 4,680 estimate and
+   11 block RAMs against about 10. Its worst paths keep about 0.6 ns of
    margin. The two-deep forward of repeated gap-table writes is exercised only
    by the unit testbench's normal table loads.
 5. **Whole-device timing.** No seed meets every clock. At commit 6cacd23
