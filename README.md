@@ -69,7 +69,7 @@ known-issues list.
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
 | Pipeline model (rumur) | no error, under 5 minutes | met | 24,921,389 states in 54 s with deadlock detection on; the drain (liveness) check passes on the smallest traffic budget only | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught by the MAC testbench's stalled-parser clock-loss case | `make faults`, `tools/faults.py run --ids F011` |
-| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at 56ac4e7; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
+| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow | open | reference_rate (10,000 frames) and full_table pass with no flag at commit b8e0914; rate_hot (8,000 frames, hot signature), drift_long (1,600 frames) and epochs (600 frames) at e7c6cf8; stash_churn not built, and the queueing analysis predicts rare router queue overflows | `run_scenarios.py --set full` |
 | Forwarding latency | 2 µs beyond the frame time | met in simulation | met in all 17 CI scenarios (at most 1,288 ns past a free port; drift_short with 64- and 594-byte frames at 200 ppm at 1.12 µs); the queueing model of the transmit lag gives at most 1.86 µs at every frame size at 200 ppm | `make sim`, `tools/queue_model.py drift`, commit 79a9481 |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 95.5% of RTL lines (2,763 of 2,893) over the 16 CI scenarios at commit 4600d0a; min_max_frames passes on the synthesized netlist in Verilator (2,290 s) and from power-up in Icarus with no unknown value on any output pin in 1,093,022 checks (2,208 s), at commit 589ac55 | `make coverage gate-smoke four-state`, `doc/verification.rst` |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
@@ -133,8 +133,8 @@ Every missed target, failing test and unbuilt part, with its reason.
     a predecessor held to its deadline counts as lag, so the short gap can
     come on briefly with no offset.
 10. **Full-length runs.** rate_hot, drift_long and epochs pass with no flag
-    at commit 56ac4e7, and reference_rate and full_table at b8e0914. At
-    56ac4e7 reference_rate flagged one flow with QUEUE_OVERFLOW when router
+    at commit e7c6cf8, and reference_rate and full_table at b8e0914. At
+    e7c6cf8 reference_rate flagged one flow with QUEUE_OVERFLOW when router
     lane 0's hit FIFO to a chaining unit overflowed once in 10,000 frames,
     which the queueing figures of `doc/router.rst` allow at 77% load (about
     3 in 10^4 hits); after the chaining unit's retiming the same run passes,
