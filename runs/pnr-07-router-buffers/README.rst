@@ -85,3 +85,29 @@ What remains is wire rather than logic: 1.7 to 3.0 ns of cells against 9 to
 steps are the floorplan in the default flow, regions for the chaining units
 like those of the MACs, and a register on the D1 grant's path to the early
 match.
+
+The floorplan on 6cacd23
+------------------------
+
+A third run took commit 6cacd23 with ``FLOORPLAN=flow/floorplan.py`` on seeds
+1 to 3, from the same synthesized netlist, after the two runs above had
+finished. A variant that also held each chaining unit to a band at its SRAM
+bank did not get past the static placer's legalisation in 20 minutes and was
+stopped.
+
+============ ====== ===== ===== =====
+Clock        Target 1     2     3
+============ ====== ===== ===== =====
+chain_clk    90     80.4  88.4  88.6
+scan_clk     80     79.0  70.9  76.3
+tx_clk       125    144.6 144.8 143.2
+host_clk     50     71.0  63.4  75.1
+phy_rxc[0]   125    142.2 137.0 154.9
+phy_rxc[1]   125    140.8 142.5 162.5
+phy_rxc[2]   125    143.0 142.7 159.5
+phy_rxc[3]   125    151.2 152.1 124.6
+============ ====== ===== ===== =====
+
+The floorplan does not close the design on these seeds either: chain_clk and
+scan_clk miss by 1.5 to 11% as without it, and every clock crossing stays
+within its bound. It stays an option of the flow, not its default.

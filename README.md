@@ -108,8 +108,8 @@ Every missed target, failing test and unbuilt part, with its reason.
    of the logic cells: inside chaining unit B (D1 grant into the table's
    early match, C1 target way into the L1 tests) and in scan_clk units that
    differ from seed to seed. The MAC floorplan (`flow/floorplan.py`) raised
-   scan_clk on three seeds of 39e6983 but is not yet in the default flow and
-   was not run on 6cacd23. Hold is not reported by nextpnr-ecp5 0.11.1 and is
+   scan_clk on three seeds of 39e6983 but not on three seeds of 6cacd23, so it
+   is an option of the flow and not its default. Hold is not reported by nextpnr-ecp5 0.11.1 and is
    unchecked. Routing did not converge on some seeds (one of eleven in the
    last runs) and such seeds were stopped.
 6. **Split fragments (second review, R2).** A fragment split across two frames
