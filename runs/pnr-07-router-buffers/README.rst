@@ -82,9 +82,9 @@ scan_clk paths on seeds 2 and 3 are a parser lane's flow engine read into its
 output stage and a router pointer synchronizer into a verifier register.
 What remains is wire rather than logic: 1.7 to 3.0 ns of cells against 9 to
 11 ns of routing on every worst path, at 73% of the logic cells. The next
-steps are the floorplan in the default flow, regions for the chaining units
-like those of the MACs, and a register on the D1 grant's path to the early
-match.
+steps are a register on the D1 grant's path to the early match and on the
+other chaining unit B paths, and fewer logic cells in the verifier and
+parser so that the placer has room.
 
 The floorplan on 6cacd23
 ------------------------
