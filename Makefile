@@ -26,6 +26,7 @@ include flow/release.mk
 include flow/reset.mk
 include flow/hold.mk
 include flow/full.mk
+include flow/report.mk
 
 # continuous integration
 ci: pins-check stamp-check lint test-model reset-units sim synth pack faults
@@ -82,12 +83,24 @@ pnr: synth
 	  --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
 	  -l $(PNR_DIR)/seed$(SEED)/nextpnr.log > $(PNR_DIR)/seed$(SEED)/nextpnr.out 2>&1 || status=$$?; \
 	  echo $$status > $(PNR_DIR)/seed$(SEED)/exit_code
-	$(PYTHON) tools/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placement.png
+	if [ -s $(PNR_DIR)/seed$(SEED)/routed.json ]; then \
+	  $(PYTHON) tools/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placement.png; \
+	else \
+	  $(PYTHON) tools/placement_png.py --svg $(PNR_DIR)/seed$(SEED)/placed.svg $(PNR_DIR)/seed$(SEED)/placement.png; \
+	fi
 	$(PYTHON) tools/report.py pnr $(PNR_DIR)/seed$(SEED)
 
+# each seed leaves its verdict, and the seed report fails unless the committed
+# seed and one of the others meet every clock and hold
 pnr-seeds: synth
-	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_DIR)-seed$$seed.out 2>&1 & done; wait
-	$(PYTHON) tools/report.py seeds $(PNR_DIR) $(SEEDS)
+	mkdir -p $(PNR_DIR)
+	pids=""; for seed in $(SEEDS); do \
+	  rm -f $(PNR_DIR)/seed$$seed/verdict; \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_DIR)/seed$$seed.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	echo "pnr-seeds: $$failed of $(words $(SEEDS)) runs ended with an error or a missed target"
+	$(PYTHON) tools/report.py seeds $(PNR_DIR) $(SEED) $(SEEDS)
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/seed$(SEED)/gw_top.config --bit $(PNR_DIR)/seed$(SEED)/gw_top.bit
@@ -98,7 +111,7 @@ model:
 	model/murphi/run_model.sh pipeline $(BUILD)/murphi
 	model/murphi/run_model.sh overflow $(BUILD)/murphi
 
-release: ci faults-release model coverage gate-smoke four-state hold-check-selftest full-runs pnr-seeds bit
+release: ci faults-release model coverage gate-smoke four-state hold-check-selftest report-selftest full-runs pnr-seeds bit
 
 clean:
 	rm -rf $(BUILD)/*

@@ -258,6 +258,8 @@ def main(argv=None):
     parser.add_argument("--timeout", type=float, default=None,
                         help="wall seconds per simulation (900 for a CI scenario in Verilator, "
                              "14,400 otherwise)")
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on a listed miss as well, as a release must")
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage into its own folder, one coverage.dat per scenario")
     args = parser.parse_args(argv)
@@ -301,7 +303,7 @@ def main(argv=None):
     listed = read_listed_misses(os.path.join(ROOT, "tests", "listed_misses.txt"))
     status = 0
     for name, _, detail, _, _ in failed:
-        if name in listed:
+        if name in listed and not args.strict:
             print(f"  listed miss {name}: {detail[:200]}")
         else:
             print(f"  FAIL {name}: {detail[:200]}")

@@ -12,6 +12,7 @@ CLOCK_TARGETS = {
     "chain_clk": 90.0,
     "tx_clk": 125.0,
     "host_clk": 50.0,
+    "spi_sclk": 50.0,
     "phy_rxc[0]": 125.0,
     "phy_rxc[1]": 125.0,
     "phy_rxc[2]": 125.0,
@@ -81,6 +82,9 @@ def clock_target(name):
 
 
 def pnr(folder):
+    verdict_path = os.path.join(folder, "verdict")
+    if os.path.exists(verdict_path):
+        os.remove(verdict_path)
     report = json.loads(read(os.path.join(folder, "report.json")))
     code = int(read(os.path.join(folder, "exit_code")).strip())
     print("place and route:", utilization(report))
@@ -107,11 +111,21 @@ def pnr(folder):
     if "ERROR" in log and code == 0:
         fail("nextpnr logged an error but exited 0")
 
+    # hold from the routed delays; nextpnr's own count is shown but not used (doc/clocks.rst, Hold)
+    hold_met, hold = hold_result(folder)
+    print(f"  hold: {hold}")
+    with open(os.path.join(folder, "hold.txt"), "w") as handle:
+        handle.write(hold + "\n")
+    own = re.search(r"(\d+) Hold/min time violations", log)
+    if own:
+        print(f"  nextpnr's own hold analysis lists {own[1]} violations")
+
     # clock crossings: each routed path must stay within the shorter of the two periods
     routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
     if not routed:
         fail("no post-route timing in the nextpnr log")
-    crossings = re.findall(r"Max delay (posedge|negedge) \$glbnet\$(\S+)\s+-> (posedge|negedge) \$glbnet\$(\S+?)\s*: ([0-9.]+) ns", routed)
+    crossings = re.findall(r"Max delay (posedge|negedge) (?:\$glbnet\$)?(\S+)\s+-> (posedge|negedge) (?:\$glbnet\$)?(\S+?)\s*: ([0-9.]+) ns",
+                           routed)
     if not crossings:
         fail("no clock-to-clock delays in the nextpnr log")
     print("  clock crossings (routed maximum against the shorter period):")
@@ -128,17 +142,12 @@ def pnr(folder):
             met = False
         print(f"    {source} -> {sink}: {float(delay):.2f} ns, bound {bound:.2f} ns, {verdict}")
 
-    # hold from the routed delays; nextpnr's own count is shown but not used (doc/clocks.rst, Hold)
-    hold_met, hold = hold_result(folder)
-    print(f"  hold: {hold}")
-    with open(os.path.join(folder, "hold.txt"), "w") as handle:
-        handle.write(hold + "\n")
-    own = re.search(r"(\d+) Hold/min time violations", log)
-    if own:
-        print(f"  nextpnr's own hold analysis lists {own[1]} violations")
     met = met and hold_met
     print(f"  nextpnr exit code {code}")
-    if code != 0 or not met:
+    met = met and code == 0
+    with open(verdict_path, "w") as handle:
+        handle.write(("met" if met else "not met") + "\n")
+    if not met:
         sys.exit(1)
 
 
@@ -150,25 +159,43 @@ def hold_result(folder):
         return False, f"unchecked, {error}"
 
 
-def seeds(folder, seed_list):
+def seeds(folder, seed_list, committed):
+    # the committed seed and at least one of the others must meet every clock and hold
     rows = []
+    met = {}
     for seed in seed_list:
         record = os.path.join(folder, f"seed{seed}", "hold.txt")
         hold = read(record).strip() if os.path.isfile(record) else "unchecked, no hold record"
+        verdict_path = os.path.join(folder, f"seed{seed}", "verdict")
+        verdict = read(verdict_path).strip() if os.path.isfile(verdict_path) else "no verdict"
+        met[seed] = verdict == "met"
         path = os.path.join(folder, f"seed{seed}", "report.json")
         if not os.path.isfile(path):
-            rows.append((seed, f"no report; hold {hold}"))
+            rows.append((seed, f"{verdict}; no report; hold {hold}"))
             continue
         report = json.loads(read(path))
-        worst = min((f["achieved"] - f["constraint"], name) for name, f in report["fmax"].items())
-        rows.append((seed, f"worst margin {worst[0]:+.1f} MHz on {worst[1]}; hold {hold}"))
+        fmax = report.get("fmax") or {}
+        if fmax:
+            worst = min((f["achieved"] - f["constraint"], name) for name, f in fmax.items())
+            rows.append((seed, f"{verdict}; worst margin {worst[0]:+.1f} MHz on {worst[1]}; hold {hold}"))
+        else:
+            rows.append((seed, f"{verdict}; no fmax section; hold {hold}"))
     for seed, text in rows:
         print(f"seed {seed}: {text}")
+    if committed not in met:
+        fail(f"the committed seed {committed} is not among the seeds {' '.join(seed_list)}")
+    others = [seed for seed in seed_list if seed != committed]
+    if not met[committed]:
+        fail(f"the committed seed {committed} does not meet every clock and hold")
+    if not any(met[seed] for seed in others):
+        fail(f"none of the seeds {' '.join(others)} meets every clock and hold")
+    print(f"seeds: the committed seed {committed} and "
+          f"{sum(met[seed] for seed in others)} of {len(others)} others meet every clock and hold")
 
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: report.py synth|pack|pnr|seeds FOLDER [SEEDS]")
+        fail("usage: report.py synth|pack|pnr FOLDER | seeds FOLDER COMMITTED SEEDS...")
     kind, folder = sys.argv[1], sys.argv[2]
     if kind == "synth":
         synth(folder)
@@ -177,7 +204,9 @@ def main():
     elif kind == "pnr":
         pnr(folder)
     elif kind == "seeds":
-        seeds(folder, sys.argv[3:])
+        if len(sys.argv) < 5:
+            fail("usage: report.py seeds FOLDER COMMITTED SEEDS...")
+        seeds(folder, sys.argv[4:], sys.argv[3])
     else:
         fail(f"unknown report kind {kind}")
 
