@@ -258,6 +258,13 @@ Line                            Meaning
                                 that nothing is compared; needs an
                                 ``expect_flag`` line
 ``expect_clock_offset_ppm x``   the measured tx_clk offset is x within 5 ppm
+``expect_dropped lane n s ...`` the frames of lane n with lane sequence s are
+                                not forwarded, whatever their flow's flags
+``expect_blocked_count``        the dropped-blocked counter of every lane
+                                equals the frames that the model drops for a
+                                blocked flow or a match, and fails on a lane
+                                with a flagged flow or on frames outside a
+                                session
 ``max_raw_latency_ns n``        last byte in to first byte out, no exception
 ``max_latency_ns n``            replaces the 2,000 ns limit
 ``drain during|end``            events are read every 40 µs, or only at the end
@@ -401,6 +408,29 @@ overflow_flow      CI      700 two-fragment signatures live in one flow, 188
                            keys meet the first one's in one stash set, so the
                            third key goes to the overflow table, and a
                            completion on each spilled key (second review R5)
+chain_renew        CI      a hit that leaves its state alone right ahead of a
+                           renewing hit of the same key: c at 120 - k and d at
+                           120 in a * b {10-} c * d {41} e for k = 6 to 16,
+                           and the same in a second signature, on every lane
+chain_false_match  CI      F2 starting in the carried bytes right ahead of an
+                           F0 that must not renew in F0 {6-25} F1 {0-} F2,
+                           8 flows a lane
+chain_restart      CI      B at k right ahead of an A that must not restart in
+                           A {0-5} B * C {0-60} D, k = 40 to 68, on every lane
+fin_match          CI      a FIN or RST frame that completes the match, its
+                           retransmission and the frames after it, in the
+                           512-clock hold and after it, dropped as blocked
+                           and counted, on every lane
+fin_follow         CI      frames of a five-tuple 12 bytes, 3 µs and 19.2 µs
+                           after a FIN or RST frame that matched nothing, with
+                           a pair and a fragment across the close
+handover_block     CI      a match in frame k and frame k + 1 of the flow
+                           after a gap of 12 to 272 bytes, TCP and UDP, each
+                           gap on two lanes, with the dropped-blocked count
+handover_flag      CI      FLAG_POLICY set, QUEUE_OVERFLOW from a 700-byte run
+                           of one anchor in frame k, and frame k + 1 after a
+                           gap of 12 to 80 bytes, TCP and UDP, each gap on two
+                           lanes, with frames k to k + 2 dropped
 full_table         full    2,048 signatures loaded over SPI word by word
 sessions           full    enable writes and every domain reset between traffic
 overload           full    one hit per 1.3 line bytes

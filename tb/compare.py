@@ -16,6 +16,8 @@ CAUSES = ("QUEUE_OVERFLOW", "STASH_FULL", "LATE", "FLOW_TABLE_FULL",
 CAUSE_BASE = 61
 TX_LOST_BASE = 38
 LATE_BASE = 95
+LANE_COUNTERS = 9
+DROPPED_BLOCKED = 5
 DOMAINS = ("scan", "chain", "tx", "host")
 DEFAULT_LATENCY_NS = 2000
 DEFAULT_GAP_BYTES = 8
@@ -44,6 +46,8 @@ class Scenario:
     raw_latency_ns: int = None
     gap_bytes: int = DEFAULT_GAP_BYTES
     clock_offset_ppm: float = None
+    dropped: list = field(default_factory=list)
+    blocked_count: bool = False
     settings: dict = field(default_factory=dict)
 
 
@@ -83,6 +87,10 @@ def read_scenario(path):
                     scenario.gap_bytes = int(rest[0])
                 elif key == "expect_clock_offset_ppm" and len(rest) == 1:
                     scenario.clock_offset_ppm = float(rest[0])
+                elif key == "expect_dropped" and len(rest) >= 3 and rest[0] == "lane":
+                    scenario.dropped += [(int(rest[1]), int(sequence)) for sequence in rest[2:]]
+                elif key == "expect_blocked_count" and not rest:
+                    scenario.blocked_count = True
                 elif key in TESTBENCH_KEYS and len(rest) >= 1:
                     scenario.settings[key] = " ".join(rest)
                 else:
@@ -359,6 +367,35 @@ def peak_groups(levels):
             for group, (peaks, capacities) in groups.items()}
 
 
+# the model drops a frame of good length and FCS only for its blocked flow,
+# and the lane's dropped-blocked counter counts each such frame once. A
+# flagged flow or an unscanned frame leaves the count open, so the check
+# fails on either.
+def check_blocked_count(expected, observed, frames, expected_forwarded, flagged, resets, report):
+    summary = os.path.join(expected, "summary.txt")
+    if not os.path.exists(summary):
+        raise CheckError(f"missing file {summary}")
+    with open(summary) as source:
+        figures = dict(line.split(None, 1) for line in source if line.strip() and not line.startswith("#"))
+    if int(figures.get("unscanned", "0")):
+        report.fail("the model leaves frames unscanned, so the dropped-blocked count cannot be checked")
+        return
+    totals = counter_totals(observed, [asserted for domain, asserted, _ in resets if domain == "host"])
+    for lane in range(PORTS):
+        if any(l == lane for l, _ in flagged):
+            report.fail(f"lane {lane} has flagged flows, so its dropped-blocked count cannot be checked")
+            continue
+        forwarded = {id(f) for f in expected_forwarded[lane]}
+        want = 0
+        for frame in frames[lane]:
+            kind = classify(frame.data, lane, frame.sequence)
+            good = kind.fcs_ok and kind.length_error is None and not frame.dropped and "e" not in frame.flags
+            want += good and id(frame) not in forwarded
+        have = totals[LANE_COUNTERS * lane + DROPPED_BLOCKED]
+        if have != want:
+            report.fail(f"lane {lane}: {have} frames counted dropped blocked, the model drops {want}")
+
+
 def check(args):
     report = Report()
     scenario = read_scenario(args.scenario)
@@ -574,6 +611,16 @@ def check(args):
                          for h, t in taken[(lane, slot)])
         if not reused:
             report.fail("no event's slot was taken by another flow before the event was read")
+    if scenario.dropped:
+        received = {(lane, f.sequence) for lane in range(PORTS) for f in frames[lane]}
+        left = {(lane, f.sequence) for lane in range(PORTS) for f, _, _, _ in sent[lane]}
+        for lane, sequence in scenario.dropped:
+            if (lane, sequence) not in received:
+                report.fail(f"lane {lane}: frame {sequence} must be dropped but was never received")
+            elif (lane, sequence) in left:
+                report.fail(f"lane {lane}: frame {sequence} forwarded, the scenario drops it")
+    if scenario.blocked_count:
+        check_blocked_count(args.expected, observed, frames, expected_forwarded, flagged, resets, report)
     if scenario.clock_offset_ppm is not None:
         clocks = {w[0]: w for w in read_lines(os.path.join(observed, "clocks.txt"), ("tx_clk",))}
         period = float(clocks["tx_clk"][2]) if "tx_clk" in clocks else 0.0

@@ -338,6 +338,207 @@ def event_after_reuse(case, rng, frames):
     case.expect("expect_no_flags")
 
 
+# hits that leave their state alone, right ahead of a hit of the same key
+# that renews, restarts or advances
+
+def frame_sequences(case):
+    counts = [0] * PORTS
+    numbers = {}
+    for _, index, line in sorted(case.records):
+        if line.startswith("F "):
+            port = int(line.split()[2])
+            numbers[index] = counts[port]
+            counts[port] += 1
+    return numbers
+
+
+def placed(rng, size, placements):
+    body = bytearray(rng.randbytes(size))
+    for offset, data in placements:
+        body[offset:offset + len(data)] = data
+    return bytes(body)
+
+
+def chain_renew(case, rng, frames):
+    # a * b {10-} c * d {41} e, and F0 {0-} F1 {43-} F2 {0-} F3 {41} F4
+    first = case.add("cr.first", [fragment(rng, 6) for _ in range(5)],
+                     [Gap(0, None), Gap(10, None), Gap(0, None), Gap(41, 41)])
+    second = case.add("cr.second", [fragment(rng, 6) for _ in range(5)],
+                      [Gap(0, None), Gap(43, None), Gap(0, None), Gap(41, 41)])
+    a, b, c, d, e = (item.data for item in first.fragments)
+    f0, f1, f2, f3, f4 = (item.data for item in second.fragments)
+    for port in range(PORTS):
+        for distance in range(6, 17):
+            flow = Flow(rng, 4, TCP)
+            body = placed(rng, 200, [(0, a), (10, b), (30, c), (40, d), (120 - distance, c), (120, d), (167, e)])
+            case.frame(port, flow.frame(body))
+            case.idle(port, MICROSECOND)
+        for distance in range(6, 17):
+            flow = Flow(rng, 4, TCP)
+            body = placed(rng, 230, [(0, f0), (10, f1), (60, f2), (70, f3), (150 - distance, f2), (150, f3),
+                                     (197, f4)])
+            case.frame(port, flow.frame(body))
+            case.idle(port, MICROSECOND)
+    case.expect("expect_no_flags")
+
+
+def chain_false_match(case, rng, frames):
+    # F0 {6-25} F1 {0-} F2, with F2 starting in the carried bytes
+    signature = case.add("cf.sig", [fragment(rng, 6), fragment(rng, 5), fragment(rng, 8)],
+                         [Gap(6, 25), Gap(0, None)])
+    f0, f1, f2 = (item.data for item in signature.fragments)
+    for port in range(PORTS):
+        for _ in range(8):
+            flow = Flow(rng, 4, TCP)
+            case.frame(port, flow.frame(placed(rng, 27, [(14, f0), (26, f2[:1])])))
+            case.frame(port, flow.frame(placed(rng, 80, [(0, f2[1:]), (9, f0), (36, f1), (50, f2)])))
+            case.idle(port, MICROSECOND)
+    case.expect("expect_no_flags")
+
+
+def chain_restart(case, rng, frames):
+    # A {0-5} B * C {0-60} D
+    signature = case.add("cs.sig", [fragment(rng, 6) for _ in range(4)], [Gap(0, 5), Gap(0, None), Gap(0, 60)])
+    a, b, c, d = (item.data for item in signature.fragments)
+    for port in range(PORTS):
+        for distance in range(40, 69):
+            flow = Flow(rng, 4, TCP)
+            body = placed(rng, 100, [(0, a), (8, b), (20, c), (distance, b), (distance + 6, a), (distance + 12, d)])
+            case.frame(port, flow.frame(body))
+            case.idle(port, MICROSECOND)
+    case.expect("expect_no_flags")
+
+
+# a FIN or RST frame that completes the match, then the retransmission and
+# later frames of the blocked flow
+
+HOLD_NS = 6_400
+
+
+def fin_match(case, rng, frames):
+    single = case.add("fm.single", [literal("5a5b5c5d5e5f6061")], [])
+    data = single.fragments[0].data
+    for port in range(PORTS):
+        closing = Flow(rng, 4, TCP)
+        case.frame(port, closing.frame(rng.randbytes(100), ACK))
+        sequence = closing.sequence
+        segment = placed(rng, 80, [(30, data)])
+        case.frame(port, closing.frame(segment, ACK | FIN))
+        closing.sequence = sequence
+        case.frame(port, closing.frame(segment, ACK | FIN))
+        case.frame(port, closing.frame(rng.randbytes(60), ACK))
+        case.idle(port, 2 * MICROSECOND)
+
+        reset = Flow(rng, 4, TCP)
+        case.frame(port, reset.frame(rng.randbytes(100), ACK))
+        case.frame(port, reset.frame(placed(rng, 80, [(30, data)]), ACK | RST))
+        case.frame(port, reset.frame(rng.randbytes(60), ACK))
+
+        # both flows again well after the hold
+        case.idle(port, 4 * HOLD_NS)
+        case.frame(port, closing.frame(rng.randbytes(60), ACK))
+        case.frame(port, reset.frame(rng.randbytes(60), ACK))
+    case.expect("expect_no_flags")
+    case.expect("expect_blocked_count")
+
+
+# frames of a five-tuple shortly and long after a FIN or RST frame that
+# matched nothing
+
+def fin_follow(case, rng, frames):
+    pair = case.add("ff.pair", [fragment(rng, 8), fragment(rng, 8)], [Gap(0, 40)])
+    split = case.add("ff.split", [fragment(rng, 16)], [])
+    first, second = (item.data for item in pair.fragments)
+    whole = split.fragments[0].data
+    for port in range(PORTS):
+        for closer in (FIN, RST):
+            # the pair across the close, 12 bytes and 3 us after it
+            for wait in (0, 3 * MICROSECOND):
+                flow = Flow(rng, 4, TCP)
+                case.frame(port, flow.frame(rng.randbytes(100), ACK))
+                case.frame(port, flow.frame(placed(rng, 80, [(72, first)]), ACK | closer))
+                case.idle(port, wait)
+                case.frame(port, flow.frame(placed(rng, 60, [(0, second)]), ACK))
+                case.idle(port, MICROSECOND)
+
+            # a fragment across the close, in the carried bytes
+            flow = Flow(rng, 4, TCP)
+            case.frame(port, flow.frame(rng.randbytes(100), ACK))
+            case.frame(port, flow.frame(placed(rng, 80, [(72, whole[:8])]), ACK | closer))
+            case.frame(port, flow.frame(placed(rng, 60, [(0, whole[8:])]), ACK))
+            case.idle(port, MICROSECOND)
+
+            # after the hold, a match of its own from offset 0
+            flow = Flow(rng, 4, TCP)
+            case.frame(port, flow.frame(rng.randbytes(100), ACK))
+            case.frame(port, flow.frame(placed(rng, 80, [(72, first)]), ACK | closer))
+            case.idle(port, 3 * HOLD_NS)
+            case.frame(port, flow.frame(placed(rng, 60, [(0, second), (10, first), (26, second)]), ACK))
+            case.idle(port, MICROSECOND)
+    case.expect("expect_no_flags")
+
+
+# a block or flag of frame k and frame k + 1 of the same flow at every gap
+
+def short_payload(flow):
+    # ten payload bytes make a TCP frame of 68 bytes, the smallest that holds
+    # the 8-byte signature behind two bytes
+    return 10 if flow.protocol == TCP else flow.capacity(64)
+
+
+def handover_block(case, rng, frames):
+    single = case.add("hb.single", [literal("5a5b5c5d5e5f6061")], [])
+    data = single.fragments[0].data
+    for port in range(PORTS):
+        for gap in range(12 + port % 2, 273, 2):
+            for protocol in (TCP, UDP):
+                flow = Flow(rng, 4, protocol)
+                size = short_payload(flow)
+                case.frame(port, flow.frame(rng.randbytes(size)))
+                matched = flow.frame(rng.randbytes(size - 8) + data)
+                start = case.frame(port, matched)
+                case.frame(port, flow.frame(rng.randbytes(size)), at=start + (8 + len(matched) + gap) * 8)
+                case.frame(port, flow.frame(rng.randbytes(size)))
+                case.idle(port, 2 * MICROSECOND)
+    case.expect("expect_no_flags")
+    case.expect("expect_blocked_count")
+
+
+def handover_flag(case, rng, frames):
+    case.add("hf.dense", [literal("616161617a")], [])
+    pair = case.add("hf.pair", [fragment(rng, 8), fragment(rng, 8)], [Gap(0, 40)])
+    # the drop policy for unscanned frames is what sets FLAG_POLICY
+    case.options["unscanned"] = "drop"
+    dropped = []
+    for port in range(PORTS):
+        for gap in range(12 + port % 2, 81, 2):
+            for protocol in (TCP, UDP):
+                flow = Flow(rng, 4, protocol)
+                size = short_payload(flow)
+                case.frame(port, flow.frame(rng.randbytes(size)))
+                dense = flow.frame(b"a" * 700 + b"b")
+                indexes = [len(case.records)]
+                start = case.frame(port, dense)
+                indexes.append(len(case.records))
+                case.frame(port, flow.frame(rng.randbytes(size)), at=start + (8 + len(dense) + gap) * 8)
+                indexes.append(len(case.records))
+                case.frame(port, flow.frame(rng.randbytes(size)))
+                dropped.append((port, indexes))
+                case.idle(port, 4 * MICROSECOND)
+
+        # a clean flow with a match, so that the lane has a result to compare
+        flow = Flow(rng, 4, TCP)
+        case.frame(port, flow.frame(placed(rng, 200, [(180, pair.fragments[0].data)])))
+        case.frame(port, flow.frame(placed(rng, 200, [(20, pair.fragments[1].data)])))
+        case.frame(port, flow.frame(rng.randbytes(200)))
+
+    numbers = frame_sequences(case)
+    for port, indexes in dropped:
+        case.expect(f"expect_dropped lane {port} " + " ".join(str(numbers[index]) for index in indexes))
+    for port in range(PORTS):
+        case.expect(f"expect_flag QUEUE_OVERFLOW lane {port}")
+
+
 PROFILES = {
     "reset_scan": (domain_reset("scan"), 80),
     "reset_chain": (domain_reset("chain"), 80),
@@ -351,6 +552,13 @@ PROFILES = {
     "dense_anchors": (dense_anchors, 48),
     "event_overflow": (event_overflow, 700),
     "event_after_reuse": (event_after_reuse, 1100),
+    "chain_renew": (chain_renew, 88),
+    "chain_false_match": (chain_false_match, 64),
+    "chain_restart": (chain_restart, 116),
+    "fin_match": (fin_match, 36),
+    "fin_follow": (fin_follow, 96),
+    "handover_block": (handover_block, 4176),
+    "handover_flag": (handover_flag, 1116),
 }
 
 
