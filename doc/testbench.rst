@@ -252,6 +252,14 @@ Line                            Meaning
 ``allow_loss domain [b a]``     frames received from b µs before the reset to
                                 a µs after it may be missing (scan 40 and 20,
                                 tx 20 and 10)
+``allow_cut tx [b]``            frames received whole in the b µs (20) before
+                                a tx reset may be missing, and the frame on
+                                the wire may be cut, even in its preamble
+                                (see below)
+``expect_frames_counted``       every frame played is counted once in its
+                                lane's frame counter (9 l), and no flow is
+                                flagged with LINK_LOSS. Every link must stay
+                                up
 ``expect_event_slot_reused``    a reported event's slot was taken by another
                                 flow before the event was read
 ``allow_all_flagged``           every flow with a result may be flagged, so
@@ -279,6 +287,14 @@ reset to be missing, and a frame on the wire at the reset to be aborted with
 TX_ER. After a transmit reset, the missing frames of a lane must not outnumber
 its count of frames lost at a tx reset. Every other frame of an unflagged flow
 must arrive.
+
+``allow_cut tx`` is the narrower form for a transmit reset. Only a frame
+whose last byte arrived before the reset started can have been in the
+transmit FIFO or on the wire, so only those may be missing. Every frame
+received after that must leave, including those that wait in the frame
+buffer while the reset lasts. The missing frames of a lane must not outnumber
+its count of frames lost at a tx reset (counter 38 + 2 l), and its count of
+frames sent (counter 37 + 2 l) must equal the frames that left whole.
 
 The checker's own tests (``tests/tb``) plant faults in the outputs of a design
 that behaves exactly like the model: a missing, altered, extra or reordered
@@ -431,6 +447,37 @@ handover_flag      CI      FLAG_POLICY set, QUEUE_OVERFLOW from a 700-byte run
                            of one anchor in frame k, and frame k + 1 after a
                            gap of 12 to 80 bytes, TCP and UDP, each gap on two
                            lanes, with frames k to k + 2 dropped
+reset_tx_room      CI      1,518-byte frames of one flow back to back on port
+                           0 with FLAG_POLICY set, and a transmit reset that
+                           starts 0.6 µs before one frame's last byte. That
+                           frame waits out the reset beside the next one, and
+                           no frame after it may be lost or flagged
+reset_tx_sweep     CI      the same at 1,518, 1,480, 1,440 and 1,400 bytes,
+                           with the reset start stepped by 0.2 µs from 1 µs
+                           before the frame's last byte to 1.2 µs after it,
+                           past the moment the frame starts to leave
+runts              CI      18-byte runts back to back on every port, each a
+                           one-frame flow, with a 76-byte UDP frame in every
+                           thirtieth place. Every frame must be counted, the
+                           UDP frames forwarded within 2 µs, and no flow
+                           flagged with LINK_LOSS
+chain_behind       CI      700 one-frame TCP flows (FIN) back to back on every
+                           port, FLAG_POLICY set, each frame with the first
+                           fragments of eight signatures ``A * B {0-400} C``
+                           in groups 5 and 133 (every tag), one hit per 19
+                           line bytes. Every five-tuple names sets 9, 41, 9
+                           and 41, so way w of all four tables meets in one
+                           stash set. Every twentieth flow completes a
+                           signature. Every frame must be counted and no flow
+                           flagged with LINK_LOSS
+release_sweeps     CI      5,200 one-frame TCP flows (FIN) of 64 to 76 bytes
+                           back to back on every port, every five-tuple on
+                           table 0 set 63, table 1 set 0, table 2 set 32 and
+                           table 3 set 61, two frames in three with one
+                           fragment of a pair that never completes, so the
+                           release sweeps of each set fall due together. No
+                           flag, every frame counted and forwarded within
+                           2 µs
 full_table         full    2,048 signatures loaded over SPI word by word
 sessions           full    enable writes and every domain reset between traffic
 overload           full    one hit per 1.3 line bytes
@@ -467,9 +514,9 @@ skew               full    the reference profile with 55 % of the hits on
 Cases that the reference model generates keep their ``gwmodel`` profiles. The
 testbench's own cases are written by ``tb/top/cases.py``, whose first output
 line names it, and can be rewritten with ``python3 tb/top/cases.py``. A case
-whose row in the scenario runner gives a frame count (drift_short and the
-long runs) is generated from its ``seed.txt`` in the run folder, so only its
-seed, scenario and signatures are committed.
+whose row in the scenario runner gives a frame count (drift_short,
+release_sweeps and the long runs) is generated from its ``seed.txt`` in the
+run folder, so only its seed, scenario and signatures are committed.
 
 Limits
 ------

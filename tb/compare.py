@@ -14,7 +14,9 @@ PORTS = 4
 CAUSES = ("QUEUE_OVERFLOW", "STASH_FULL", "LATE", "FLOW_TABLE_FULL",
           "FRAME_BUFFER_FULL", "EVENT_LOST", "STATE_DISCARD", "LINK_LOSS")
 CAUSE_BASE = 61
+TX_SENT_BASE = 37
 TX_LOST_BASE = 38
+FRAMES_PER_LANE = 9
 LATE_BASE = 95
 LANE_COUNTERS = 9
 DROPPED_BLOCKED = 5
@@ -22,6 +24,8 @@ DOMAINS = ("scan", "chain", "tx", "host")
 DEFAULT_LATENCY_NS = 2000
 DEFAULT_GAP_BYTES = 8
 DEFAULT_LOSS_US = {"scan": (40, 20), "chain": (0, 0), "tx": (20, 10), "host": (0, 0)}
+DEFAULT_CUT_US = 20
+CUT_MARGIN_NS = 1000
 TESTBENCH_KEYS = ("drain", "table_mode", "osc_ppm", "max_time_us", "frames_full", "set")
 
 
@@ -40,6 +44,8 @@ class Scenario:
     flags: list = field(default_factory=list)
     boundaries: list = field(default_factory=list)
     losses: dict = field(default_factory=dict)
+    cut_us: float = None
+    frames_counted: bool = False
     slot_reuse: bool = False
     all_flagged: bool = False
     latency_ns: int = DEFAULT_LATENCY_NS
@@ -75,6 +81,10 @@ def read_scenario(path):
                 elif key == "allow_loss" and len(rest) in (1, 3) and rest[0] in DOMAINS:
                     before, after = DEFAULT_LOSS_US[rest[0]] if len(rest) == 1 else map(float, rest[1:])
                     scenario.losses[rest[0]] = (before, after)
+                elif key == "allow_cut" and len(rest) in (1, 2) and rest[0] == "tx":
+                    scenario.cut_us = float(rest[1]) if len(rest) == 2 else DEFAULT_CUT_US
+                elif key == "expect_frames_counted" and not rest:
+                    scenario.frames_counted = True
                 elif key == "allow_all_flagged" and not rest:
                     scenario.all_flagged = True
                 elif key == "expect_event_slot_reused" and not rest:
@@ -188,7 +198,7 @@ class Report:
         self.notes.append(message)
 
 
-def match_transmitted(observed, frames, report):
+def match_transmitted(observed, frames, report, cut_moments=()):
     sent = [[] for _ in range(PORTS)]
     unmatched = [[] for _ in range(PORTS)]
     aborted = []
@@ -202,6 +212,9 @@ def match_transmitted(observed, frames, report):
             data = b"" if words[7] == "-" else bytes.fromhex(words[7])
             if lane != port ^ 1:
                 raise CheckError(f"{path}: lane {lane} on port {port}")
+            if "p" in flags and not data and on_wire_at(cut_moments, start / 1000, end / 1000):
+                report.note(f"lane {lane}: a frame cut in its preamble by the transmit reset at {start // 1000} ns")
+                continue
             if "p" in flags:
                 report.fail(f"lane {lane} frame at {start // 1000} ns has a bad preamble")
             if "e" in flags:
@@ -245,6 +258,21 @@ def loss_windows(scenario, resets):
 
 def in_window(windows, start, end, domains=DOMAINS):
     return any(domain in domains and start <= high and end >= low for domain, low, high in windows)
+
+
+# a frame on the wire when a transmit reset is asserted, in ns
+def on_wire_at(moments, start, end):
+    return any(start - CUT_MARGIN_NS <= moment <= end + CUT_MARGIN_NS for moment in moments)
+
+
+def link_drops(stimulus, frames):
+    if any(f.dropped for port in frames for f in port):
+        return True
+    path = os.path.join(stimulus, "traffic.txt")
+    if not os.path.exists(path):
+        raise CheckError(f"missing file {path}")
+    with open(path) as source:
+        return any(line.startswith("R ") and line.split()[2].startswith("rx") for line in source)
 
 
 # an optional expected frame may be missing
@@ -416,13 +444,16 @@ def check(args):
             report.fail(f"simulation: {line.strip()[:160]}")
 
     read_receive_times(observed, frames)
-    sent, unmatched, aborted = match_transmitted(observed, frames, report)
     resets = []
     boundary = {}
     for words in read_lines(os.path.join(observed, "resets.txt"), ("B",)):
         resets.append((words[1], int(words[2]), int(words[3])))
         boundary.setdefault(words[1], []).append((int(words[3]), " ".join(words[4:])))
     windows = loss_windows(scenario, resets)
+    cut_moments = []
+    if scenario.cut_us is not None:
+        cut_moments = [asserted for domain, asserted, _ in resets if domain == "tx"]
+    sent, unmatched, aborted = match_transmitted(observed, frames, report, cut_moments)
 
     # observed forwarded frames in the model's format
     with open(os.path.join(observed, "forwarded.txt"), "w") as out:
@@ -435,13 +466,17 @@ def check(args):
         if any(d in ("scan", "tx") and d in scenario.losses and start / 1000 <= released + 1000
                and end / 1000 >= asserted for d, asserted, released in resets):
             report.note(f"lane {lane}: a frame aborted with TX_ER by a reset at {start // 1000} ns")
+        elif on_wire_at(cut_moments, start / 1000, end / 1000):
+            report.note(f"lane {lane}: a frame aborted with TX_ER by the transmit reset at {start // 1000} ns")
         else:
             report.fail(f"lane {lane} frame at {start // 1000} ns asserts TX_ER")
 
     for lane in range(PORTS):
         for start, end, data in unmatched[lane]:
             received = frames[lane]
-            cut = any(f.data.startswith(data) for f in received) and in_window(windows, start / 1000, end / 1000, ("tx",))
+            cut = any(f.data.startswith(data) for f in received) and (
+                in_window(windows, start / 1000, end / 1000, ("tx",))
+                or on_wire_at(cut_moments, start / 1000, end / 1000))
             if cut:
                 report.note(f"lane {lane}: a frame cut by the transmit reset at {start // 1000} ns")
             else:
@@ -523,6 +558,11 @@ def check(args):
     for lane in range(PORTS):
         for frame in frames[lane]:
             frame.optional = in_window(windows, frame.start_ns, frame.end_ns)
+
+            # a frame received whole before a transmit reset may have been
+            # on the wire or in the transmit FIFO when it came
+            if any(moment - scenario.cut_us * 1000 <= frame.end_ns <= moment for moment in cut_moments):
+                frame.optional = True
     optional_flows = {(lane, f.flow) for lane in range(PORTS) for f in frames[lane] if f.optional}
 
     # forwarded frames and events of unflagged flows
@@ -535,6 +575,10 @@ def check(args):
             counted = totals[TX_LOST_BASE + 2 * lane]
             if lost > counted:
                 report.fail(f"lane {lane}: {lost} frames lost at the transmit reset, {counted} counted")
+        if lost and scenario.cut_us is not None:
+            counted = totals[TX_LOST_BASE + 2 * lane]
+            if lost > counted:
+                report.fail(f"lane {lane}: {lost} frames cut at the transmit reset, {counted} counted lost")
         want_events = [e for e in expected_events[lane] if (lane, e[0]) not in flagged]
         got_events = [e for e in observed_events[lane] if (lane, e[0]) not in flagged]
         if want_events != got_events:
@@ -597,6 +641,25 @@ def check(args):
             pending = any("=" in item and set(item.split("=")[1]) - {"0"} for item in waiting.split())
             if not busy and not pending:
                 report.fail(f"nothing was offered to the {domain} domain when its reset ended at {release} ns")
+    if scenario.cut_us is not None:
+        if not cut_moments:
+            report.fail("allow_cut tx, but the tx domain was never reset")
+        for lane in range(PORTS):
+            counted = totals[TX_SENT_BASE + 2 * lane]
+            if counted != len(sent[lane]):
+                report.fail(f"lane {lane}: {counted} frames counted as sent, {len(sent[lane])} left whole")
+    if scenario.frames_counted:
+        if link_drops(args.stimulus, frames):
+            raise CheckError("expect_frames_counted needs every link up, and the traffic drops one")
+        for lane in range(PORTS):
+            counted = totals[FRAMES_PER_LANE * lane]
+            if counted != len(frames[lane]):
+                report.fail(f"lane {lane}: {counted} frames counted, {len(frames[lane])} received")
+            causes = totals[counter_id(lane, "LINK_LOSS")]
+            flows = sum(1 for (l, _), c in flagged.items() if l == lane and "LINK_LOSS" in c)
+            if causes or flows:
+                report.fail(f"lane {lane}: {flows} flows flagged with LINK_LOSS ({causes} counted) "
+                            "while every link is up")
     if scenario.slot_reuse:
         reused = False
         for lane, flow, sig, end, slot, time in reported_events:

@@ -537,6 +537,211 @@ def handover_flag(case, rng, frames):
         case.expect(f"expect_dropped lane {port} " + " ".join(str(numbers[index]) for index in indexes))
     for port in range(PORTS):
         case.expect(f"expect_flag QUEUE_OVERFLOW lane {port}")
+# transmit resets while full-size frames arrive back to back, and overload of
+# the scan and chain side on every lane
+
+from gwmodel.flowhash import crc64  # noqa: E402
+from gwmodel.frames import ethernet, unpadded  # noqa: E402
+from gwmodel.generate import flow_hash, identifiers  # noqa: E402
+
+# the tx reset is asserted about 130 ns after the write that requests it
+TX_RESET_LAG_NS = 133
+
+
+def wire_end(time, frame):
+    return time + (8 + len(frame)) * 8
+
+
+# frames of one UDP flow on lane 0 back to back, with the reset asserted
+# lead_ns before the last byte of the frame after the first ones
+def reset_tx_stretch(case, rng, length, lead_ns, before, after):
+    flow = Flow(rng, 4, UDP)
+    size = flow.capacity(length)
+    for _ in range(before):
+        case.frame(0, flow.frame(rng.randbytes(size)))
+    frame = flow.frame(rng.randbytes(size))
+    end = wire_end(case.frame(0, frame), frame)
+    case.control(end - lead_ns - TX_RESET_LAG_NS, "R", "tx")
+    for _ in range(after):
+        case.frame(0, flow.frame(rng.randbytes(size)))
+
+
+def reset_tx_expectations(case):
+    # FLAG_POLICY is set on every lane, so a flagged flow loses its frames
+    case.options["unscanned"] = "drop"
+    case.expect("allow_cut tx")
+    case.expect("expect_boundary tx")
+    case.expect("expect_no_flags")
+
+
+def reset_tx_room(case, rng, frames):
+    noise_signatures(case, rng, "tr", 2)
+    reset_tx_stretch(case, rng, 1518, 600, 6, max(8, frames - 7))
+    reset_tx_expectations(case)
+
+
+# the reset start swept from before the exposed window to past the moment
+# the frame starts to leave, at sizes on both sides of about 1,420 bytes
+TX_SWEEP_LENGTHS = (1518, 1480, 1440, 1400)
+TX_SWEEP_LEADS = range(1000, -1201, -200)
+
+
+def reset_tx_sweep(case, rng, frames):
+    noise_signatures(case, rng, "ts", 2)
+    for length in TX_SWEEP_LENGTHS:
+        for lead in TX_SWEEP_LEADS:
+            reset_tx_stretch(case, rng, length, lead, 3, max(1, frames - 4))
+            case.idle(0, 30 * MICROSECOND)
+    reset_tx_expectations(case)
+
+
+# Flows whose hashes name one set in each of the four slot tables: table t
+# takes hash bits 6t+5:6t. The hash is affine in the key, so the source port
+# and the low byte of the destination port are solved for the 24 set bits.
+CROWDED_SETS = (63, 0, 32, 61)
+SOLVED_BYTES = (10, 11, 13)
+
+
+def set_bits(sets):
+    return sum(value << 6 * table for table, value in enumerate(sets))
+
+
+def set_solver():
+    zero = crc64(bytes(14))
+    rows = []
+    for position in SOLVED_BYTES:
+        for bit in range(8):
+            key = bytearray(14)
+            key[position] = 1 << bit
+            rows.append(((crc64(bytes(key)) ^ zero) & 0xFFFFFF, 1 << len(rows)))
+
+    # reduce so that row k alone carries bit k of the hash
+    for bit in range(24):
+        pivot = next((k for k in range(bit, 24) if rows[k][0] >> bit & 1), None)
+        if pivot is None:
+            raise SystemExit("the solved key bytes do not reach every set bit")
+        rows[bit], rows[pivot] = rows[pivot], rows[bit]
+        for k in range(24):
+            if k != bit and rows[k][0] >> bit & 1:
+                rows[k] = (rows[k][0] ^ rows[bit][0], rows[k][1] ^ rows[bit][1])
+    return [change for _, change in rows]
+
+
+def crowded_flow(rng, changes, protocol=TCP, sets=CROWDED_SETS):
+    flow = Flow(rng, 4, protocol)
+    wrong = (flow_hash(flow) ^ set_bits(sets)) & 0xFFFFFF
+    change = 0
+    for bit in range(24):
+        if wrong >> bit & 1:
+            change ^= changes[bit]
+    ports = bytearray(flow.source_port.to_bytes(2, "big") + flow.destination_port.to_bytes(2, "big"))
+    for index, position in enumerate(SOLVED_BYTES):
+        ports[position - 10] ^= change >> 8 * index & 0xFF
+    flow.source_port = int.from_bytes(ports[:2], "big")
+    flow.destination_port = int.from_bytes(ports[2:], "big")
+    if flow_hash(flow) & 0xFFFFFF != set_bits(sets):
+        raise SystemExit("solved five-tuple misses its sets")
+    return flow
+
+
+def scatter(rng, size, items):
+    body = bytearray(rng.randbytes(size))
+    spare = size - sum(len(item) for item in items)
+    cuts = sorted(rng.randint(0, spare) for _ in items)
+    position = 0
+    for cut, previous, item in zip(cuts, [0] + cuts, items):
+        position += cut - previous
+        body[position:position + len(item)] = item
+        position += len(item)
+    return bytes(body)
+
+
+# one-frame TCP flows whose five-tuples all name the same four sets, so the
+# four ways of a set fall due for their release sweeps together; two frames
+# in three carry a fragment of a signature that never completes
+def release_sweeps(case, rng, frames):
+    pair = case.add("rw.pair", [literal("8182838485868788"), literal("9192939495969798")], [Gap(0, None)])
+    noise_signatures(case, rng, "rw", 2)
+    changes = set_solver()
+    for port in range(PORTS):
+        for index in range(frames):
+            flow = crowded_flow(rng, changes)
+            if index % 3 == 2:
+                body = rng.randbytes(flow.capacity(rng.randint(64, 76)))
+            else:
+                body = scatter(rng, flow.capacity(rng.randint(66, 76)), [pair.fragments[index % 3].data])
+            case.frame(port, flow.frame(body, ACK | FIN))
+    case.expect("expect_no_flags")
+    case.expect("expect_frames_counted")
+
+
+# One-frame TCP flows back to back, each with the first fragments of eight
+# signatures in groups g and g + 128, every tag, which give each tag one stash
+# set, and all on one set quadruple: one hit per 19 line bytes. The compiler
+# gives one tag per 512 signatures in file order, so fillers take the rest.
+# The four sets agree in bits 4:0, so way w of every table has the same
+# slot[6:0] and the slots of all four tables meet in one stash set.
+CHAIN_GROUP = 5
+CHAIN_SETS = (9, 41, 9, 41)
+
+
+def chain_behind(case, rng, frames):
+    wanted = {}
+    for tag in range(4):
+        for group in (CHAIN_GROUP, CHAIN_GROUP + 128):
+            wanted[512 * tag + group] = (group, tag)
+    count = max(wanted) + 1
+    chained = []
+    for index in range(count):
+        if index in wanted:
+            group, tag = wanted[index]
+            items = [fragment(rng, 6), fragment(rng, 6), fragment(rng, 6)]
+            chained.append(case.add(f"cb.{group}.{tag}", items, [Gap(0, None), Gap(0, 400)]))
+        else:
+            case.add(f"cb.fill{index:04d}", [fragment(rng, 8)], [])
+    assigned = identifiers(case)
+    for signature in chained:
+        group, tag = (int(value) for value in signature.name.split(".")[1:])
+        if assigned[signature.name] != 4 * group + tag:
+            raise SystemExit(f"{signature.name} was given identifier {assigned[signature.name]}")
+
+    # every twentieth flow completes one signature, so a hit lost without a
+    # flag shows as a missing event
+    changes = set_solver()
+    for port in range(PORTS):
+        for index in range(frames):
+            flow = crowded_flow(rng, changes, sets=CHAIN_SETS)
+            items = [s.fragments[0].data for s in chained]
+            rng.shuffle(items)
+            if index % 20 == 19:
+                chosen = rng.choice(chained)
+                items.remove(chosen.fragments[0].data)
+                items += [chosen.fragments[0].data, chosen.fragments[1].data, chosen.fragments[2].data]
+                body = scatter(rng, flow.capacity(152), items)
+            else:
+                body = scatter(rng, flow.capacity(132), items)
+            case.frame(port, flow.frame(body, ACK | FIN))
+    case.options["unscanned"] = "drop"
+    case.expect("expect_frames_counted")
+
+    # the sparse load of 1,670 signatures over SPI takes 10 ms
+    case.expect("table_mode direct")
+
+
+# 18-byte runts back to back, each its own one-frame flow, with a 76-byte
+# frame of a continuing UDP flow in every thirtieth place
+def runts(case, rng, frames):
+    noise_signatures(case, rng, "rn", 2)
+    for port in range(PORTS):
+        flows = [Flow(rng, 4, UDP) for _ in range(4)]
+        for index in range(frames):
+            if index % 30 == 29:
+                flow = flows[index // 30 % len(flows)]
+                case.frame(port, flow.frame(rng.randbytes(flow.capacity(76))))
+            else:
+                addresses = bytes([0x02]) + rng.randbytes(5) + bytes([0x02]) + rng.randbytes(5)
+                case.frame(port, unpadded(ethernet(addresses[:6], addresses[6:], 0x88B5, b"")))
+    case.expect("expect_frames_counted")
 
 
 PROFILES = {
@@ -559,6 +764,11 @@ PROFILES = {
     "fin_follow": (fin_follow, 96),
     "handover_block": (handover_block, 4176),
     "handover_flag": (handover_flag, 1116),
+    "reset_tx_room": (reset_tx_room, 28),
+    "reset_tx_sweep": (reset_tx_sweep, 8),
+    "release_sweeps": (release_sweeps, 5200),
+    "chain_behind": (chain_behind, 700),
+    "runts": (runts, 3000),
 }
 
 

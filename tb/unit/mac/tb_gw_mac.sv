@@ -81,6 +81,7 @@ module tb_gw_mac;
   endtask
 
   int truncated_before, lost_before, drops_before;
+  int sent_before, whole_before, whole;
   realtime link_fall, link_return, resume_time;
 
   task automatic wait_clock_stopped(input int limit_us);
@@ -402,6 +403,28 @@ module tb_gw_mac;
              lane0.rx_latency_min, lane0.rx_latency_max, lane1.rx_latency_min, lane1.rx_latency_max);
     $display("transmit latency, first beat taken to first preamble bit: lane 0 %0.1f ns, lane 1 %0.1f ns",
              lane0.tx_latency_min, lane1.tx_latency_min);
+
+    // tx_rst is asserted just after a tx_clk edge, counted from the one at
+    // which TX_EN rises at the pins, so the frame ends 281 edges later
+    $display("%t transmit reset in 8 ns steps around the end of a 273-byte frame", $realtime);
+    for (int offset = -240; offset <= 232; offset += 8) begin
+      sent_before = lane0.tx_sent_strobes;
+      lost_before = lane0.tx_lost_strobes;
+      whole_before = lane0.tx_frames_good;
+      lane0.send_tx(273, MAY_LOSE);
+      @(posedge lane0.rgmii_tx_ctl);
+      repeat (8 + 273 + offset / 8) @(posedge tx_clk);
+      tx_rst <= 1'b1;
+      repeat (100) @(posedge tx_clk);
+      tx_rst <= 1'b0;
+      settle();
+      whole = lane0.tx_frames_good - whole_before;
+      check(lane0.tx_sent_strobes - sent_before == whole && lane0.tx_lost_strobes - lost_before == 1 - whole,
+            $sformatf("tx_rst %0d ns from the frame end, %0d of 273 bytes on the wire, %0d sent and %0d lost strobes",
+                      offset, lane0.wire_bytes.size(), lane0.tx_sent_strobes - sent_before,
+                      lane0.tx_lost_strobes - lost_before));
+    end
+
     check(lane1.link_drops == 0, "lane 1 link never dropped outside a scan reset");
     failures += lane0.errors + lane1.errors;
     if (failures == 0) $display("tb_gw_mac: PASS");
