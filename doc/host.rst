@@ -290,7 +290,8 @@ Flag bits
 ~~~~~~~~~
 
 Every flag report, and every lost event, sets the sticky bit of its lane and
-slot. The bit of slot s on lane l is bit s mod 32 of the word at
+slot. The report of a frame that found no slot (FLOW_TABLE_FULL) has no slot
+and sets no bit. The bit of slot s on lane l is bit s mod 32 of the word at
 0x0100 + 32l + s div 32. Writing one clears a bit. Clears and reports are
 applied one at a time in the order in which they arrive, so a report that
 arrives after a clear leaves its bit set. FLAG_WORDS counts the words with a
@@ -491,7 +492,8 @@ and compares the beats in both destination clocks, drains events in single
 reads, bursts and cut bursts,
 fills the queue past 512 and checks the lost count, the EVENT_LOST counter and
 the flag bits, checks the flag bits and cause counters against a model,
-clears them, and runs every strobe on every clock to test the front widths. It
+checks that reports of frames without a slot (FLOW_TABLE_FULL) set no flag
+bit on any lane while their causes are counted, clears them, and runs every strobe on every clock to test the front widths. It
 reads counters while they count and checks each value against the strobe
 counts at the last address edge and the first data edge. Each domain is reset
 alone in mid-traffic with a transfer in the first clock after the reset, and

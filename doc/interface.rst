@@ -119,7 +119,7 @@ SRAM ports
 
 Each chaining unit owns one SRAM, a 1M x 36 pipelined NoBL part, and makes at
 most one single-word access per chain clock. ADV/LD is always low and OE_N is
-held low, because a NoBL part turns its outputs off by itself for writes.
+held low after reset, because a NoBL part turns its outputs off by itself for writes.
 CE_N is low for every access, and WE_N is low for a write. Address, control
 and write data change at the falling edge of the forwarded clock. Write data
 follows its address by two clocks, and read data is taken two clocks after
@@ -216,7 +216,10 @@ Address          Name           Access   Reset         Content
 ================ ============== ======== ============= ==========================
 
 ``DEADLINE`` resets to 100 scan clocks (1.25 µs), the value of the latency
-budget. Values above 140 clocks break the 2 µs forwarding bound.
+budget. Values above 140 clocks break the 2 µs forwarding bound. A frame is
+not decided before its frame info has arrived, 10 scan clocks after its last
+byte for frames of 128 bytes or more and up to 32 for short frames, whose
+flow lookup ends later, so smaller values act as that delay.
 
 ===== =============== ========================================================
 Bit   STATUS field    Meaning
@@ -507,6 +510,9 @@ Counter i        Counts
 95 + l           late frames of lane l, decided at their deadline
 ================ =================================================================
 
+A frame with several errors is counted in each of counters 9 l + 1 to
+9 l + 4 whose condition holds, and once in 9 l.
+
 The fastest counter, frames of a lane at minimum frames (1.488 M/s), wraps
 after 2^32 / 1.488 M = 48 minutes, so the host reads the counters at least
 that often.
@@ -640,39 +646,27 @@ order is free. Each row names the document that settles it.
        side of a MAC counts the frames that a tx reset loses. What each
        domain reset does to the traffic is given in the specification.
      - specification (Sessions and resets), router, host port, MAC
-
-Open cases
-~~~~~~~~~~
-
-Neither the specification nor a unit document settles the following cases.
-Until one does, verification must not depend on their outcome.
-
-* A write to ``DEADLINE`` or ``FLAG_POLICY`` that reaches scan_clk while
-  frames wait for their verdict. Whether a waiting frame is decided by the
-  value in force at its arrival or at its decision is not stated.
-* A one written to a RESET bit while the same domain's request is still held.
-  The reset controller acts on the rising edge of the request, so the write
-  appears to give no second reset, but no document states it.
-* The flag report of a FLOW_TABLE_FULL frame. The frame has no slot, and the
-  report carries whatever slot its frame info holds, so the sticky bit of an
-  unrelated slot is set.
-* Two late matches in different frames of one flow, with a block of another
-  flow between them. The verdict unit can then write a second event for the
-  flow, against the specification's one event per flow.
-* A late MATCH that reaches the verdict unit more than 512 scan clocks after
-  its flow ended with a frame. The block then names a slot that a new flow may
-  hold, and nothing stops it from blocking that flow. With ``DEADLINE`` at
-  most 255 clocks, this takes a result that arrives more than 257 scan clocks
-  after its frame's deadline.
-* Events queued when the host domain is reset. They are discarded with the
-  queue, no EVENT_LOST cause is counted, and the flag bits that would show it
-  are cleared as well.
-* Two states of one chaining unit that need the same stash set. The
-  specification describes a stash of 512 entries, and whether a hit whose set
-  is full is lost (STASH_FULL) while other sets have room is for the chaining
-  unit to state.
-* SWEEP beats of several lanes that meet at one chaining unit's sweep engine.
-  While its queue of sweeps is full, the lane whose next beat is a SWEEP waits,
-  and the hits behind it fill that lane's router FIFO and are dropped with
-  QUEUE_OVERFLOW. The outcome, and the rate of sweeps at which it starts, is
-  not stated.
+   * - A ``DEADLINE`` or ``FLAG_POLICY`` write while frames wait
+     - A waiting frame is decided with the values in force in scan_clk in the
+       clock of its decision. Its age still counts from its last byte in the
+       buffer, so a lower ``DEADLINE`` can decide waiting frames at once.
+     - verdict unit (Deadline), host port (Settings)
+   * - A one written to a RESET bit while the same domain's request is held
+     - The reset controller acts on the rising edge of the request, so the
+       write gives no second reset and does not lengthen the reset. The
+       request is held for 128 host clocks from the last such write.
+     - host port (Registers), reset controller
+   * - The flag report of a frame that found no slot
+     - The report adds to the cause counters and sets no flag bit, because
+       the frame has no slot.
+     - host port (Flag bits)
+   * - Events queued when the host domain is reset
+     - The reset empties the event queue. The events in it are lost and no
+       EVENT_LOST is counted, because the reset clears the counters and flag
+       bits as well.
+     - host port (Event queue)
+   * - Two states of one chaining unit that need the same stash set
+     - The state that finds its set full goes to the overflow table. When its
+       bucket there holds neither its key nor a free entry, the hit is lost
+       and flags its flow with STASH_FULL, whatever room other sets have.
+     - specification (Stash, Overflow table)

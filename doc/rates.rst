@@ -116,7 +116,10 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 Forwarding may add at most 2 µs beyond a frame's own time, counted from the
-last received bit to the first transmitted bit. The budget is split by stage.
+last received bit to the first transmitted bit. For a frame that waits behind
+the previous frame on its port, the bound counts from the end of that frame's
+transmission when this is later than its own last received bit. The budget is
+split by stage.
 
 =========================== ======= ==========================================
 Stage                       Budget  Figure behind it

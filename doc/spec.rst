@@ -190,7 +190,8 @@ fit per lane. A live flow holds a slot from its first frame to its end. A one-fr
 is free again is reused only when its sweep rule allows it (see `Sweeps`_).
 When a frame starts a flow and no slot is free, the frame is flagged with
 cause FLOW_TABLE_FULL, is not chained, and is passed or dropped by the lane's
-flag policy.
+flag policy. A frame that finds no slot is flagged alone, and the next frame
+of its lane and hash that finds one starts the flow at offset 0.
 
 Chaining rule
 -------------

@@ -63,14 +63,17 @@ when any cause is set. A frame is unscanned when it is neither chained nor
 short of a slot. The drop rules of the specification ("Verdicts") are applied
 in order, and the first that holds names the frame's count:
 
-=============================================== ==================== =========
+=============================================== ==================== ==========
 Rule                                            Verdict              Count
-=============================================== ==================== =========
-FCS bad, runt, oversize or truncated            drop                 the error
+=============================================== ==================== ==========
+FCS bad, runt, oversize or truncated            drop                 each of 1
+                                                                     to 4 whose
+                                                                     condition
+                                                                     holds
 flow blocked, or a match in the frame           drop                 5
 flagged and not stored, or flagged and policy   drop                 6
 flagged, policy clear                           forward              7
-=============================================== ==================== =========
+=============================================== ==================== ==========
 
 An unscanned frame is counted as such and is dropped when the lane's policy
 bit is set. Every frame counts once as a frame. ``count_strobe`` bit
@@ -104,7 +107,11 @@ Deadline
 --------
 
 The deadline is counted in scan clocks from the frame's last byte written to
-the buffer. The frame's DONE beats leave the chaining units after the rest of
+the buffer. A frame is not decided before its frame info has arrived, which
+takes 10 scan clocks from the last byte for frames of 128 bytes or more and
+up to 32 for short frames and runts (measured in the top-level testbench over
+min_max_frames, interleave, fcs_errors, back_pressure and slot_reuse), so a
+``DEADLINE`` below that delay acts as the delay. The frame's DONE beats leave the chaining units after the rest of
 the scan path has seen the frame, and the latency budget (architecture, "Rates
 and latency") gives these stages after the last byte has been copied:
 
@@ -513,5 +520,3 @@ Limits
   until then.
 * The age of a waiting frame is counted in 16 bits. A frame whose info is
   held back for more than 65,536 clocks is not seen as past its deadline.
-* The slot of a FLOW_TABLE_FULL flag report is whatever the frame info
-  carries.

@@ -81,7 +81,8 @@ module gw_host_report (
 
   assign event_write = advance && held.is_event && !queue_full;
   assign event_record = {held.lane, held.slot, held.sig, held.flow_hash, held.end_offset};
-  assign sticky_set = advance && (!held.is_event || causes != '0);
+  // a frame that found no slot reports slot 0, so it sets no flag bit
+  assign sticky_set = advance && (!held.is_event || causes != '0) && !held.causes[CAUSE_FLOW_TABLE_FULL];
   assign cause_valid = advance && causes != '0;
   assign event_written = event_write;
   assign event_lost = advance && lost;

@@ -358,7 +358,9 @@ module tb_gw_host;
           causes[CAUSE_EVENT_LOST] = 1'b1;
         end
       end
-      if (!r.is_event || causes != '0) sticky_model[{r.lane, r.slot[9:5]}][r.slot[4:0]] = 1'b1;
+      // a frame that found no slot reports slot 0 of its lane, and no bit is set for it
+      if ((!r.is_event || causes != '0) && !r.causes[CAUSE_FLOW_TABLE_FULL])
+        sticky_model[{r.lane, r.slot[9:5]}][r.slot[4:0]] = 1'b1;
       for (int c = 0; c < 8; c++) if (causes[c]) cause_model[8*r.lane+c]++;
     end
   endtask
@@ -769,6 +771,59 @@ module tb_gw_host;
     wait_ns(200);
     check(irq_n, "irq_n released");
     write1(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // flag reports of frames without a slot, alone and with another cause, then
+  // ordinary flag reports for the same slot 0 of every lane
+  task automatic test_no_slot();
+    logic [7:0] no_slot, no_slot_late;
+    int unsigned previous [0:31];
+    int unsigned expected;
+    no_slot = 8'(1 << CAUSE_FLOW_TABLE_FULL);
+    no_slot_late = no_slot | 8'(1 << CAUSE_LATE);
+
+    for (int i = 0; i < 128; i++) words[i] = 32'hffff_ffff;
+    for (int i = 0; i < 128; i++) sticky_model[i] = '0;
+    spi_write(FLAGS, 128);
+    expect_read(FLAG_WORDS, 32'h0, "FLAG_WORDS before reports without a slot");
+    spi_read(COUNTS + 16'(CAUSE_BASE), 32);
+    for (int i = 0; i < 32; i++) previous[i] = words[i];
+
+    // no bit, but the causes count
+    for (int l = 0; l < 4; l++) begin
+      offer(l % 2, flag_report(l, 0, no_slot));
+      offer(l % 2, flag_report(l, 0, no_slot_late));
+    end
+    wait_offered();
+    expect_read(FLAG_WORDS, 32'h0, "FLAG_WORDS after reports without a slot");
+    spi_read(FLAGS, 128);
+    for (int i = 0; i < 128; i++)
+      check(words[i] == '0, $sformatf("flag word %0d read %08x after reports without a slot", i, words[i]));
+    spi_read(COUNTS + 16'(CAUSE_BASE), 32);
+    for (int l = 0; l < 4; l++)
+      for (int c = 0; c < 8; c++) begin
+        expected = previous[8*l+c] + (c == CAUSE_FLOW_TABLE_FULL ? 2 : c == CAUSE_LATE ? 1 : 0);
+        check(words[8*l+c] == expected,
+              $sformatf("lane %0d cause %0d counted %0d expected %0d after reports without a slot",
+                        l, c, words[8*l+c], expected));
+      end
+    check_flags("reports without a slot");
+    check_counters("reports without a slot");
+
+    // slot 0 itself still takes a bit
+    for (int l = 0; l < 4; l++) offer(l % 2, flag_report(l, 0, 8'(1 << CAUSE_LATE)));
+    wait_offered();
+    expect_read(FLAG_WORDS, 32'd4, "FLAG_WORDS after flag reports for slot 0");
+    spi_read(FLAGS, 128);
+    for (int i = 0; i < 128; i++)
+      check(words[i] == (i % 32 == 0 ? 32'h1 : 32'h0),
+            $sformatf("flag word %0d read %08x after flag reports for slot 0", i, words[i]));
+    check_flags("flag reports for slot 0");
+    check_counters("flag reports for slot 0");
+
+    for (int l = 0; l < 4; l++) sticky_model[32*l] = '0;
+    for (int l = 0; l < 4; l++) write1(FLAGS + 16'(32*l), 32'h1);
+    expect_read(FLAG_WORDS, 32'h0, "FLAG_WORDS after clearing slot 0");
   endtask
 
   task automatic test_events();
@@ -1202,6 +1257,8 @@ module tb_gw_host;
     test_counters_random();
     $display("%0t flags", $time);
     test_flags();
+    $display("%0t flags without a slot", $time);
+    test_no_slot();
     $display("%0t events", $time);
     test_events();
     $display("%0t overflow", $time);
