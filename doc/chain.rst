@@ -119,14 +119,17 @@ same word in the next two cycles. The merge keeps the serial bits. Tables are
 loaded outside a session, so the pipeline does not read the table while it
 changes.
 
-In a session, port B reads entry c + 1 (g of fragment j + 1) and port A reads
-entry c (g_j), except for fragment 0, where it reads entry c + p for the
-predicted progress p. The restart rule needs the gap after the state's
-progress, which only a fragment-0 hit can use, and which the predicted state
-gives three stages before the rule. The table is read in L1 and its output is
-registered at the end of L2, because the block RAM data arrive too late in the
-cycle for a compare. A state that comes from C2, W1 or W2 brings its own next
-gap along, because the op that wrote it had read that entry on port B.
+In a session, port B reads entry c + 1, the gap g_(j+1) before fragment
+j + 1. Port A reads the gap after the progress p of the state that the hit
+will use, g_p at entry c - j + p, with p taken from the predicted state three
+stages before the rule. When p = j + 1 that gap is on port B, and port A reads
+g_j instead, whose unbounded flag renew needs. When p = j, g_p is g_j itself.
+Renew and restart judge the state by g_p, and every hit passes g_p on
+with its state to the hits of the same key behind it: the g_(j+1) of port B
+when the rule changed the state, and otherwise the g_p it had. A state that
+comes from C2, W1 or W2 brings that gap along, and port A then reads g_j. The
+table is read in L1 and its output is registered at the end of L2, because
+the block RAM data arrive too late in the cycle for a compare.
 
 A chained marker reads the word of its lane and slot on port B in L1, where it
 makes no gap read, and two cycles later writes the column that holds bits
@@ -206,9 +209,11 @@ addresses of both heads read from a LUT RAM copy as the heads are loaded. The
 scheduler issues reads while any wait, in runs of up to eight while writes
 are due, and turns to writes when eight writes wait or no write has been
 issued for 16 cycles while one waited. Writes then go in runs of up to eight
-while reads wait, and go on while no read waits. The bus turns from reads to
-writes without a gap and from writes to reads after one idle cycle, which the
-bus hand-over needs (see SRAM port).
+while reads wait, and go on while no read waits. The bus idles for one cycle
+at each turn, which the bus hand-over needs (see SRAM port). A turn to writes
+in the cycle after a read issues nothing, and the cycle that turns back to
+reads issues nothing either. A round of eight reads and eight writes
+therefore takes 18 cycles, 88.9 % of the bus, or 80.0 M accesses/s.
 
 Read skip
 ---------
@@ -295,7 +300,7 @@ pick        1       the entry that holds the key, or else the first free entry
 move        20      only for a found key whose set has no free way: read, wait,
                     serial and pick again for the bucket of the key in the way that
                     the replacement bit names
-gap         3       port B reads g_j (g_p for fragment 0) and g_(j+1), as L1 does
+gap         3       port B reads g_p (g_j when p = j + 1) and g_(j+1), as L1 does
 rule        2       the chaining rule, split as in C1 and C2
 write       3       key word of a new entry, then state word, if the state changed
                     and the key stays; or the moved-out key's two words, then zero
@@ -333,7 +338,9 @@ engine too. The engine applies the rule itself as well, for the state word it
 writes before it returns.
 
 The engine issues its SRAM accesses ahead of the scheduler, which issues
-nothing while the engine has the bus and in the cycle after an engine write.
+nothing while the engine has the bus, in the cycle after each engine access
+and in the cycle before the engine's writes, so that a read and a write are
+never issued in consecutive cycles.
 Its reads come three cycles or more after its own last write, so the SRAM
 applies them in order and no overflow word enters the in-flight table. The
 4,096 overflow bits are a 1,024 x 4 LUT RAM. The pipeline reads the bit of
@@ -389,45 +396,23 @@ rising edge. The data bus is a tristate with its enable registered on the
 falling edge. Read data are taken by the rising-edge register of an IDDRX1F.
 ADV/LD is held low and OE_N is held low after reset.
 
-The figures below are assumed: the board and the SRAM part are not fixed here.
-
-================================= =========== ========
-Figure                            Value       Status
-================================= =========== ========
-SRAM clock to data valid, tCO     3.2 ns      assumed
-SRAM data hold after clock, tDOH  1.5 ns      assumed
-SRAM clock to high impedance      3.0 ns      assumed
-SRAM input setup / hold           1.5 / 0.5   assumed
-FPGA output delay, ODDRX1F        1.5-2.5 ns  assumed
-skew between SRAM pins            0.3 ns      assumed
-IDDRX1F setup / hold              0.5 / 0.5   assumed
-board flight time, each trace     0.5 ns      assumed
-================================= =========== ========
-
 A command issued by the scheduler in cycle c is registered at edge c + 1, the
 ODDRX1F takes it at c + 2 and the pins change at c + 2.5, so the SRAM registers
-it at its edge c + 3. Address and control have T/2 - skew - tS = 3.7 ns of
-setup and T/2 - skew - tH = 4.7 ns of hold there.
+it at its edge c + 3. The SRAM drives read data from its next edge (c + 4) to
+the one after (c + 5). The IDDRX1F takes them at edge c + 5 and passes them to
+the fabric at edge c + 6, so a read returns six cycles after its issue. Write
+data of a write issued in c are on the pins from c + 4.5 to c + 5.5 and are
+taken by the SRAM at its edge c + 5.
 
-The SRAM drives read data from tCO after its next edge (c + 4) to tDOH after
-the one after (c + 5). At the FPGA pins, with the clock and the data each
-delayed by up to 3.0 ns and 0.5 ns, the data are valid from 6.7 ns after edge
-c + 4 to 4.0 ns after edge c + 5. The IDDRX1F takes them at edge c + 5 with
-3.9 ns of setup and 3.5 ns of hold, and passes them to the fabric at edge
-c + 6, so a read returns six cycles after its issue. Write data of a write
-issued in c are on the pins from c + 4.5 to c + 5.5 and are taken by the SRAM
-at its edge c + 5.
-
-A read issued in the cycle after a write would have the SRAM drive the bus
-from shortly after edge c + 5, while the write data stay on the pins until
-after c + 5.5, so one idle cycle separates a write from a following read. A
-write issued in the cycle after a read drives the bus from 7.1 ns after edge
-c + 5 at the earliest, and the SRAM has let go 6.5 ns after that edge at the
-latest, which leaves 0.6 ns at the FPGA pins and needs no idle cycle.
+The timing budget of these paths and of the bus hand-over, with every assumed
+figure of the SRAM, the I/O cells and the board, is kept in the rates document
+(External interface timing, SRAM). Under those figures both turns of the bus
+need an idle cycle, so neither the scheduler nor the overflow engine issues a
+write in the cycle after a read or a read in the cycle after a write.
 
 The half-cycle paths to the falling-edge registers hold no logic. The read
 timing through the I/O cells is not analysed by nextpnr and rests on the
-figures above.
+figures of the rates document.
 
 Decisions
 ---------
@@ -440,9 +425,10 @@ written, or where the pipeline model forced them.
   therefore returns MATCH and leaves its entry at p = n - 1. The flow is blocked
   from its first match, so events and forwarded frames do not change, but a
   signature can return further MATCH beats in the same flow.
-* The restart rule reads the gap after the state's progress, which is not known
-  until the state is. Port A takes that entry for fragment-0 hits from the
-  predicted state, and forwarded states bring it along.
+* Renew and restart read the gap after the state's progress, which is not
+  known until the state is. Port A takes that entry from the predicted state
+  for every hit, so that the state a hit passes on carries its own next gap,
+  and forwarded states bring it along.
 * A state passes from hit to hit only for the same address, signature and start
   stamp; a new flow in the slot must see the older flow's entry as empty.
 * Ops that share a table entry or stash set are spaced by the queue-head wait,
@@ -504,15 +490,15 @@ commit 1f99d0e placed again with the same tools.
 =================== =============== ================== ================= ==========================
 Figure              Before          After              Overflow engine   Target
 =================== =============== ================== ================= ==========================
-LUT4, total         6,216           9,530              11,771            4,680 (5,200 less 10%)
-of which logic      4,378           6,812              8,347
-of which carry      806 (403 CCU2C) 864 (432 CCU2C)    1,114 (557 CCU2C)
+LUT4, total         6,216           9,530              11,923            4,680 (5,200 less 10%)
+of which logic      4,378           6,812              8,455
+of which carry      806 (403 CCU2C) 864 (432 CCU2C)    1,158 (579 CCU2C)
 of which RAM        1,032           1,854              2,310
 DPR16X4             172             309                385
-flip-flops          5,337           6,608              7,478
+flip-flops          5,337           6,608              7,515
 DP16KD              11              11                 11                11
-Fmax, seeds 1 to 3  133.4, 133.5,   127.9, 127.2,      101.8 MHz         120 MHz
-                    122.4 MHz       125.9 MHz          (seed 1)
+Fmax, seeds 1 to 3  133.4, 133.5,   127.9, 127.2,      104.0, 103.6,     120 MHz
+                    122.4 MHz       125.9 MHz          106.4 MHz
 Fmax, seeds 4 to 6                  122.2, 127.5,                        120 MHz
                                     126.1 MHz
 =================== =============== ================== ================= ==========================
@@ -553,7 +539,16 @@ checks in the cycle of its use, and the hold of K to W3 is formed from the
 C1 registers in the cycle that it stops them, so both reach wide enables
 through long routes. Registering the pause a cycle ahead of the engine's
 accesses, and forming the engine request in L2, are the changes that the next
-timing step needs. Only seed 1 was placed.
+timing step needs.
+
+The overflow engine column is the unit as it stands, with every state's next
+gap read on port A, the idle cycle at both turns of the bus and the overflow
+bits' read port chosen from registers. The last of these took the engine's
+phase decode and its scan queue's LUT RAM out of the pipeline's read of the
+overflow bit, a path of 9.8 ns to 10.2 ns once the other two were in. Seed 1
+then gives 104.0 MHz, and its worst path (9.6 ns) runs from the engine's phase
+through the scheduler's pause and read pop to the read queue's next head and
+the SRAM address that it reads.
 
 Seed 1 of each step of this revision and of the work before it:
 
@@ -601,6 +596,9 @@ a copy of the compare address for each half of the table      118.7 MHz 9,300
 read skip in D2 and D3, head addresses read as heads load     122.0 MHz 9,227
 table empty from the registered count of free entries         127.9 MHz 9,530
 overflow engine, hold of K to W3, sweep pass, key moves       101.8 MHz 11,771
+next gap read on port A for every hit                         101.7 MHz 11,883
+idle cycle before writes                                      97.8 MHz  11,740
+overflow bit port and its address from registers              104.0 MHz 11,923
 ============================================================= ========= =====
 
 Verification
@@ -613,23 +611,27 @@ read skip came after that model and rest on the testbench alone.
 
 The unit testbench drives directed cases from tests/cases/chain and generated
 traffic into ``gw_chain`` with a behavioural SRAM written from the assumed
-figures of the SRAM port. The SRAM drives X outside the valid window of its read
-data, flags a bus driven from both sides and a read in the clock after a write.
-A flow-level reference of the chaining rule gives the result beats and sweep
-ends of every lane, which must match exactly. The testbench also checks that
-the gap entry read at L2 was the one for the state that C2 finds, that every
-allocation takes a free entry, that sweep words are granted at least 24 cycles
-apart, and at the end that the gap table holds the loaded gaps and, in the word
-of each lane and slot, the serial of its last chained marker. It also checks
-that the overflow engine issues no read within three cycles of its own last
-write. A case can state the SRAM reads, writes and bypasses and the engine
-operations it must count, and an SRAM word or the state word of an overflow
-entry that it must hold at the end. The reference keeps the overflow table,
-the overflow bits and the replacement bits as the unit does. The gap table cells have no
-simulation model in the tools used, so the testbench runs the inferred branch
-of the gap RAM, and the DP16KD wiring was compared with Yosys's own mapping of
-a 2,048 x 9 memory. ``make -f tb/unit/chain/Makefile sim`` runs the following,
-and ``ooc`` runs synthesis and the out-of-context place and route.
+figures of the rates document. The SRAM drives X outside the valid window of
+its read data, and flags a bus driven from both sides, a read in the clock
+after a write and a write in the clock after a read. A flow-level reference of
+the chaining rule gives the result beats and sweep ends of every lane, which
+must match exactly. The testbench also checks that the gap entry read at L2 was
+the one for the state that C2 finds, that the next gap that C2 hands on with a
+state, changed or not, is g_p of that state, that the overflow bits' read port
+belongs to the engine exactly while it serves a hit or pushes a SWEEP_DONE,
+that every allocation takes a free entry, that sweep words are granted at least
+24 cycles apart, and at the end that the gap table holds the loaded gaps and,
+in the word of each lane and slot, the serial of its last chained marker. It
+also checks that the overflow engine issues no read within three cycles of its
+own last write. A case can state the SRAM reads, writes and bypasses and the
+engine operations it must count, and an SRAM word or the state word of an
+overflow entry that it must hold at the end. The reference keeps the overflow
+table, the overflow bits and the replacement bits as the unit does. The gap
+table cells have no simulation model in the tools used, so the testbench runs
+the inferred branch of the gap RAM, and the DP16KD wiring was compared with
+Yosys's own mapping of a 2,048 x 9 memory. ``make -f tb/unit/chain/Makefile
+sim`` runs the following, and ``ooc`` runs synthesis and the out-of-context
+place and route.
 
 ============================ ========================================== ==========
 Run                          Scenarios                                  Result
@@ -654,27 +656,28 @@ write, and in the fresh stream every frame starts a new flow in its slot.
 Stream           Hits  Reads Writes Rate at 90 MHz Reads a hit
 ================ ===== ===== ====== ============== ==============
 hot address      4,000 1     667    43.7 M hits/s  0.000
-random addresses 4,032 3,952 4,002  43.1 M hits/s  0.980
-fresh frames     4,032 47    4,025  75.1 M hits/s  0.012
+random addresses 4,032 3,956 4,002  40.7 M hits/s  0.981
+fresh frames     4,032 47    4,023  74.8 M hits/s  0.012
 ================ ===== ===== ====== ============== ==============
 
 All three are above the 27.8 M hits/s that one SRAM must carry. The reads of
 the fresh stream come from hits whose group pair an earlier hit of the same
 frame used after that hit's entry had left the table.
 
-The directed cases for this revision cover a fresh frame in a reused slot
-whose old entries are in the SRAM and whose old writes are still in flight
-(fresh_reused_slot, three reads for nine hits), a release sweep that writes
-the slot's 256 words without a read (release_sweep_writes), a far entry
-rewritten to S0 - 3 and read from carried bytes one epoch back
-(sweep_far_carry), a host write that keeps a serial (serial_kept), and a
-session clear of all 512 stash sets (stash_clear_restart). Each of the
-following faults, planted one at a time, fails the run: a read in the clock
-after a write, sweep words 23 cycles apart, a read skip that ignores the used
-bits, no forward of the used word from D3, no wait behind a marker, a host
-write that clears the serial bits, a serial write that clears the gap bits,
-an allocation of the entry just taken, the far rule of S0 - 2, and a clear of
-256 stash sets.
+The directed cases for this revision cover a fresh frame in a reused slot whose
+old entries are in the SRAM and whose old writes are still in flight
+(fresh_reused_slot, three reads for nine hits), a release sweep that writes the
+slot's 256 words without a read (release_sweep_writes), a far entry rewritten
+to S0 - 3 and read from carried bytes one epoch back (sweep_far_carry), a host
+write that keeps a serial (serial_kept), and a session clear of all 512 stash
+sets (stash_clear_restart). Each of the following faults, planted one at a
+time, fails the run: a read in the clock after a write, a write in the clock
+after a read, port A reading g_j for every hit of a fragment other than 0 (in
+each random and crowded scenario), sweep words 23 cycles apart, a read skip
+that ignores the used bits, no forward of the used word from D3, no wait behind
+a marker, a host write that clears the serial bits, a serial write that clears
+the gap bits, an allocation of the entry just taken, the far rule of S0 - 2,
+and a clear of 256 stash sets.
 
 The overflow engine has the seven cases of the overflow model
 (hold_keeps_fixes, live_sweep_unread_word, first_frame_second_hit,
@@ -683,16 +686,16 @@ scan_after_insert), eight of them again with other beat spacing, and four of
 its own. In overflow_one_flow six keys of one flow spill past full stash sets
 into one bucket, the fifth and sixth are lost, and the four that fit are moved
 back into their sets in place of other flows' keys, which move into the table
-and back again. overflow_same_key moves a key whose state does not change
-with a hit of the same key two stages behind it, overflow_pass_busy runs a
-release pass while every other hit waits for the engine, and stash_full now
-fills a bucket before it loses a state. Each of the following faults, planted
-one at a time, fails the run: the gap words of L2 not kept over a hold, the
-overflow bit ignored, no pass over the region, an engine read one cycle after
-a pass write, the queue head leaving in the cycle after a hold, K's word copy
-not held, no write of a blank word by a live sweep, a moved key's entry not
-emptied, the replacement bit not flipped, a moved key's state not passed from
-C2, and the overflow bit of a moved-out key not set. A held op that passes its
+and back again. overflow_same_key moves a key whose state does not change with
+a hit of the same key two stages behind it, overflow_pass_busy runs a release
+pass while every other hit waits for the engine, and stash_full now fills a
+bucket before it loses a state. Each of the following faults, planted one at a
+time, fails the run: the gap words of L2 not kept over a hold, the overflow bit
+ignored, no pass over the region, an engine read one cycle after a pass write,
+the queue head leaving in the cycle after a hold, K's word copy not held, no
+write of a blank word by a live sweep, a moved key's entry not emptied, the
+replacement bit not flipped, a moved key's state not passed from C2, the
+overflow bit of a moved-out key not set, and the overflow bits' read port given
+back to the pipeline before SWEEP_DONE is pushed. A held op that passes its
 state on although its key stays in the table is not caught, because C2 then
-forwards the same state that the engine found and only the target way
-differs.
+forwards the same state that the engine found and only the target way differs.

@@ -858,44 +858,49 @@ The setup of the read path is the tightest figure of the port. It spends the
 whole round trip of the forwarded clock, so a slower ODDRX1F or a longer
 board than assumed comes straight out of the 2.09 ns.
 
-The data bus changes hands at every turn of the scheduler. The FPGA enables
-its DQ drivers at the falling edge before the SRAM samples the write data and
-disables them at the falling edge after it. Taken from the SRAM clock edge
-that samples the write data (or that ends the last read word), and with the
-clock leaving 3.0 to 4.5 ns after the internal edge:
+The data bus changes hands whenever the SRAM port turns between reads and
+writes. The FPGA enables its DQ drivers at the falling edge before the SRAM
+samples the write data and disables them at the falling edge after it. The
+SRAM turns its drivers on after the edge that follows a read address and off
+after the edge that ends the last read word. Times below count from the
+rising edge of chain_clk inside the FPGA that the SRAM receives as the edge
+that samples the last write word or ends the last read word. They take the
+clock and board delays of the read data table at whichever end narrows the
+margin, and a driver that turns on is compared with the other driver's
+release as it arrives one board trace later.
 
 ======================================== ============ ========= ===============
 Bus hand-over                            Value        Source    Margin
 ======================================== ============ ========= ===============
-FPGA driver off after its falling edge   4.0 ns       assumed
-(t_off), at most
 FPGA driver on after its falling edge    2.0 ns       assumed
 (t_on), at least
+FPGA driver off after its falling edge   4.0 ns       assumed
+(t_off), at most
 SRAM clock to low-Z (t_CLZ), at least    1.3 ns       assumed
 SRAM clock to high-Z (t_CHZ), at most    3.0 ns       assumed
-FPGA off after a write                   6.56 ns      derived
-SRAM on for a read in the next clock     1.3 ns       derived   5.26 ns of
-                                                                contention
-SRAM on for a read one idle clock later  12.41 ns     derived   5.85 ns
-SRAM off after a read                    3.0 ns       derived
-FPGA on for a write in the next clock    3.06 ns      derived   0.06 ns
+SRAM off after a read, at the FPGA pins  8.5 ns       derived
+(4.5 + 0.5 + 3.0 + 0.5)
+FPGA on for a write in the next clock    7.56 ns      derived   -0.94 ns
+(5.56 + 2.0)
+FPGA on for a write one idle clock later 18.67 ns     derived   10.17 ns
+FPGA off after a write, at the SRAM pins 10.06 ns     derived
+(5.56 + 4.0 + 0.5)
+SRAM on for a read in the next clock     4.5 ns       derived   -5.56 ns
+(3.0 + 0.2 + 1.3)
+SRAM on for a read one idle clock later  15.61 ns     derived   5.55 ns
 ======================================== ============ ========= ===============
 
-The FPGA releases the bus 5.56 + 4.0 - 3.0 = 6.56 ns after the SRAM edge that
-samples the last write word, the clock having left 3.0 ns after its internal
-edge at the earliest. A read issued in the next clock turns the SRAM drivers
-on 1.3 ns after that edge, and one issued a clock later 11.11 + 1.3 =
-12.41 ns after it. After a read the SRAM is off 3.0 ns after the edge of its
-last data, and a write issued in the next clock turns the FPGA on
-5.56 + 2.0 - 4.5 = 3.06 ns after that edge, the clock having left 4.5 ns after
-its internal edge at the latest.
-
-A read must therefore never follow a write in the next clock, and a write
-right after a read leaves no margin to speak of. One idle clock at each turn
-(88.9 % at batches of 8) is the safe choice under these figures. The chaining
-unit as built idles once before a write batch and not after it, which puts
-the idle clock on the turn that needs it less. The queueing results above
-include the case with one idle clock at each turn.
+Neither turn can be made in the next clock. From reads to writes both sides
+drive the bus for up to 0.94 ns, and even with the board traces left out the
+FPGA would come on only 0.06 ns after the SRAM lets go. From writes to reads
+they overlap for up to 5.56 ns. One idle clock at each turn leaves 10.17 ns
+and 5.55 ns. The chaining unit therefore issues nothing in the clock between
+a read and a write in either order, whichever of the scheduler and the
+overflow engine issues them, and the unit testbench's SRAM model flags both
+cases. A round of eight reads and eight writes takes 18 clocks, so the bus
+runs at 16 / 18 = 88.9 % under load and offers 80.0 M accesses/s per SRAM at
+90 MHz. The worst load at the stated rate with the sweeps, 59.5 M
+accesses/s, is 74.4 % of that.
 
 SPI
 ^^^

@@ -209,6 +209,14 @@ module gw_chain #(
     return !behind[10] && behind[9:2] != 8'd0;
   endfunction
 
+  // port A reads g_p for the progress p of the state that the op will use,
+  // because renew and restart judge by it and the state passes it on. when
+  // p = j + 1, port B holds g_p and port A reads g_j, whose unbounded flag
+  // renew needs.
+  function automatic logic [11:0] gap_entry(input logic [3:0] progress, input logic [11:0] base, input op_t op);
+    return 5'(progress) == 5'(op.frag) + 5'd1 ? op.chain : base + 12'(progress);
+  endfunction
+
   function automatic logic way_swept(input logic [WAY_BITS-1:0] way, input op_t op);
     return way[WAY_BITS-1:39] == {op.lane, op.slot} && way[33:30] != 4'd0;
   endfunction
@@ -885,12 +893,14 @@ module gw_chain #(
   // write back, because the SRAM can still hold an older flow's entry there.
   logic [35:0] r_word;
   logic [SET_BITS-1:0] r_set;
+  logic [11:0] r_base;
   logic k_unread, r_unread, l1_unread, l2_unread, c1_unread;
 
   always_ff @(posedge clk)
     if (move) begin
       k_op <= queue_head;
       r_op <= k_op;
+      r_base <= k_op.chain - 12'(k_op.frag);
       r_word <= k_word;
       r_set <= stash_read;
       r_unread <= k_unread;
@@ -955,7 +965,7 @@ module gw_chain #(
     if (rst) l1_valid <= 1'b0;
     else if (move) l1_valid <= r_valid;
 
-  // the gap entry of each place the state can come from is added up in R,
+  // the gap entry of each place the state can come from is worked out in R,
   // so that L1 only picks the address
   always_ff @(posedge clk)
     if (move) begin
@@ -963,9 +973,9 @@ module gw_chain #(
       l1_unread <= r_unread;
       l1_word <= r_word_fixed;
       l1_set <= r_set_fixed;
-      l1_gap_own <= r_op.chain + 12'(r_word_fixed[35:32]);
-      l1_gap_way[0] <= r_op.chain + 12'(r_set_fixed[33:30]);
-      l1_gap_way[1] <= r_op.chain + 12'(r_set_fixed[WAY_BITS+33:WAY_BITS+30]);
+      l1_gap_own <= gap_entry(r_word_fixed[35:32], r_base, r_op);
+      l1_gap_way[0] <= gap_entry(r_set_fixed[33:30], r_base, r_op);
+      l1_gap_way[1] <= gap_entry(r_set_fixed[WAY_BITS+33:WAY_BITS+30], r_base, r_op);
     end
 
   // the entry tests of the lookup are made in R on the fixed word and set,
@@ -1072,17 +1082,16 @@ module gw_chain #(
       from_w2 <= l1_from_w1;
     end
 
-  // port A reads the gap before the fragment, or for fragment 0 the gap after
-  // the predicted progress, which only the restart rule uses. a state taken
-  // from C2, W1 or W2 brings that gap along. the addresses go out in L1 and
-  // the data are registered at the end of L2, because the block RAM output
-  // comes too late in the cycle for a compare behind it.
+  // port A reads the entry that R picked for the predicted state, or g_j for
+  // a state taken from C2, W1 or W2, which brings its g_p along. the
+  // addresses go out in L1 and the data are registered at the end of L2,
+  // because the block RAM output comes too late in the cycle for a compare
+  // behind it.
   logic [11:0] l1_gap_predicted, gap_a_address, gap_b_address;
 
   assign l1_gap_predicted = l1_lookup.own ? l1_gap_own : l1_way0_taken ? l1_gap_way[0]
                           : l1_way1_taken ? l1_gap_way[1] : l1_op.chain;
-  assign gap_a_address = (l1_op.frag == 4'd0 && !l1_from_c1 && !l1_from_c2 && !l1_from_w1)
-                       ? l1_gap_predicted : l1_op.chain;
+  assign gap_a_address = (!l1_from_c1 && !l1_from_c2 && !l1_from_w1) ? l1_gap_predicted : l1_op.chain;
   assign gap_b_address = engine_gap_read ? engine_gap_entry : l1_op.chain + 12'd1;
 
   gap_t gap_a, gap_b, c1_gap_a, c1_gap_b;
@@ -1168,7 +1177,8 @@ module gw_chain #(
 
   assign c1_lookup = lookup(c1_tests);
 
-  // port A holds g_j, and g_p unless p = j + 1 or the state was forwarded
+  // the next gap g_p is on port B when p = j + 1, on port A otherwise, and
+  // comes with the state when that was forwarded
   assign c1_next_b = 5'(c1_state.progress) == 5'(c1_op.frag) + 5'd1;
   assign c1_gap_next = c1_forwarded ? c1_carried : c1_next_b ? c1_gap_b : c1_gap_a;
 

@@ -112,7 +112,7 @@ module gw_chain_overflow #(
   logic [2:0]  op_serial;
   logic [3:0]  op_frag;
   logic        op_last;
-  logic [11:0] op_chain;
+  logic [11:0] op_chain, op_base;
   logic [18:0] op_start, op_end;
   logic [10:0] op_stamp, op_end_stamp, op_start_stamp, op_window_end;
   logic        op_window_wrap;
@@ -169,6 +169,7 @@ module gw_chain_overflow #(
       op_frag <= frag;
       op_last <= last;
       op_chain <= chain;
+      op_base <= chain - 12'(frag);
       op_start <= start_offset;
       op_end <= end_offset;
       op_stamp <= stamp;
@@ -201,16 +202,16 @@ module gw_chain_overflow #(
   // read issued in c + 3 at c + 6, so the engine reads no earlier than three
   // clocks after its last write and needs no table of its own words
   logic [1:0] since_write;
-  logic       quiet, wrote;
+  logic       quiet, issued;
 
   assign quiet = since_write >= 2'd2 && !bus_wrote;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       since_write <= 2'd3;
-      wrote <= 1'b0;
+      issued <= 1'b0;
     end else begin
-      wrote <= issue_valid && issue_write;
+      issued <= issue_valid;
       if (issue_valid && issue_write) since_write <= '0;
       else if (since_write != 2'd3) since_write <= since_write + 1'b1;
     end
@@ -297,9 +298,12 @@ module gw_chain_overflow #(
     end else if (start)
       victim_free <= 1'b0;
 
-  // gaps as the pipeline reads them: A is g_j, or g_p for fragment 0, and B
+  // gaps as the pipeline reads them: A is g_p, or g_j when p = j + 1, and B
   // is g_(j+1)
   gap_t gap_a, gap_b;
+  logic [11:0] gap_own;
+
+  assign gap_own = 5'(state.progress) == 5'(op_frag) + 5'd1 ? op_chain : op_base + 12'(state.progress);
 
   always_ff @(posedge clk) begin
     if (phase == GAP && count == 3'd1) gap_a <= gap_word[32:0];
@@ -314,7 +318,7 @@ module gw_chain_overflow #(
       gap_entry = {key_lane, key_slot[count[1:0]]};
     end else if (phase == GAP && count == 3'd0) begin
       gap_read = 1'b1;
-      gap_entry = op_frag == 4'd0 ? op_chain + 12'(state.progress) : op_chain;
+      gap_entry = gap_own;
     end else if (phase == GAP && count == 3'd1)
       gap_read = 1'b1;
   end
@@ -472,19 +476,34 @@ module gw_chain_overflow #(
     end
   end
 
-  // the scheduler waits while the engine has the bus, and a cycle after its
-  // write, because a read there would meet the write data on the bus
-  assign pause = phase == READ || phase == WRITE || scan_reading || phase == SCAN_WRITE || wrote;
+  // the scheduler waits while the engine has the bus and a cycle after each
+  // engine access, and in the cycle before the engine's writes, because the
+  // bus needs an idle cycle between a read and a write in either order
+  assign pause = phase == READ || phase == RULE || phase == WRITE || scan_reading || phase == SCAN_RULE
+              || phase == SCAN_WRITE || issued;
 
   // overflow bits, four to a LUT RAM word, so that one read port serves the
-  // pipeline and, while it holds, the engine's read-modify-write
+  // pipeline and, while it holds, the engine's read-modify-write. the port's
+  // select and the engine's lane and slot are registered, to keep the phase
+  // decode and the scan queue's LUT RAM out of the pipeline's read. bit_port
+  // is high exactly while the engine serves or pushes.
   logic [3:0]  bit_words [1024];
   logic [3:0]  bit_word, bit_word_q;
   logic [11:0] bit_own;
+  logic        bit_port;
   logic        bit_set, bit_clear_own;
 
-  assign bit_own = serving ? (swap ? {victim_lane, victim_slot} : {op_lane, op_slot}) : {scan.lane, scan.slot};
-  assign bit_word = bit_words[serving || pushing ? bit_own[11:2] : bit_address[11:2]];
+  always_ff @(posedge clk)
+    bit_own <= serving ? (swap ? {victim_lane, victim_slot} : {op_lane, op_slot}) : {scan.lane, scan.slot};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bit_port <= 1'b0;
+    else bit_port <= (phase == IDLE && (request || (scan_pending && !scan.pass)))
+                  || (serving && !(phase == WRITE && count == 3'd2)) || phase == PUSH_READ
+                  || (phase == SCAN_KEY_WAIT && arrive_valid[READ_LATENCY-1] && !scan_own && scan_last)
+                  || (phase == SCAN_WRITE && scan_last);
+
+  assign bit_word = bit_words[bit_port ? bit_own[11:2] : bit_address[11:2]];
   assign bit_value = bit_word[bit_address[1:0]];
   assign bit_set = write_state || write_victim_state;
   assign bit_clear_own = phase == PUSH && !scan.live;

@@ -253,7 +253,7 @@ module gw_chain_table #(
   localparam int BATCH_BITS = $clog2(BATCH + 1);
   localparam int WAIT_BITS = $clog2(BATCH_WAIT + 1);
 
-  logic writing;
+  logic writing, read_last;
   logic [BATCH_BITS-1:0] batch;
   logic [WAIT_BITS-1:0]  write_age;
   logic due, batch_full;
@@ -273,17 +273,17 @@ module gw_chain_table #(
     end else if (pause) begin
       // the overflow engine takes the bus ahead of the queues
     end else if (!writing) begin
-      // read data leave the bus early enough for a write right behind them
+      // the bus needs an idle cycle between a read and a write in either
+      // order, so a turn right behind a read issues nothing
       if (due && (!reads_valid || batch_full)) begin
         turn_to_write = 1'b1;
-        write_pop = 1'b1;
+        write_pop = !read_last;
       end else
         read_pop = reads_valid;
     end else begin
       if (writes_valid && (!batch_full || !reads_valid))
         write_pop = 1'b1;
-      // the bus needs one idle cycle to turn from write to read, so the turn
-      // cycle issues nothing
+      // the turn cycle issues nothing
       else
         turn_to_read = 1'b1;
     end
@@ -292,12 +292,14 @@ module gw_chain_table #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       writing <= 1'b0;
+      read_last <= 1'b0;
       batch <= '0;
       write_age <= '0;
     end else begin
+      read_last <= read_pop;
       if (turn_to_write) begin
         writing <= 1'b1;
-        batch <= BATCH_BITS'(1);
+        batch <= BATCH_BITS'(write_pop);
       end else if (turn_to_read) begin
         writing <= 1'b0;
         batch <= '0;

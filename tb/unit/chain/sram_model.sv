@@ -1,5 +1,5 @@
-// Pipelined NoBL SRAM, 1M x 36, from the timing assumed in the unit's
-// description: read data valid from tCO after the edge that follows the
+// Pipelined NoBL SRAM, 1M x 36, from the figures assumed in the rates
+// document: read data valid from tCO after the edge that follows the
 // address to tOH after the next, so that it is taken at the second edge;
 // write data taken at the second edge.
 `timescale 1ns/1ps
@@ -95,9 +95,14 @@ module sram_model #(
       writes++;
     end
 
-    // the bus needs an idle clock from a write to a read
+    // the bus needs an idle clock from a write to a read and from a read to
+    // a write
     if (active && write_1 && !ce_n_in && we_n_in) begin
       $display("%t sram: read %05x in the clock after a write", $realtime, addr_in);
+      errors++;
+    end
+    if (active && read_1 && !ce_n_in && !we_n_in) begin
+      $display("%t sram: write %05x in the clock after a read", $realtime, addr_in);
       errors++;
     end
 

@@ -154,6 +154,24 @@ module tb_chain #(
       gap_known[tw.addr[12:1]] = 1'b1;
     end
 
+  // the next gap that C2 hands on with a state is g_p of that state
+  logic [11:0] gap_base;
+  assign gap_base = dut.c_op.chain - 12'(dut.c_op.frag);
+
+  always @(posedge clk)
+    if (!rst && dut.c_valid && dut.c_op.kind == 3'd0) begin
+      if (dut.c_state.progress != 4'd0 && dut.gap_next !== gap_image[gap_base + 12'(dut.c_state.progress)]) begin
+        $display("%t next gap %09x for progress %0d of sig %0d, g_p is %09x", $realtime, dut.gap_next,
+                 dut.c_state.progress, dut.c_op.sig, gap_image[gap_base + 12'(dut.c_state.progress)]);
+        errors++;
+      end
+      if (dut.changed && dut.gap_after !== gap_image[gap_base + 12'(dut.c_new_state.progress)]) begin
+        $display("%t next gap %09x after progress %0d of sig %0d, g_p is %09x", $realtime, dut.gap_after,
+                 dut.c_new_state.progress, dut.c_op.sig, gap_image[gap_base + 12'(dut.c_new_state.progress)]);
+        errors++;
+      end
+    end
+
   for (genvar l = 0; l < 4; l++) begin : serials
     frame_marker_t marker;
     assign marker = in_beat[l].payload;
@@ -192,6 +210,13 @@ module tb_chain #(
       end
     end
   endtask
+
+  // the overflow bits' read port follows the engine's phase
+  always @(posedge clk)
+    if (!rst && dut.engine.bit_port !== (dut.engine.serving || dut.engine.pushing)) begin
+      $display("%t overflow bit port %b in engine phase %0d", $realtime, dut.engine.bit_port, dut.engine.phase);
+      errors++;
+    end
 
   // the engine reads no earlier than three cycles after its last write
   longint engine_write = -10;
