@@ -232,15 +232,23 @@ Bit    Strobe
        reset ends, one per clock.
 ====== ===========================================================================
 
+A frame counts as sent at the tx_clk edge at which the ODDRX1F cells take its
+last byte from ``rise`` and ``fall``, which is the edge after the byte is
+loaded, or after an empty last beat the edge at which the sender finds it.
+tx_rst clears ``rise`` and ``fall`` asynchronously, so a frame that it cuts
+before that edge, in its last byte as well, is not sent whole and counts as
+lost.
+
 The writer side counts frames whose first beat it accepted, and the sender
 counts frames sent or aborted, on a counter that tx_rst does not clear and that
 crosses back in Gray code. When the writer side sees tx_rst end, the
 difference is the number lost. It then passes that number to tx_clk as a
 Gray-coded total that advances by one per scan clock. The frame that the
 writer was in the middle of when tx_rst was seen has its remaining beats
-accepted and dropped at once, while the reset lasts, so that the frame behind
-it can leave as soon as the reset ends. A frame that starts while tx_rst is
-seen waits, and tx_ready stays low for it.
+accepted and dropped at once, one per scan clock up to its last beat, during
+the reset and after it if the reset ends first. The frame behind it leaves as
+soon as both are over. A frame that starts while tx_rst is seen waits, and
+tx_ready stays low for it.
 
 Resets
 ------
@@ -256,8 +264,9 @@ Reset            Effect on the MAC
 ================ ===============================================================
 receive domain   Generated inside the MAC (Link and clock loss).
 tx_rst           Sender, prefetch and FIFO read side are reset, and TX_EN drops
-                 at once. Frames accepted and not sent are counted on
-                 ``tx_strobe[1]``. The receive side is not touched.
+                 at once. Frames accepted and not sent, the frame cut in its
+                 last byte included, are counted on ``tx_strobe[1]``. The
+                 receive side is not touched.
 scan_rst         The receive domain is held in reset. The sender aborts a frame
                  on the wire with TX_ER and counts it. Frames still in the
                  transmit FIFO are dropped without a count, and the transmit
@@ -417,24 +426,30 @@ Empty last beats, writer pause of 2.5 µs        frames intact, one underrun, on
                                                 lost strobe
 tx_rst with frames queued on both lanes         lost strobes equal the frames lost,
                                                 sent strobes equal frames sent
+tx_rst at each tx clock from 240 ns before to   at every step the frame is whole
+232 ns after the end of a 273-byte frame at     with one sent strobe, or cut with
+the pins, and from 80 ns before to 80 ns after  one lost strobe; the latest cut is
+for 274 bytes with and without an empty last    32 ns before the end, in the last
+beat, 3 ns after a tx_clk edge                  byte
 scan_rst with frames arriving                   both lanes resume, no stray beat
 Whole run                                       lane 1 never loses its link
 =============================================== ==================================
 
 Both simulators pass with the same counts. Lane 0 received 142 whole frames,
-5 truncated and 3 lost and sent 93 whole and 2 lost. Lane 1 received 110 whole
-and 3 lost, all at the scan reset, where the testbench allows losses, and sent
-146 whole and 2 lost. Where two figures are given above, the first is
+5 truncated and 3 lost and sent 154 whole and 43 lost. Lane 1 received 110
+whole and 3 lost, all at the scan reset, where the testbench allows losses, and
+sent 146 whole and 2 lost. Where two figures are given above, the first is
 Verilator's and the second Icarus's.
 
-``make faults`` plants each of twelve faults in a copy of the RTL and requires
-the testbench to fail: a gap one byte short, a wrong CRC residue, keep 2'b11
-on odd frames, the oversize limit one byte high, no FIFO space check, a FIFO
-data limit three places high, no truncated beat after clock loss, 100 Mb/s
-taken as link up, ``link_up`` blind to clock loss, a clock loss dropped when
-the clock returns, a held loss not seen by the link monitor, and no count of
-frames lost at a transmit reset. All twelve are caught, the data limit by the
-FIFO monitor at 65 words.
+``make faults`` plants each of thirteen faults in a copy of the RTL and
+requires the testbench to fail: a gap one byte short, a wrong CRC residue,
+keep 2'b11 on odd frames, the oversize limit one byte high, no FIFO space
+check, a FIFO data limit three places high, no truncated beat after clock
+loss, 100 Mb/s taken as link up, ``link_up`` blind to clock loss, a clock loss
+dropped when the clock returns, a held loss not seen by the link monitor, no
+count of frames lost at a transmit reset, and a frame counted sent when its
+last byte is loaded. All thirteen are caught, the data limit by the FIFO
+monitor at 65 words.
 
 Implementation
 --------------
@@ -451,18 +466,20 @@ every clock meets its target.
 =================== ========= ====== ====== ======= ============= ============= =============
 Run                 LUT4      FF     DP16KD LUT RAM rgmii_rxc     tx_clk        scan_clk
 =================== ========= ====== ====== ======= ============= ============= =============
-Out of context      1,029     531    0      39      175.8-193.6   179.5-206.7   145.0-153.8
-On pins             1,008     494    0      39      189.9-213.8   176.8-204.5   143.7-148.0
+Out of context      1,031     532    0      39      180.7-209.6   170.3-188.4   140.5-159.6
+On pins             1,010     495    0      39      196.0-197.4   173.3-196.9   146.4-154.3
 =================== ========= ====== ====== ======= ============= ============= =============
 
-Frequencies are in MHz over seeds 1 to 4. LUT4 is nextpnr's count of used
-logic cells, which includes the carry chains and the LUT RAM. The run on pins
-also uses 11 IOLOGIC cells and 3 DCCA. The receive FIFO's 24 DPR16X4 take the
+Frequencies are in MHz over seeds 1 to 4. The slowest tx_clk path (seed 4,
+out of context, 170.3 MHz) runs from the transmit FIFO's read pointer through
+its read data into the prefetch. LUT4 is nextpnr's count of used logic cells,
+which includes the carry chains and the LUT RAM. The run on pins also uses
+11 IOLOGIC cells and 3 DCCA. The receive FIFO's 24 DPR16X4 take the
 place of the DP16KD. With the block RAM the out-of-context run took 860 LUT4,
 559 FF and 15 DPR16X4 and reached 180.0-191.8, 177.0-196.7 and
 142.8-145.1 MHz under the same constraints. Counted as the gateway
 specification counts LUTs (LUT4 plus two per CCU2C, LUT RAM apart), one MAC
-takes 721 LUTs and 39 DPR16X4, so the four take 2,884 LUTs and no block RAM
+takes 723 LUTs and 39 DPR16X4, so the four take 2,892 LUTs and no block RAM
 against the specification's 2,950.
 
 The first runs missed the targets. Each step below fixed the limiting path

@@ -840,12 +840,17 @@ rx_clk[n]       The receive MAC of port n and the write side of its FIFO are
                 counted, and flags its flow with LINK_LOSS. Lanes other than n
                 and every flow and state are kept. The lane receives again
                 from the next preamble after its clock and link return.
-tx_clk          The transmit MACs and the read sides of their FIFOs are reset.
-                Frames in the transmit FIFOs are lost and counted per lane,
-                and the rest of a frame cut by the reset is dropped at the
-                FIFO input while the reset lasts. Frames decided meanwhile wait
-                in the frame buffers and leave when it ends; for them the
-                2 µs forwarding bound counts from the end of the reset, as
+tx_clk          The reset lasts 16 clk25 cycles (640 ns). The transmit MACs
+                and the read sides of their FIFOs are reset. Frames in the
+                transmit FIFOs and the frame cut on the wire are lost and
+                counted per lane. A frame counts as sent only once its last
+                byte has left, so a cut in the last byte is a loss. The rest
+                of a cut frame is dropped at the FIFO input at one word per
+                scan clock, from the start of the reset to the frame's last
+                word. Frames decided meanwhile wait in the frame buffers,
+                which have room for them (`Queue sizes`_), and leave when the
+                reset has ended and that rest has been dropped. For them the
+                2 µs forwarding bound counts from the later of the two, as
                 from the end of the frame before them. No flow or state
                 changes.
 scan_clk        The session ends. Parsers, flow tables, scanners, verifiers,
@@ -925,10 +930,17 @@ event queue        host bus                 512          512
 The receive FIFO only crosses from rx_clk to scan_clk. The parser lane reads
 it at up to one word per scan clock into its frame RAM, which is the lane's
 elastic store, so 64 words cover the read side's pauses many times over. The
-frame buffer holds a frame from its first byte until its last byte leaves.
-With ``DEADLINE`` at its largest value of 255 clocks (3.19 µs) and the
-0.50 µs reserve behind it, that is at most 1,536 + 125 x 3.69 = 1,997 bytes.
-Deadlines above 140 clocks (1.75 µs) already break the 2 µs bound. The report
+frame buffer holds a frame from its first byte until its last word has
+been handed to the MAC. It needs ``N + r (L + D + T)`` bytes: the longest
+frame written (N = 1,536 bytes) and what arrives at r = 125 bytes/µs while
+that frame waits for its verdict (L), for the transmit lag (D, the 0.50 µs
+reserve) and for the end of a transmit reset (T, the 640 ns reset and 80 ns
+for its end to reach the MAC's writer side). At the default deadline that is
+1,536 + 125 x (1.25 + 0.50 + 0.72) = 1,845 bytes. The 2,048 bytes keep every
+frame through a transmit reset up to a deadline of 230 clocks (2.88 µs),
+beyond the 140 clocks (1.75 µs) that the 2 µs bound allows, and the largest
+deadline of 255 clocks (3.19 µs) only without a reset. The verdict unit
+document (Frame buffer) gives the cases. The report
 queue crosses into host_clk, where the host bus takes a report every four host
 clocks (12.5 M/s), against at most 2 x 1.488 M flagged frames a second from
 one verdict unit.

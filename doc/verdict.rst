@@ -184,22 +184,52 @@ Frame buffer
 ------------
 
 A lane stores and forwards, so at equal line rates the buffer holds at most a
-frame of ``N`` bytes plus what arrives while the frame waits for its verdict
-and for the transmitter: ``N + r (L + D)``, with ``r`` = 125 bytes/µs, ``L``
-the verdict latency and ``D`` the transmit lag.
+frame of ``N`` bytes plus what arrives while the frame waits for its verdict,
+for the transmitter and for the end of a transmit reset:
+``N + r (L + D + T)``, with ``r`` = 125 bytes/µs, ``L`` the verdict latency,
+``D`` the transmit lag and ``T`` the time for which a transmit reset stops the
+reader.
+
+The worst reset starts just as the oldest decided frame would be handed to
+the MAC, after it has waited ``L`` and ``D``. ``tx_ready`` then stays low for
+the 640 ns of the reset and about 80 ns more while its end passes the reset
+synchronizer, the two reset copies and the writer side's synchronizer
+(3 tx clocks, 2 tx clocks and up to 3 scan clocks), so ``T`` = 0.72 µs.
+The rest of a frame that the reset cuts is read out and dropped at one word
+per scan clock (160 MB/s), faster than the line fills the buffer, so it adds
+nothing.
 
 ============================================================= =====
 Case                                                          Bytes
 ============================================================= =====
 1,536-byte frame, default deadline and the reserve            1,755
+1,536-byte frame, default deadline, reserve, transmit reset   1,845
+1,536-byte frame, ``DEADLINE`` 140 (1.75 µs), reserve, reset  1,907
 1,536-byte frame, largest ``DEADLINE`` (3.19 µs), reserve     1,997
+1,536-byte frame, largest ``DEADLINE``, reserve, reset        2,087
 ============================================================= =====
 
 One DP16KD per lane holds 1,024 words of two bytes and their ``keep`` bits,
-2,048 bytes, which covers the largest deadline with 51 bytes to spare. The
-shortened gap (`Backlog`_) keeps the transmit lag within the reserve. With
-no shortened gap, a 200 ppm clock offset would fill the buffer after
-(2,048 - 1,755) bytes / 25 kB/s = 11.7 ms.
+2,048 bytes. That is enough through a transmit reset for ``DEADLINE`` up to
+230 clocks (2.88 µs), with 203 bytes to spare at the default deadline and
+141 bytes at 140 clocks, the longest deadline that keeps the 2 µs bound.
+Above 230 clocks a reset that meets a full transmit lag can leave a long frame
+unstored with FRAME_BUFFER_FULL. The sum holds for one transmit reset at a
+time. Its pause stays in the lane as transmit lag until the shortened gaps or
+an idle line take it back, so a second reset before then adds its pause
+again. The shortened gap (`Backlog`_) keeps the transmit lag within the
+reserve. With no shortened gap, a 200 ppm clock offset would fill the buffer
+after (2,048 - 1,755) bytes / 25 kB/s = 11.7 ms.
+
+The reset testbench ``transmit`` (``tb/unit/reset``) runs this unit with a MAC
+and the reset controller. It requests a transmit reset in bursts of four
+frames at line rate with 12-byte gaps, at 24 points from 1.0 µs before to
+1.6 µs after the end of the third frame, with frames of 64 to 1,518 bytes and
+both DONE beats 90 scan clocks after each frame. Every frame that the MAC had
+not taken before a reset leaves whole, no flow is flagged, and the buffer
+holds at most 1,702 bytes. Its planted fault holds the reset for 128 clk25
+cycles (5.12 µs), and nine 1,518-byte frames are then not stored and are
+flagged with FRAME_BUFFER_FULL.
 
 A lane holds at most 32 frame records. They are the stored frames, from
 their last word until a clock after they leave the buffer, and the late

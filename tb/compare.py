@@ -261,6 +261,16 @@ def in_window(windows, start, end, domains=DOMAINS):
 
 
 # a frame on the wire when a transmit reset is asserted, in ns
+# the rest of a cut frame, in 2-byte words at one a scan clock, after the
+# reset has crossed into scan_clk
+SCAN_PS = 12_500
+MAX_FRAME_BYTES = 1_536
+
+
+def drop_ps(rest_bytes):
+    return (max(0, rest_bytes) + 1) // 2 * SCAN_PS + 8 * SCAN_PS
+
+
 def on_wire_at(moments, start, end):
     return any(start - CUT_MARGIN_NS <= moment <= end + CUT_MARGIN_NS for moment in moments)
 
@@ -471,6 +481,15 @@ def check(args):
         else:
             report.fail(f"lane {lane} frame at {start // 1000} ns asserts TX_ER")
 
+    # the rest of a frame cut by a transmit reset is dropped at one word per
+    # scan clock from the start of the reset, and the frames behind it leave
+    # after that (specification, Sessions and resets)
+    drop_ends = defaultdict(list)
+    tx_asserted = [asserted * 1000 for d, asserted, _ in resets if d == "tx"]
+    for lane, start, end in aborted:
+        for asserted in tx_asserted:
+            if start <= asserted + 1_000_000 and end >= asserted:
+                drop_ends[lane].append((asserted, asserted + drop_ps(MAX_FRAME_BYTES)))
     for lane in range(PORTS):
         for start, end, data in unmatched[lane]:
             received = frames[lane]
@@ -479,6 +498,10 @@ def check(args):
                 or on_wire_at(cut_moments, start / 1000, end / 1000))
             if cut:
                 report.note(f"lane {lane}: a frame cut by the transmit reset at {start // 1000} ns")
+                whole = max(len(f.data) for f in received if f.data.startswith(data))
+                for asserted in tx_asserted:
+                    if start <= asserted + 1_000_000 and end >= asserted - 1_000_000:
+                        drop_ends[lane].append((asserted, asserted + drop_ps(whole - len(data))))
             else:
                 flow = classify(data, lane, 0).flow_hash if len(data) >= 18 else None
                 report.fail(f"lane {lane}: transmitted a frame of {len(data)} bytes at {start // 1000} ns that was "
@@ -608,6 +631,9 @@ def check(args):
             for asserted, released in tx_resets:
                 if asserted <= start and released > ready:
                     ready = released
+            for asserted, dropped in drop_ends[lane]:
+                if asserted <= start and dropped > ready:
+                    ready = dropped
             extra = (start - ready) / 1000
             latencies.append(raw)
             added.append(extra)

@@ -71,7 +71,7 @@ module gw_mac_tx
   logic [2:0] preamble_count, next_preamble_count;
   logic       high_half, next_high_half;
   logic [7:0] data_out;
-  logic       enable, error, sent, aborted, ready_to_start;
+  logic       enable, error, last_loaded, ended, last_out, sent, aborted, ready_to_start;
   logic [3:0] gap_limit;
 
   // Whether enough of the frame has arrived is registered, to keep the
@@ -97,7 +97,8 @@ module gw_mac_tx
     enable = 1'b0;
     error = 1'b0;
     consume = 1'b0;
-    sent = 1'b0;
+    last_loaded = 1'b0;
+    ended = 1'b0;
     aborted = 1'b0;
 
     case (state)
@@ -133,7 +134,7 @@ module gw_mac_tx
           next_gap = '0;
         end else if (!high_half && current.last && !current.keep[0]) begin
           consume = 1'b1;
-          sent = 1'b1;
+          ended = 1'b1;
           next_state = IDLE;
           next_gap = 4'd1;
         end else if (!high_half) begin
@@ -141,7 +142,7 @@ module gw_mac_tx
           data_out = current.data[7:0];
           if (current.last && !current.keep[1]) begin
             consume = 1'b1;
-            sent = 1'b1;
+            last_loaded = 1'b1;
             next_state = IDLE;
             next_gap = '0;
           end else next_high_half = 1'b1;
@@ -151,7 +152,7 @@ module gw_mac_tx
           consume = 1'b1;
           next_high_half = 1'b0;
           if (current.last) begin
-            sent = 1'b1;
+            last_loaded = 1'b1;
             next_state = IDLE;
             next_gap = '0;
           end
@@ -173,6 +174,7 @@ module gw_mac_tx
       high_half <= 1'b0;
       rise <= '0;
       fall <= '0;
+      last_out <= 1'b0;
     end else begin
       state <= next_state;
       gap <= next_gap;
@@ -180,7 +182,14 @@ module gw_mac_tx
       high_half <= next_high_half;
       rise <= {enable, data_out[3:0]};
       fall <= {enable ^ error, data_out[7:4]};
+      last_out <= last_loaded;
     end
+
+  // A frame counts as sent at the edge at which the ODDRX1F cells take its
+  // last byte: the edge after the byte is loaded, or for an empty last beat
+  // the edge at which the end is found. A transmit reset before that edge
+  // clears the byte from rise and fall, and the frame counts as lost.
+  assign sent = last_out || ended;
 
   // counters, kept through a transmit reset. The frame events are registered
   // once in the counter domain before they move a counter, because a transmit

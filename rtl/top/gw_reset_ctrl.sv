@@ -8,7 +8,10 @@ module gw_reset_ctrl (
   output logic [3:0] domain_reset // asynchronous assert, to each domain's reset synchronizer
 );
 
-  localparam int STRETCH = 128;
+  // Lengths in clk25 cycles for host, tx, chain and scan. The tx reset is
+  // kept to 640 ns (80 tx clocks) because the frame buffers must hold every
+  // frame decided while it lasts.
+  localparam logic [3:0][7:0] STRETCH = {8'd128, 8'd16, 8'd128, 8'd128};
 
   logic       power_on;
   logic [7:0] power_count;
@@ -40,7 +43,7 @@ module gw_reset_ctrl (
       request_seen <= request_sync;
       for (int domain = 0; domain < 4; domain++)
         if (request_sync[domain] && !request_seen[domain])
-          stretch[domain] <= 8'(STRETCH);
+          stretch[domain] <= STRETCH[domain];
         else if (stretch[domain] != '0)
           stretch[domain] <= stretch[domain] - 1'b1;
     end

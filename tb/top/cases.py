@@ -568,9 +568,10 @@ def reset_tx_stretch(case, rng, length, lead_ns, before, after):
 
 def reset_tx_expectations(case):
     # FLAG_POLICY is set on every lane, so a flagged flow loses its frames
+    # no boundary check: when the short reset ends, the next frame is still
+    # arriving, so nothing can be offered in the first clock (reset_tx has it)
     case.options["unscanned"] = "drop"
     case.expect("allow_cut tx")
-    case.expect("expect_boundary tx")
     case.expect("expect_no_flags")
 
 

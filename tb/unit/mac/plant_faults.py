@@ -31,6 +31,8 @@ FAULTS = [
      "held clock loss not seen by the receiver"),
     ("gw_mac_tx_in.sv", "pending + (reset_over ? accepted - retired : 8'd0)", "pending + 8'd0",
      "frames lost at a transmit reset not counted"),
+    ("gw_mac_tx.sv", "assign sent = last_out || ended;", "assign sent = last_loaded || ended;",
+     "frame counted sent when its last byte is loaded"),
 ]
 
 

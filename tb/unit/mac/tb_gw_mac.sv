@@ -84,6 +84,48 @@ module tb_gw_mac;
   int sent_before, whole_before, whole;
   realtime link_fall, link_return, resume_time;
 
+  // A transmit reset that lands offset ns from the end of a frame at the
+  // pins, 3 ns after a tx_clk edge. The frame is on the wire whole and counted
+  // sent, or cut and counted lost, never both or neither.
+  int cut_steps, whole_steps, latest_cut;
+
+  task automatic reset_near_end(input int length, input logic empty_end, input int offset);
+    int good_before, cut_before, sent_before, lost_strobes_before, waited;
+    logic whole, cut;
+    string ending, seen;
+    good_before = lane0.tx_frames_good;
+    cut_before = lane0.tx_frames_lost;
+    sent_before = lane0.tx_sent_strobes;
+    lost_strobes_before = lane0.tx_lost_strobes;
+    lane0.send_tx_ending(length, MAY_LOSE, empty_end);
+    @(posedge lane0.rgmii_tx_ctl);
+    #((8 + length) * 8.0 + offset + 3.0);
+    tx_rst = 1'b1;
+    repeat (80) @(posedge tx_clk);
+    tx_rst <= 1'b0;
+    waited = 0;
+    while (lane0.tx_expected_length.size() != 0 && waited < 1000) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    wait_scan(100);
+    whole = lane0.tx_frames_good == good_before + 1 && lane0.tx_frames_lost == cut_before;
+    cut = lane0.tx_frames_lost == cut_before + 1 && lane0.tx_frames_good == good_before;
+    check(whole || cut, $sformatf("%0d-byte frame, reset %0d ns from its end: no frame seen on the wire",
+                                  length, offset));
+    ending = empty_end ? " with an empty last beat" : "";
+    seen = whole ? "whole" : "cut";
+    check(lane0.tx_sent_strobes - sent_before == (whole ? 1 : 0)
+          && lane0.tx_lost_strobes - lost_strobes_before == (cut ? 1 : 0),
+          $sformatf("%0d-byte frame%s, reset %0d ns from its end: %s on the wire, %0d sent and %0d lost strobes",
+                    length, ending, offset, seen,
+                    lane0.tx_sent_strobes - sent_before, lane0.tx_lost_strobes - lost_strobes_before));
+    if (cut) begin
+      cut_steps++;
+      if (offset > latest_cut) latest_cut = offset;
+    end else whole_steps++;
+  endtask
+
   task automatic wait_clock_stopped(input int limit_us);
     int waited;
     waited = 0;
@@ -371,6 +413,20 @@ module tb_gw_mac;
           $sformatf("lane 0 sent strobes %0d, frames sent %0d", lane0.tx_sent_strobes, lane0.tx_frames_good));
     check(lane1.tx_sent_strobes == lane1.tx_frames_good,
           $sformatf("lane 1 sent strobes %0d, frames sent %0d", lane1.tx_sent_strobes, lane1.tx_frames_good));
+
+    $display("%t transmit reset at each tx clock around a frame end", $realtime);
+    cut_steps = 0;
+    whole_steps = 0;
+    latest_cut = -1000;
+    for (int offset = -240; offset <= 232; offset += 8) reset_near_end(273, 1'b0, offset);
+    $display("273 bytes: %0d resets cut the frame, %0d left it whole, latest cut %0d ns from the end",
+             cut_steps, whole_steps, latest_cut);
+    check(cut_steps > 0 && whole_steps > 0, "the resets did not reach both sides of the frame end");
+    for (int offset = -80; offset <= 80; offset += 8) begin
+      reset_near_end(274, 1'b0, offset);
+      reset_near_end(274, 1'b1, offset);
+    end
+    settle();
 
     $display("%t scan reset with frames arriving", $realtime);
     for (int i = 0; i < 8; i++) begin

@@ -23,6 +23,8 @@ BENCHES = {
     "verdict": (["rtl/gw_pkg.sv", "rtl/lib/*.sv", "rtl/verdict/*.sv"], "ready"),
     "host": (["rtl/gw_pkg.sv", "rtl/lib/*.sv", "rtl/host/*.sv"], "ready"),
     "mac": (["tb/models/ecp5_prims.sv", "rtl/gw_pkg.sv", "rtl/lib/*.sv", "rtl/mac/*.sv"], "ready"),
+    "transmit": (["tb/models/ecp5_prims.sv", "rtl/gw_pkg.sv", "rtl/lib/*.sv", "rtl/mac/*.sv", "rtl/verdict/*.sv",
+                  "rtl/top/gw_reset_ctrl.sv"], "long_reset"),
 }
 
 CHECK = re.compile(r"^(PASS|FAIL) ([\w.]+)(?::? (.*))?$")
