@@ -50,7 +50,9 @@ The reset controller (``gw_reset_ctrl``) runs on clk25, which has no PLL in
 its path, so it can reset any PLL domain, the host domain that asked for the
 reset included. It holds every domain in reset after power-up, while the
 board reset pin (rst_n) is low and until both PLLs have locked. Each bit of
-the RESET register starts a 128-cycle pulse of clk25 (5.12 µs) on one domain.
+the RESET register starts a pulse of clk25 on one domain, 128 cycles
+(5.12 µs) for the scan, chain and host domains and 16 cycles (640 ns) for the
+tx domain, whose frames wait in the frame buffers while it lasts.
 The pulse is registered, so no asynchronous reset sees a glitch.
 
 Every domain reset is asserted asynchronously and released on the third edge
@@ -71,7 +73,8 @@ Reset            Source                   Held until
 scan_rst         power-up, rst_n, lock,   128 clk25 cycles after the request,
                  RESET.SCAN               then three scan_clk edges
 chain_rst        same, RESET.CHAIN        same, in chain_clk
-tx_rst           same, RESET.TX           same, in tx_clk
+tx_rst           same, RESET.TX           16 clk25 cycles after the request,
+                                          then three tx_clk edges
 host_rst         same, RESET.HOST         same, in host_clk
 rx_rst[n]        MAC of port n            1,024 receive clock cycles with link
 spi_cs_n high    SPI host                 CS_N falls, asynchronously, at least

@@ -247,8 +247,8 @@ Domain resets
 
 A one written to a bit of RESET requests a reset of that domain. The request
 is held for 128 host clocks, and the reset controller, which runs on clk25,
-turns its rising edge into a reset of 128 clk25 cycles (5.12 µs), asserted at
-once and released on the third edge of the domain's own clock. A host reset
+turns its rising edge into a reset of 128 clk25 cycles (5.12 µs), or 16
+(640 ns) for the tx domain, asserted at once and released on the third edge of the domain's own clock. A host reset
 requested this way completes although it resets the register that asked for
 it. What each domain reset does to the traffic is given in the specification
 (Sessions and resets). The receive domain of a port has no bit, because its
