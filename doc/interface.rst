@@ -600,9 +600,13 @@ order is free. Each row names the document that settles it.
      - host port, verdict unit (Results, Sessions, sweeps and reports)
    * - A block, flag or sweep return for a slot while a frame of it is
        between its lookup and its end
-     - The events work on the slot table alone, so the frame end sees them,
-       and the frame info carries blocked and flagged as they stand then.
-     - header parser and flow tracker (Frame marker and end)
+     - The frame info carries every block and flag of its slot that the
+       verdict unit sent before the clock in which it takes the info. A
+       block or flag sent in that clock marks the info in the verdict unit,
+       and every later one marks the frame while it waits, so the frame is
+       dropped or flagged whatever the gap to the frame before it.
+     - header parser and flow tracker (Frame marker and end), verdict unit
+       (Frames in flight)
    * - A verdict for a flow that ended with its frame (FIN, RST or a
        one-frame flow)
      - The slot is held for 512 scan clocks before it is released, so a block

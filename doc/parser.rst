@@ -189,10 +189,17 @@ marker. Only then is it known whether the frame has scanned bytes (see
 At the frame end the engine reads the slot again, adds the scanned length to
 the offset, advances the stamp when the offset crossed a multiple of 2^18
 (once at most, since a frame is shorter than an epoch) and writes the tick.
-The frame info takes blocked and flagged from this read, so they stand as at
-the frame end. Block, flag and sweep-done events work on the slot table alone,
-so an event that arrives between a frame's lookup and its end is seen by the
-end.
+Block, flag and sweep-done events work on the slot table alone, in the order
+in which they arrive, and a frame end starts only when no event waits, so an
+event that arrives between a frame's lookup and its end is seen by the end.
+The frame info takes blocked and flagged from this read. A block or flag for
+the frame's slot that arrives later, from the cycle in which the end starts,
+is written to the table only after the end, so the end sets it in the info as
+well. While the info waits for ``info_ready``, a block or flag for its slot
+is set in it, unless the frame has no slot. The info therefore carries every
+block and flag whose pulse came before the cycle in which the info is taken.
+An info taken in the cycle of the pulse is marked by the verdict unit
+(verdict unit, Frames in flight).
 
 Carried bytes
 -------------
@@ -408,8 +415,12 @@ scanned-bytes table, VLAN and Q-in-Q tags, IPv4 options and fragments, IPv6,
 headers cut at every third byte, Ethernet padding, IP lengths shorter and
 longer than the frame, stalls on every stream, FIN and RST, a blocked flow
 that keeps its slot through FIN and RST, a block that arrives while a FIN flow
-is held, slot reuse, a release sweep, three epochs and a live sweep, a full
-table, frames outside a session, idle expiry and the blocked hold.
+is held, block and flag pulses at every cycle from before a frame end to
+after its info is taken (with the info taken at once or held back), slot
+reuse, a release sweep, three epochs and a live sweep, a full table, frames
+outside a session, idle expiry and the blocked hold. The info of a frame
+must carry a pulse exactly when the pulse came before the info's handshake,
+and a frame end must never start while an event waits in the engine's queue.
 
 For the carried bytes it sends flows of 1 to 33 bytes a frame, which take the
 carry through every count from 0 to 31 with the frame's bytes at both
@@ -433,10 +444,10 @@ rule, following each slot's flow from its ``fresh`` marker.
 ========================= =========================================================
 Make target               Result
 ========================= =========================================================
-``sim``                   lint clean, 5,764 frames pass in Verilator and Icarus, and
+``sim``                   lint clean, 6,724 frames pass in Verilator and Icarus, and
                           in Verilator with the DP16KD cells and their model
-``crosscheck``            5,764 frames and scan streams agree with the reference model
-``faults``                all 15 planted faults fail the testbench
+``crosscheck``            6,724 frames and scan streams agree with the reference model
+``faults``                all 19 planted faults fail the testbench
 ``ooc``                   109.9 MHz at seed 1 against 107 MHz, 45 DP16KD
 ========================= =========================================================
 

@@ -316,14 +316,33 @@ that is discarded.
 Frames in flight
 ----------------
 
-The flow tracker looks a frame up before the frame's verdict, so a block or a
-flag sent for one frame misses the later frames of the same slot that are
-already waiting. The lane keeps the slots of its eight waiting frames in
-flip-flops and marks each frame of the blocked or flagged slot, including a
-frame whose info arrives in the same cycle. A marked frame is treated as
-blocked or flagged. Frames whose info is sent after the pulse rely on the flow
-tracker, which must set ``blocked`` and ``flagged`` in the info from that
-point.
+The flow tracker reads a frame's slot at the frame end, before the frame's
+verdict, so a block or a flag sent for one frame misses the later frames of
+the same slot whose ends have already been read. The lane and the tracker
+divide these frames between them at the cycle in which ``block_valid`` or
+``flag_valid`` is high.
+
+The lane keeps the slots of its eight waiting frames in flip-flops. In the
+cycle before the pulse it marks each waiting frame of the blocked or flagged
+slot, and it marks a frame info of that slot that it takes in that cycle or
+in the cycle of the pulse. A marked frame is treated as blocked or flagged.
+
+The tracker sets ``blocked`` and ``flagged`` in every frame info that it
+offers after the cycle of the pulse. Its frame end never starts while an
+event waits in its queue, so a pulse that arrived before the end started is
+in the slot word that the end reads. A pulse for the frame's slot that
+arrives from the cycle in which the end starts until the cycle in which the
+info is loaded is set in the info by the end, and one that arrives while the
+loaded info waits for ``info_ready`` is set in the waiting info. A frame
+without a slot is never marked by the tracker.
+
+The lane's pulse registers drive the tracker's inputs, and the tracker's info
+register drives the lane's info input, with no stage between them. Every info
+is therefore taken either by the cycle of the pulse, and marked by the lane,
+or after it, and marked by the tracker, whatever the gap between the frames.
+Both sides compare the slot alone, as the slot table does, so a frame is
+marked exactly when its frame end would have read the block or flag had the
+tracker written the pulse to the table at once.
 
 Sessions, sweeps and reports
 ----------------------------

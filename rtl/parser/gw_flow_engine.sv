@@ -250,6 +250,17 @@ module gw_flow_engine #(
   logic        end_cross;
   logic [10:0] end_first;
 
+  // A block or flag that arrives from the cycle in which a frame end starts
+  // reaches the table only after the end, so the end sets it in the frame
+  // info, and an info that waits for info_ready takes it as well.
+  logic end_blocked, end_flagged, info_has_slot;
+  logic block_at_end, flag_at_end, block_at_info, flag_at_info;
+
+  assign block_at_end = block_valid && block_slot == ctx_slot;
+  assign flag_at_end = flag_valid && flag_slot == ctx_slot;
+  assign block_at_info = block_valid && block_slot == info.slot;
+  assign flag_at_info = flag_valid && flag_slot == info.slot;
+
   // next operation
   // The table is cleared in the background after a reset or at the end of a
   // session, one slot per clock. Frames meanwhile are outside a session, so
@@ -434,6 +445,9 @@ module gw_flow_engine #(
       end_offset <= '0;
       end_cross <= 1'b0;
       end_first <= '0;
+      end_blocked <= 1'b0;
+      end_flagged <= 1'b0;
+      info_has_slot <= 1'b0;
       item_valid <= 1'b0;
       item_sweep <= 1'b0;
       item_slot <= '0;
@@ -468,6 +482,14 @@ module gw_flow_engine #(
       if (tick_pulse) begin
         scan_pending <= 1'b1;
         scan_index <= '0;
+      end
+
+      // events behind the frame end's read
+      end_blocked <= block_at_end || (end_blocked && !start_end);
+      end_flagged <= flag_at_end || (end_flagged && !start_end);
+      if (info_valid && info_has_slot) begin
+        if (block_at_info) info.blocked <= 1'b1;
+        if (flag_at_info) info.flagged <= 1'b1;
       end
 
       // lookup results, three cycles after their read requests
@@ -617,8 +639,9 @@ module gw_flow_engine #(
             info.chained <= ctx_chained;
             info.one_frame <= ctx_one_frame;
             info.no_slot <= ctx_no_slot;
-            info.blocked <= ctx_valid && word.blocked;
-            info.flagged <= ctx_valid && word.flagged;
+            info.blocked <= ctx_valid && (word.blocked || end_blocked || block_at_end);
+            info.flagged <= ctx_valid && (word.flagged || end_flagged || flag_at_end);
+            info_has_slot <= ctx_valid;
             {info.fcs_bad, info.runt, info.oversize, info.truncated} <= end_stat;
             ctx_valid <= 1'b0;
             awaiting_end <= 1'b0;

@@ -206,9 +206,16 @@ module gw_verdict_lane (
 
   // A block or flag is applied to every frame of the slot still awaiting its
   // verdict, because the flow tracker looked those frames up before it heard of it.
+  // An info taken while the pulse is out is marked as well, because the
+  // tracker sets blocked and flagged only in infos that it offers after the pulse.
   logic       mark_block;
   logic       mark_flag;
   logic [9:0] mark_slot;
+  logic       info_block;
+  logic       info_flag;
+
+  assign info_block = (mark_block && info.slot == mark_slot) || (block_valid && info.slot == block_slot);
+  assign info_flag = (mark_flag && info.slot == mark_slot) || (flag_valid && info.slot == flag_slot);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -225,8 +232,8 @@ module gw_verdict_lane (
         end
       if (info_fire) begin
         pending_slot[tail] <= info.slot;
-        pending_blocked[tail] <= mark_block && info.slot == mark_slot;
-        pending_flagged[tail] <= mark_flag && info.slot == mark_slot;
+        pending_blocked[tail] <= info_block;
+        pending_flagged[tail] <= info_flag;
         info_wr <= info_wr + 1'b1;
       end
       if (decide) info_rd <= info_rd + 1'b1;

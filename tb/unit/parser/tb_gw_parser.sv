@@ -116,6 +116,12 @@ module tb_gw_parser;
   bit          want_blocked [2][RING];
   bit          want_flagged [2][RING];
 
+  // cycles of a block or flag pulse for the frame's slot and of its info
+  // handshake; the info carries a pulse exactly when the pulse came first
+  int          block_at [2][RING];
+  int          flag_at [2][RING];
+  int          info_at [2][RING];
+
   // frame builder
 
   logic [7:0] pkt [MAXLEN];
@@ -355,6 +361,8 @@ module tb_gw_parser;
     ring_gap[l][r] = gap;
     got_marker[l][r] = 0;
     got_info[l][r] = 0;
+    block_at[l][r] = -1;
+    flag_at[l][r] = -1;
     classify(l, r);
     if (dump != 0) begin
       $fwrite(dump, "%0d %0d %0d %0d %0d %0d %h ", 2 * PAIR + l, produced[l], exp_start[l][r], exp_end[l][r],
@@ -414,12 +422,20 @@ module tb_gw_parser;
   end
 
 
+  // info_stall holds each frame info back for that many cycles
+  int info_stall [2];
+  int info_waited [2];
+
   for (genvar g = 0; g < 2; g++) begin : sink
     always @(negedge clk) begin
       scan_ready[g] = ($urandom % 100) < ready_pct;
       copy_ready[g] = ($urandom % 100) < ready_pct;
-      info_ready[g] = ($urandom % 100) < ready_pct;
+      info_ready[g] = info_waited[g] >= info_stall[g] && ($urandom % 100) < ready_pct;
     end
+
+    always @(posedge clk)
+      if (info_valid[g] && !info_ready[g]) info_waited[g] <= info_waited[g] + 1;
+      else info_waited[g] <= 0;
   end
 
   // flow model
@@ -900,8 +916,29 @@ module tb_gw_parser;
     wait_cycles(3);
   endtask
 
-  task automatic set_state(input int l, input int s, input bit blocked_event);
-    int f;
+  // where the frame end and its info stand in the cycle of a pulse
+  localparam int AT_BEFORE_END = 0;
+  localparam int AT_END = 1;
+  localparam int AT_INFO_WAITING = 2;
+  localparam int AT_INFO_TAKEN = 3;
+  localparam int AT_AFTER = 4;
+
+  bit end_open [2];
+  logic [1:0] end_start;
+  int pulse_moments [2][5];
+
+  for (genvar g = 0; g < 2; g++) begin : end_watch
+    assign end_start[g] = dut.lane[g].unit.engine.start_end;
+
+    always @(posedge clk)
+      if (rst || dut.lane[g].unit.engine.info_valid) end_open[g] <= 0;
+      else if (dut.lane[g].unit.engine.start_end) end_open[g] <= 1;
+  end
+
+  // pulse a block or flag for slot s; frame, when given, is the frame whose
+  // info is checked against the pulse
+  task automatic set_state(input int l, input int s, input bit blocked_event, input int frame = -1);
+    int f, moment;
     f = sl_flow[l][s];
     @(negedge clk);
     if (blocked_event) begin
@@ -914,6 +951,19 @@ module tb_gw_parser;
     if (f >= 0 && (fl_live[l][f] || fl_closing[l][f])) begin
       if (blocked_event) fl_blocked[l][f] = 1;
       else fl_flagged[l][f] = 1;
+    end
+    if (frame >= 0) begin
+      if (blocked_event) block_at[l][frame % RING] = cycle;
+      else flag_at[l][frame % RING] = cycle;
+    end
+    @(posedge clk);
+    if (frame >= 0) begin
+      if (end_start[l] || end_open[l]) moment = AT_END;
+      else if (info_valid[l] && info_ready[l]) moment = AT_INFO_TAKEN;
+      else if (info_valid[l]) moment = AT_INFO_WAITING;
+      else if (infos[l] > frame) moment = AT_AFTER;
+      else moment = AT_BEFORE_END;
+      pulse_moments[l][moment]++;
     end
     @(negedge clk);
     block_valid[l] = 1'b0;
@@ -935,6 +985,8 @@ module tb_gw_parser;
     if (i.slot != want_slot[l][r] || i.chained != want_chained[l][r] || i.no_slot != want_no_slot[l][r])
       fail(l, $sformatf("frame %0d info slot %0d chained %0d no_slot %0d, expected %0d %0d %0d", seq, i.slot,
                         i.chained, i.no_slot, want_slot[l][r], want_chained[l][r], want_no_slot[l][r]));
+    if (block_at[l][r] >= 0) want_blocked[l][r] = block_at[l][r] < info_at[l][r];
+    if (flag_at[l][r] >= 0) want_flagged[l][r] = flag_at[l][r] < info_at[l][r];
     if (i.blocked != want_blocked[l][r] || i.flagged != want_flagged[l][r])
       fail(l, $sformatf("frame %0d blocked %0d flagged %0d, expected %0d %0d", seq, i.blocked, i.flagged,
                         want_blocked[l][r], want_flagged[l][r]));
@@ -948,6 +1000,7 @@ module tb_gw_parser;
     if (copies[l] <= infos[l]) fail(l, "frame info before the last copied byte");
     seen_info[l][r] = i;
     got_info[l][r] = 1;
+    info_at[l][r] = cycle;
     infos[l] = infos[l] + 1;
     if (got_marker[l][r]) check_info(l, r);
   endtask
@@ -980,6 +1033,16 @@ module tb_gw_parser;
         if (info_valid[g] && info_ready[g]) on_info(g, info[g]);
       end
     end
+  end
+
+  // An event that reached the engine's queue before a frame end started is
+  // in the table when the end reads its slot, so an end never starts with an
+  // event waiting, except while the clear drops them.
+  for (genvar g = 0; g < 2; g++) begin : end_order
+    always @(posedge clk)
+      if (!rst && dut.lane[g].unit.engine.start_end && dut.lane[g].unit.engine.event_valid
+          && !dut.lane[g].unit.engine.clearing)
+        fail(g, "frame end started with an event waiting");
   end
 
   // no port may move during reset
@@ -1282,6 +1345,51 @@ module tb_gw_parser;
     wait_quiet();
   endtask
 
+  // A block or flag pulse at every point of a flow's second frame, from before
+  // its end to after its info, with the info taken at once or held back. The
+  // info must carry the pulse exactly when the pulse came before its handshake.
+  task automatic run_handover();
+    logic [31:0] src;
+    logic [63:0] h;
+    int n, r, s, port, misses;
+    $display("block and flag handover");
+    set_session(0);
+    set_session(1);
+    for (int l = 0; l < 2; l++)
+      for (int m = 0; m < 5; m++) pulse_moments[l][m] = 0;
+    n = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int stall = 0; stall < 3; stall++)
+        for (int l = 0; l < 2; l++)
+          for (int delay = 0; delay < 40; delay++) begin
+            src = 32'h0a0c_0000 + n;
+            port = 12000 + n;
+            if (l == 0) tcp4(0, src, port, 8'h18, 10);
+            else udp4(1, src, port, 18);
+            wait_quiet();
+            h = l == 0 ? hash_of(src, 32'h0a00_0001, port, 80, 6) : hash_of(src, 32'h0a00_0001, port, 53, 17);
+            s = slot_of(l, h);
+            info_stall[l] = stall == 2 ? 12 : stall;
+            r = produced[l];
+            if (l == 0) tcp4(0, src, port, 8'h18, 10);
+            else udp4(1, src, port, 18);
+            while (driven[l] <= r) @(posedge clk);
+            repeat (delay) @(posedge clk);
+            set_state(l, s, kind == 0, r);
+            wait_quiet();
+            info_stall[l] = 0;
+            n++;
+          end
+    misses = 0;
+    for (int l = 0; l < 2; l++) begin
+      $display("handover lane %0d: pulses before the end %0d, during it %0d, with the info waiting %0d, in its handshake %0d, after it %0d",
+               2 * PAIR + l, pulse_moments[l][AT_BEFORE_END], pulse_moments[l][AT_END],
+               pulse_moments[l][AT_INFO_WAITING], pulse_moments[l][AT_INFO_TAKEN], pulse_moments[l][AT_AFTER]);
+      for (int m = 0; m < 5; m++) if (pulse_moments[l][m] == 0) misses++;
+    end
+    if (misses != 0) fail(0, "the handover test missed a moment of the frame end");
+  endtask
+
   // a new flow in the same set takes the way that the old one left
   task automatic run_reuse();
     logic [63:0] h;
@@ -1522,6 +1630,7 @@ module tb_gw_parser;
       copies[l] = 0;
       in_frame[l] = 0;
       copy_beat_index[l] = 0;
+      info_stall[l] = 0;
       done_count[l] = 0;
       manual_done[l] = 0;
       release_seen[l] = 0;
@@ -1569,6 +1678,7 @@ module tb_gw_parser;
     run_carry();
     run_blocked();
     run_blocked_fin();
+    run_handover();
     run_reuse();
     run_minimum_frames();
     run_line_rate();

@@ -119,6 +119,18 @@ module tb_verdict;
   int info_wr [2];
   int info_rd [2];
 
+  // With tracker_marks set, the info driver acts as the flow tracker does: a
+  // block or flag pulse for the slot of an info that it has not handed over
+  // by the end of the pulse's cycle is set in that info, and so is a pulse
+  // since tracker_since for an info that it offers later.
+  logic tracker_marks = 1'b0;
+  int   tracker_since = 0;
+  int   info_taken [FRAMES];
+  int   block_cycle [2][1024];
+  int   flag_cycle [2][1024];
+  int   last_block_cycle [2];
+  int   last_flag_cycle [2];
+
   initial begin
     for (int l = 0; l < 2; l++) begin
       tx_wr[l] = 0; tx_rd[l] = 0;
@@ -424,14 +436,24 @@ module tb_verdict;
     end
 
     // info follows the last byte after a short random delay
-    always @(posedge clk) begin
+    always @(posedge clk) begin : drive
+      frame_info_t offered;
       if (info_on && info_ready[lane]) begin
+        info_taken[info_id[lane][info_rd[lane] % QUEUE]] = cycle;
         info_rd[lane]++;
         info_on <= 1'b0;
       end else if (!info_on && info_rd[lane] != info_wr[lane]
                    && cycle >= info_time[lane][info_rd[lane] % QUEUE]) begin
-        info_now <= frame_info[info_id[lane][info_rd[lane] % QUEUE]];
+        offered = frame_info[info_id[lane][info_rd[lane] % QUEUE]];
+        if (tracker_marks && (block_cycle[lane][offered.slot] >= tracker_since
+            || block_valid[lane] === 1'b1 && block_slot[lane] == offered.slot)) offered.blocked = 1'b1;
+        if (tracker_marks && (flag_cycle[lane][offered.slot] >= tracker_since
+            || flag_valid[lane] === 1'b1 && flag_slot[lane] == offered.slot)) offered.flagged = 1'b1;
+        info_now <= offered;
         info_on <= 1'b1;
+      end else if (info_on && tracker_marks) begin
+        if (block_valid[lane] === 1'b1 && block_slot[lane] == info_now.slot) info_now.blocked <= 1'b1;
+        if (flag_valid[lane] === 1'b1 && flag_slot[lane] == info_now.slot) info_now.flagged <= 1'b1;
       end
     end
 
@@ -564,6 +586,14 @@ module tb_verdict;
     report_ready <= $urandom_range(0, 99) < report_ready_percent;
 
     for (int l = 0; l < 2; l++) begin
+      if (block_valid[l] === 1'b1) begin
+        block_cycle[l][block_slot[l]] = cycle;
+        last_block_cycle[l] = cycle;
+      end
+      if (flag_valid[l] === 1'b1) begin
+        flag_cycle[l][flag_slot[l]] = cycle;
+        last_flag_cycle[l] = cycle;
+      end
       if (block_valid[l] === 1'b1) begin
         if (block_rd[l] == block_wr[l]) fail($sformatf("lane %0d: unexpected block of slot %0d", l, block_slot[l]));
         else if (block_slot[l] !== 10'(block_expect[l][block_rd[l] % QUEUE]))
@@ -745,6 +775,49 @@ module tb_verdict;
     run_frame(d, 0);
     run_frame(e, 0);
     wait_idle(300);
+  endtask
+
+  // A frame of the slot right behind a frame that blocks or flags it, with
+  // its info handed over at every cycle from before the pulse to after it.
+  // The lane must mark the info up to the pulse's own cycle, after which the
+  // info driver carries the pulse as the flow tracker does.
+  task automatic test_handover();
+    int a, b, offset, misses;
+    int seen [2][-6:6];
+    for (int kind = 0; kind < 2; kind++)
+      for (int k = -6; k <= 6; k++) seen[kind][k] = 0;
+    for (int l = 0; l < 2; l++) begin
+      last_block_cycle[l] = -1;
+      last_flag_cycle[l] = -1;
+    end
+    copy_gap_percent = 0;
+    tracker_marks = 1'b1;
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 0; delay < 40; delay++) begin
+        tracker_since = cycle;
+        a = new_frame(0, 40, 200 + 40 * kind + delay);
+        if (kind == 0) add_match(a, 0, 9);
+        else plan_causes[a][1] = 8'h01;
+        for (int u = 0; u < 2; u++) plan_delay[a][u] = 40;
+        b = new_frame(0, 40, 200 + 40 * kind + delay);
+        if (kind == 0) expect_marked_blocked[b] = 1'b1;
+        else expect_marked_flagged[b] = 1'b1;
+        run_frame(a, 0);
+        run_frame(b, delay);
+        wait_idle(200);
+        offset = info_taken[b] - (kind == 0 ? last_block_cycle[0] : last_flag_cycle[0]);
+        if (offset >= -6 && offset <= 6) seen[kind][offset]++;
+      end
+    tracker_marks = 1'b0;
+    copy_gap_percent = 10;
+    misses = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("%0t handover %s: infos taken at pulse offsets -3 to 3: %0d %0d %0d %0d %0d %0d %0d",
+        $time, kind == 0 ? "block" : "flag", seen[kind][-3], seen[kind][-2], seen[kind][-1], seen[kind][0],
+        seen[kind][1], seen[kind][2], seen[kind][3]);
+      for (int k = -2; k <= 2; k++) if (seen[kind][k] == 0) misses++;
+    end
+    if (misses != 0) fail("handover: an info was not taken at every cycle around the pulse");
   endtask
 
   // a stalled transmitter fills the buffer, then the stored-frame limit
@@ -972,6 +1045,8 @@ module tb_verdict;
     flag_policy = 2'b01;
     test_marks();
     check_drained("marks");
+    test_handover();
+    check_drained("handover");
 
     flag_policy = 2'b00;
     test_buffer_full();
