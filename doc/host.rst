@@ -130,7 +130,7 @@ Address          Name           Access   Reset         Content
 0x0018           EVENT_COUNT    R        0             9:0, events queued
 0x0019           FLAG_WORDS     R        0             7:0, flag words not zero
 0x0100 - 0x017F  FLAGS          R, W1C   0             sticky flag bits
-0x0200 - 0x0262  COUNT          R        0             counters
+0x0200 - 0x0266  COUNT          R        0             counters
 0x4000 - 0x7FFF  EVENT          R                      event window
 0x8000 - 0xFFFF  TABLE_DATA     W                      table data window
 ================ ============== ======== ============= ==========================
@@ -322,6 +322,7 @@ Counter i        Counts
 93               events written to the queue
 94               events lost to a full queue
 95 + l           lane l, from the scan strobes: late frames
+99 + l           lane l, from the scan strobes: frames dropped at the receive path
 ================ =================================================================
 
 Each strobe counts at most once per clock of its own domain. It first advances
@@ -333,17 +334,17 @@ and event counters have their front counters in host_clk.
 
 A host read takes one extra visit. The densest reads at 50 MHz are
 transactions of a header and a dummy byte alone, which fetch two words each
-in 34 host clocks with the CS_N high time, so a pass over the 99 counters
-takes at most 106 host clocks. With two clocks of sampling skew a front
-counter must hold the strobes of 108 host clocks.
+in 34 host clocks with the CS_N high time, so a pass over the 103 counters
+takes at most 110 host clocks. With two clocks of sampling skew a front
+counter must hold the strobes of 112 host clocks.
 
 ============ ========== ===================== ============ ===============
-Source       Clock      Strobes in 108 clocks Front bits   Capacity
+Source       Clock      Strobes in 112 clocks Front bits   Capacity
 ============ ========== ===================== ============ ===============
-scan_clk     80 MHz     173                   8            255
-chain_clk    90 MHz     195                   8            255
-tx_clk       125 MHz    270                   9            511
-host_clk     50 MHz     108                   7            127
+scan_clk     80 MHz     180                   8            255
+chain_clk    90 MHz     202                   8            255
+tx_clk       125 MHz    280                   9            511
+host_clk     50 MHz     112                   7            127
 ============ ========== ===================== ============ ===============
 
 A host read of a counter is a visit of its own. It returns the count of every
@@ -437,17 +438,18 @@ MISO register goes into its I/O cell.
 =========================== ========= ==================================
 Resource                    Used      Note
 =========================== ========= ==================================
-LUT4, total                 5,930     estimate 2,500
-LUT4, logic                 3,746
-LUT4, carry                 1,068
+LUT4, total                 6,128     estimate 2,500
+LUT4, logic                 3,912
+LUT4, carry                 1,100
 LUT4, distributed RAM       1,116     FIFO storage, flag bits, counters
-Flip-flops                  3,865     SPI slave 251
+Flip-flops                  3,989     SPI slave 251
 DP16KD                      4         event queue
 =========================== ========= ==================================
 
-The front counters of the 65 strobe counters take about 1,000 LUT4, and the
-sweep that selects and folds all 99 counters about 940. These are the main
-excess over the estimate.
+The front counters of the 69 strobe counters and the sweep that selects and
+folds all 103 counters take about 2,100 LUT4 between them, the main excess
+over the estimate. The four receive-drop counters added 166 LUT4, 16 carry
+cells and 124 flip-flops to the 99 counters before them.
 Each strobe may fire on every clock of its domain, so each needs a front
 counter of its own. The same-clock block RAMs also carry logic that emulates
 read-before-write on a same-address collision (about 80 LUT4 and 400
@@ -456,11 +458,11 @@ flip-flops), which the design never produces.
 =========== =========== =========== ===========
 Clock       Runs at     Target      Reached
 =========== =========== =========== ===========
-host_clk    50 MHz      67 MHz      83.8 MHz
-spi_sclk    50 MHz      67 MHz      139.4 MHz
-scan_clk    80 MHz      107 MHz     110.4 MHz
-chain_clk   90 MHz      120 MHz     265.1 MHz
-tx_clk      125 MHz     166 MHz     306.0 MHz
+host_clk    50 MHz      67 MHz      89.0 MHz
+spi_sclk    50 MHz      67 MHz      123.7 MHz
+scan_clk    80 MHz      107 MHz     108.9 MHz
+chain_clk   90 MHz      120 MHz     270.2 MHz
+tx_clk      125 MHz     166 MHz     320.0 MHz
 =========== =========== =========== ===========
 
 The critical path in host_clk runs from the unit toggle compare through the

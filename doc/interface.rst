@@ -210,7 +210,7 @@ Address          Name           Access   Reset         Content
 0x0018           EVENT_COUNT    R        0             9:0, events queued
 0x0019           FLAG_WORDS     R        0             7:0, flag words not zero
 0x0100 - 0x017F  FLAGS          R, W1C   0             sticky flag bits
-0x0200 - 0x0262  COUNT          R        0             counters
+0x0200 - 0x0266  COUNT          R        0             counters
 0x4000 - 0x7FFF  EVENT          R                      event window
 0x8000 - 0xFFFF  TABLE_DATA     W                      table data window
 ================ ============== ======== ============= ==========================
@@ -508,6 +508,8 @@ Counter i        Counts
 93               events written to the queue
 94               events lost to a full queue
 95 + l           late frames of lane l, decided at their deadline
+99 + l           frames of lane l dropped whole at the receive path (specification,
+                 Receive-path overload)
 ================ =================================================================
 
 A frame with several errors is counted in each of counters 9 l + 1 to
@@ -674,3 +676,11 @@ order is free. Each row names the document that settles it.
        bucket there holds neither its key nor a free entry, the hit is lost
        and flags its flow with STASH_FULL, whatever room other sets have.
      - specification (Stash, Overflow table)
+   * - SWEEP beats of several lanes at one chaining unit's sweep queue
+     - The sweeps are queued in the order in which the router delivers them,
+       and the order between lanes is free, because sweeps of different
+       slots act on different entries. While the queue is full, the lane
+       whose next beat is a SWEEP waits, and the hits behind it are dropped
+       with QUEUE_OVERFLOW. What a lasting wait does to the lane's frames is
+       stated in the specification (Receive-path overload).
+     - chaining unit (Sweeps), router, specification (Receive-path overload)

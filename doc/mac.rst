@@ -19,6 +19,8 @@ rgmii_tx_ctl, rgmii_txd[3:0] out      tx_clk    TX_CTL and TXD, both edges
 tx_clk, tx_rst               in                 125 MHz board clock and its reset
 scan_clk, scan_rst           in                 80 MHz scan clock and its reset
 rx_valid, rx_ready, rx_beat  out, in  scan_clk  receive stream (``rx_beat_t``)
+rx_backlog                   out      scan_clk  32 or more beats wait in the receive
+                                                FIFO
 tx_valid, tx_ready, tx_beat  in, out  scan_clk  transmit stream (``tx_beat_t``)
 backlog_high                 in       scan_clk  shorten the inter-frame gap
 link_up                      out      scan_clk  receive domain out of reset and
@@ -60,12 +62,17 @@ An SFD followed by no byte is ignored.
 Status      Set on the last beat when
 =========== =====================================================================
 fcs_bad     the CRC-32 of every received byte, FCS included, does not leave the
-            residue 0xDEBB20E3, or RX_ER was asserted inside the frame
+            residue 0xDEBB20E3, RX_ER was asserted inside the frame, or the
+            receive FIFO had no space for the rest of the frame
 runt        the frame has fewer than 64 bytes
-oversize    the frame has more than 1,522 bytes, which includes every cut frame
-truncated   the status nibble after the frame reports link down, the FIFO ran
-            out of space, or the receive domain was reset inside the frame
+oversize    the frame has more than 1,522 bytes, which includes every frame cut at
+            1,536 bytes
+truncated   the status nibble after the frame reports link down, or the receive
+            domain was reset inside the frame
 =========== =====================================================================
+
+A frame cut for lack of space is not marked truncated, which would report a
+link loss (see `Receive FIFO`_).
 
 The byte stream reaches the framer one clock after the link monitor, so a
 frame whose RX_DV falls with the link is closed truncated.
@@ -118,14 +125,26 @@ Longest parser stall without loss       (60 - 4) / 62.51 M/s = 0.90 µs
 Time to empty a full FIFO               60 / (80 - 62.5) M/s = 3.4 µs
 ======================================= ==========================================
 
-The parser reads into its frame RAM of 1,024 words, the lane's elastic store.
-It pauses for a few clocks where a frame's flow lookup or end waits to be
-taken, and for longer only while that RAM is full, when the lane is already
-overloaded. When a data beat finds no space, a frame the parser has seen start
-is ended at once with ``last`` and ``truncated`` on the beat that was due, and
-a frame with no beat written yet is dropped whole. The rest of the burst is
-ignored. The gateway specification names no cause for a FIFO overflow, so the
-parser sees it as a truncated frame.
+The read side registers ``rx_backlog`` while 32 or more beats wait behind the
+output register, as far as its synchronized write pointer shows. The parser
+waits only at a frame's first beat, until it can take the whole frame without
+a pause, and then reads it at one beat per clock. A first beat that still
+waits when ``rx_backlog`` rises is dropped with the rest of its frame, which
+the parser reads at one beat per clock and counts (header parser, Frame buffer
+and throughput). From 32 beats seen, the pointer crossing, the registers of
+``rx_backlog`` and of the parser and the beats held in the output registers
+let about eight more in before the reads resume, so the writer sees at most
+40 against its limit of 60 (36 measured). A frame is never cut while the
+parser follows this rule.
+
+The writer still guards its places against a reader that does not. When a data
+beat finds no space, a frame the parser has seen start is ended at once with
+an empty last beat (``keep`` 2'b00) that carries ``fcs_bad`` and not
+``truncated``, and a frame with no beat written yet is dropped whole. The rest
+of the burst is ignored. The parser takes an empty last beat without
+``truncated`` as a frame cut for lack of space, which the gateway
+specification counts as an FCS error and flags with QUEUE_OVERFLOW
+(Receive-path overload), so that LINK_LOSS stays with link and clock loss.
 
 Link and clock loss
 -------------------
@@ -415,13 +434,21 @@ In-band status reports 100 Mb/s                 link down, then up again
 8 back-to-back frames of 1,522 and 1,536        every byte, level seen by the
 bytes at +200 ppm, parser always ready          writer at most 4 (3 reached)
 16 such frames, parser dropping one clock in    every byte, level at most 60
-ten and pausing up to 32 clocks after the       (33 and 30 reached)
+ten and pausing up to 32 clocks after the       (39 and 45 reached)
 first and the last beat of each frame
-Parser stalls of 0.7 µs and 2 µs                no loss at 0.7 µs (level 38 and
-                                                39), at 2 µs the FIFO fills (level
-                                                63) and a frame is truncated or
-                                                dropped, the FIFO never holds more
-                                                than 64 words, later frames intact
+Parser stalls of 0.7 µs and 2 µs                no loss at 0.7 µs (level 38), at
+                                                2 µs the FIFO fills (level 63) and
+                                                a frame is cut with an empty
+                                                ``fcs_bad`` beat, none is
+                                                truncated, the FIFO never holds
+                                                more than 64 words, later frames
+                                                intact
+Parser waiting up to 100 clocks at every first  each frame whole or dropped at its
+beat and dropping frames on ``rx_backlog``      first beat (22 and 25 of 60
+                                                taken), none cut, level at most 40
+                                                (36 reached), ``rx_backlog`` set
+                                                only with 31 or more words held
+                                                and clear with 37 or fewer
 Empty last beats, writer pause of 2.5 µs        frames intact, one underrun, one
                                                 lost strobe
 tx_rst with frames queued on both lanes         lost strobes equal the frames lost,
@@ -435,21 +462,22 @@ scan_rst with frames arriving                   both lanes resume, no stray beat
 Whole run                                       lane 1 never loses its link
 =============================================== ==================================
 
-Both simulators pass with the same counts. Lane 0 received 142 whole frames,
-5 truncated and 3 lost and sent 154 whole and 43 lost. Lane 1 received 110
-whole and 3 lost, all at the scan reset, where the testbench allows losses, and
-sent 146 whole and 2 lost. Where two figures are given above, the first is
-Verilator's and the second Icarus's.
+Both simulators pass. Lane 0 received 168 and 171 whole frames, 4 truncated,
+1 cut for space, 3 lost and 38 and 35 dropped at their first beat, and sent 154
+whole and 43 lost. Lane 1 received 122 whole and 3 lost, all at the scan reset,
+where the testbench allows losses, and sent 158 whole and 2 lost. Where two
+figures are given above, the first is Verilator's and the second Icarus's.
 
-``make faults`` plants each of thirteen faults in a copy of the RTL and
+``make faults`` plants each of sixteen faults in a copy of the RTL and
 requires the testbench to fail: a gap one byte short, a wrong CRC residue,
 keep 2'b11 on odd frames, the oversize limit one byte high, no FIFO space
 check, a FIFO data limit three places high, no truncated beat after clock
 loss, 100 Mb/s taken as link up, ``link_up`` blind to clock loss, a clock loss
 dropped when the clock returns, a held loss not seen by the link monitor, no
-count of frames lost at a transmit reset, and a frame counted sent when its
-last byte is loaded. All thirteen are caught, the data limit by the FIFO
-monitor at 65 words.
+count of frames lost at a transmit reset, a frame counted sent when its
+last byte is loaded, a frame cut for space closed truncated,
+``rx_backlog`` raised eight beats late, and ``rx_backlog`` never raised. All
+sixteen are caught, the data limit by the FIFO monitor at 65 words.
 
 Implementation
 --------------
@@ -466,21 +494,23 @@ every clock meets its target.
 =================== ========= ====== ====== ======= ============= ============= =============
 Run                 LUT4      FF     DP16KD LUT RAM rgmii_rxc     tx_clk        scan_clk
 =================== ========= ====== ====== ======= ============= ============= =============
-Out of context      1,031     532    0      39      180.7-209.6   170.3-188.4   140.5-159.6
-On pins             1,010     495    0      39      196.0-197.4   173.3-196.9   146.4-154.3
+Out of context      1,054     532    0      39      194.9-215.1   174.9-212.4   144.4-150.8
+On pins, seed 1     1,034     495    0      39      179.5         198.8         145.0
 =================== ========= ====== ====== ======= ============= ============= =============
 
-Frequencies are in MHz over seeds 1 to 4. The slowest tx_clk path (seed 4,
-out of context, 170.3 MHz) runs from the transmit FIFO's read pointer through
-its read data into the prefetch. LUT4 is nextpnr's count of used logic cells,
-which includes the carry chains and the LUT RAM. The run on pins also uses
-11 IOLOGIC cells and 3 DCCA. The receive FIFO's 24 DPR16X4 take the
-place of the DP16KD. With the block RAM the out-of-context run took 860 LUT4,
-559 FF and 15 DPR16X4 and reached 180.0-191.8, 177.0-196.7 and
-142.8-145.1 MHz under the same constraints. Counted as the gateway
-specification counts LUTs (LUT4 plus two per CCU2C, LUT RAM apart), one MAC
-takes 723 LUTs and 39 DPR16X4, so the four take 2,892 LUTs and no block RAM
-against the specification's 2,950.
+Frequencies are in MHz over seeds 1 to 4, and for the run on pins on seed 1
+only. LUT4 is nextpnr's count of used logic cells, which includes the carry
+chains and the LUT RAM. The run on pins also uses 11 IOLOGIC cells and 3
+DCCA. Before ``rx_backlog`` and the cut beat marked ``fcs_bad``, the same
+runs took 1,029 and 1,008 logic cells and 531 and 494 FF, and reached
+175.8-193.6, 179.5-206.7 and 145.0-153.8 MHz out of context and 197.9, 176.8
+and 147.2 MHz on pins at seed 1. The receive FIFO's 24 DPR16X4 take the place
+of the DP16KD. With the block RAM the out-of-context run took 860 LUT4, 559 FF
+and 15 DPR16X4 and reached 180.0-191.8, 177.0-196.7 and 142.8-145.1 MHz under
+the same constraints. Counted as the gateway specification counts LUTs (LUT4
+plus two per CCU2C, LUT RAM apart), one MAC takes 742 LUTs and 39 DPR16X4, so
+the four take 2,968 LUTs and no block RAM, 18 above the specification's
+2,950. ``rx_backlog`` and the marked cut beat add 21 of them.
 
 The first runs missed the targets. Each step below fixed the limiting path
 of the one before (seed 1, MHz).
@@ -527,7 +557,8 @@ Limitations
   truncated, because the held loss reaches the link monitor after the framer
   has closed the frame. The receive domain is still reset.
 * The testbench does not run a scan reset while a frame is being sent.
-* The parser's pauses in the testbench are a model (one clock in ten, and up
-  to 32 clocks after a frame's first and last beat), not taken from the parser
-  itself. A pause that leaves more than 56 beats unread, 0.90 µs at line rate,
-  truncates or drops a frame.
+* The parser's pauses in the testbench are a model (one clock in ten, up to
+  32 clocks after a frame's first and last beat, and the wait at a first beat
+  with the drop on ``rx_backlog``), not taken from the parser itself. A pause
+  inside a frame that leaves more than 56 beats unread, 0.90 µs at line rate,
+  cuts or drops a frame.

@@ -27,6 +27,8 @@ Port                        Dir   Use
 ``idle_timeout``            in    idle timeout, in ticks of 2^20 clocks
 ``block_hold``              in    blocked hold, in ticks
 ``rx_*[i]``                 in    receive stream of lane i
+``rx_backlog[i]``           in    32 or more beats wait in lane i's receive FIFO
+``rx_drop[i]``              out   one pulse per frame dropped at its first beat
 ``scan_*[i]``               out   scan stream of lane i
 ``copy_*[i]``               out   frame copy of lane i, every beat unchanged
 ``info_*[i]``               out   one ``frame_info_t`` per frame of lane i
@@ -312,11 +314,38 @@ clocks.
 Frame buffer and throughput
 ---------------------------
 
-Each lane has a frame buffer of 1,024 beats in one block RAM. Beats are
-accepted while fewer than 1,020 are held, and the scan stream returns the
-space behind its read position as it walks the scanned range. The header of a
-frame is at most 142 bytes (71 beats) and the lookup adds about 30 clocks, so
-the buffer holds a frame's header with a wide margin.
+Each lane has a frame buffer of 1,024 beats in one block RAM, and the scan
+stream returns the space behind its read position as it walks the scanned
+range. The header of a frame is at most 142 bytes (71 beats) and the lookup
+adds about 30 clocks, so the buffer holds a frame's header with a wide margin.
+
+A frame is taken at its first beat only when none of its later beats can
+wait: the flow engine has taken the lookup of the frame before, the
+descriptor queue has a free entry, and the buffer held fewer than 1,019 beats
+a clock earlier. That flag is registered to keep the buffer's subtraction off
+the ready, and since a lane stores one beat a clock at most, the buffer never
+holds more than 1,020. The engine takes a lookup only after the end of the frame before it,
+so at most one frame end is pending then, and it waits in a spare register in
+front of the one that the engine reads. A taken frame is read at one beat per
+clock while the frame copy is ready. The verdict unit's copy port only waits
+at a first beat, because its queue of frames takes an entry at a frame's last
+beat, so once the first beat has gone the frame streams to its end.
+
+Otherwise the first beat waits, and the MAC's receive FIFO fills behind it.
+Once ``rx_backlog`` reports 32 beats waiting there, the frame is dropped
+whole. Its beats are read and discarded at one per clock, nothing of it
+reaches the frame copy, the flow engine or the scan stream, and ``rx_drop``
+pulses once, which the host bus counts per lane. A dropped frame takes no
+sequence number, and its flow is not known, so it is not flagged. The MAC
+document (Receive FIFO) bounds the FIFO level that this rule leaves.
+
+A frame that fills the buffer part way through keeps the beats it has
+stored, and the rest are copied but not stored. Its scanned range is empty
+and its END beat carries ``lost``, which the chaining units return as
+QUEUE_OVERFLOW. The flow offset still advances by the frame's whole scanned
+range. A frame has at most 768 beats, so the buffer is full only while the
+scan stream is on an earlier frame, and it has sent nothing of the cut one. An empty last beat without ``truncated``, the MAC's mark of a
+frame cut for lack of space, also sets ``lost``.
 
 A lane accepts a beat every clock with the frame copy stream ready, both lanes
 at once. A frame costs the scan stream its marker and END beats, one clock in
@@ -325,9 +354,8 @@ most 16 clocks for the window's turn and the carried bytes together, and its
 own beats. A frame with a five-tuple has at least 46 bytes of headers and FCS,
 23 beats that are not scanned, so the scan stream gains at least two clocks on
 the receive stream with every frame. The carried bytes delay a frame's own
-bytes by at most 16 clocks, and the write delays the next marker by two. A frame of a one-frame flow carries
-nothing. The classifier blocks a beat only when its flow request or frame end
-would overwrite one that the engine has not taken yet.
+bytes by at most 16 clocks, and the write delays the next marker by two. A
+frame of a one-frame flow carries nothing.
 
 ======================================= ======================== ==============
 Test (both lanes at once)               Result                   Required
@@ -401,6 +429,15 @@ through the scan stream's choice of its next beat into the marker payload,
 with 0.25 ns to spare. The sources without the carry give 110.4, 112.2, 106.7
 and 108.6 MHz with the same tools.
 
+The receive-path rules of `Frame buffer and throughput`_ (the admission at a
+first beat, the drop and the cut, the spare end register and the lost bit in
+the descriptor queue) take 60 LUT4, 5 carry cells, 112 flip-flops and 2
+DPR16X4 more for the pair. Seeds 1 to 4 then give 111.2, 115.9, 112.9 and
+110.5 MHz, against 111.9, 111.7, 110.6 and 108.8 MHz for the sources just
+before them. A first version that compared the buffer's level in the ready
+itself reached 109.2 MHz at seed 1, on a path from the write pointer through
+that compare and the descriptor queue's write enable.
+
 Verification
 ------------
 
@@ -448,9 +485,12 @@ Make target               Result
                           in Verilator with the DP16KD cells and their model
 ``crosscheck``            6,724 frames and scan streams agree with the reference model
 ``faults``                all 19 planted faults fail the testbench
-``ooc``                   109.9 MHz at seed 1 against 107 MHz, 45 DP16KD
+``ooc``                   111.2 MHz at seed 1 against 107 MHz, 45 DP16KD
 ========================= =========================================================
 
 Rates are measured only over these short runs. The chaining units, the
 verdict unit and the SRAM clear are not part of this testbench, so sweeps
-return and verdicts arrive from the testbench itself.
+return and verdicts arrive from the testbench itself. The testbench holds
+``rx_backlog`` low and fails on any ``rx_drop`` pulse. Frames dropped at their
+first beat and frames cut in a full buffer are exercised only by the top-level
+testbench.

@@ -47,16 +47,27 @@ is stored when the MARKER passes, so a HIT needs only the nine-bit group
 parity.
 
 A MARKER, END or SWEEP beat is written to each unit's FIFO as soon as that FIFO
-has room, and leaves the input buffer once both have it. The verifier is held
-back while the buffer is full, so these beats are never lost and each unit
-sees every lane's beats in their original order.
+has room, and leaves the input buffer once both have it. These beats are never
+dropped, so each unit sees every lane's beats in their original order.
 
-A HIT is taken in every cycle. When the FIFO of its unit is full the hit is
-dropped, ``overflow_strobe`` pulses for the lane, and ``lost`` is set in the
-END beat of the frame that goes to that unit only. The other unit's END keeps
-the verifier's own ``lost`` bit. A FIFO that is not ready because the other
-side is in reset is not full, so its hits wait instead of being counted as
-drops.
+A HIT takes a place in its unit's FIFO only while the FIFO holds fewer than 12
+beats (``HIT_LIMIT``), so the last four places (``CONTROL_RESERVE``) are kept
+for MARKER, END and SWEEP beats. A HIT that finds 12 or more beats is dropped
+in the same cycle, ``overflow_strobe`` pulses for the lane, and ``lost`` is
+set in the END beat of the frame that goes to that unit only. The chaining
+unit turns that ``lost`` into QUEUE_OVERFLOW in the frame's DONE beat, which
+flags the flow. The other unit's END keeps the verifier's own ``lost`` bit. A
+HIT therefore never holds the verifier, except at a FIFO that is not ready
+because the other side is in reset, where it waits instead of being counted
+as a drop.
+
+The verifier is held only by a MARKER, END or SWEEP beat that finds its FIFO
+full. Hits fill at most 12 places, so the FIFO then holds at least four
+control beats that its unit has not taken. A hold therefore means that the
+unit has taken none of the lane's beats for the time in which the lane sends
+four control beats (see `Queue depths`_), and a unit stalled for longer holds
+the scan stream behind it. The parser then drops whole frames at their first
+beat and counts them (specification, "Receive-path overload").
 
 Whether the splitter can take a beat depends on the synchronized read
 pointers of both hit FIFOs of its lane. The input buffer keeps that path
@@ -87,8 +98,18 @@ Chaining queue and pipeline budget  0.60 µs, 21.6 hits at 36 M/s
 Reserve of the budget               0.5 µs, 18 hits
 =================================== ===================================
 
-A lane FIFO of 16 hits drains in 0.44 µs at the full rate of its unit, and the
-four lane FIFOs of a unit hold 64 hits, which take 1.8 µs. Beyond 16, a deeper
+Hits may take 12 of the 16 places of a lane FIFO. The other four are the
+reserve for control beats. A lane at line rate sends a MARKER and an END per
+frame, at most one frame every 672 ns (84 byte times of a minimum frame with
+its preamble and gap), and a SWEEP between frames, so four places hold the
+control beats of two minimum frames and a sweep, 1.34 µs of the lane's
+traffic. That is more than twice the chaining budget of 0.60 µs. A unit that
+takes the lane's beats within that budget frees a place before the reserve
+fills, and a lane is held only by a unit stalled well past it, whose hits
+would miss their deadline anyway.
+
+A lane FIFO of 12 hits drains in 0.33 µs at the full rate of its unit, and the
+four lane FIFOs of a unit hold 48 hits, which take 1.3 µs. Beyond 16, a deeper
 FIFO would only hold hits that cannot be chained before the verdict deadline
 of their frame, so it would turn a QUEUE_OVERFLOW flag into a DEADLINE flag
 and nothing more. Below 16 the FIFO starts to throttle. A pointer takes about
@@ -98,9 +119,10 @@ room for a burst.
 
 Hits arrive in bursts, because a frame's hits come together. Taken as an
 M/D/1 queue at 77 % load, the probability that a unit has more than n hits
-waiting falls as about 1.65^-n, so 16 waiting hits are exceeded for about 3 in
-10^4 hits even if all of them came from one lane, and such hits are already
-close to their deadline. A single hot key (one flow and one signature) always
+waiting falls as about 1.65^-n, so 12 waiting hits are exceeded for about 2.4
+in 10^3 hits even if all of them came from one lane, and such hits are already
+close to their deadline. Spread over four lanes, a lane holds 12 of them far
+less often. A single hot key (one flow and one signature) always
 goes to one unit. The chaining pipeline takes a hit on an address in flight
 through its bypass at one per chain clock, faster than a verifier lane can
 produce hits, so a hot-key burst does not build a queue. A hot signature seen
@@ -188,21 +210,26 @@ Resources and timing
 ``synth_ecp5`` and places and routes it with ``nextpnr-ecp5
 --out-of-context`` on seed 1, with scan_clk at 107 MHz and chain_clk at
 120 MHz, a third above their clocks. The figures below are from seeds 1 to 4
-run in the same way. Before is the router without the input buffers and with
-the buffers at the chaining unit's side in distributed RAM.
+run in the same way. Without the reserve is the router that held a HIT's
+place up to the last one, and before is the router without the input buffers
+and with the buffers at the chaining unit's side in distributed RAM.
 
-================================ ============================= =============================
-Figure                           Result                        Before
-================================ ============================= =============================
-LUT4 cells (synthesis)           1,985                         865
-Carry cells (``CCU2C``)          144                           144
-Distributed RAM (``DPR16X4``)    344                           528
-Flip-flops                       2,915                         691
-Block RAM                        0                             0
-LUT4 places (nextpnr)            4,337                         4,321
-Fmax scan_clk, seeds 1 to 4      129.9, 140.3, 134.6, 137.1    133.9, 145.3, 151.0, 142.5
-Fmax chain_clk, seeds 1 to 4     148.3, 150.3, 148.1, 142.6    158.0, 150.2, 150.6, 155.2
-================================ ============================= =============================
+================================ ============================= ============================= =============================
+Figure                           Result                        Without the reserve           Before
+================================ ============================= ============================= =============================
+LUT4 cells (synthesis)           2,032                         1,985                         865
+Carry cells (``CCU2C``)          144                           144                           144
+Distributed RAM (``DPR16X4``)    344                           344                           528
+Flip-flops                       2,915                         2,915                         691
+Block RAM                        0                             0                             0
+LUT4 places (nextpnr)            4,384                         4,337                         4,321
+Fmax scan_clk, seeds 1 to 4      136.7, 131.5, 136.2, 130.6    129.9, 140.3, 134.6, 137.1    133.9, 145.3, 151.0, 142.5
+Fmax chain_clk, seeds 1 to 4     147.4, 145.1, 148.7, 146.6    148.3, 150.3, 148.1, 142.6    158.0, 150.2, 150.6, 155.2
+================================ ============================= ============================= =============================
+
+The reserve costs 47 LUT4 for the eight compares of a FIFO level with 12, and
+every seed stays above both targets, the lowest at 130.6 MHz in scan_clk and
+145.1 MHz in chain_clk.
 
 The LUT4 places count each distributed RAM block as six and each carry cell as
 two. The four input buffers take 368 LUT4 and 736 FF. The eight buffers at the
@@ -232,6 +259,9 @@ random stalls on both sides. The checks are:
 * a missing HIT shows as ``lost`` in that unit's END of the frame, and the
   drops of each lane equal its ``overflow_strobe`` pulses (one unit slowed to
   4 % ready forces drops);
+* a HIT never waits at the splitter while its FIFO's far side runs, and a
+  MARKER, END or SWEEP that waits eight scan clocks at a full FIFO finds at
+  least four control beats queued for that unit and lane;
 * results arrive complete and in order per unit and lane;
 * ``scan_active`` rises only after both units have acknowledged a clear since
   the last session, with one ``session_strobe`` each time;
@@ -240,11 +270,14 @@ random stalls on both sides. The checks are:
 * ports are quiet in reset, no control output is unknown, and a beat offered
   in the first cycle after each reset is taken.
 
-The sequence covers a steady session, drops, ``SCAN_ENABLE`` falling in
-mid-traffic, a chain reset and a scan reset in mid-traffic, and a chain reset
-during the clear. ``make -C tb/unit/router sim`` runs it in Verilator (seeds
-1 to 3) and in Icarus (seed 1). Each run passes five sessions and forwards
-about 26,000 hits and 54,000 results.
+The sequence covers a steady session, drops, unit 1 stopped for 1,500 scan
+clocks with frames of up to 64 hits, ``SCAN_ENABLE`` falling in mid-traffic, a
+chain reset and a scan reset in mid-traffic, and a chain reset during the
+clear. ``make -C tb/unit/router sim`` runs it in Verilator (seeds 1 to 3) and
+in Icarus (seed 1). Each run passes five sessions and forwards about 26,000
+hits and 61,000 results. Without the reserve the stopped unit fills a FIFO
+with hits, and seeds 1 to 3 hold a control beat with one to three control
+beats queued.
 
 ``make -C tb/unit/router faults`` plants each of these faults in a copy of the
 design, and the testbench fails on every one:
@@ -255,6 +288,9 @@ Fault                                          First failure
 ``sel`` without the slot parity                beat at the wrong unit
 unit 1's END without the dropped-hit ``lost``  END without lost
 drop without ``overflow_strobe``               drop count differs from the strobes
+no places kept for control beats               control beat held with one control
+                                               beat queued
+a HIT waits for a full FIFO                    HIT held instead of dropped
 session with one unit cleared                  session did not start
 session kept through a chain reset             session still up 50 scan clocks later
 FIFOs not flushed between sessions             stale result after the next session start

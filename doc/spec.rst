@@ -154,8 +154,9 @@ initial value all ones, bits fed most significant first, no reflection and no
 final inversion. A one-frame flow has the hash
 ``0xFFFF000000000000 | lane << 32 | sequence``, where sequence is the frame's
 32-bit sequence number on its lane. The sequence number counts every frame
-received on the lane, in a session or not, from 0 after a reset of the scan
-domain. A flow is identified by its lane and its
+received on the lane but those dropped at the receive path (see
+`Receive-path overload`_), in a session or not, from 0 after a reset of the
+scan domain. A flow is identified by its lane and its
 hash.
 
 Flow life
@@ -794,7 +795,9 @@ Flagged frames are still scanned, and a match still blocks the flow.
 Bit Cause                Raised when
 === ==================== ======================================================
 0   QUEUE_OVERFLOW       a verifier candidate queue or router queue drops a
-                         candidate or hit of the frame
+                         candidate or hit of the frame, or the receive path
+                         leaves bytes of the frame unscanned (see
+                         `Receive-path overload`_)
 1   STASH_FULL           a state needs a stash entry and the stash is full
 2   LATE                 a late frame was dropped under FLAG_POLICY, or its
                          result holds a MATCH
@@ -810,6 +813,37 @@ For every flagged frame the verdict unit sends the host a flag report with the
 lane, slot, flow hash and causes. The host bus keeps a sticky bit per lane and
 slot, set by any flag report, and a counter per lane and cause. The host reads
 and clears the sticky bits apart from the event queue.
+
+Receive-path overload
+~~~~~~~~~~~~~~~~~~~~~
+
+A lasting stall of a chaining unit or of the flow tracker ends in dropped
+hits, flags and counts. No stall of the scan or chain side reaches the wire as
+LINK_LOSS, and no frame received with the link up goes uncounted.
+
+The hit router keeps 4 of the 16 places of each lane FIFO for MARKER, END and
+SWEEP beats, which are never dropped. A hit that finds 12 or more beats in its
+FIFO is dropped, and its flow is flagged with QUEUE_OVERFLOW. The router holds
+the verifier only when a stalled unit leaves no place for a control beat, and
+the scan stream then stops behind it.
+
+The parser takes a frame at its first beat only when no later beat of the
+frame will have to wait. Otherwise the first beat waits, and once 32 beats
+wait in the lane's receive FIFO the frame is dropped whole before any of it is
+copied, looked up or scanned. It counts in the lane's receive-drop counter
+(counter 99 + l), takes no sequence number (see `Flow hash`_), and leaves no
+flag, because its flow is not known. Later frames of its flow are scanned as
+if it had not been sent.
+
+A frame whose bytes outgrow the parser's frame RAM is decided and counted like
+any other, but none of its bytes are scanned, and a chained one flags its flow
+with QUEUE_OVERFLOW. The receive FIFO cannot overflow while the parser follows
+its rule. Should it, the frame that the MAC cuts counts as an FCS error, and a
+chained one flags its flow with QUEUE_OVERFLOW.
+
+Every frame received therefore counts once, in the lane's frame counter or its
+receive-drop counter, and LINK_LOSS is raised only for a frame that a link or
+receive clock loss cut.
 
 Sessions and resets
 -------------------

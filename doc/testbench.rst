@@ -136,7 +136,7 @@ Task                             Use
                                  the table window for each run of words
 ``drain_events``                 EVENT_COUNT, then bursts of up to 32 events
 ``read_sticky``                  the 128 words of sticky flag bits
-``read_counters``                the 95 counters
+``read_counters``                the 103 counters
 ``reset_domain``                 one bit of RESET
 ================================ ===============================================
 
@@ -238,6 +238,16 @@ checks are made on every scenario:
   and resets).
 * No inter-frame gap is shorter than 8 bytes.
 * The simulation log holds no ``ERROR`` line and the completion line.
+* The frame infos of each lane are matched to its received frames in order,
+  by flow hash where the flow has a five-tuple. A frame with no info was
+  dropped at the receive path, and none may be unless the scenario allows it.
+  Its flow is not compared, and neither is any one-frame flow of that lane,
+  whose hashes then fall behind the model's.
+* Without a scan or host reset, the frames dropped at the receive path of a
+  lane equal its receive-drop counter, and its frame counter and receive
+  drops add up to the frames received, give or take those that a link drop
+  cut.
+* A lane counts no more LINK_LOSS flags than frames that a link drop cut.
 
 A ``scenario.txt`` in the case folder adds expectations and settings:
 
@@ -265,6 +275,9 @@ Line                            Meaning
 ``allow_all_flagged``           every flow with a result may be flagged, so
                                 that nothing is compared; needs an
                                 ``expect_flag`` line
+``allow_receive_drops``         frames may be dropped at the receive path
+``expect_receive_drop lane n``  some frame of lane n is dropped at the receive
+                                path, which implies ``allow_receive_drops``
 ``expect_clock_offset_ppm x``   the measured tx_clk offset is x within 5 ppm
 ``expect_dropped lane n s ...`` the frames of lane n with lane sequence s are
                                 not forwarded, whatever their flow's flags
@@ -300,10 +313,12 @@ The checker's own tests (``tests/tb``) plant faults in the outputs of a design
 that behaves exactly like the model: a missing, altered, extra or reordered
 frame, a wrong or missing event, an uncounted flag, a missing sticky bit, a
 missing or unfinished output file, an error in the log, an unknown value on
-a transmit pin, a late frame and a short gap. Each fault must fail the
-comparison. They also check the converter on truncated frames, receive resets
-inside frames, link drops too close to the next frame, malformed records and
-the retiming of every committed case with a session start.
+a transmit pin, a late frame, a short gap, a frame dropped at the receive
+path without its count, a frame counted twice and a LINK_LOSS flag with no
+link drop. Each fault must fail the comparison. They also check the converter
+on truncated frames, receive resets inside frames, link drops too close to
+the next frame, malformed records and the retiming of every committed case
+with a session start.
 
 Queue probes and run records
 ----------------------------

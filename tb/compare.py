@@ -20,6 +20,8 @@ FRAMES_PER_LANE = 9
 LATE_BASE = 95
 LANE_COUNTERS = 9
 DROPPED_BLOCKED = 5
+RX_DROP_BASE = 99
+FRAMES_STEP = 9
 DOMAINS = ("scan", "chain", "tx", "host")
 DEFAULT_LATENCY_NS = 2000
 DEFAULT_GAP_BYTES = 8
@@ -55,6 +57,8 @@ class Scenario:
     dropped: list = field(default_factory=list)
     blocked_count: bool = False
     settings: dict = field(default_factory=dict)
+    receive_drops: bool = False
+    drop_lanes: list = field(default_factory=list)
 
 
 def read_scenario(path):
@@ -87,6 +91,11 @@ def read_scenario(path):
                     scenario.frames_counted = True
                 elif key == "allow_all_flagged" and not rest:
                     scenario.all_flagged = True
+                elif key == "allow_receive_drops" and not rest:
+                    scenario.receive_drops = True
+                elif key == "expect_receive_drop" and len(rest) == 2 and rest[0] == "lane":
+                    scenario.receive_drops = True
+                    scenario.drop_lanes.append(int(rest[1]))
                 elif key == "expect_event_slot_reused" and not rest:
                     scenario.slot_reuse = True
                 elif key == "max_latency_ns" and len(rest) == 1:
@@ -369,6 +378,43 @@ def late_frames(totals):
     return [totals[LATE_BASE + lane] for lane in range(PORTS)]
 
 
+def receive_drops(totals):
+    return [totals[RX_DROP_BASE + lane] for lane in range(PORTS)]
+
+
+def one_frame(flow):
+    return flow >> 34 == 0xFFFF << 14
+
+
+# A frame that the parser drops at its start gets no frame info and no
+# sequence number, so the one-frame hashes of the lane's later frames fall
+# behind the model's. The infos are matched to the frames in order, by flow
+# hash where the flow has a five-tuple. Within a run of one-frame frames the
+# dropped ones cannot be told apart, and only their number is certain. A
+# frame cut by a link drop or near a reset may reach the parser as a
+# one-frame flow, or not at all.
+def untaken_frames(observed, frames):
+    infos = [[] for _ in range(PORTS)]
+    for words in read_lines(os.path.join(observed, "infos.txt"), ("I",)):
+        infos[int(words[1])].append(int(words[4], 16))
+    untaken = [[] for _ in range(PORTS)]
+    for lane in range(PORTS):
+        cursor = 0
+        for flow in infos[lane]:
+            while cursor < len(frames[lane]):
+                frame = frames[lane][cursor]
+                cursor += 1
+                damaged = frame.dropped or frame.optional
+                if frame.flow == flow or (one_frame(flow) and (one_frame(frame.flow) or damaged)):
+                    break
+                if not frame.dropped:
+                    untaken[lane].append(frame)
+            else:
+                raise CheckError(f"lane {lane}: frame info of flow {flow:016x} matches no received frame")
+        untaken[lane] += [f for f in frames[lane][cursor:] if not f.dropped]
+    return untaken
+
+
 def dropped_hits(totals):
     return sum(totals[counter_id(lane, cause)] for lane in range(PORTS) for cause in ("QUEUE_OVERFLOW", "STASH_FULL"))
 
@@ -588,11 +634,46 @@ def check(args):
                 frame.optional = True
     optional_flows = {(lane, f.flow) for lane in range(PORTS) for f in frames[lane] if f.optional}
 
+    # Every frame counts once, as a frame or as a receive drop, and LINK_LOSS
+    # needs a frame that a link drop cut. The flows of dropped frames, and
+    # every one-frame flow of their lane, are not compared.
+    untaken = untaken_frames(observed, frames)
+    drops = receive_drops(totals)
+    excluded = set()
+    drop_lanes = set()
+    counted_whole = not any(domain in ("scan", "host") for domain, _, _ in resets)
+    for lane in range(PORTS):
+        missed = [f for f in untaken[lane] if not f.optional]
+        if missed:
+            drop_lanes.add(lane)
+            excluded |= {(lane, f.flow) for f in missed}
+            excluded |= {(lane, f.flow) for f in frames[lane] if one_frame(f.flow)}
+            if not scenario.receive_drops:
+                report.fail(f"lane {lane}: {len(missed)} frames dropped at the receive path, the first near frame "
+                            f"{missed[0].sequence} (position {missed[0].position}), none allowed")
+        cut = sum(1 for f in frames[lane] if f.dropped)
+        if counted_whole:
+            if len(missed) != drops[lane]:
+                report.fail(f"lane {lane}: {len(missed)} frames got no frame info, "
+                            f"{drops[lane]} counted as receive drops")
+            whole = sum(1 for f in frames[lane] if not f.dropped)
+            counted = totals[FRAMES_STEP * lane] + drops[lane]
+            if not whole <= counted <= whole + cut:
+                report.fail(f"lane {lane}: {whole} whole and {cut} cut frames received, {counted} counted "
+                            f"as frames or receive drops")
+        if totals[counter_id(lane, "LINK_LOSS")] > cut:
+            report.fail(f"lane {lane}: {totals[counter_id(lane, 'LINK_LOSS')]} LINK_LOSS flags, but a link drop "
+                        f"cut {cut} frames")
+    for lane in scenario.drop_lanes:
+        if not drops[lane]:
+            report.fail(f"no frame dropped at the receive path on lane {lane}")
+    skipped = set(flagged) | excluded
+
     # forwarded frames and events of unflagged flows
     summary = []
     for lane in range(PORTS):
-        expected = [f for f in expected_forwarded[lane] if (lane, f.flow) not in flagged]
-        have = [f for f, _, _, _ in sent[lane] if (lane, f.flow) not in flagged]
+        expected = [f for f in expected_forwarded[lane] if (lane, f.flow) not in skipped]
+        have = [f for f, _, _, _ in sent[lane] if (lane, f.flow) not in skipped]
         lost = compare_lane(lane, expected, have, report)
         if lost and "tx" in scenario.losses and "scan" not in scenario.losses:
             counted = totals[TX_LOST_BASE + 2 * lane]
@@ -602,8 +683,9 @@ def check(args):
             counted = totals[TX_LOST_BASE + 2 * lane]
             if lost > counted:
                 report.fail(f"lane {lane}: {lost} frames cut at the transmit reset, {counted} counted lost")
-        want_events = [e for e in expected_events[lane] if (lane, e[0]) not in flagged]
-        got_events = [e for e in observed_events[lane] if (lane, e[0]) not in flagged]
+        want_events = [e for e in expected_events[lane] if (lane, e[0]) not in skipped]
+        got_events = [e for e in observed_events[lane] if (lane, e[0]) not in skipped
+                      and not (lane in drop_lanes and one_frame(e[0]))]
         if want_events != got_events:
             optional = [e for e in want_events if (lane, e[0]) in optional_flows]
             rest = [e for e in want_events if e not in optional]
@@ -745,7 +827,8 @@ def check(args):
         raised = [f"{cause} {'/'.join(map(str, lanes))}" for cause, lanes in cause_counts(totals_run).items()
                   if any(lanes)]
         print(f"flags by cause, lanes 0/1/2/3: {', '.join(raised) if raised else 'none'}")
-        print(f"late frames {'/'.join(map(str, late_frames(totals_run)))}, dropped hits {dropped_hits(totals_run)}")
+        print(f"late frames {'/'.join(map(str, late_frames(totals_run)))}, dropped hits {dropped_hits(totals_run)}, "
+              f"receive drops {'/'.join(map(str, receive_drops(totals_run)))}")
         if os.path.exists(os.path.join(observed, "queues.txt")):
             _, levels = read_queues(observed)
             print("queue peaks " + ", ".join(f"{group} {peaks} of {capacity}"

@@ -20,7 +20,7 @@ module gw_host (
   input  logic [1:0] report_valid, output logic [1:0] report_ready, input gw_pkg::report_t [1:0] report,
   output logic report_drop,
 
-  input  logic [40:0] scan_strobe,
+  input  logic [44:0] scan_strobe,
   input  logic [7:0] tx_strobe,
   input  logic [31:0] chain_strobe,
   input  logic [3:0] link_up,

@@ -8,7 +8,7 @@ module gw_host_counters (
   input  logic        tx_clk,
   input  logic        tx_count_rst,
 
-  input  logic [40:0] scan_strobe,
+  input  logic [44:0] scan_strobe,
   input  logic [7:0]  tx_strobe,
   input  logic [15:0] chain_strobe,
 
@@ -24,9 +24,9 @@ module gw_host_counters (
   output logic [31:0] read_data
 );
 
-  // The late-frame counters of the scan strobes 40:37 follow the others, so
-  // that the earlier counters keep their numbers.
-  localparam int SCAN_COUNT = 41;
+  // The late-frame and receive-drop counters of the scan strobes 44:37
+  // follow the others, so that the earlier counters keep their numbers.
+  localparam int SCAN_COUNT = 45;
   localparam int SCAN_LOW = 37;
   localparam int TX_COUNT = 8;
   localparam int CHAIN_COUNT = 16;

@@ -59,7 +59,7 @@ module gw_host_regs (
 
   localparam logic [31:0] IDENTITY = 32'h5341_5244;
   localparam logic [31:0] VERSION = 32'h0001_0000;
-  localparam int COUNTERS = 99;
+  localparam int COUNTERS = 103;
 
   localparam logic [4:0] ADDRESS_ID = 5'h00;
   localparam logic [4:0] ADDRESS_VERSION = 5'h01;

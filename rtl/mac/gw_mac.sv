@@ -7,6 +7,7 @@ module gw_mac #(parameter int PORT = 0) (
   input  logic scan_clk, input logic scan_rst,        // 80 MHz
   // received frames, scan_clk
   output logic rx_valid, input logic rx_ready, output gw_pkg::rx_beat_t rx_beat,
+  output logic rx_backlog,            // scan_clk level: RX_BACKLOG or more beats wait
   // frames to transmit, scan_clk
   input  logic tx_valid, output logic tx_ready, input gw_pkg::tx_beat_t tx_beat,
   input  logic backlog_high,          // scan_clk level: shorten the inter-frame gap
@@ -17,6 +18,7 @@ module gw_mac #(parameter int PORT = 0) (
   import gw_pkg::*;
 
   localparam int RX_FIFO_LOG2 = 6;
+  localparam int RX_BACKLOG = 32;
   localparam int TX_FIFO_LOG2 = 5;
 
   // A second level of reset copies, one per side of the MAC, so that each
@@ -64,12 +66,12 @@ module gw_mac #(parameter int PORT = 0) (
     .scan_clk(scan_clk), .scan_rst(scan_rst_rx), .scan_drained(rx_rd_empty),
     .rx_down(rx_down), .link_up(link_up));
 
-  gw_mac_rx_fifo #(.WIDTH($bits(rx_beat_t)), .DEPTH_LOG2(RX_FIFO_LOG2)) rx_fifo (
+  gw_mac_rx_fifo #(.WIDTH($bits(rx_beat_t)), .DEPTH_LOG2(RX_FIFO_LOG2), .BACKLOG(RX_BACKLOG)) rx_fifo (
     .wr_clk(rgmii_rxc), .wr_rst(rx_rst),
     .wr_valid(rx_wr_valid), .wr_data(rx_wr_data), .wr_level(rx_wr_level),
     .rd_clk(scan_clk), .rd_rst(scan_rst_rx),
     .rd_valid(rx_rd_valid), .rd_ready(rx_rd_ready), .rd_data(rx_rd_data),
-    .rd_empty(rx_rd_empty), .wr_down(rx_down));
+    .rd_empty(rx_rd_empty), .rd_backlog(rx_backlog), .wr_down(rx_down));
 
   gw_mac_rx_out receive_out (
     .scan_clk(scan_clk), .scan_rst(scan_rst_rx), .rx_down(rx_down),

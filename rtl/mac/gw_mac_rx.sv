@@ -154,12 +154,14 @@ module gw_mac_rx
                 first_pending <= 1'b0;
                 if (room_for_data) wr_valid <= 1'b1;
                 else begin
-                  // overflow: a frame the parser has seen start ends truncated, one it
-                  // has not seen is dropped whole
+                  // overflow: a frame the parser has seen start ends with an empty
+                  // beat marked fcs_bad, which is not taken for a link loss, and one
+                  // it has not seen is dropped whole
                   state <= DROP;
                   wr_valid <= !first_pending;
+                  wr_data.keep <= 2'b00;
                   wr_data.last <= 1'b1;
-                  wr_data.truncated <= 1'b1;
+                  wr_data.fcs_bad <= 1'b1;
                 end
               end
             end else if (accept)

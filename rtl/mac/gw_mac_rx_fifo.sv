@@ -4,7 +4,8 @@
 /* verilator lint_off SYNCASYNCNET */
 module gw_mac_rx_fifo #(
   parameter int WIDTH = 24,
-  parameter int DEPTH_LOG2 = 6
+  parameter int DEPTH_LOG2 = 6,
+  parameter int BACKLOG = 32
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -18,6 +19,7 @@ module gw_mac_rx_fifo #(
   input  logic                  rd_ready,
   output logic [WIDTH-1:0]      rd_data,
   output logic                  rd_empty,
+  output logic                  rd_backlog,
   output logic                  wr_down
 );
 
@@ -102,6 +104,15 @@ module gw_mac_rx_fifo #(
 
   always_ff @(posedge rd_clk)
     if (read) rd_data <= storage[rd_bin[DEPTH_LOG2-1:0]];
+
+  // beats waiting behind the output register, as far as the read side has
+  // seen them written
+  logic [DEPTH_LOG2:0] rd_level;
+  assign rd_level = to_bin(wr_gray_at_rd) - rd_bin;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_backlog <= 1'b0;
+    else rd_backlog <= !wr_down && rd_level >= (DEPTH_LOG2 + 1)'(BACKLOG);
 
 endmodule
 /* verilator lint_on SYNCASYNCNET */

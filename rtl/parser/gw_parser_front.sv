@@ -5,6 +5,8 @@ module gw_parser_front (
   input  logic              in_valid,
   output logic              in_ready,
   input  gw_pkg::rx_beat_t  in_beat,
+  input  logic              backlog,
+  output logic              dropped,
 
   output logic              copy_valid,
   input  logic              copy_ready,
@@ -37,6 +39,7 @@ module gw_parser_front (
   output logic [10:0] desc_start,
   output logic [10:0] desc_end,
   output logic [9:0]  desc_beats,
+  output logic        desc_lost,
   output logic        live_start_valid,
   output logic [10:0] live_start,
   output logic [10:0] live_limit
@@ -148,18 +151,30 @@ module gw_parser_front (
   assign lookup_five = five_tuple || tuple_confirm;
   assign lookup_now = !looked_up && (tuple_confirm || in_beat.last || one_frame_now);
 
-  // acceptance
+  // acceptance. A frame is taken at its first beat only when none of its
+  // later beats can wait: the flow table has taken the lookup before, which
+  // also leaves at most one frame end pending, the descriptor queue has a
+  // place and the frame buffer a word. Otherwise the first beat waits, and
+  // once the receive FIFO backs up the frame is dropped whole.
   logic [10:0] wr_ptr, used;
-  logic        accept, fire;
+  logic [9:0]  kept_beats;
+  logic        at_start, dropping, clipping, backlog_seen, buffer_full;
+  logic        room_to_start, drop_start, taking, fire, clip, store;
   assign used = wr_ptr - free_ptr;
-  assign accept = used < 11'd1020 && desc_room &&
-                  !(lookup_now && lookup_valid) && !(in_beat.last && end_valid);
-  assign copy_valid = in_valid && accept;
+  assign room_to_start = !lookup_valid && desc_room && !buffer_full;
+  assign drop_start = at_start && !room_to_start && backlog_seen;
+  assign taking = !dropping && (!at_start || room_to_start);
+  assign copy_valid = in_valid && taking;
   assign copy_beat = in_beat;
   assign fire = copy_valid && copy_ready;
-  assign in_ready = copy_ready && accept;
+  assign in_ready = dropping || drop_start || (taking && copy_ready);
 
-  assign buf_we = fire;
+  // a frame that outgrows the frame buffer keeps the beats it has stored, and
+  // its scanned range is empty
+  assign clip = clipping || buffer_full;
+  assign store = fire && !clip;
+
+  assign buf_we = store;
   assign buf_addr = wr_ptr[9:0];
   assign buf_data = in_beat.data;
 
@@ -183,20 +198,36 @@ module gw_parser_front (
   logic flags_present;
   assign flags_present = flags_seen && (flags_safe || (cur_rel4 == 4'd8 && in_beat.keep[1]));
 
+  // an empty last beat without truncated is the MAC's mark of a frame cut
+  // for lack of space
   assign desc_valid = fire && in_beat.last;
   assign desc_start = start_final;
-  assign desc_end = limit_now;
-  assign desc_beats = beat + 10'd1;
+  assign desc_end = clip ? 11'd0 : limit_now;
+  assign desc_beats = clipping ? kept_beats : buffer_full ? beat : beat + 10'd1;
+  assign desc_lost = clip || (in_beat.keep == 2'b00 && !in_beat.truncated);
 
   assign live_start_valid = start_valid;
   assign live_start = start;
 
-  // holding registers towards the flow table
+  // holding registers towards the flow table. Each frame end goes to a spare
+  // register first and moves on when the one that the flow table reads is
+  // free, so the last beat of a frame never waits for the end before it.
+  logic        spare_valid, spare_fin_rst, end_free;
+  logic [10:0] spare_start, spare_stop, spare_length;
+  logic [3:0]  spare_status;
+  assign end_free = !end_valid || end_ready;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lookup_valid <= 1'b0;
       lookup_one_frame <= 1'b0;
       lookup_hash <= '0;
+      spare_valid <= 1'b0;
+      spare_start <= '0;
+      spare_stop <= '0;
+      spare_fin_rst <= 1'b0;
+      spare_length <= '0;
+      spare_status <= '0;
       end_valid <= 1'b0;
       end_start <= '0;
       end_stop <= '0;
@@ -205,19 +236,54 @@ module gw_parser_front (
       end_status <= '0;
     end else begin
       if (lookup_ready) lookup_valid <= 1'b0;
-      if (end_ready) end_valid <= 1'b0;
       if (fire && lookup_now) begin
         lookup_valid <= 1'b1;
         lookup_one_frame <= !lookup_five;
         lookup_hash <= crc;
       end
+      if (end_free) begin
+        end_valid <= spare_valid;
+        end_start <= spare_start;
+        end_stop <= spare_stop;
+        end_fin_rst <= spare_fin_rst;
+        end_length <= spare_length;
+        end_status <= spare_status;
+      end
       if (fire && in_beat.last) begin
-        end_valid <= 1'b1;
-        end_start <= start_final;
-        end_stop <= limit_now;
-        end_fin_rst <= lookup_five && is_tcp && fin_rst_raw && flags_present;
-        end_length <= rcv;
-        end_status <= {in_beat.fcs_bad, in_beat.runt, in_beat.oversize, in_beat.truncated};
+        spare_valid <= 1'b1;
+        spare_start <= start_final;
+        spare_stop <= limit_now;
+        spare_fin_rst <= lookup_five && is_tcp && fin_rst_raw && flags_present;
+        spare_length <= rcv;
+        spare_status <= {in_beat.fcs_bad, in_beat.runt, in_beat.oversize, in_beat.truncated};
+      end else if (end_free) begin
+        spare_valid <= 1'b0;
+      end
+    end
+
+  // frames dropped at their first beat, and frames cut short in the buffer.
+  // The backlog comes from the MAC across the die and is registered here
+  // before it reaches the ready. The buffer counts as full a clock early, at
+  // 1,019 words, so that the subtraction stays off the ready; one word a
+  // clock is stored at most, so no more than 1,020 are ever held.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_start <= 1'b1;
+      backlog_seen <= 1'b0;
+      buffer_full <= 1'b0;
+      dropping <= 1'b0;
+      dropped <= 1'b0;
+      clipping <= 1'b0;
+      kept_beats <= '0;
+    end else begin
+      backlog_seen <= backlog;
+      buffer_full <= used >= 11'd1019;
+      dropped <= in_valid && drop_start;
+      if (in_valid && in_ready) at_start <= in_beat.last;
+      if (in_valid && (dropping || drop_start)) dropping <= !in_beat.last;
+      if (fire) begin
+        clipping <= clip && !in_beat.last;
+        if (!clipping) kept_beats <= beat;
       end
     end
 
@@ -252,8 +318,8 @@ module gw_parser_front (
       flags_safe <= 1'b0;
       crc <= '1;
     end else if (fire) begin
-      wr_ptr <= wr_ptr + 11'd1;
-      live_limit <= in_beat.last ? 11'd0 : limit_now;
+      if (store) wr_ptr <= wr_ptr + 11'd1;
+      live_limit <= in_beat.last || clip ? 11'd0 : limit_now;
       for (int i = 0; i < 3; i++)
         fcs_less[i] <= in_beat.last ? 12'(i) - 12'd4 : fcs_less[i] + 12'd2;
       if (in_beat.last) begin

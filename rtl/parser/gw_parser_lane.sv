@@ -14,6 +14,8 @@ module gw_parser_lane #(
   input  logic                rx_valid,
   output logic                rx_ready,
   input  gw_pkg::rx_beat_t    rx_beat,
+  input  logic                rx_backlog,
+  output logic                rx_drop,
   output logic                scan_valid,
   input  logic                scan_ready,
   output gw_pkg::scan_beat_t  scan_beat,
@@ -65,7 +67,7 @@ module gw_parser_lane #(
   logic        end_valid, end_ready, end_fin_rst;
   logic [10:0] end_start, end_stop, end_length;
   logic [3:0]  end_status;
-  logic        desc_push, desc_room;
+  logic        desc_push, desc_room, desc_lost;
   logic [10:0] desc_start, desc_end;
   logic [9:0]  desc_beats;
   logic        live_start_valid;
@@ -73,12 +75,12 @@ module gw_parser_lane #(
 
   gw_parser_front front (
     .clk, .rst,
-    .in_valid, .in_ready, .in_beat,
+    .in_valid, .in_ready, .in_beat, .backlog(rx_backlog), .dropped(rx_drop),
     .copy_valid, .copy_ready, .copy_beat,
     .buf_we, .buf_addr, .buf_data, .free_ptr,
     .lookup_valid, .lookup_ready, .lookup_one_frame, .lookup_hash,
     .end_valid, .end_ready, .end_start, .end_stop, .end_fin_rst, .end_length, .end_status,
-    .desc_valid(desc_push), .desc_room, .desc_start, .desc_end, .desc_beats,
+    .desc_valid(desc_push), .desc_room, .desc_start, .desc_end, .desc_beats, .desc_lost,
     .live_start_valid, .live_start, .live_limit);
 
   // frame buffer
@@ -90,14 +92,14 @@ module gw_parser_lane #(
     .wr_clk(clk), .wr_en(buf_we), .wr_addr(buf_addr), .wr_data(buf_data),
     .rd_clk(clk), .rd_en(buf_rd_en), .rd_addr(buf_rd_addr), .rd_data(buf_rd_data));
 
-  logic        desc_valid, desc_ready;
+  logic        desc_valid, desc_ready, desc_q_lost;
   logic [10:0] desc_q_start, desc_q_end;
   logic [9:0]  desc_q_beats;
 
-  gw_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) descs (
+  gw_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) descs (
     .clk, .rst,
-    .wr_valid(desc_push), .wr_ready(desc_room), .wr_data({desc_start, desc_end, desc_beats}),
-    .rd_valid(desc_valid), .rd_ready(desc_ready), .rd_data({desc_q_start, desc_q_end, desc_q_beats}),
+    .wr_valid(desc_push), .wr_ready(desc_room), .wr_data({desc_lost, desc_start, desc_end, desc_beats}),
+    .rd_valid(desc_valid), .rd_ready(desc_ready), .rd_data({desc_q_lost, desc_q_start, desc_q_end, desc_q_beats}),
     .level());
 
   // flow table
@@ -130,6 +132,7 @@ module gw_parser_lane #(
     .item_seq, .item_flag, .item_fresh, .item_one_frame,
     .item_serial, .item_carry, .item_carry_offset, .item_carry_stamp,
     .desc_valid, .desc_ready, .desc_start(desc_q_start), .desc_end(desc_q_end), .desc_beats(desc_q_beats),
+    .desc_lost(desc_q_lost),
     .live_start_valid, .live_start, .live_limit,
     .buf_rd_en, .buf_rd_addr, .buf_rd_data, .free_ptr,
     .carry_enable, .carry_write, .carry_slot, .carry_write_data, .carry_read_data,

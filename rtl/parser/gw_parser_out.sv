@@ -25,6 +25,7 @@ module gw_parser_out (
   input  logic [10:0] desc_start,
   input  logic [10:0] desc_end,
   input  logic [9:0]  desc_beats,
+  input  logic        desc_lost,
   input  logic        live_start_valid,
   input  logic [10:0] live_start,
   input  logic [10:0] live_limit,
@@ -57,7 +58,7 @@ module gw_parser_out (
   } source_e;
 
   // frame walk, with the geometry registered one cycle behind its sources
-  logic        final_geometry, geo_valid;
+  logic        final_geometry, geo_valid, geo_lost;
   logic [10:0] geo_start, geo_limit;
   logic        desc_empty;
 
@@ -68,10 +69,12 @@ module gw_parser_out (
     if (rst) begin
       final_geometry <= 1'b0;
       geo_valid <= 1'b0;
+      geo_lost <= 1'b0;
       geo_start <= '0;
       geo_limit <= '0;
     end else begin
       final_geometry <= desc_valid;
+      geo_lost <= desc_valid && desc_lost;
       geo_valid <= desc_valid || live_start_valid;
       geo_start <= !desc_valid ? live_start : desc_empty ? 11'd0 : desc_start;
       geo_limit <= !desc_valid ? live_limit : desc_empty ? 11'd0 : desc_end;
@@ -105,7 +108,7 @@ module gw_parser_out (
   assign sweep.start_stamp = item_start;
   assign sweep.live = item_flag;
   assign frame_end.seq = seq;
-  assign frame_end.lost = 1'b0;
+  assign frame_end.lost = geo_lost;
 
   // output register. A beat from the frame buffer takes its bytes from the
   // buffer's own output register, which holds while the beat waits.

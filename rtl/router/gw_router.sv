@@ -27,6 +27,8 @@ module gw_router (
 
   localparam int HIT_DEPTH_LOG2 = 4;
   localparam int RESULT_DEPTH_LOG2 = 4;
+  localparam int CONTROL_RESERVE = 4;
+  localparam int HIT_LIMIT = (1 << HIT_DEPTH_LOG2) - CONTROL_RESERVE;
   localparam int HIT_BEAT_BITS = $bits(hit_beat_t);
   localparam int RESULT_BEAT_BITS = $bits(result_beat_t);
 
@@ -55,7 +57,7 @@ module gw_router (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [1:0]        push_valid;
     logic [1:0]        push_ready;
-    logic [1:0]        push_full;
+    logic [1:0]        push_crowded;
     hit_beat_t [1:0]   push_beat;
     logic              staged_room;
     logic              staged_valid;
@@ -81,17 +83,17 @@ module gw_router (
     );
 
     gw_router_lane split (
-      .clk       (scan_clk),
-      .rst       (scan_rst),
-      .active    (scan_active),
-      .hit_valid (staged_valid),
-      .hit_ready (staged_ready),
-      .hit_beat  (staged_beat),
-      .push_valid(push_valid),
-      .push_ready(push_ready),
-      .push_full (push_full),
-      .push_beat (push_beat),
-      .overflow  (overflow_strobe[lane])
+      .clk         (scan_clk),
+      .rst         (scan_rst),
+      .active      (scan_active),
+      .hit_valid   (staged_valid),
+      .hit_ready   (staged_ready),
+      .hit_beat    (staged_beat),
+      .push_valid  (push_valid),
+      .push_ready  (push_ready),
+      .push_crowded(push_crowded),
+      .push_beat   (push_beat),
+      .overflow    (overflow_strobe[lane])
     );
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_unit
@@ -132,7 +134,9 @@ module gw_router (
         .out_data (hit_data)
       );
 
-      assign push_full[unit] = hit_level[HIT_DEPTH_LOG2];
+      // a hit takes a place only while CONTROL_RESERVE places stay free for
+      // MARKER, END and SWEEP beats
+      assign push_crowded[unit] = hit_level >= (HIT_DEPTH_LOG2 + 1)'(HIT_LIMIT);
       assign chain_beat[unit][lane] = hit_beat_t'(hit_data);
 
       // results into scan_clk; outside a session they are taken and discarded

@@ -7,7 +7,7 @@ module gw_router_lane (
   input  gw_pkg::hit_beat_t        hit_beat,
   output logic [1:0]               push_valid,
   input  logic [1:0]               push_ready,
-  input  logic [1:0]               push_full,
+  input  logic [1:0]               push_crowded,
   output gw_pkg::hit_beat_t [1:0]  push_beat,
   output logic                     overflow
 );
@@ -49,11 +49,11 @@ module gw_router_lane (
     end else if (hit_beat.kind == HIT_HIT) begin
       if (!in_frame) begin
         accept = 1'b1;
+      end else if (push_crowded[sel]) begin
+        drop = hit_valid;
+        accept = 1'b1;
       end else if (push_ready[sel]) begin
         push_valid[sel] = hit_valid;
-        accept = 1'b1;
-      end else if (push_full[sel]) begin
-        drop = hit_valid;
         accept = 1'b1;
       end
     end else if (hit_beat.kind == HIT_END && !in_frame) begin

@@ -70,7 +70,7 @@ module gw_top #(
   table_write_t tw_scan, tw_chain;
 
   // receive and transmit streams, per port
-  logic [3:0] rx_valid, rx_ready;
+  logic [3:0] rx_valid, rx_ready, rx_backlog, rx_drop;
   rx_beat_t [3:0] rx_beat;
   logic [3:0] tx_valid, tx_ready;
   tx_beat_t [3:0] tx_beat;
@@ -110,7 +110,7 @@ module gw_top #(
   report_t [1:0] report;
   logic [1:0][17:0] verdict_strobe;
   logic [1:0][1:0] late_strobe;
-  logic [40:0] scan_strobe;
+  logic [44:0] scan_strobe;
   logic [7:0] tx_strobe;
 
   // macs
@@ -120,6 +120,7 @@ module gw_top #(
       .rgmii_txc(phy_txc[port]), .rgmii_tx_ctl(phy_tx_ctl[port]), .rgmii_txd(phy_txd[port]),
       .tx_clk, .tx_rst(tx_rst_copy[port]), .scan_clk, .scan_rst(scan_rst_copy[SCAN_MAC + port]),
       .rx_valid(rx_valid[port]), .rx_ready(rx_ready[port]), .rx_beat(rx_beat[port]),
+      .rx_backlog(rx_backlog[port]),
       .tx_valid(tx_valid[port]), .tx_ready(tx_ready[port]), .tx_beat(tx_beat[port]),
       .backlog_high(backlog_high[port]), .link_up(link_up[port]),
       .tx_strobe(mac_tx_strobe[port]));
@@ -140,6 +141,7 @@ module gw_top #(
       .clk(scan_clk), .rst(scan_rst_copy[SCAN_PARSER + pair]), .scan_active,
       .idle_timeout, .block_hold,
       .rx_valid(rx_valid[L0 +: 2]), .rx_ready(rx_ready[L0 +: 2]), .rx_beat(rx_beat[L0 +: 2]),
+      .rx_backlog(rx_backlog[L0 +: 2]), .rx_drop(rx_drop[L0 +: 2]),
       .scan_valid(scan_valid[L0 +: 2]), .scan_ready(scan_ready[L0 +: 2]), .scan_beat(scan_beat[L0 +: 2]),
       .copy_valid(copy_valid[L0 +: 2]), .copy_ready(copy_ready[L0 +: 2]), .copy_beat(copy_beat[L0 +: 2]),
       .info_valid(info_valid[L0 +: 2]), .info_ready(info_ready[L0 +: 2]), .info(info[L0 +: 2]),
@@ -212,7 +214,7 @@ module gw_top #(
     .sram_ce_n(sram_b_ce_n), .sram_adv_ld(sram_b_adv_ld), .sram_we_n(sram_b_we_n), .sram_oe_n(sram_b_oe_n));
 
   // host bus
-  assign scan_strobe = {late_strobe, session_strobe, verdict_strobe[1], verdict_strobe[0]};
+  assign scan_strobe = {rx_drop, late_strobe, session_strobe, verdict_strobe[1], verdict_strobe[0]};
 
   gw_host host (
     .host_clk, .host_rst, .scan_clk, .scan_rst(scan_rst_copy[SCAN_HOST]),

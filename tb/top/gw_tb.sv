@@ -26,7 +26,7 @@ module gw_tb #(
   localparam logic [15:0] WINDOW_TABLE = 16'h8000;
   localparam logic [31:0] IDENTITY = 32'h5341_5244;
   localparam int FLAG_WORDS = 128;
-  localparam int COUNTERS = 99;
+  localparam int COUNTERS = 103;
   localparam int STATUS_SESSION = 0;
   localparam int STATUS_TABLE_BUSY = 2;
   localparam int STATUS_SETTINGS_BUSY = 4;

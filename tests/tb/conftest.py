@@ -9,6 +9,7 @@ for folder in ("model", "tb", os.path.join("tb", "top")):
     sys.path.insert(0, os.path.join(ROOT, folder))
 
 import stimulus  # noqa: E402
+from gwmodel.classify import classify  # noqa: E402
 from gwmodel.compiler import Table  # noqa: E402
 from gwmodel.run import Model, Options, write_results  # noqa: E402
 
@@ -76,10 +77,14 @@ def perfect_outputs(work):
     write_lines(os.path.join(observed, "events.txt"), events)
     write_lines(os.path.join(observed, "reports.txt"), reports)
     write_lines(os.path.join(observed, "flags.txt"), [])
-    write_lines(os.path.join(observed, "counters.txt"), ["N 0 1500000"] + [f"C {k} 0" for k in range(95)])
+    counts = {9 * port: len(items) for port, items in frames.items()}
+    write_lines(os.path.join(observed, "counters.txt"),
+                ["N 0 1500000"] + [f"C {k} {counts.get(k, 0)}" for k in range(103)])
     write_lines(os.path.join(observed, "sticky.txt"), [])
     write_lines(os.path.join(observed, "resets.txt"), [])
-    write_lines(os.path.join(observed, "infos.txt"), [])
+    write_lines(os.path.join(observed, "infos.txt"),
+                [f"I {port} {sequence} 0 {classify(bytes.fromhex(data), port, sequence).flow_hash:016x} 1000 "
+                 f"{end + 200}" for port, items in sorted(frames.items()) for _, sequence, _, end, data in items])
     write_lines(os.path.join(observed, "clocks.txt"), ["tx_clk 1000 8000.000"])
     with open(os.path.join(observed, "sim.log"), "w") as out:
         out.write("simulation done at 2000000000 ps with 0 errors\n")

@@ -344,3 +344,59 @@ def test_frame_waiting_for_a_transmit_reset_is_charged_from_its_end(case, capsys
     write_lines(output(case, "resets.txt"), [f"B tx {start // 1000 - 9000} {start // 1000 - 4000} tx_valid=0000"])
     assert run(case, ["allow_loss tx"]) == 1
     assert "and the port was free, over 2000 ns" in capsys.readouterr().out
+
+
+def set_counter(work, counter, value):
+    edit(output(work, "counters.txt"),
+         lambda lines: [f"C {counter} {value}" if line.startswith(f"C {counter} ") else line for line in lines])
+
+
+def counter_value(work, counter):
+    with open(output(work, "counters.txt")) as source:
+        return next(int(line.split()[2]) for line in source if line.startswith(f"C {counter} "))
+
+
+def test_frame_dropped_at_the_receive_path(case, capsys):
+    # a forwarded frame of a five-tuple flow never reaches the parser's output
+    lane = busy_lane(case)
+    with open(transmitted_lane(case, lane)) as source:
+        data = source.read().splitlines()[1].split()[7]
+    flow = compare.classify(bytes.fromhex(data), lane, 0).flow_hash
+    assert not compare.one_frame(flow)
+    edit(transmitted_lane(case, lane), lambda lines: [line for line in lines if line.split()[-1] != data])
+    with open(output(case, "infos.txt")) as source:
+        infos = [line.split() for line in source if line.startswith("I")]
+    dropped = next(k for k, words in enumerate(infos) if int(words[1]) == lane and int(words[4], 16) == flow)
+    edit(output(case, "infos.txt"),
+         lambda lines: [line for k, line in enumerate(lines) if k != dropped])
+    assert run(case) == 1
+    text = capsys.readouterr().out
+    assert "frames dropped at the receive path" in text
+    assert "1 frames got no frame info, 0 counted as receive drops" in text
+    assert run(case, ["allow_receive_drops"]) == 1
+    frames = compare.FRAMES_STEP * lane
+    set_counter(case, frames, counter_value(case, frames) - 1)
+    set_counter(case, compare.RX_DROP_BASE + lane, 1)
+    assert run(case, ["allow_receive_drops"]) == 0
+    assert run(case, [f"expect_receive_drop lane {lane}"]) == 0
+    assert run(case, [f"expect_receive_drop lane {lane ^ 1}"]) == 1
+    assert f"no frame dropped at the receive path on lane {lane ^ 1}" in capsys.readouterr().out
+
+
+def test_every_frame_counts_once(case, capsys):
+    counter = compare.FRAMES_STEP * 2
+    set_counter(case, counter, counter_value(case, counter) + 1)
+    assert run(case) == 1
+    assert "counted as frames or receive drops" in capsys.readouterr().out
+
+
+def test_link_loss_needs_a_link_drop(case, capsys):
+    lane = 2
+    flow = 0x4321
+    cause = compare.counter_id(lane, "LINK_LOSS")
+    write_lines(output(case, "flags.txt"), [f"G {lane} {flow:016x} LINK_LOSS"])
+    edit(output(case, "reports.txt"), lambda lines: [f"G {lane} {flow:016x} LINK_LOSS 6 1400000"] + lines)
+    write_lines(output(case, "sticky.txt"), [f"K {lane} 6"])
+    set_counter(case, cause, 1)
+    assert run(case) == 1
+    assert "1 LINK_LOSS flags, but a link drop cut 0 frames" in capsys.readouterr().out

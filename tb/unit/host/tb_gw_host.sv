@@ -32,7 +32,7 @@ module tb_gw_host;
   localparam int WRITTEN_ID = 93;
   localparam int LOST_ID = 94;
   localparam int LATE_BASE = 95;
-  localparam int COUNTERS = 99;
+  localparam int COUNTERS = 103;
 
   // clocks with unrelated phases
   logic host_clk = 0, scan_clk = 0, chain_clk = 0, tx_clk = 0;
@@ -53,7 +53,7 @@ module tb_gw_host;
   logic [3:0] reset_request;
   logic [1:0] report_valid = '0, report_ready;
   report_t [1:0] report = '0;
-  logic [40:0] scan_strobe = '0;
+  logic [44:0] scan_strobe = '0;
   logic [7:0] tx_strobe = '0;
   logic [31:0] chain_strobe = '0;
   logic [3:0] link_up = '0;
@@ -204,21 +204,21 @@ module tb_gw_host;
   bit          strobes_on = 0;
   bit          strobes_full = 0;
   int unsigned strobe_model [0:COUNTERS-1];
-  logic [40:0] scan_pattern = '0;
+  logic [44:0] scan_pattern = '0;
   logic [7:0]  tx_pattern = '0;
   logic [31:0] chain_pattern = '0;
-  logic [40:0] scan_once = '0;
+  logic [44:0] scan_once = '0;
   logic [7:0]  tx_once = '0;
   logic [31:0] chain_once = '0;
 
   always @(posedge scan_clk) begin
     if (scan_strobe != '0)
-      for (int i = 0; i < 41; i++) if (scan_strobe[i]) count_strobe(i < 37 ? i : LATE_BASE + i - 37);
+      for (int i = 0; i < 45; i++) if (scan_strobe[i]) count_strobe(i < 37 ? i : LATE_BASE + i - 37);
     if (scan_once != '0) begin
       scan_strobe <= scan_once;
       scan_once = '0;
     end else if (strobes_full) scan_strobe <= scan_pattern;
-    else if (strobes_on) scan_strobe <= {$urandom, $urandom} & 41'h1ff_ffff_ffff;
+    else if (strobes_on) scan_strobe <= {$urandom, $urandom} & 45'h1fff_ffff_ffff;
     else scan_strobe <= '0;
   end
 
@@ -929,7 +929,7 @@ module tb_gw_host;
     for (int t = 0; t < 3; t++) begin
       watch_id = ids[t];
       history_size = 0;
-      scan_pattern = (t == 0) ? 41'h1 : 41'h0;
+      scan_pattern = (t == 0) ? 45'h1 : 45'h0;
       tx_pattern = (t == 1) ? 8'h08 : 8'h00;
       chain_pattern = (t == 2) ? 32'h0020_0000 : 32'h0;
       strobes_full = 1;
@@ -1050,7 +1050,7 @@ module tb_gw_host;
     // strobe in the first cycle after release
     scan_rst = 1;
     repeat (69) @(posedge scan_clk);
-    @(negedge scan_clk) scan_once = 41'h10;
+    @(negedge scan_clk) scan_once = 45'h10;
     @(posedge scan_clk) scan_rst <= 0;
     wait_ns(4000);
     check_counters("strobe right after scan reset");

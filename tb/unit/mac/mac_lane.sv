@@ -21,10 +21,11 @@ module mac_lane #(
   localparam int EXACT = 0;
   localparam int TRUNCATED = 1;
   localparam int MAY_LOSE = 2;
+  localparam int MAY_DROP = 3;
 
   logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_rxd, rgmii_txd;
-  logic       rx_valid, rx_ready, tx_valid, tx_ready, link_up;
+  logic       rx_valid, rx_ready, rx_backlog, tx_valid, tx_ready, link_up;
   rx_beat_t   rx_beat;
   tx_beat_t   tx_beat;
   logic       backlog_high = 1'b0;
@@ -38,7 +39,7 @@ module mac_lane #(
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .tx_clk(tx_clk), .tx_rst(tx_rst), .scan_clk(scan_clk), .scan_rst(scan_rst),
-    .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat),
+    .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat), .rx_backlog(rx_backlog),
     .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_beat(tx_beat),
     .backlog_high(backlog_high), .link_up(link_up), .tx_strobe(tx_strobe));
 
@@ -80,7 +81,9 @@ module mac_lane #(
   int         rx_expected_mode[$];
   int         rx_frames_good = 0;
   int         rx_frames_truncated = 0;
+  int         rx_frames_cut = 0;
   int         rx_frames_lost = 0;
+  int         rx_frames_dropped = 0;
   realtime    rx_latency_min = 1.0e9;
   realtime    rx_latency_max = 0.0;
 
@@ -125,12 +128,53 @@ module mac_lane #(
   logic     receiving = 1'b0;
   rx_beat_t last_beat;
 
+  // With first_wait set the model follows the parser's rule at a frame's
+  // first beat: it waits up to first_wait clocks, as for its flow table, and
+  // drops the frame whole if rx_backlog rises meanwhile. Dropped beats are
+  // read at one a clock.
+  int   first_wait = 0;
+  int   wait_left = 0;
+  logic between = 1'b1;
+  logic dropping = 1'b0;
+  logic admitted = 1'b0;
+
   always @(posedge scan_clk) begin
+    logic next_between, next_dropping, next_admitted;
     if (stall_cycles > 0) stall_cycles--;
     if (pause_left > 0) pause_left--;
     else if (frame_pause_max > 0 && rx_valid && rx_ready && (rx_beat.first || rx_beat.last))
       pause_left = 1 + $urandom % frame_pause_max;
-    rx_ready <= stall_cycles == 0 && pause_left == 0 && ($urandom % 100) < ready_percent;
+
+    next_between = between;
+    next_dropping = dropping;
+    next_admitted = admitted;
+    if (rx_valid && rx_ready) begin
+      next_between = rx_beat.last;
+      next_admitted = 1'b0;
+      if (rx_beat.last) next_dropping = 1'b0;
+    end else if (first_wait > 0 && between && !dropping && !admitted && rx_valid && rx_beat.first) begin
+      if (wait_left == 0) begin
+        wait_left = $urandom_range(1, first_wait);
+      end else if (rx_backlog) begin
+        wait_left = 0;
+        next_dropping = 1'b1;
+      end else begin
+        wait_left--;
+        if (wait_left == 0) next_admitted = 1'b1;
+      end
+    end
+    if (scan_rst) begin
+      wait_left = 0;
+      next_between = 1'b1;
+      next_dropping = 1'b0;
+      next_admitted = 1'b0;
+    end
+    between <= next_between;
+    dropping <= next_dropping;
+    admitted <= next_admitted;
+    rx_ready <= stall_cycles == 0 && pause_left == 0
+                && (first_wait == 0 || !next_between || next_dropping || next_admitted)
+                && (next_dropping || ($urandom % 100) < ready_percent);
   end
 
   // receive FIFO level as the writer sees it, and the words really held, which
@@ -152,6 +196,18 @@ module mac_lane #(
         && int'(fifo_held) > FIFO_PLACES)
       fail($sformatf("receive FIFO holds %0d words", fifo_held));
   end
+
+  // rx_backlog follows the words waiting, within the lag of the pointer
+  // crossing and its register
+  localparam int BACKLOG = 32;
+
+  always @(posedge scan_clk)
+    if (!scan_rst && !dut.scan_rst_rx && !dut.rx_rst && !dut.rx_fifo.wr_down && !dut.rx_fifo.rd_down) begin
+      if (rx_backlog && int'(fifo_held) < BACKLOG - 1)
+        fail($sformatf("rx_backlog high with %0d words waiting", fifo_held));
+      if (!rx_backlog && int'(fifo_held) > BACKLOG + 5)
+        fail($sformatf("rx_backlog low with %0d words waiting", fifo_held));
+    end
 
   // link_up must fall within a bounded time once the receive clock stops
   logic rxc_seen = 1'b0;
@@ -189,7 +245,7 @@ module mac_lane #(
   task automatic check_rx_frame;
     logic [3:0] flags;
     int         expected_length, kept;
-    logic       whole, cut;
+    logic       whole, cut, space_cut;
     flags = {last_beat.fcs_bad, last_beat.runt, last_beat.oversize, last_beat.truncated};
     forever begin
       if (rx_expected_length.size() == 0) begin
@@ -200,12 +256,22 @@ module mac_lane #(
       kept = expected_length > MAX_FRAME ? MAX_FRAME : expected_length;
       whole = received.size() == kept && flags == rx_expected_flags[0] && prefix_matches(kept);
       cut = flags[0] && received.size() <= expected_length && prefix_matches(received.size());
+      space_cut = last_beat.keep == 2'b00 && flags == 4'b1000 && received.size() < expected_length
+                  && prefix_matches(received.size());
       if (rx_expected_mode[0] == EXACT && !whole)
         fail($sformatf("frame of %0d bytes with flags %b, expected %0d bytes with flags %b",
                        received.size(), flags, kept, rx_expected_flags[0]));
       if (rx_expected_mode[0] == TRUNCATED && !cut)
         fail($sformatf("frame of %0d bytes with flags %b, expected a truncated prefix of %0d",
                        received.size(), flags, expected_length));
+      if (rx_expected_mode[0] == MAY_DROP && !whole)
+        fail($sformatf("frame of %0d bytes with flags %b, expected %0d bytes whole or dropped",
+                       received.size(), flags, kept));
+      if (rx_expected_mode[0] == MAY_LOSE && space_cut) begin
+        rx_frames_cut++;
+        drop_expected();
+        return;
+      end
       if (rx_expected_mode[0] != MAY_LOSE || whole || cut) begin
         if (cut) rx_frames_truncated++;
         else rx_frames_good++;
@@ -226,8 +292,16 @@ module mac_lane #(
     received.delete();
   end
 
+  // a frame that the model drops at its first beat leaves its expectation
   always @(posedge scan_clk)
-    if (rx_valid && rx_ready) begin
+    if (rx_valid && rx_ready && dropping) begin
+      if (rx_expected_length.size() == 0 || rx_expected_mode[0] != MAY_DROP)
+        fail("frame dropped that must arrive");
+      if (rx_beat.last) begin
+        rx_frames_dropped++;
+        if (rx_expected_length.size() != 0) drop_expected();
+      end
+    end else if (rx_valid && rx_ready) begin
       if (rx_beat.first) begin
         if (receiving) fail("first beat inside a frame");
         receiving = 1'b1;
@@ -237,7 +311,8 @@ module mac_lane #(
       if (rx_beat.keep[0]) received.push_back(rx_beat.data[7:0]);
       if (rx_beat.keep[1]) received.push_back(rx_beat.data[15:8]);
       if (rx_beat.keep == 2'b10) fail("keep 2'b10");
-      if (rx_beat.keep == 2'b00 && !rx_beat.truncated) fail("empty beat in a whole frame");
+      if (rx_beat.keep == 2'b00 && !rx_beat.truncated && !(rx_beat.last && rx_beat.fcs_bad))
+        fail("empty beat in a whole frame");
       if (rx_beat.last) begin
         receiving = 1'b0;
         last_beat = rx_beat;

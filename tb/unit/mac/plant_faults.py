@@ -33,6 +33,12 @@ FAULTS = [
      "frames lost at a transmit reset not counted"),
     ("gw_mac_tx.sv", "assign sent = last_out || ended;", "assign sent = last_loaded || ended;",
      "frame counted sent when its last byte is loaded"),
+    ("gw_mac_rx.sv", "wr_data.fcs_bad <= 1'b1;", "wr_data.truncated <= 1'b1;",
+     "frame cut for space closed truncated"),
+    ("gw_mac_rx_fifo.sv", "rd_level >= (DEPTH_LOG2 + 1)'(BACKLOG);", "rd_level >= (DEPTH_LOG2 + 1)'(BACKLOG + 8);",
+     "backlog raised eight beats late"),
+    ("gw_mac_rx_fifo.sv", "else rd_backlog <= !wr_down && rd_level", "else rd_backlog <= 1'b0 && rd_level",
+     "backlog never raised"),
 ]
 
 

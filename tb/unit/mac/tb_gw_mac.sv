@@ -10,11 +10,17 @@ module tb_gw_mac;
 
   localparam int EXACT = 0;
   localparam int MAY_LOSE = 2;
+  localparam int MAY_DROP = 3;
 
   // receive FIFO: the highest level that the writer can see while the parser
   // takes every beat, and the level up to which data beats are written
   localparam int READY_LEVEL = 4;
   localparam int DATA_LIMIT = 60;
+
+  // the level that the writer may see while a parser that waits at first
+  // beats drops frames on rx_backlog: 32 waiting, the crossing's lag and the
+  // beats in the output registers
+  localparam int DROP_LEVEL = 40;
 
   logic tx_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -80,7 +86,7 @@ module tb_gw_mac;
     end
   endtask
 
-  int truncated_before, lost_before, drops_before;
+  int truncated_before, lost_before, drops_before, cut_before, good_before, dropped_before;
   int sent_before, whole_before, whole;
   realtime link_fall, link_return, resume_time;
 
@@ -367,15 +373,43 @@ module tb_gw_mac;
     lane0.ready_percent = 90;
     truncated_before = lane0.rx_frames_truncated;
     lost_before = lane0.rx_frames_lost;
+    cut_before = lane0.rx_frames_cut;
     lane0.fifo_peak = 0;
     for (int i = 0; i < 30; i++) lane0.send_rx(64 + 37 * i, GOOD, 0, 12, MAY_LOSE);
     wait_scan(200);
     lane0.stall_cycles = 160;
     settle();
-    $display("%t receive FIFO level at most %0d", $realtime, lane0.fifo_peak);
+    $display("%t receive FIFO level at most %0d, %0d frames cut, %0d lost", $realtime, lane0.fifo_peak,
+             lane0.rx_frames_cut - cut_before, lane0.rx_frames_lost - lost_before);
     check(lane0.fifo_peak >= DATA_LIMIT, $sformatf("lane 0 receive FIFO level only %0d after 2 us", lane0.fifo_peak));
-    check(lane0.rx_frames_truncated + lane0.rx_frames_lost > truncated_before + lost_before,
-          "lane 0 overflow ended or dropped a frame");
+    check(lane0.rx_frames_cut + lane0.rx_frames_lost > cut_before + lost_before,
+          "lane 0 overflow cut or dropped no frame");
+    check(lane0.rx_frames_truncated == truncated_before, "lane 0 overflow ended a frame truncated");
+    for (int i = 0; i < 4; i++) lane0.send_rx(1518, GOOD, 0, 12, EXACT);
+    settle();
+
+    $display("%t parser waits at first beats and drops frames on rx_backlog", $realtime);
+    lane0.ready_percent = 100;
+    lane0.first_wait = 100;
+    lane0.fifo_peak = 0;
+    truncated_before = lane0.rx_frames_truncated;
+    cut_before = lane0.rx_frames_cut;
+    good_before = lane0.rx_frames_good;
+    dropped_before = lane0.rx_frames_dropped;
+    background(12);
+    for (int i = 0; i < 60; i++) lane0.send_rx(64 + 29 * (i % 23), GOOD, 0, 12, MAY_DROP);
+    settle();
+    lane0.first_wait = 0;
+    $display("%t %0d frames taken, %0d dropped at their first beat, receive FIFO level at most %0d", $realtime,
+             lane0.rx_frames_good - good_before, lane0.rx_frames_dropped - dropped_before, lane0.fifo_peak);
+    check(lane0.rx_frames_dropped > dropped_before, "lane 0 dropped no frame at its first beat");
+    check(lane0.rx_frames_good > good_before, "lane 0 took no frame while dropping");
+    check(lane0.rx_frames_good - good_before + lane0.rx_frames_dropped - dropped_before == 60,
+          "lane 0 frames taken and dropped do not add up");
+    check(lane0.rx_frames_truncated == truncated_before && lane0.rx_frames_cut == cut_before,
+          "lane 0 frame cut while the parser dropped at first beats");
+    check(lane0.fifo_peak <= DROP_LEVEL,
+          $sformatf("lane 0 receive FIFO level reached %0d while the parser dropped", lane0.fifo_peak));
     for (int i = 0; i < 4; i++) lane0.send_rx(1518, GOOD, 0, 12, EXACT);
     settle();
 
@@ -447,13 +481,15 @@ module tb_gw_mac;
     settle();
 
     $display("");
-    $display("lane  rx whole  rx truncated  rx lost  tx whole  tx lost  sent strobes  lost strobes  link drops");
-    $display("   0  %8d  %12d  %7d  %8d  %7d  %12d  %12d  %10d", lane0.rx_frames_good,
-             lane0.rx_frames_truncated, lane0.rx_frames_lost, lane0.tx_frames_good,
-             lane0.tx_frames_lost, lane0.tx_sent_strobes, lane0.tx_lost_strobes, lane0.link_drops);
-    $display("   1  %8d  %12d  %7d  %8d  %7d  %12d  %12d  %10d", lane1.rx_frames_good,
-             lane1.rx_frames_truncated, lane1.rx_frames_lost, lane1.tx_frames_good,
-             lane1.tx_frames_lost, lane1.tx_sent_strobes, lane1.tx_lost_strobes, lane1.link_drops);
+    $display("lane  rx whole  rx truncated  rx cut  rx lost  rx dropped  tx whole  tx lost  sent strobes  lost strobes  link drops");
+    $display("   0  %8d  %12d  %6d  %7d  %10d  %8d  %7d  %12d  %12d  %10d", lane0.rx_frames_good,
+             lane0.rx_frames_truncated, lane0.rx_frames_cut, lane0.rx_frames_lost, lane0.rx_frames_dropped,
+             lane0.tx_frames_good, lane0.tx_frames_lost, lane0.tx_sent_strobes, lane0.tx_lost_strobes,
+             lane0.link_drops);
+    $display("   1  %8d  %12d  %6d  %7d  %10d  %8d  %7d  %12d  %12d  %10d", lane1.rx_frames_good,
+             lane1.rx_frames_truncated, lane1.rx_frames_cut, lane1.rx_frames_lost, lane1.rx_frames_dropped,
+             lane1.tx_frames_good, lane1.tx_frames_lost, lane1.tx_sent_strobes, lane1.tx_lost_strobes,
+             lane1.link_drops);
 
     $display("receive latency, last byte at the pins to last beat: lane 0 %0.1f to %0.1f ns, lane 1 %0.1f to %0.1f ns",
              lane0.rx_latency_min, lane0.rx_latency_max, lane1.rx_latency_min, lane1.rx_latency_max);

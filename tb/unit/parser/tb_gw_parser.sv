@@ -27,6 +27,8 @@ module tb_gw_parser;
 
   logic [1:0]            rx_valid, rx_ready;
   rx_beat_t [1:0]        rx_beat;
+  logic [1:0]            rx_backlog = '0;
+  logic [1:0]            rx_drop;
   logic [1:0]            scan_valid, scan_ready;
   scan_beat_t [1:0]      scan_beat;
   logic [1:0]            copy_valid, copy_ready;
@@ -38,7 +40,7 @@ module tb_gw_parser;
 
   gw_parser #(.PAIR(PAIR)) dut (
     .clk, .rst, .scan_active, .idle_timeout, .block_hold,
-    .rx_valid, .rx_ready, .rx_beat,
+    .rx_valid, .rx_ready, .rx_beat, .rx_backlog, .rx_drop,
     .scan_valid, .scan_ready, .scan_beat,
     .copy_valid, .copy_ready, .copy_beat,
     .info_valid, .info_ready, .info,
@@ -1045,10 +1047,12 @@ module tb_gw_parser;
         fail(g, "frame end started with an event waiting");
   end
 
-  // no port may move during reset
-  always @(posedge clk)
+  // no port may move during reset, and no frame is dropped without a backlog
+  always @(posedge clk) begin
     if (rst && (rx_ready != 0 || scan_valid != 0 || copy_valid != 0 || info_valid != 0))
       fail(0, "handshake during reset");
+    if (rx_drop != 0) fail(0, "frame dropped with no receive backlog");
+  end
 
   // scenario helpers
 

@@ -32,7 +32,7 @@ module tb_reset_host;
   logic [1:0]    report_ready;
   report_t [1:0] report = '0;
   logic          report_drop;
-  logic [40:0]   scan_strobe = '0;
+  logic [44:0]   scan_strobe = '0;
   logic [7:0]    tx_strobe = '0;
   logic [31:0]   chain_strobe = '0;
 

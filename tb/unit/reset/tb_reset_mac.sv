@@ -34,14 +34,14 @@ module tb_reset_mac;
   logic       tx_valid = 1'b0;
   logic       tx_ready;
   tx_beat_t   tx_beat = '0;
-  logic       link_up;
+  logic       link_up, rx_backlog;
   logic [1:0] tx_strobe;
 
   gw_mac #(.PORT(0)) dut (
     .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd),
     .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
     .tx_clk(tx_clk), .tx_rst(tx_rst), .scan_clk(scan_clk), .scan_rst(scan_rst),
-    .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat),
+    .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat), .rx_backlog(rx_backlog),
     .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_beat(tx_beat),
     .backlog_high(1'b0), .link_up(link_up), .tx_strobe(tx_strobe));
 

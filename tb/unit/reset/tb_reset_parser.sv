@@ -23,11 +23,13 @@ module tb_reset_parser;
   logic [1:0]        info_valid;
   logic [1:0]        info_ready = 2'b11;
   frame_info_t [1:0] info;
+  logic [1:0]        rx_drop;
 
   gw_parser #(.PAIR(0)) dut (
     .clk(clk), .rst(rst),
     .scan_active(scan_active), .idle_timeout(16'd2289), .block_hold(16'd9155),
     .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_beat(rx_beat),
+    .rx_backlog(2'b00), .rx_drop(rx_drop),
     .scan_valid(scan_valid), .scan_ready(scan_ready), .scan_beat(scan_beat),
     .copy_valid(copy_valid), .copy_ready(copy_ready), .copy_beat(copy_beat),
     .info_valid(info_valid), .info_ready(info_ready), .info(info),

@@ -8,6 +8,7 @@ module tb_router;
   localparam int RES_W = $bits(result_beat_t);
   localparam int QUEUE = 8192;
   localparam int HIT_TOP = $bits(hit_t) - 1;
+  localparam int RESERVE = 4;
 
   logic scan_clk = 1'b0;
   logic chain_clk = 1'b0;
@@ -57,7 +58,9 @@ module tb_router;
   // test phase controls
   logic run = 1'b1;
   logic hold_chain = 1'b0;
+  logic stop_chain = 1'b0;
   int   stall_percent = 20;
+  int   most_hits = 12;
 
   // expected chain input per unit and lane, in order
   logic [HIT_W-1:0] expect_beat [8][QUEUE];
@@ -71,6 +74,9 @@ module tb_router;
   int               skipped [4];
   int               overflows [4];
   int               forwarded_hits = 0;
+  int               control_queued [8];
+  int               held_control [8];
+  int               control_waits = 0;
 
   // expected results per unit and lane
   logic [RES_W-1:0] result_expect [8][QUEUE];
@@ -87,6 +93,8 @@ module tb_router;
       lost_in_frame[k] = 1'b0;
       result_wr[k] = 0;
       result_rd[k] = 0;
+      control_queued[k] = 0;
+      held_control[k] = 0;
     end
     for (int l = 0; l < 4; l++) begin
       skipped[l] = 0;
@@ -103,6 +111,7 @@ module tb_router;
         received_rd[k] = received_wr[k];
         lost_in_frame[k] = 1'b0;
         result_rd[k] = result_wr[k];
+        control_queued[k] = 0;
       end
       for (int l = 0; l < 4; l++) begin
         skipped[l] = 0;
@@ -240,7 +249,7 @@ module tb_router;
           end else begin
             seq = seq + 1'b1;
             slot = 10'($urandom_range(0, 1023));
-            hits_left = $urandom_range(0, 12);
+            hits_left = $urandom_range(0, most_hits);
             index = '0;
             hit_beat[lane] <= make_marker(slot, seq);
             state = 1;
@@ -310,11 +319,49 @@ module tb_router;
         if (chain_valid[unit][lane] === 1'b1 && chain_ready[unit][lane] === 1'b1) begin
           received[K][received_wr[K] % QUEUE] = chain_beat[unit][lane];
           received_wr[K]++;
+          if (chain_beat[unit][lane].kind != HIT_HIT) control_queued[K]--;
           match_chain(K);
         end
         // a slow unit fills its queues, so its hits are dropped
-        if (hold_chain && unit == 1) chain_ready[unit][lane] <= $urandom_range(0, 99) < 4;
+        if (stop_chain && unit == 1) chain_ready[unit][lane] <= 1'b0;
+        else if (hold_chain && unit == 1) chain_ready[unit][lane] <= $urandom_range(0, 99) < 4;
         else chain_ready[unit][lane] <= $urandom_range(0, 99) >= stall_percent;
+      end
+    end
+  end
+
+  // A HIT is never held while its FIFO's far side runs, but taken or
+  // dropped. A MARKER, END or SWEEP is held only once its FIFO is full, and
+  // then the reserve holds at least RESERVE of them. The FIFO level lags the
+  // reads by a few clocks, so a hold is judged after eight clocks.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_split_check
+    for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+      localparam int K = unit * 4 + lane;
+
+      always @(posedge scan_clk) begin
+        if (scan_active === 1'b1 && dut.g_lane[lane].push_valid[unit] === 1'b1
+            && dut.g_lane[lane].push_ready[unit] === 1'b1
+            && dut.g_lane[lane].push_beat[unit].kind != HIT_HIT)
+          control_queued[K]++;
+
+        if (scan_active === 1'b1 && dut.g_lane[lane].push_valid[unit] === 1'b1
+            && dut.g_lane[lane].push_ready[unit] !== 1'b1
+            && dut.g_lane[lane].push_beat[unit].kind != HIT_HIT
+            && int'(dut.g_lane[lane].g_unit[unit].hit_level) == 16)
+          held_control[K]++;
+        else
+          held_control[K] = 0;
+        if (held_control[K] == 1) control_waits++;
+        if (held_control[K] == 8 && control_queued[K] < RESERVE)
+          fail($sformatf("unit %0d lane %0d: control beat held with %0d control beats queued",
+            unit, lane, control_queued[K]));
+
+        if (scan_active === 1'b1 && dut.g_lane[lane].split.hit_valid === 1'b1
+            && dut.g_lane[lane].split.hit_ready !== 1'b1 && dut.g_lane[lane].split.in_frame
+            && dut.g_lane[lane].split.hit_beat.kind == HIT_HIT
+            && dut.g_lane[lane].split.sel == 1'(unit)
+            && dut.g_lane[lane].g_unit[unit].hits.rd_rst_at_wr === 1'b0)
+          fail($sformatf("unit %0d lane %0d: HIT held instead of dropped", unit, lane));
       end
     end
   end
@@ -462,6 +509,7 @@ module tb_router;
   task automatic drain_and_check(input string phase);
     run = 1'b0;
     hold_chain = 1'b0;
+    stop_chain = 1'b0;
     stall_percent = 0;
     repeat (400) @(posedge scan_clk);
     for (int k = 0; k < 8; k++) begin
@@ -516,6 +564,18 @@ module tb_router;
     hold_chain = 1'b0;
     drain_and_check("overflow");
     if (skipped[0] + skipped[1] + skipped[2] + skipped[3] == 0) fail("no hit was dropped");
+
+    // unit 1 stops for a while with frames of up to 64 hits: hits are
+    // dropped and the control beats fill the reserve before the lanes are held
+    run = 1'b1;
+    stall_percent = 10;
+    most_hits = 64;
+    stop_chain = 1'b1;
+    repeat (1500) @(posedge scan_clk);
+    stop_chain = 1'b0;
+    drain_and_check("stall");
+    most_hits = 12;
+    if (control_waits == 0) fail("no control beat waited for its FIFO");
 
     // SCAN_ENABLE falls in mid-traffic, then returns
     run = 1'b1;
