@@ -231,12 +231,16 @@ the read in D2. The table takes the result a cycle after the allocation.
 Sweeps
 ------
 
-A SWEEP beat joins a four-entry sweep queue and the lane goes on. The sweep
-engine takes a turn in the round robin and issues 256 word accesses
-(``{lane, slot, k}``), at most one per 24 cycles, and then 512 stash-set
+A SWEEP beat joins an eight-entry sweep queue and the lane goes on. The flow
+trackers keep at most one sweep of a lane out, so the queue holds four at
+most and a SWEEP beat never waits for room, although the grant still checks
+it. The sweep engine takes a turn in the round robin and issues 256 word
+accesses (``{lane, slot, k}``), at most one per 24 cycles for a live sweep and
+one per 8 for a release sweep, which only writes, and then 512 stash-set
 accesses without a pause. Both kinds pass the pipeline and the in-flight table
-like hits. The words of one sweep therefore span at least 255 x 24 cycles,
-and a sweep takes at least 6,632 cycles (73.7 µs).
+like hits. The words of a live sweep therefore span at least 255 x 24 cycles
+and those of a release sweep 255 x 8, and a sweep takes at least 6,632 cycles
+(73.7 µs) or 2,552 cycles (28.4 µs).
 
 A release sweep writes zero to every word of the slot without reading it. A
 word in flight takes the zero word as a change, and any other word takes a
@@ -599,7 +603,13 @@ overflow engine, hold of K to W3, sweep pass, key moves       101.8 MHz 11,771
 next gap read on port A for every hit                         101.7 MHz 11,883
 idle cycle before writes                                      97.8 MHz  11,740
 overflow bit port and its address from registers              104.0 MHz 11,923
+release words every 8 cycles, sweep queue of eight            OOCFIG
 ============================================================= ========= =====
+
+The last step adds no logic to the worst paths, which still run through the
+overflow engine, but it moves the placement enough to cost seed 1 ten
+megahertz. Over seeds 1 to 8 the unit reaches 91.1 to 101.5 MHz (96.4 MHz on
+average) against 91.2 to 101.8 MHz (96.5 MHz) before it.
 
 Verification
 ------------
@@ -620,18 +630,19 @@ the one for the state that C2 finds, that the next gap that C2 hands on with a
 state, changed or not, is g_p of that state, that the overflow bits' read port
 belongs to the engine exactly while it serves a hit or pushes a SWEEP_DONE,
 that every allocation takes a free entry, that sweep words are granted at least
-24 cycles apart, and at the end that the gap table holds the loaded gaps and,
-in the word of each lane and slot, the serial of its last chained marker. It
-also checks that the overflow engine issues no read within three cycles of its
-own last write. A case can state the SRAM reads, writes and bypasses and the
-engine operations it must count, and an SRAM word or the state word of an
-overflow entry that it must hold at the end. The reference keeps the overflow
-table, the overflow bits and the replacement bits as the unit does. The gap
-table cells have no simulation model in the tools used, so the testbench runs
-the inferred branch of the gap RAM, and the DP16KD wiring was compared with
-Yosys's own mapping of a 2,048 x 9 memory. ``make -f tb/unit/chain/Makefile
-sim`` runs the following, and ``ooc`` runs synthesis and the out-of-context
-place and route.
+24 cycles apart in a live sweep and 8 in a release sweep, that a SWEEP beat
+never waits for the sweep queue while no lane has more than one sweep out, and
+at the end that the gap table holds the loaded gaps and, in the word of each
+lane and slot, the serial of its last chained marker. It also checks that the
+overflow engine issues no read within three cycles of its own last write. A
+case can state the SRAM reads, writes and bypasses and the engine operations
+it must count, and an SRAM word or the state word of an overflow entry that it
+must hold at the end. The reference keeps the overflow table, the overflow
+bits and the replacement bits as the unit does. The gap table cells have no
+simulation model in the tools used, so the testbench runs the inferred branch
+of the gap RAM, and the DP16KD wiring was compared with Yosys's own mapping of
+a 2,048 x 9 memory. ``make -f tb/unit/chain/Makefile sim`` runs the following,
+and ``ooc`` runs synthesis and the out-of-context place and route.
 
 ============================ ========================================== ==========
 Run                          Scenarios                                  Result
@@ -678,6 +689,15 @@ that ignores the used bits, no forward of the used word from D3, no wait behind
 a marker, a host write that clears the serial bits, a serial write that clears
 the gap bits, an allocation of the entry just taken, the far rule of S0 - 2,
 and a clear of 256 stash sets.
+
+Two generated scenarios (sweep_lanes1 and sweep_lanes2) send a sweep on every
+lane at once, first live sweeps and then release sweeps, between frames of
+hits on all four lanes. The words of each release sweep must span at most
+255 x 12 cycles, which leaves a word four cycles past its pace for the round
+robin. A sweep queue of four, which keeps the fourth lane's SWEEP beat
+waiting for 6,600 cycles, live words 23 cycles apart and release words 7
+cycles apart each fail them, and so does the pacing of release words at 24
+cycles.
 
 The overflow engine has the seven cases of the overflow model
 (hold_keeps_fixes, live_sweep_unread_word, first_frame_second_hit,

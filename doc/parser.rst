@@ -261,6 +261,16 @@ A frame of the same flow that arrives during the hold starts a new flow in
 another slot. Should the held flow then be restored by a block, two live slots
 carry the same hash and lookups take the one in the lower table.
 
+Only frame ends add entries to the closing queue, one each, and the place is
+made sure of at the lookup, before a FIN is known. A five-tuple frame is
+looked up only while the queue has a free place, and a one-frame frame only
+while it has two, which keeps one for the FIN of a five-tuple flow. An entry
+whose slot waits for its live sweep is pushed again into the place it was
+popped from. A frame end therefore never waits for the queue. The other
+frames are refused (see `Refused lookups`_). At line rate that takes frames
+well below 64 bytes, because frames of 64 bytes hold at most ten entries at
+a time.
+
 A background scan visits every slot of each lane once per tick, starting at
 the tick, and ends a live flow when the tick has advanced more than its idle
 timeout (or its blocked hold) since its last frame. It skips the slot of the
@@ -269,19 +279,70 @@ between its timeout and one tick later, plus the scan time of at most about
 6,000 clocks. A timeout of 65,535 ticks never expires.
 
 On release the slot becomes free with its advances in y, unless A has reached
-``768 - 4 x slot[7:2]`` (516 to 768). Then a release sweep is sent and the
-slot stays held until the sweep returns, after which A is zero. The point
-depends on the slot because one-frame flows at minimum frames take the 64
-slots of one table and way in turn, and with one point for all of them their
-release sweeps would fall due within 64 frames of each other.
+its release point R. Then the slot stays held, a release sweep is sent, and
+the slot is free again with A at zero once the sweep returns. R spreads the
+slots by set, table, way and lane:
+
+.. code-block:: text
+
+   p = slot[7:2] ^ {slot[1:0], slot[9:8], 2'b00}
+   R = 768 - 4 x p - lane                              (513 to 768)
+
+One-frame flows at minimum frames take the 64 slots of one table and way in
+turn, whose points p spreads over 252 advances. The four ways of one set lie
+64 advances apart, the tables of one set index 16, and the same slot of the
+four lanes one, which is 64 frames of that churn. With one point for all of
+them the release sweeps of a lane would fall due within 64 frames of each
+other, and with a point per set the four ways of a set and the same set of
+every lane would fall due together when the churn is held to one set
+quadruple.
+
+Each lane keeps at most one sweep out. A slot that reaches its release point
+while the lane's sweep is out stays held and joins a due queue of 16 slots.
+When the sweep returns, the engine reads the slot at the head of the due
+queue and sends its release sweep. A slot that finds the due queue full is
+found by the idle scan instead, at most one tick later. Either way the cost
+of a late sweep is a held slot, never a wait of the frame stream. The engine
+counts a sweep as returned at its ``sweep_done_valid`` port, so an event lost
+to a full event queue holds the slot, not the lane's sweeps.
+
+Refused lookups
+---------------
+
+The engine takes 21 clocks for a lookup, 6 for a frame end and 5 for the
+release of a one-frame flow's slot, 32 clocks in all. A one-frame frame at
+line rate leaves that much only from 30 bytes on, and 18-byte runts back to
+back come every 24.3 clocks. Rather than hold the frame stream, the engine
+refuses a lookup when
+
+* the closing queue has no free place, or fewer than two for a one-frame
+  frame (see `Flow end and release`_), or
+* the lookup is for a one-frame frame, the classifier had to hold the last
+  beat of this frame until the engine took the previous frame end, and the
+  same happened to the frame before. The engine counts a frame end as held
+  when it arrives within three clocks of the engine taking the previous one.
+
+A frame held once can follow a burst from the receive FIFO, and two frames
+held in a row mean that the engine has fallen behind the line. A refused
+lookup reads no slot. The frame gets the marker and frame info of a
+frame whose candidate sets are full (``chained`` clear, ``no_slot`` set), so
+the verdict unit flags that frame alone with cause FLOW_TABLE_FULL, counts it
+in the lane's FLOW_TABLE_FULL counter and passes or drops it by
+``FLAG_POLICY``. Its lookup and frame end take about 6 clocks, so the engine
+catches up within a few frames, and 18-byte runts at line rate have about a
+third of their lookups refused. A five-tuple frame, which is 46 bytes or
+longer and leaves at least 42 clocks at line rate, is never refused for
+falling behind.
 
 Sweeps
 ------
 
-A live sweep is sent at the frame end at which ``S - F`` reaches 512, so its
-stamp S0 is always ``F + 512``. When it returns the start stamp becomes
-``F + 509``, which is ``S0 - 3``, the stamp to which the sweep rewrote the far
-entries, and this needs no record of S0. A release
+A live sweep is sent at the first frame end at which ``S - F`` has reached
+512 and the lane has no sweep out, with the slot stamp as S0. When it returns
+the start stamp becomes ``F + 509``. That is ``S0 - 3``, the stamp to which the
+sweep rewrote the far entries, when the sweep left at once, and an older stamp
+when it waited for another sweep, which every entry that the sweep kept
+still follows. No record of S0 is needed. A release
 sweep carries the slot stamp in both stamp fields. A slot with a sweep out is
 never taken, and a flow starts no second live sweep until the first returns.
 
@@ -290,10 +351,13 @@ in the order in which they are made, and the scan stream puts a sweep only
 between frames. A live sweep is made at its frame's end, before the next
 lookup of the lane, so it always precedes the next frame of the flow.
 
-At one 256-address sweep per 768 reassignments of a slot, 1.488 M new flows
-per second on a lane cause at most about 1,940 release sweeps per second. A
-flow has its first live sweep after 512 epochs and one more every 509, which
-is once in 133 MB.
+At one 256-address sweep per R reassignments of a slot, 1.488 M new flows per
+second on a lane cause about 2,320 release sweeps per second when they cycle
+through the 64 slots of one table and way (R is 640 on average), and never
+more than 1.488 M / 513 = 2,900. A chaining unit takes 28.4 µs for a release
+sweep of a slot without overflow entries, so the one sweep out of each lane
+keeps up with both. A flow has its first live sweep after 512 epochs and one
+more every 509, which is once in 133 MB.
 
 Sessions and reset
 ------------------
@@ -454,10 +518,24 @@ longer than the frame, stalls on every stream, FIN and RST, a blocked flow
 that keeps its slot through FIN and RST, a block that arrives while a FIN flow
 is held, block and flag pulses at every cycle from before a frame end to
 after its info is taken (with the info taken at once or held back), slot
-reuse, a release sweep, three epochs and a live sweep, a full table, frames
-outside a session, idle expiry and the blocked hold. The info of a frame
-must carry a pulse exactly when the pulse came before the info's handshake,
-and a frame end must never start while an event waits in the engine's queue.
+reuse, a release sweep, three epochs and a live sweep that waits for a release
+sweep of its lane across one more epoch boundary, a full table, frames outside
+a session, idle expiry and the blocked hold. The info of a frame must carry a
+pulse exactly when the pulse came before the info's handshake, and a frame end
+must never start while an event waits in the engine's queue.
+
+The testbench allows each lane one sweep out, and its scan sink takes a SWEEP
+beat only while fewer than four sweeps of the pair are out, which is the two
+lanes' share of a chaining unit's eight places. Two runs load the engine. In the first, FIN frames
+of one five-tuple a lane arrive at line rate and take the 16 ways of table 0
+set 63, table 1 set 0, table 2 set 32 and table 3 set 61 in turn. The ways
+start at 530 advances, and each release sweep returns 2,500 clocks after it
+leaves. In the second, 18-byte runts arrive back to back at line rate with a
+76-byte UDP frame in every thirtieth place, once alone and once with a flag
+event every 48 clocks, which the engine serves first. Both must keep the line
+rate, the first with no frame left without a slot and the second with
+one-frame lookups refused. One-frame flows of 64 bytes at line rate must have
+no lookup refused.
 
 For the carried bytes it sends flows of 1 to 33 bytes a frame, which take the
 carry through every count from 0 to 31 with the frame's bytes at both
@@ -481,11 +559,11 @@ rule, following each slot's flow from its ``fresh`` marker.
 ========================= =========================================================
 Make target               Result
 ========================= =========================================================
-``sim``                   lint clean, 6,724 frames pass in Verilator and Icarus, and
+``sim``                   lint clean, 11,234 frames pass in Verilator and Icarus, and
                           in Verilator with the DP16KD cells and their model
-``crosscheck``            6,724 frames and scan streams agree with the reference model
+``crosscheck``            11,234 frames and scan streams agree with the reference model
 ``faults``                all 19 planted faults fail the testbench
-``ooc``                   111.2 MHz at seed 1 against 107 MHz, 45 DP16KD
+``ooc``                   109.9 MHz at seed 1 against 107 MHz, 45 DP16KD
 ========================= =========================================================
 
 Rates are measured only over these short runs. The chaining units, the

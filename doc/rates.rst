@@ -85,28 +85,32 @@ the bus time that results.
 Sweeps and the clear
 ^^^^^^^^^^^^^^^^^^^^
 
-A slot is swept after 768 stamp advances. The fastest advance is the churn of
-one-frame flows at minimum frames, one slot per frame, 1.488 M/s per lane.
-That gives 1.488 M / 768 = 1,938 sweeps per second per lane, so each unit
-receives a sweep every 1 / (4 x 1,938) = 129 µs. A sweep takes the slot's 256
-addresses in the unit's SRAM through the in-flight table, a read and a write
-each, and then the stash sets (256 as built, 512 in the revised design), so
-each SRAM sees 4 x 1,938 x 256 x 2 = 3.97 M sweep accesses per second (4.4 %
-of its clocks). A release sweep writes zero whatever it reads, so writing
-without the read halves that, to 1.98 M. Epochs add at most 4 x 123.4 MB/s / 2^18 = 1,883 advances
+A slot is swept after R stamp advances, 513 to 768 by slot and lane
+(specification, Sweeps). The fastest advance is the churn of one-frame flows
+at minimum frames, one slot per frame, 1.488 M/s per lane, through the 64
+slots of one table and way, whose R is 640 on average. That gives
+1.488 M / 640 = 2,325 sweeps per second per lane, so each unit receives a
+sweep every 1 / (4 x 2,325) = 108 µs. A sweep takes the slot's 256 addresses
+in the unit's SRAM through the in-flight table, a read and a write each, and
+then the stash sets (256 as built, 512 in the revised design), so each SRAM
+sees 4 x 2,325 x 256 x 2 = 4.76 M sweep accesses per second (5.3 % of its
+clocks). A release sweep writes zero whatever it reads, so writing without
+the read halves that, to 2.38 M. Epochs add at most 4 x 123.4 MB/s / 2^18 = 1,883 advances
 per second over all lanes, which is negligible beside the churn.
 
 With the sweeps the worst access load per SRAM at the stated rate is
-55.6 M + 3.97 M = 59.5 M accesses/s, 66.1 % of the 90 M clocks and 70.2 % of
+55.6 M + 4.76 M = 60.4 M accesses/s, 67.1 % of the 90 M clocks and 71.3 % of
 the 84.7 M accesses/s that 94.1 % efficiency offers. A sweep must be paced.
 The front end gives the sweep engine every clock that the lanes leave free, so
 an unpaced sweep adds up to 256 reads and 256 writes within a few
-microseconds and stalls the hits behind it (see the results below). One sweep
-word per 24 chain clocks takes 256 x 24 / 90 MHz = 68 µs per sweep, about half
-of the 129 µs between sweeps, and the stash sets, which need no SRAM access,
-can follow unpaced. Slower pacing keeps sweeps waiting behind each other, and
-a lane whose SWEEP beat finds the unit's four-place sweep queue full holds
-all its beats behind it.
+microseconds and stalls the hits behind it (see the results below). A live
+sweep issues one word per 24 chain clocks, 256 x 24 / 90 MHz = 68 µs a sweep,
+and a release sweep, which only writes, one per 8 clocks, 23 µs a sweep, a
+fifth of the 108 µs between sweeps. The stash sets, which need no SRAM
+access, follow unpaced. Each lane keeps one sweep out, so a unit's queue of
+eight sweeps never holds more than four and no lane waits behind its SWEEP
+beat. A sweep that falls due while its lane's sweep is out waits in the flow
+tracker, where it only holds its slot.
 
 The clear at a session start writes all 2^20 addresses of each SRAM in 2^20
 chain clocks (11.65 ms). No hit is chained during it, so it takes no share of
@@ -512,9 +516,13 @@ with one threshold of 768 advances they would fall due within 64 frames of
 each other, 33 ms after a session starts. In the burst runs such a burst holds
 the lanes for as long as the 256 sweeps take, and even at one word per 8
 clocks 241,685 hits are dropped. The threshold therefore depends on the slot,
-``768 - 4 x slot[7:2]`` (specification, Sweeps), which spreads the 64 slots
-of one table and way over 252 advances, 16,128 frames or 10.8 ms of a lane,
-about one release sweep per 170 µs per lane.
+which spreads the 64 slots of one table and way over 252 advances, 16,128
+frames or 10.8 ms of a lane, about one release sweep per 170 µs per lane. A
+threshold that depends on the set alone brings the four ways of one set, and
+the same set on every lane, due together when the flows of all four lanes
+hash to one set quadruple, which sends 16 release sweeps to each unit within
+a few frames. The way and the lane are therefore part of the threshold as
+well (specification, Sweeps).
 
 A flag at the stated rate now comes only from a dropped hit, a stash or
 overflow shortage, which the model leaves out, or a match in a late frame. The
@@ -635,10 +643,10 @@ In-flight table    32         29 of 29 usable, agrees, 64 places gained nothing
                               12 at minimum    before the revision
                               frames
 In-order queue     32         22 of 29 usable  agrees
-Sweep queue        4          3 of 4           enough with release words every
-                                               8 clocks and the thresholds
-                                               spread by slot; too small with
-                                               release words every 24 clocks
+Sweep queue        8          3 of 4           never full, since each lane
+                                               keeps one sweep out; the model
+                                               holds four and lets a lane
+                                               wait when they are taken
 Result FIFO        16         not modelled     agrees, one DONE per frame
 ================== ========== ================ ================================
 

@@ -194,6 +194,14 @@ cause FLOW_TABLE_FULL, is not chained, and is passed or dropped by the lane's
 flag policy. A frame that finds no slot is flagged alone, and the next frame
 of its lane and hash that finds one starts the flow at offset 0.
 
+A flow that ends with its frame keeps its slot for 512 scan clocks in a
+closing queue of 16 places per lane, so that a late verdict still finds it.
+The flow tracker holds the frame stream for at most about one frame. A frame
+whose lookup finds the closing queue full, a one-frame frame that finds fewer
+than two places, and a one-frame frame that arrives while the flow tracker is
+behind get no slot and are flagged in the same way. At line rate this takes
+frames well below 64 bytes (doc/parser.rst, Refused lookups).
+
 Chaining rule
 -------------
 
@@ -389,20 +397,36 @@ an end that lies hundreds of epochs back, so the rewrite goes one stamp
 further.
 
 A slot is not reused, and a live slot does not start another sweep, until both
-chaining units have returned the sweep. When a live sweep returns, the flow
-tracker sets the flow's start stamp F to ``S0 - 3``, the oldest stamp that the
-sweep left. A flow therefore never meets its own start stamp again when its
-stamp wraps after 2,048 epochs.
+chaining units have returned the sweep. Each lane has at most one sweep out.
+When a live sweep returns, the flow tracker sets the flow's start stamp F to
+``F + 509``. That is ``S0 - 3``, the oldest stamp that the sweep left, when the
+sweep left at the frame end at which S - F reached 512, and an older stamp
+when it waited for the lane's sweep out. A flow therefore never meets its own
+start stamp again when its stamp wraps after 2,048 epochs.
 
-A slot is swept once its stamp has advanced ``768 - 4 x slot[7:2]`` times
-since its last sweep (516 to 768), with a live sweep if a flow holds it and
-otherwise with a release sweep before the slot is used again. The spread
-keeps slots that are used in turn from falling due together: one-frame flows
-at minimum frames cycle through the 64 slots of one table and way, which
-would otherwise send 64 release sweeps per lane within 64 frames. A live sweep is also started when S - F reaches 512.
-A sweep takes far less than one epoch, so every stored stamp stays within
-about 772 of the slot's stamp, well inside the half range of 1,024 that the
-comparisons need.
+A slot is swept once its stamp has advanced R times since its last sweep, with
+a live sweep if a flow holds it and otherwise with a release sweep before the
+slot is used again. R depends on the slot and the lane (0 to 3):
+
+.. code-block:: text
+
+   p = slot[7:2] ^ {slot[1:0], slot[9:8], 2'b00}
+   R = 768 - 4 x p - lane                              (513 to 768)
+
+The spread keeps slots that are used in turn from falling due together.
+One-frame flows at minimum frames cycle through the 64 slots of one table and
+way, which would otherwise send 64 release sweeps per lane within 64 frames.
+Flows whose hashes share their four sets cycle through the 16 ways of those
+sets, on every lane alike when the lanes carry the same traffic. The four
+ways of a set lie 64 advances apart and the same slot of the four lanes one
+apart. A live sweep is also started when S - F reaches 512.
+
+A slot that falls due while its lane's sweep is out stays held until its
+release sweep can leave, and a live sweep that finds the lane's sweep out
+leaves at a later frame end of its flow. Either waits for a few sweeps at
+most, and a sweep takes far less than one epoch, so every stored stamp stays
+within about 772 of the slot's stamp, well inside the half range of 1,024 that
+the comparisons need.
 
 Stash
 ~~~~~
@@ -550,7 +574,8 @@ are fixed here.
   a word that has left the table is read from the SRAM as usual. The unit keeps a bit per lane and group pair (256 per
   lane), cleared at such a marker and set by each hit of the frame.
 * A live sweep issues a word access at most once per 24 chain clocks and a
-  release sweep at most once per 8, behind a queue of four sweeps. A release
+  release sweep at most once per 8, behind a queue of eight sweeps, which the
+  one sweep out of each lane never fills. A release
   sweep writes zero to each word of the slot without reading it. An address
   in flight takes the zero word as a change, and any other address takes a
   table entry that starts ready with the zero word and dirty, so that it is
@@ -953,8 +978,10 @@ candidate queue    verifier, per lane       48           48
 lane FIFO          router, per lane, unit   16 beats     16 beats
 in-flight table    chaining unit            16           32
 in-order queue     chaining unit            16           32
-sweep queue        chaining unit            4, unpaced   4, one word
+sweep queue        chaining unit            4, unpaced   8, one word
                                                          per 24 clocks
+                                                         (live) or 8
+                                                         (release)
 result FIFO        chaining unit, per lane  16 beats     16 beats
 frame records      verdict, per lane        32           32
 frame buffer       verdict, per lane        4,096 bytes  2,048 bytes

@@ -99,7 +99,12 @@ def simulate(widths, fault, seed, steps, addresses=4):
         return (slot.flow["base"] + offset // epoch) % widths.stamp_mod
 
     def start_sweep(live):
-        slot.sweep = {"live": live, "stamp": slot.stamp, "pending": list(range(addresses))}
+        # a live sweep started by S - F returns with F + live_sweep_at - 3, which is S0 - 3 unless
+        # the sweep had to wait for another one of the lane
+        start = None
+        if live and (slot.stamp - slot.flow["start"]) % widths.stamp_mod >= widths.live_sweep_at:
+            start = (slot.flow["start"] + widths.live_sweep_at - far_back(fault)) % widths.stamp_mod
+        slot.sweep = {"live": live, "stamp": slot.stamp, "pending": list(range(addresses)), "start": start}
         rng.shuffle(slot.sweep["pending"])
 
     def sweep_step():
@@ -116,10 +121,12 @@ def simulate(widths, fault, seed, steps, addresses=4):
                 entry["stamp"] = (sweep["stamp"] - back) % widths.stamp_mod
         if not sweep["pending"]:
             if sweep["live"] and fault != "no-start-advance":
-                slot.flow["start"] = (sweep["stamp"] - far_back(fault)) % widths.stamp_mod
+                slot.flow["start"] = sweep["start"] if sweep["start"] is not None \
+                    else (sweep["stamp"] - far_back(fault)) % widths.stamp_mod
             slot.since_sweep = 0
             slot.sweep = None
 
+    deferred = 0
     for _ in range(steps):
         # a sweep finishes within a small part of an epoch, so frames during it are short
         if slot.sweep is not None and rng.random() < 0.8:
@@ -143,16 +150,24 @@ def simulate(widths, fault, seed, steps, addresses=4):
         if action < slot.flow["end_chance"] and slot.sweep is None:
             slot.flow = None
             continue
+        # a live sweep that finds another sweep of the lane out waits for a later frame, and the
+        # other sweep returns within a small part of an epoch
+        waiting = False
         if slot.sweep is None and fault != "no-sweep":
             if slot.since_sweep >= widths.sweep_at or (slot.stamp - slot.flow["start"]) % widths.stamp_mod >= widths.live_sweep_at:
-                start_sweep(True)
-                continue
+                if deferred < 2 and rng.random() < 0.3:
+                    deferred += 1
+                    waiting = True
+                else:
+                    deferred = 0
+                    start_sweep(True)
+                    continue
 
         # one frame with a few hits in anchor-end order; the flow's last bytes are
         # scanned again in front of it, and a hit must end in the frame's own bytes
         frame_offset = slot.flow["offset"]
         length = rng.choice((0, 1, 5, 40, 100, rng.randrange(0, epoch)))
-        if slot.sweep is not None:
+        if slot.sweep is not None or waiting:
             length = min(length, epoch // 8)
         carry = min(CARRY, frame_offset) if length else 0
         frame_stamp = stamp_of(frame_offset)

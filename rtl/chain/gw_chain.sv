@@ -39,8 +39,11 @@ module gw_chain #(
   import gw_pkg::*;
 
   localparam int RESULT_LOG2 = 4;
-  localparam int SWEEP_LOG2 = 2;
-  localparam int SWEEP_PACE = 24;
+  // the flow trackers keep one sweep of a lane out at a time, so four lanes
+  // never fill a queue of eight and a SWEEP beat never waits for room
+  localparam int SWEEP_LOG2 = 3;
+  localparam int LIVE_PACE = 24;
+  localparam int RELEASE_PACE = 8;
   // a stash way is {lane, slot, sig[10:9], serial, progress, stamp, end}, and
   // a set is two ways and the replacement bit
   localparam int WAY_BITS = 51;
@@ -375,11 +378,12 @@ module gw_chain #(
   assign sweep_phase_end = sweep_stash_phase ? sweep_count == 9'h1ff : sweep_count[7:0] == 8'hff;
   assign sweep_pop = grant[4] && sweep_stash_phase && sweep_count == 9'h1ff;
 
-  // one sweep word per SWEEP_PACE cycles, so that a sweep does not crowd out
-  // the hits' SRAM accesses; the stash sets follow unpaced
+  // one sweep word per LIVE_PACE cycles, or per RELEASE_PACE for a release
+  // sweep, which only writes, so that a sweep does not crowd out the hits'
+  // SRAM accesses; the stash sets follow unpaced
   always_ff @(posedge clk or posedge rst)
     if (rst) sweep_pace <= '0;
-    else if (grant[4] && !sweep_stash_phase) sweep_pace <= 5'(SWEEP_PACE - 1);
+    else if (grant[4] && !sweep_stash_phase) sweep_pace <= sweep_head.live ? 5'(LIVE_PACE - 1) : 5'(RELEASE_PACE - 1);
     else if (sweep_pace != '0) sweep_pace <= sweep_pace - 1'b1;
 
   // the engine's request is registered from the next state of the sweep

@@ -83,11 +83,13 @@ module gw_flow_engine #(
   localparam logic [1:0] SWEEP_NONE = 2'd0;
   localparam logic [1:0] SWEEP_LIVE = 2'd1;
   localparam logic [1:0] SWEEP_RELEASE = 2'd2;
+  localparam logic [1:0] SWEEP_DUE = 2'd3;
 
   localparam logic [10:0] LIVE_SWEEP_AT = 11'd512;
   localparam logic [10:0] RELEASE_SWEEP_AT = 11'd768;
   localparam logic [10:0] SWEEP_ADVANCE = 11'd509;
   localparam logic [10:0] GRACE = 11'd512;
+  localparam int CLOSING_PLACES = 16;
 
   // y holds the advances that the flow found at its take until its first
   // live sweep returns, and its start stamp after that. A free slot keeps its
@@ -138,15 +140,35 @@ module gw_flow_engine #(
     if (rst) now_count <= '0;
     else now_count <= now_count + 11'd1;
 
-  logic        closing_push, closing_room, closing_valid, closing_pop, closing_expired;
+  logic        closing_push, closing_valid, closing_pop, closing_expired;
   logic [21:0] closing_in, closing_head;
+  logic [4:0]  closing_level, closing_used;
 
+  // Only frame ends add entries, and a frame takes a slot only while a place
+  // is left for its end, so a push never finds the queue full. An entry that
+  // waits for a live sweep goes back into the place it came from.
   gw_fifo #(.WIDTH(22), .DEPTH_LOG2(4)) closing (
     .clk, .rst,
-    .wr_valid(closing_push), .wr_ready(closing_room), .wr_data(closing_in),
-    .rd_valid(closing_valid), .rd_ready(closing_pop), .rd_data(closing_head), .level());
+    .wr_valid(closing_push), .wr_ready(), .wr_data(closing_in),
+    .rd_valid(closing_valid), .rd_ready(closing_pop), .rd_data(closing_head), .level(closing_level));
 
   assign closing_expired = closing_valid && (now_count - closing_head[10:0]) >= GRACE;
+  assign closing_used = closing_level + {4'd0, closing_push};
+
+  // one sweep of the lane out at a time, so that the chaining units' sweep
+  // queues take every SWEEP beat at once
+  logic sweep_out, sweep_free;
+  assign sweep_free = !sweep_out;
+
+  // released slots whose sweep waits for the one out; one that finds this
+  // queue full is found by the idle scan instead
+  logic       due_push, due_valid, due_pop;
+  logic [9:0] due_in, due_head;
+
+  gw_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) due (
+    .clk, .rst,
+    .wr_valid(due_push), .wr_ready(), .wr_data(due_in),
+    .rd_valid(due_valid), .rd_ready(due_pop), .rd_data(due_head), .level());
 
   // read pipeline: address register, block ram, data register
   logic [1:0] read_valid;
@@ -184,7 +206,8 @@ module gw_flow_engine #(
     OP_SCAN,
     OP_END,
     OP_LOOKUP,
-    OP_TAKE
+    OP_TAKE,
+    OP_DUE
   } op_e;
 
   state_e      state;
@@ -200,7 +223,7 @@ module gw_flow_engine #(
   logic [9:0]  scan_index;
 
   // frame between its lookup and its end
-  logic        awaiting_end;
+  logic        awaiting_end, lookup_declined;
   logic        ctx_valid, ctx_chained, ctx_no_slot, ctx_one_frame;
   logic [9:0]  ctx_slot;
   logic [63:0] ctx_hash;
@@ -266,32 +289,68 @@ module gw_flow_engine #(
   // session, one slot per clock. Frames meanwhile are outside a session, so
   // their lookups and ends do not touch the memory; events and closing slots
   // of the ended session are taken and dropped, and idle scans wait.
-  logic start_end, start_lookup, start_close, start_scan, idle_free;
+  logic start_end, start_lookup, start_close, start_due, start_scan, idle_free;
   assign start_clear = state == ST_IDLE && clear_req;
   assign idle_free = state == ST_IDLE && !clear_req && (clearing || !event_valid);
-  assign start_end = idle_free && awaiting_end && end_valid && !info_valid && !item_valid && closing_room;
+  assign start_end = idle_free && awaiting_end && end_valid && !info_valid && !item_valid;
   assign start_lookup = idle_free && !awaiting_end && lookup_valid && !item_valid;
   assign start_close = idle_free && !clearing && !start_end && !start_lookup && closing_expired && !item_valid;
-  assign start_scan = idle_free && !clearing && !start_end && !start_lookup && !start_close && scan_pending
-    && !item_valid;
+  assign start_due = idle_free && !clearing && !start_end && !start_lookup && !start_close && due_valid
+    && sweep_free && !item_valid;
+  assign start_scan = idle_free && !clearing && !start_end && !start_lookup && !start_close && !start_due
+    && scan_pending && !item_valid;
   assign end_ready = start_end;
   assign lookup_ready = start_lookup;
   assign event_pop = event_valid && (clearing || (state == ST_IDLE && !clear_req));
   assign closing_pop = start_close || (clearing && closing_valid);
+  assign due_pop = start_due || (clearing && due_valid);
+
+  // A one-frame lookup is refused rather than left to hold the frame stream
+  // when the classifier had to hold the last beat of its frame and of the
+  // frame before until the engine took their ends, and its frame gets no
+  // slot. An end that comes within three clocks of the engine taking the
+  // previous one was held. Five-tuple frames are never short enough to
+  // outrun the engine. One closing place is kept for the end of a five-tuple
+  // flow, whose FIN is not known at its lookup.
+  logic [1:0] end_gap;
+  logic       end_seen, end_held, end_held_before, lookup_decline;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      end_gap <= 2'd3;
+      end_seen <= 1'b0;
+      end_held <= 1'b0;
+      end_held_before <= 1'b0;
+    end else begin
+      if (start_end) end_gap <= 2'd0;
+      else if (end_gap != 2'd3) end_gap <= end_gap + 2'd1;
+      end_seen <= end_valid;
+      if (end_valid && !end_seen) begin
+        end_held <= end_gap != 2'd3;
+        end_held_before <= end_held;
+      end
+    end
+
+  assign lookup_decline = lookup_one_frame
+    ? (end_valid && end_held && end_held_before) || closing_used >= 5'(CLOSING_PLACES - 1)
+    : closing_used >= 5'(CLOSING_PLACES);
 
   // word update for the operation whose read has returned
   slot_word_t  update;
-  logic        update_write, update_sweep, update_repush, update_live_sweep;
+  logic        update_write, update_sweep, update_due, update_repush, update_live_sweep;
   logic [10:0] word_start, word_advances, release_at;
+  logic [5:0]  release_spread;
   logic [15:0] idle_limit;
   logic        idle_expired;
 
   assign word_start = start_stamp_of(word.swept, word.y, word.stamp, word.offset[28:18]);
   assign word_advances = advances_of(word.swept, word.y, word.stamp, word.offset[28:18]);
 
-  // the release point depends on the slot, so that slots used in turn by
-  // one-frame flows do not fall due for their release sweeps together
-  assign release_at = RELEASE_SWEEP_AT - {3'd0, op_slot[7:2], 2'b00};
+  // the release point depends on the set, the table and way and the lane, so
+  // that slots used in turn, the ways of one set and the same slot of every
+  // lane fall due for their release sweeps apart
+  assign release_spread = op_slot[7:2] ^ {op_slot[1:0], op_slot[9:8], 2'b00};
+  assign release_at = RELEASE_SWEEP_AT - {3'd0, release_spread, 2'(LANE)};
   assign idle_limit = word.blocked ? block_hold : idle_timeout;
   assign idle_expired = tick_now - word.tick > idle_limit;
 
@@ -300,7 +359,7 @@ module gw_flow_engine #(
     released = word;
     if (word_advances >= release_at) begin
       released.state = SLOT_HELD;
-      released.sweep = SWEEP_RELEASE;
+      released.sweep = sweep_free ? SWEEP_RELEASE : SWEEP_DUE;
     end else begin
       released.state = SLOT_FREE;
       released.y = word_advances;
@@ -352,6 +411,15 @@ module gw_flow_engine #(
         if (word.state == SLOT_LIVE && word.sweep != SWEEP_LIVE && idle_expired) begin
           update = released;
           update_write = 1'b1;
+        end else if (word.state == SLOT_HELD && word.sweep == SWEEP_DUE && sweep_free) begin
+          update.sweep = SWEEP_RELEASE;
+          update_write = 1'b1;
+        end
+      end
+      OP_DUE: begin
+        if (word.state == SLOT_HELD && word.sweep == SWEEP_DUE && sweep_free) begin
+          update.sweep = SWEEP_RELEASE;
+          update_write = 1'b1;
         end
       end
       OP_TAKE: begin
@@ -367,7 +435,8 @@ module gw_flow_engine #(
         update.offset = end_offset;
         update.stamp = word.stamp + {10'd0, end_cross};
         update.tick = tick_now;
-        if (word.sweep == SWEEP_NONE && update.stamp - end_first >= LIVE_SWEEP_AT) begin
+        // a live sweep that finds another sweep out waits for a later frame
+        if (word.sweep == SWEEP_NONE && update.stamp - end_first >= LIVE_SWEEP_AT && sweep_free) begin
           update.sweep = SWEEP_LIVE;
           update_live_sweep = 1'b1;
         end
@@ -377,11 +446,12 @@ module gw_flow_engine #(
       default: ;
     endcase
     update_sweep = update_write && update.sweep == SWEEP_RELEASE && word.sweep != SWEEP_RELEASE;
+    update_due = update_write && update.sweep == SWEEP_DUE && word.sweep != SWEEP_DUE;
   end
 
   logic [31:0] next_seq;
   logic        lookup_live;
-  logic        apply_write, apply_sweep, apply_repush;
+  logic        apply_write, apply_sweep, apply_due, apply_repush;
   logic [10:0] apply_stamp;
   logic [9:0]  hit_slot, take_slot;
   logic        take_ok;
@@ -415,6 +485,7 @@ module gw_flow_engine #(
       scan_pending <= 1'b0;
       scan_index <= '0;
       awaiting_end <= 1'b0;
+      lookup_declined <= 1'b0;
       ctx_valid <= 1'b0;
       ctx_chained <= 1'b0;
       ctx_no_slot <= 1'b0;
@@ -465,8 +536,12 @@ module gw_flow_engine #(
       info <= '0;
       closing_push <= 1'b0;
       closing_in <= '0;
+      due_push <= 1'b0;
+      due_in <= '0;
+      sweep_out <= 1'b0;
       apply_write <= 1'b0;
       apply_sweep <= 1'b0;
+      apply_due <= 1'b0;
       apply_repush <= 1'b0;
       apply_stamp <= '0;
     end else begin
@@ -474,6 +549,8 @@ module gw_flow_engine #(
       ram_wdata <= update;
       read_request <= 1'b0;
       closing_push <= 1'b0;
+      due_push <= 1'b0;
+      if (done_valid) sweep_out <= 1'b0;
       if (item_ready) item_valid <= 1'b0;
       if (info_ready) info_valid <= 1'b0;
 
@@ -549,15 +626,22 @@ module gw_flow_engine #(
             free_seen <= '0;
             for (int i = 0; i < 4; i++) free_count[i] <= '0;
             read_count <= '0;
-            lookup_live <= active && !clearing;
+            lookup_live <= active && !clearing && !lookup_decline;
+            lookup_declined <= active && !clearing && lookup_decline;
             awaiting_end <= 1'b1;
-            if (active && !clearing) state <= ST_LOOKUP_READ;
+            if (active && !clearing && !lookup_decline) state <= ST_LOOKUP_READ;
             else state <= ST_LOOKUP_CHOOSE;
           end else if (start_close) begin
             op <= OP_CLOSE;
             op_slot <= closing_head[20:11];
             op_restore <= closing_head[21];
             ram_addr <= closing_head[20:11];
+            read_request <= 1'b1;
+            state <= ST_WAIT;
+          end else if (start_due) begin
+            op <= OP_DUE;
+            op_slot <= due_head;
+            ram_addr <= due_head;
             read_request <= 1'b1;
             state <= ST_WAIT;
           end else if (start_scan) begin
@@ -599,6 +683,7 @@ module gw_flow_engine #(
             else state <= ST_APPLY;
             apply_write <= update_write;
             apply_sweep <= update_sweep;
+            apply_due <= update_due;
             apply_repush <= update_repush;
             apply_stamp <= update.stamp;
           end
@@ -608,6 +693,7 @@ module gw_flow_engine #(
         ST_END_STAMP: begin
           apply_write <= ctx_valid;
           apply_sweep <= ctx_valid && update_live_sweep;
+          apply_due <= 1'b0;
           apply_repush <= ctx_valid && update.state == SLOT_HELD;
           apply_stamp <= update.stamp;
           state <= ST_APPLY;
@@ -617,6 +703,7 @@ module gw_flow_engine #(
         ST_APPLY: begin
           ram_we <= apply_write;
           if (apply_sweep) begin
+            sweep_out <= 1'b1;
             item_valid <= 1'b1;
             item_sweep <= 1'b1;
             item_slot <= op_slot;
@@ -625,6 +712,10 @@ module gw_flow_engine #(
             item_flag <= op == OP_END;
             item_fresh <= 1'b0;
             item_one_frame <= 1'b0;
+          end
+          if (apply_due) begin
+            due_push <= 1'b1;
+            due_in <= op_slot;
           end
           if (apply_repush) begin
             closing_push <= 1'b1;
@@ -684,7 +775,7 @@ module gw_flow_engine #(
           item_carry_stamp <= '0;
           ctx_valid <= 1'b0;
           ctx_chained <= 1'b0;
-          ctx_no_slot <= lookup_live;
+          ctx_no_slot <= lookup_live || lookup_declined;
           ctx_slot <= '0;
           if (lookup_live && hit) begin
             ctx_valid <= 1'b1;
@@ -726,6 +817,7 @@ module gw_flow_engine #(
       if (start_clear) begin
         clearing <= 1'b1;
         clear_index <= '0;
+        sweep_out <= 1'b0;
       end else if (clearing) begin
         ram_we <= 1'b1;
         ram_addr <= clear_index;

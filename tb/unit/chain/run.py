@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from scenario import check_case, load_case, random_scenario, rate_scenario  # noqa: E402
+from scenario import check_case, load_case, random_scenario, rate_scenario, sweep_lanes_scenario  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 CLOCK = 90e6
@@ -80,6 +80,10 @@ def compare(scenario, observed_path):
         have = words.get(address)
         if have is None or not all(c in "0123456789abcdef" for c in have) or int(have, 16) != want:
             problems.append(f"line {number}: SRAM word {address:05x} holds {have}, expected {want:09x}")
+    if scenario.release_span is not None:
+        span = int(summary.get("L", ["-1"])[0])
+        if not 0 < span <= scenario.release_span:
+            problems.append(f"release sweep words span {span} cycles, at most {scenario.release_span} allowed")
     for name, want in scenario.counts.items():
         if counts[name] is None or int(counts[name]) != want:
             problems.append(f"{want} {name} expected, {counts[name]} counted")
@@ -128,6 +132,8 @@ def main():
         scenarios.append(random_scenario(seed, args.frames))
     for seed in range(1, args.crowded + 1):
         scenarios.append(random_scenario(100 + seed, 2 * args.frames, crowded=True))
+    for seed in range(1, 3):
+        scenarios.append(sweep_lanes_scenario(seed))
     scenarios.append(rate_scenario("hot", args.rate_hits))
     scenarios.append(rate_scenario("random", args.rate_hits))
     scenarios.append(rate_scenario("fresh", args.rate_hits))

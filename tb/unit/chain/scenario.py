@@ -20,6 +20,8 @@ class Scenario:
         self.counts = {}
         # SRAM words read after the last wait: (line, address, value)
         self.words = []
+        # the most cycles from the first word of a release sweep to its last
+        self.release_span = None
 
     # control
     def table(self, chain, minimum, maximum, unbounded):
@@ -300,6 +302,51 @@ def random_scenario(seed, frames=120, unit=0, ready=80, idle=2, sweeps=True, cro
         scenario.frame(lane, flow["name"], flow["offset"], seq[lane] & 0xFFFF, hits,
                        rng.random() < 0.05, rng.randrange(idle + 1))
         flow["offset"] += size
+    scenario.wait()
+    return scenario
+
+
+def sweep_lanes_scenario(seed, frames=12, unit=0):
+    """Every lane sends a sweep at once, live sweeps first and then release
+    sweeps, with frames of hits on every lane around them."""
+    rng = random.Random(seed)
+    scenario = Scenario(f"sweep_lanes{seed}", unit)
+    # a release word waits at most four cycles past its pace for its turn
+    scenario.release_span = 255 * 12
+    table = signatures(rng, 12, unit)
+    for entry in table:
+        for j, (low, high, unbounded) in enumerate(entry["gaps"]):
+            scenario.table(entry["base"] + j, low, high, unbounded)
+    scenario.session()
+    slots = {lane: rng.choice([s for s in range(1016) if s & 0xC0 == 0]) for lane in range(4)}
+    names = {lane: scenario.flow(lane, slots[lane], f"l{lane}").name for lane in range(4)}
+    offset = {lane: 0 for lane in range(4)}
+    seq = [0] * 4
+
+    def frames_round(count):
+        for _ in range(count):
+            for lane in range(4):
+                hits = []
+                position = 0
+                for _ in range(rng.randrange(0, 5)):
+                    entry = rng.choice(table)
+                    sig = sig_for(entry, slots[lane], unit)
+                    length = rng.randrange(4, 33)
+                    position += rng.randrange(0, 40)
+                    if position + length > 600:
+                        break
+                    hits.append((sig, 0, int(len(entry["gaps"]) == 1), entry["base"], position, length))
+                seq[lane] += 1
+                scenario.frame(lane, names[lane], offset[lane], seq[lane], hits)
+                offset[lane] += 600
+
+    frames_round(frames)
+    for lane in range(4):
+        scenario.sweep(lane, slots[lane], True)
+    frames_round(frames)
+    scenario.wait()
+    for lane in range(4):
+        scenario.sweep(lane, slots[lane], False)
     scenario.wait()
     return scenario
 

@@ -229,19 +229,44 @@ module tb_chain #(
       end
     end
 
-  // sweep words are granted at most once per 24 cycles
+  // sweep words are granted at most once per 24 cycles for a live sweep and
+  // once per 8 for a release sweep; the words of one sweep follow each other
   longint last_sweep_word = -1;
   longint sweep_gap = -1;
+  longint first_sweep_word = -1;
+  longint word_span [2] = '{0, 0};
   always @(posedge clk)
     if (!rst && dut.grant[4] && !dut.sweep_stash_phase) begin
+      // the longest time from a sweep's first word to its last, release and live
+      if (dut.sweep_count == 9'd0) first_sweep_word = cycle;
+      if (dut.sweep_count == 9'd255 && cycle - first_sweep_word > word_span[dut.sweep_head.live])
+        word_span[dut.sweep_head.live] = cycle - first_sweep_word;
       if (last_sweep_word >= 0) begin
-        if (cycle - last_sweep_word < 24) begin
-          $display("%t sweep word %0d cycles after the last", $realtime, cycle - last_sweep_word);
+        if (cycle - last_sweep_word < (dut.sweep_head.live ? 24 : 8)) begin
+          $display("%t %s sweep word %0d cycles after the last", $realtime,
+                   dut.sweep_head.live ? "live" : "release", cycle - last_sweep_word);
           errors++;
         end
         if (sweep_gap < 0 || cycle - last_sweep_word < sweep_gap) sweep_gap = cycle - last_sweep_word;
       end
       last_sweep_word = cycle;
+    end
+
+  // with one sweep of each lane out, a SWEEP beat never waits for the sweep
+  // queue to have room
+  int sweeps_out [4] = '{0, 0, 0, 0};
+  always @(posedge clk)
+    if (!rst) begin
+      for (int l = 0; l < 4; l++) begin
+        if (in_valid[l] && in_ready[l] && in_beat[l].kind == HIT_SWEEP) sweeps_out[l]++;
+        if (out_valid[l] && out_ready[l] && out_beat[l].kind == RESULT_SWEEP_DONE) sweeps_out[l]--;
+      end
+      for (int l = 0; l < 4; l++)
+        if (in_valid[l] && in_beat[l].kind == HIT_SWEEP && !dut.sweep_room_q && sweeps_out[l] == 0
+            && sweeps_out[0] <= 1 && sweeps_out[1] <= 1 && sweeps_out[2] <= 1 && sweeps_out[3] <= 1) begin
+          $display("%t SWEEP beat of lane %0d waits for the sweep queue", $realtime, l);
+          errors++;
+        end
     end
 
 `ifdef CHAIN_TRACE
@@ -366,6 +391,7 @@ module tb_chain #(
     $fdisplay(observed, "C %0d %0d %0d %0d %0d %0d %0d %0d", stat_count[0], stat_count[1],
               stat_count[2], stat_count[3], stat_count[4], stat_count[5], stat_count[6], cycle);
     $fdisplay(observed, "P %0d", sweep_gap);
+    $fdisplay(observed, "L %0d %0d", word_span[0], word_span[1]);
     $fdisplay(observed, "V %0d", engine_ops);
     $fdisplay(observed, "X %0d %0d", errors, sram_errors);
     $fclose(observed);

@@ -376,6 +376,15 @@ module tb_gw_parser;
     produced[l] = produced[l] + 1;
   endtask
 
+  // sweeps out on each lane, a count of every sweep seen or returned, and
+  // the release sweeps waiting for their return
+  int          sweeps_out [2];
+  int          sweep_changes [2];
+  int          sweep_places;
+  int          done_due [2][16];
+  int          done_slot_q [2][16];
+  int          done_count [2];
+
   // drivers and sinks
 
   int valid_pct [2];
@@ -431,6 +440,9 @@ module tb_gw_parser;
   for (genvar g = 0; g < 2; g++) begin : sink
     always @(negedge clk) begin
       scan_ready[g] = ($urandom % 100) < ready_pct;
+      // a chaining unit takes a SWEEP beat only while its sweep queue has room
+      if (scan_valid[g] && scan_beat[g].kind == BEAT_SWEEP && sweeps_out[0] + sweeps_out[1] >= sweep_places)
+        scan_ready[g] = 1'b0;
       copy_ready[g] = ($urandom % 100) < ready_pct;
       info_ready[g] = info_waited[g] >= info_stall[g] && ($urandom % 100) < ready_pct;
     end
@@ -483,6 +495,16 @@ module tb_gw_parser;
   int          reserved_choices [2];
   int          sweep_delay;
 
+  // the slot whose live sweep was due at the last frame's end, and whether no
+  // sweep was out or moved since
+  int          live_try_slot [2];
+  bit          live_try_quiet [2];
+  int          live_try_changes [2];
+
+  // one-frame lookups that the engine may refuse, and those it did
+  bit          decline_ok [2];
+  int          declined [2];
+
   task automatic model_reset();
     for (int l = 0; l < 2; l++) begin
       for (int f = 0; f < FLOWS; f++) begin
@@ -501,6 +523,9 @@ module tb_gw_parser;
       end
       live_expected[l] = 0;
       live_seen[l] = 0;
+      live_try_slot[l] = -1;
+      sweeps_out[l] = 0;
+      done_count[l] = 0;
     end
   endtask
 
@@ -533,8 +558,10 @@ module tb_gw_parser;
   endtask
 
   // advances after which a released slot is swept before its next use
-  function automatic int release_at(input int s);
-    return 768 - 4 * ((s >> 2) % 64);
+  function automatic int release_at(input int l, input int s);
+    int spread;
+    spread = ((s >> 2) % 64) ^ ((s % 4) << 4) ^ ((s >> 8) << 2);
+    return 768 - 4 * spread - (2 * PAIR + l);
   endfunction
 
   // state of a slot with closing and expiry brought up to date, or -1 while
@@ -546,12 +573,12 @@ module tb_gw_parser;
     if (sl_state[l][s] == S_LIVE) begin
       a = alive(l, f);
       if (a == -1) result = -1;
-      else if (a == 0) result = sl_adv[l][s] >= release_at(s) ? S_SWEEP : S_FREE;
+      else if (a == 0) result = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
     end else if (sl_state[l][s] == S_CLOSING) begin
       if (cycle < sl_since[l][s] + GRACE - 100) result = S_CLOSING;
       else if (cycle < sl_since[l][s] + GRACE + 4000) result = -1;
       else if (f >= 0 && fl_blocked[l][f] && fl_closing[l][f]) result = S_LIVE;
-      else result = sl_adv[l][s] >= release_at(s) ? S_SWEEP : S_FREE;
+      else result = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
     end
     return result;
   endfunction
@@ -660,7 +687,13 @@ module tb_gw_parser;
     r = markers[l] % RING;
     seq = markers[l];
     if (in_frame[l]) fail(l, "marker inside a frame");
-    if (live_seen[l] != live_expected[l]) fail(l, "live sweep missing before the next marker");
+    // a live sweep due at the last frame's end must have come, unless another
+    // sweep was out then or one came or returned since
+    if (live_try_slot[l] >= 0) begin
+      if (!sl_live_seen[l][live_try_slot[l]] && live_try_quiet[l] && sweep_changes[l] == live_try_changes[l])
+        fail(l, "live sweep missing before the next marker");
+      live_try_slot[l] = -1;
+    end
     in_frame[l] = 1;
     data_pos[l] = 0;
     stream_marker[l] = m;
@@ -705,7 +738,8 @@ module tb_gw_parser;
           end
           want_no_slot[l][r] = 1;
           no_slot_count[l] = no_slot_count[l] + 1;
-          if (p >= 0) fail(l, $sformatf("no slot given, slot %0d was free", p));
+          if (p >= 0 && decline_ok[l] && exp_one[l][r]) declined[l] = declined[l] + 1;
+          else if (p >= 0) fail(l, $sformatf("no slot given, slot %0d was free", p));
           if (m.slot != 0 || m.stamp != 0 || m.offset != 0 || m.carry != 0 || m.serial != 0 || m.fresh)
             fail(l, "frame without a slot carries flow state");
         end else begin
@@ -770,9 +804,12 @@ module tb_gw_parser;
         if (!sl_live_sweep[l][s] && ((sl_stamp[l][s] - sl_start[l][s]) & 2047) >= 512) begin
           sl_live_sweep[l][s] = 1;
           sl_live_seen[l][s] = 0;
-          sl_sweep_stamp[l][s] = sl_stamp[l][s];
-          sl_sweep_start[l][s] = sl_start[l][s];
           live_expected[l] = live_expected[l] + 1;
+        end
+        if (sl_live_sweep[l][s] && !sl_live_seen[l][s]) begin
+          live_try_slot[l] = s;
+          live_try_quiet[l] = sweeps_out[l] == 0;
+          live_try_changes[l] = sweep_changes[l];
         end
         if (exp_one[l][r] || (exp_fin[l][r] && !fl_blocked[l][f])) begin
           end_flow(l, f, cycle);
@@ -848,24 +885,28 @@ module tb_gw_parser;
   endtask
 
   // sweeps and their return
-  int          done_due [2][16];
-  int          done_slot_q [2][16];
-  int          done_count [2];
 
   task automatic on_sweep(input int l, input sweep_marker_t w);
     int s;
     s = w.slot;
     if (in_frame[l]) fail(l, "sweep inside a frame");
+    if (sweeps_out[l] != 0) fail(l, $sformatf("sweep of slot %0d while another is out", s));
+    sweeps_out[l] = sweeps_out[l] + 1;
+    sweep_changes[l] = sweep_changes[l] + 1;
     if (w.live) begin
+      // the sweep leaves at the frame end that found the lane free, so S0 is
+      // the flow's stamp after that frame
       if (!sl_live_sweep[l][s] || sl_live_seen[l][s]) fail(l, $sformatf("unexpected live sweep of slot %0d", s));
-      if (w.stamp != sl_sweep_stamp[l][s] || w.start_stamp != sl_sweep_start[l][s])
+      if (w.stamp != 11'(sl_stamp[l][s]) || w.start_stamp != 11'(sl_start[l][s]))
         fail(l, $sformatf("live sweep stamp %0d start %0d, expected %0d %0d", w.stamp, w.start_stamp,
-                          sl_sweep_stamp[l][s], sl_sweep_start[l][s]));
+                          sl_stamp[l][s] & 2047, sl_start[l][s] & 2047));
+      sl_sweep_stamp[l][s] = w.stamp;
+      sl_sweep_start[l][s] = w.start_stamp;
       sl_live_seen[l][s] = 1;
       live_seen[l] = live_seen[l] + 1;
       live_total[l] = live_total[l] + 1;
     end else begin
-      if (!(sl_state[l][s] == S_SWEEP || (sl_state[l][s] != S_FREE && sl_adv[l][s] >= release_at(s))))
+      if (!(sl_state[l][s] == S_SWEEP || (sl_state[l][s] != S_FREE && sl_adv[l][s] >= release_at(l, s))))
         fail(l, $sformatf("release sweep of slot %0d in state %0d", s, sl_state[l][s]));
       if (sl_flow[l][s] >= 0) begin
         fl_live[l][sl_flow[l][s]] = 0;
@@ -876,7 +917,8 @@ module tb_gw_parser;
       if (w.stamp != sl_stamp[l][s]) fail(l, "release sweep stamp");
       release_seen[l] = release_seen[l] + 1;
       if (trace) $display("%0d lane %0d release sweep slot %0d stamp %0d", cycle, l, s, w.stamp);
-      if (sweep_delay > 0) begin
+      if (done_count[l] == 16) fail(l, "more release sweeps out than the testbench holds");
+      else if (sweep_delay > 0) begin
         done_due[l][done_count[l]] = cycle + sweep_delay;
         done_slot_q[l][done_count[l]] = s;
         done_count[l] = done_count[l] + 1;
@@ -897,6 +939,8 @@ module tb_gw_parser;
       end else if (done_count[g] > 0 && cycle >= done_due[g][0]) begin
         done_valid[g] = 1'b1;
         done_slot[g] = done_slot_q[g][0];
+        sweeps_out[g] = sweeps_out[g] - 1;
+        sweep_changes[g] = sweep_changes[g] + 1;
         sl_state[g][done_slot_q[g][0]] = S_FREE;
         sl_adv[g][done_slot_q[g][0]] = 0;
         for (int i = 1; i < 16; i++) begin
@@ -912,7 +956,9 @@ module tb_gw_parser;
     @(posedge clk);
     manual_slot[l] = s;
     manual_done[l] = 1;
-    sl_start[l][s] = (sl_sweep_stamp[l][s] - 3) & 2047;
+    sweeps_out[l] = sweeps_out[l] - 1;
+    sweep_changes[l] = sweep_changes[l] + 1;
+    sl_start[l][s] = (sl_sweep_start[l][s] + 509) & 2047;
     sl_adv[l][s] = (sl_stamp[l][s] - sl_start[l][s]) & 2047;
     sl_live_sweep[l][s] = 0;
     wait_cycles(3);
@@ -1451,6 +1497,7 @@ module tb_gw_parser;
   // minimum frames spaced at line rate must never wait
   task automatic run_line_rate();
     int unsigned start, stop;
+    int refused;
     for (int i = 0; i < 200; i++) begin
       eth(0, 16'h0800, 0); ipv4(5, 0, 6, 32'h0a07_2000 + i % 30, 32'h0a00_0001); tcp(7002, 80, 5, 8'h18);
       payload(6); ip_close(0); pad_fcs(1);
@@ -1463,6 +1510,21 @@ module tb_gw_parser;
     $display("line-rate minimum frames: 200 frames in %0d cycles, %0d allowed", stop - start, 200 * 54);
     if (stop - start > 200 * 54 + 100) fail(0, "minimum frames at line rate were held back");
     wait_quiet();
+
+    // one-frame flows at minimum frames and line rate take a slot each
+    refused = declined[0] + declined[1];
+    for (int i = 0; i < 200; i++) begin
+      eth(0, 16'h0806, 0); payload(46); pad_fcs(1);
+      send(0, 0, 0, 0, 22);
+      send(1, 0, 0, 0, 22);
+    end
+    start = cycle;
+    while (driven[0] < produced[0] || driven[1] < produced[1]) @(posedge clk);
+    stop = cycle;
+    $display("line-rate one-frame flows: 200 frames in %0d cycles, %0d allowed", stop - start, 200 * 54);
+    if (stop - start > 200 * 54 + 100) fail(0, "one-frame flows at line rate were held back");
+    wait_quiet();
+    if (declined[0] + declined[1] != refused) fail(0, "a one-frame lookup at line rate was refused");
   endtask
 
   // maximum frames back to back
@@ -1510,10 +1572,124 @@ module tb_gw_parser;
     if (release_seen[1] < 1) fail(1, "release sweep not seen");
   endtask
 
+  // FIN flows of one five-tuple a lane at line rate take the sixteen ways of
+  // its four sets in turn, table 0 set 63, table 1 set 0, table 2 set 32 and
+  // table 3 set 61, which start at 530 advances, past the first release
+  // points. A sweep returns 2,500 clocks after it leaves, about as long as a
+  // chaining unit takes for a release sweep.
+  task automatic run_release_churn();
+    logic [31:0] source [2];
+    int port [2], frames, earlier [2], released [2];
+    int unsigned start, stop;
+    logic [63:0] h;
+    $display("release churn");
+    wait_cycles(GRACE + 4000);
+    source = '{32'h0a0c_b536, 32'h0a0c_3881};
+    port = '{2666, 2687};
+    for (int l = 0; l < 2; l++) begin
+      h = hash_of(source[l], 32'h0a00_0001, port[l], 80, 6);
+      if (h[23:0] != 24'hf6003f) fail(l, "churn hash does not name the chosen sets");
+      for (int t = 0; t < 4; t++)
+        for (int w = 0; w < 4; w++) begin
+          logic [134:0] word;
+          int s;
+          s = t * 256 + h[6 * t +: 6] * 4 + w;
+          if (slot_status(l, s) != -1) settle(l, s);
+          if (sl_state[l][s] == S_FREE) begin
+            word = peek(l, s);
+            word[W_Y +: 11] = 11'd530;
+            poke(l, s, word);
+            sl_adv[l][s] = 530;
+          end
+        end
+      earlier[l] = no_slot_count[l];
+      released[l] = release_seen[l];
+    end
+    sweep_delay = 2500;
+    frames = 600;
+    start = cycle;
+    for (int i = 0; i < frames; i++)
+      for (int l = 0; l < 2; l++) begin
+        eth(0, 16'h0800, 0); ipv4(5, 16'h4000, 6, source[l], 32'h0a00_0001); tcp(port[l], 80, 5, 8'h11);
+        payload(6); ip_close(0); pad_fcs(1);
+        send(l, 0, 0, 0, 22);
+      end
+    while (driven[0] < produced[0] || driven[1] < produced[1]) @(posedge clk);
+    stop = cycle;
+    wait_quiet();
+    $display("release churn: %0d frames a lane in %0d cycles, %0d allowed, %0d and %0d release sweeps",
+             frames, stop - start, frames * 54, release_seen[0] - released[0], release_seen[1] - released[1]);
+    if (stop - start > frames * 54 + 100) fail(0, "frames at line rate were held back by release sweeps");
+    for (int l = 0; l < 2; l++) begin
+      if (no_slot_count[l] != earlier[l]) fail(l, "a churn frame found no slot");
+      if (release_seen[l] - released[l] < 2) fail(l, "churn reached fewer than two release sweeps");
+    end
+    wait_cycles(3 * 2500);
+    sweep_delay = 300;
+  endtask
+
+  // 18-byte runts back to back at line rate, with a 76-byte udp frame of one
+  // of two flows in every thirtieth place. The runts outrun the engine, which
+  // refuses lookups, and the lanes keep the line rate. In the second pass a
+  // flag event for a reserved slot every 48 clocks takes about a seventh of the
+  // engine, so that the closing queue alone no longer limits its work.
+  bit event_load;
+
+  for (genvar g = 0; g < 2; g++) begin : event_source
+    always @(negedge clk)
+      if (event_load && cycle % 48 == 24 * g) begin
+        flag_valid[g] = 1'b1;
+        flag_slot[g] = 10'd1023;
+        @(negedge clk);
+        flag_valid[g] = 1'b0;
+      end
+  end
+
+  task automatic run_runts();
+    int frames, nominal, earlier [2], no_slot [2];
+    int unsigned start, stop;
+    frames = 900;
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("runts%s", pass ? " with flag events" : "");
+      wait_cycles(GRACE + 4000);
+      nominal = 0;
+      for (int l = 0; l < 2; l++) begin
+        decline_ok[l] = 1;
+        earlier[l] = declined[l];
+        no_slot[l] = no_slot_count[l];
+      end
+      event_load = pass == 1;
+      start = cycle;
+      for (int i = 0; i < frames; i++) begin
+        for (int l = 0; l < 2; l++)
+          if (i % 30 == 29) begin
+            eth(0, 16'h0800, 0); ipv4(5, 0, 17, 32'h0a0d_0000 + 2 * l + (i / 30) % 2, 32'h0a00_0001); udp(5300, 53);
+            payload(30); ip_close(0); pad_fcs(1);
+            send(l, 0, 0, 0, 23);
+          end else begin
+            eth(0, 16'h88b5, 0); pad_fcs(0);
+            send(l, 4'b0100, 0, 0, 15);
+          end
+        nominal += i % 30 == 29 ? 38 + 23 : 9 + 15;
+      end
+      while (driven[0] < produced[0] || driven[1] < produced[1]) @(posedge clk);
+      stop = cycle;
+      event_load = 0;
+      wait_quiet();
+      $display("runts: %0d frames a lane in %0d cycles, %0d at line rate, %0d and %0d frames without a slot",
+               frames, stop - start, nominal, no_slot_count[0] - no_slot[0], no_slot_count[1] - no_slot[1]);
+      if (stop - start > nominal + 200) fail(0, "runts at line rate were held back");
+      for (int l = 0; l < 2; l++) begin
+        if (declined[l] == earlier[l]) fail(l, "no lookup was refused");
+        decline_ok[l] = 0;
+      end
+    end
+  endtask
+
   // one flow across several epochs, then up to its live sweep
   task automatic run_epochs();
     logic [63:0] h;
-    int s, f, n, crossings;
+    int s, f, n, crossings, first;
     longint planned, target;
     logic [134:0] word;
     $display("epochs");
@@ -1550,6 +1726,7 @@ module tb_gw_parser;
       sl_stamp[0][s] = (sl_start[0][s] + 511) & 2047;
       sl_adv[0][s] = sl_adv[0][s] + 508;
     end
+
     while (live_expected[0] == 0) begin
       tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
       while (markers[0] < produced[0]) @(posedge clk);
@@ -1565,19 +1742,91 @@ module tb_gw_parser;
     if (sl_start[0][s] != ((sl_sweep_stamp[0][s] - 3) & 2047)) fail(0, "start stamp did not advance");
     word = peek(0, s);
     if (word[W_Y +: 11] != 11'(sl_sweep_stamp[0][s] - 3)) fail(0, "start stamp after the live sweep is not S0 - 3");
+
+    // the flow is brought close to its next live sweep while a release sweep
+    // of the lane is out, so the live sweep waits until the flow has crossed
+    // one more epoch boundary, and the start stamp then moves to F + 509,
+    // older than S0 - 3
+    first = sl_start[0][s];
+    begin
+      longint offset;
+      offset = longint'((first + 511 - fl_first[0][f]) & 2047) * 262144 + 262144 - 3000;
+      word = peek(0, s);
+      word[W_OFFSET +: 32] = 32'(offset);
+      word[W_STAMP +: 11] = 11'(first + 511);
+      poke(0, s, word);
+      if (stream_dump != 0) $fwrite(stream_dump, "offset %0d %0d %0d\n", 2 * PAIR, s, offset);
+      fl_offset[0][f] = offset;
+      sl_adv[0][s] = sl_adv[0][s] + ((first + 511 - sl_stamp[0][s]) & 2047);
+      sl_stamp[0][s] = (first + 511) & 2047;
+    end
+    release_out(0, 200000);
+    n = 0;
+    while (((sl_stamp[0][s] - first) & 2047) < 513 && n < 400) begin
+      tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
+      while (markers[0] < produced[0]) @(posedge clk);
+      n++;
+    end
+    if (live_seen[0] != 1) fail(0, "live sweep left while a release sweep was out");
+    n = 0;
+    while (live_seen[0] == 1 && n < 400) begin
+      tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
+      while (markers[0] < produced[0]) @(posedge clk);
+      n++;
+    end
+    wait_quiet();
+    if (((sl_sweep_stamp[0][s] - first) & 2047) != 513) fail(0, "live sweep did not wait for the release sweep");
+    tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
+    wait_quiet();
+    live_done(0, s);
+    wait_cycles(100);
+    for (int i = 0; i < 3; i++) tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
+    wait_quiet();
+    if (sl_start[0][s] != ((first + 509) & 2047)) fail(0, "start stamp did not advance after the late sweep");
+    word = peek(0, s);
+    if (word[W_Y +: 11] != 11'(first + 509)) fail(0, "start stamp after the late live sweep is not F + 509");
+  endtask
+
+  // a one-frame frame takes a slot at 767 advances, whose release sweep then
+  // stays out for the given number of clocks
+  task automatic release_out(input int l, input int delay);
+    logic [63:0] h;
+    int s, seen;
+    wait_cycles(GRACE + 4000);
+    h = {16'hffff, 14'd0, 2'(2 * PAIR + l), 32'(produced[l])};
+    for (int t = 0; t < 4; t++)
+      for (int w = 0; w < 4; w++) begin
+        logic [134:0] word;
+        s = t * 256 + h[6 * t +: 6] * 4 + w;
+        if (slot_status(l, s) != -1) settle(l, s);
+        if (sl_state[l][s] == S_FREE) begin
+          word = peek(l, s);
+          word[W_Y +: 11] = 11'd767;
+          poke(l, s, word);
+          sl_adv[l][s] = 767;
+        end
+      end
+    seen = release_seen[l];
+    sweep_delay = delay;
+    other(l, 16'h0806, 46);
+    repeat (GRACE + 4000) if (release_seen[l] == seen) @(posedge clk);
+    if (release_seen[l] == seen) fail(l, "release sweep did not leave");
+    sweep_delay = 300;
   endtask
 
   // full flow table
   task automatic run_full_table();
+    int earlier;
     $display("full table");
     set_session(0);
     set_session(1);
+    earlier = no_slot_count[1];
     // sources that count up spread evenly over the sets, because the crc is
     // linear, so the sources are scattered to let sets fill unevenly
     for (int i = 0; i < 1100; i++) udp4(1, 32'(i * 32'd2654435761), 9000, 8);
     wait_quiet();
-    $display("full table: %0d of 1100 new flows found no slot", no_slot_count[1]);
-    if (no_slot_count[1] <= 76) fail(1, "table filled without a set running full first");
+    $display("full table: %0d of 1100 new flows found no slot", no_slot_count[1] - earlier);
+    if (no_slot_count[1] - earlier <= 76) fail(1, "table filled without a set running full first");
     for (int i = 0; i < 40; i++) udp4(1, 32'(i * 3 * 32'd2654435761), 9000, 8);
     wait_quiet();
   endtask
@@ -1625,6 +1874,8 @@ module tb_gw_parser;
     valid_pct[0] = 100;
     valid_pct[1] = 100;
     sweep_delay = 300;
+    sweep_places = 4;
+    event_load = 0;
     for (int l = 0; l < 2; l++) begin
       produced[l] = 0;
       driven[l] = 0;
@@ -1637,6 +1888,10 @@ module tb_gw_parser;
       info_stall[l] = 0;
       done_count[l] = 0;
       manual_done[l] = 0;
+      sweeps_out[l] = 0;
+      sweep_changes[l] = 0;
+      decline_ok[l] = 1;
+      declined[l] = 0;
       release_seen[l] = 0;
       no_slot_count[l] = 0;
       restored[l] = 0;
@@ -1688,6 +1943,8 @@ module tb_gw_parser;
     run_line_rate();
     run_maximum_frames();
     run_release_sweep();
+    run_release_churn();
+    run_runts();
     run_epochs();
     run_full_table();
     run_no_session();
@@ -1699,9 +1956,9 @@ module tb_gw_parser;
                2 * PAIR + l, produced[l], scanned_bytes[l], no_slot_count[l], closed[l], restored[l],
                expired[l], live_total[l], release_seen[l], reused[l]);
     for (int l = 0; l < 2; l++)
-      $display("lane %0d: %0d carried bytes, %0d carries across an epoch boundary, %0d empty frames that kept a full carry, %0d choices turned from reserved slots",
-               2 * PAIR + l, carried_bytes[l], carry_crossings[l], empty_kept[l], reserved_choices[l]);
-    if (live_total[0] != 1 || release_seen[1] == 0 || closed[0] == 0 || closed[1] == 0 ||
+      $display("lane %0d: %0d carried bytes, %0d carries across an epoch boundary, %0d empty frames that kept a full carry, %0d choices turned from reserved slots, %0d lookups refused",
+               2 * PAIR + l, carried_bytes[l], carry_crossings[l], empty_kept[l], reserved_choices[l], declined[l]);
+    if (live_total[0] != 2 || release_seen[1] == 0 || closed[0] == 0 || closed[1] == 0 ||
         restored[1] != 1 || expired[0] < 2 || reused[0] == 0 || carry_crossings[0] != 2 || empty_kept[0] == 0 ||
         reserved_choices[1] == 0)
       fail(0, "a scenario did not reach the case it was written for");
