@@ -826,7 +826,8 @@ Bit Cause                Raised when
 1   STASH_FULL           a state needs a stash entry and the stash is full
 2   LATE                 a late frame was dropped under FLAG_POLICY, or its
                          result holds a MATCH
-3   FLOW_TABLE_FULL      the frame starts a flow and no slot is free
+3   FLOW_TABLE_FULL      the frame gets no slot: none is free, or its
+                         lookup is refused (`Flow table`_)
 4   FRAME_BUFFER_FULL    the frame does not fit in the lane's frame buffer
 5   EVENT_LOST           the flow's event finds the event queue full
 6   STATE_DISCARD        the frame was in the scan or chain pipeline at a
@@ -953,7 +954,7 @@ follow.
    belong to it. The flow ends only when none of its frames awaits a DONE and
    it is not blocked. A blocked flow ignores the FIN.
 5. Each chaining unit returns exactly one SWEEP_DONE for every SWEEP, even
-   when it holds no entry of the slot. At most one sweep of a slot is
+   when it holds no entry of the slot. At most one sweep of a lane is
    outstanding. A return with no sweep outstanding, a second one from the
    same unit, or one of the wrong mode is a protocol error.
 6. When a flow ends while its live sweep is outstanding, the slot becomes
