@@ -571,10 +571,13 @@ def check(args):
             if words[6] != "-":
                 flagged[(lane, flow)] |= set(words[6].split(","))
                 flag_times[(lane, flow)].append(time)
-                slots[(lane, int(words[5]))].add(time)
+                if "FLOW_TABLE_FULL" not in words[6].split(","):
+                    slots[(lane, int(words[5]))].add(time)
         else:
             flag_times[(lane, flow)].append(time)
-            slots[(lane, int(words[4]))].add(time)
+            # a frame without a slot sets no sticky bit (host port, Flag bits)
+            if "FLOW_TABLE_FULL" not in words[3].split(","):
+                slots[(lane, int(words[4]))].add(time)
     drained = Counter()
     observed_events = [[] for _ in range(PORTS)]
     for words in read_lines(os.path.join(observed, "events.txt"), ("E",)):
