@@ -609,13 +609,16 @@ order is free. Each row names the document that settles it.
        dropped or flagged whatever the gap to the frame before it.
      - header parser and flow tracker (Frame marker and end), verdict unit
        (Frames in flight)
-   * - A verdict for a flow that ended with its frame (FIN, RST or a
-       one-frame flow)
-     - The slot is held for 512 scan clocks before it is released, so a block
-       or flag in that time lands on the flow that ended. A FIN or RST flow
-       blocked in the hold stays live and keeps its slot. A frame of the same
-       five-tuple that arrives in the hold starts a new flow in another slot.
-     - header parser and flow tracker (Flow end and release)
+   * - A verdict or a later frame for a flow held after its frame (FIN, RST
+       or a one-frame flow)
+     - The slot is held for 512 scan clocks after the end of the flow's last
+       frame, so a block or flag in that time lands on that flow. A frame of
+       the same five-tuple that arrives in the hold belongs to the flow and
+       starts the hold again. A FIN or RST flow blocked in the hold becomes
+       live and keeps its slot, so its later frames are dropped. The
+       specification (Flow life) gives the bound at the pins.
+     - specification (Flow life), header parser and flow tracker (Flow end
+       and release)
    * - Two matches of one flow in one frame, one from each chaining unit
      - The verdict unit takes the match with the lowest hit index among the
        MATCH beats of both units, which is the first in hit order, and writes

@@ -116,7 +116,9 @@ sweep       64:63   none, live sweep out, release sweep out
 offset      96:65   flow offset of the next scanned byte
 stamp       107:97  slot stamp S
 y           118:108 see below
-tick        134:119 tick of the flow's last frame end
+tick        134:119 tick of the flow's last frame end, or while the slot is
+                    held the clock count of its newest closing entry in bits
+                    10:0
 =========== ======= ========================================================
 
 The start stamp F, the slot stamp S and the advances A since the slot's last
@@ -137,10 +139,11 @@ Lookup
 ------
 
 A lookup reads the sixteen candidate ways, one per clock on its lane's port,
-and compares each with the expected tag for its table. A live way with an
-equal tag is the flow's slot. Otherwise the new flow takes the first free way
-of the table whose set has the most free ways, the lowest table on a tie,
-which is d-left placement with four choices. A way of a reserved set never
+and compares each with the expected tag for its table. A live or held way
+with an equal tag is the flow's slot, unless a release sweep is out for it.
+Otherwise the new flow takes the first free way of the table whose set has the
+most free ways, the lowest table on a tie, which is d-left placement with four
+choices. A way of a reserved set never
 counts as free, so a hash whose table 3 set is reserved has three choices. A
 one-frame flow never matches and takes a slot the same way. A lookup takes 21 clocks from its request to
 the frame marker, and the frame end takes 6 more, which leaves 5 clocks of a
@@ -247,19 +250,53 @@ takes the high byte of one word and the low byte of the next.
 Flow end and release
 --------------------
 
-A flow ends after a frame with FIN or RST unless it is blocked, after the only
-frame of a one-frame flow, after its idle timeout or blocked hold, and at the
-end of the session.
+A flow ends when its hold runs out after a FIN or RST frame has made it
+closing, after the only frame of a one-frame flow, after its idle timeout or
+blocked hold, and at the end of the session.
 
-A flow that ends with its frame is held for 512 clocks in a closing queue of
-16 entries before its slot is released. A verdict that arrives meanwhile still
-finds the slot, so a block for a one-frame flow or a late block for the FIN
-frame itself cannot land on a new flow. When the hold runs out a FIN or RST
-flow that was blocked in the meantime becomes live again and keeps its slot.
-The whole forwarding budget of 2 µs is 160 clocks, under a third of the hold.
-A frame of the same flow that arrives during the hold starts a new flow in
-another slot. Should the held flow then be restored by a block, two live slots
-carry the same hash and lookups take the one in the lower table.
+A frame end that leaves a flow closing (specification, Flow life) or ends a
+one-frame flow puts the slot in the held state and pushes an entry with the
+slot and the clock count into a closing queue of 16 entries. The entry is
+taken 512 clocks later, in a clock in which the engine has no event, frame end
+or lookup to serve, and releases the slot. A verdict that arrives meanwhile
+still finds the slot, so a block for a one-frame flow or a late block for the
+FIN frame itself cannot land on a new flow. The whole forwarding budget of
+2 µs is 160 clocks, under a third of the hold.
+
+The lookup matches held slots as well as live ones, so a frame of a closing
+flow that arrives during the hold continues the flow in its slot. Its end
+keeps the slot held and pushes a new entry, and the hold therefore counts
+from the flow's last frame. While a slot is held, bits 10:0 of its tick field
+hold the clock count of its newest entry, and an older entry of the slot
+finds another count and is dropped. An entry is also dropped while a frame of
+its slot is between its lookup and its end, because that frame's end pushes
+the slot again if it stays held. An entry whose slot has a live sweep out is
+pushed again with a new count until the sweep returns. A one-frame flow never
+matches, so its slot is always released.
+
+A block that reaches a held FIN or RST flow makes it live and keeps its slot.
+The end of the flow's next frame does this, or else the entry when it is
+taken. The entry then writes the tick of that clock, so the blocked hold of
+such a flow counts from up to about 7 µs after its last frame.
+
+The bound at the pins in the specification (Flow life) follows from these
+figures. A frame continues the flow when its lookup comes before the entry of
+the flow's last frame is taken. That entry is taken no earlier than 511 clocks
+(6.39 µs) after the frame's end in the engine, which comes after the receive
+path (0.09 µs, MAC document). A lookup comes at most 2.0 µs after the first
+preamble byte of its frame, after up to 98 bytes of preamble and headers
+before the ports are confirmed (0.78 µs, with two tags and 40 bytes of IPv4
+options), the receive path (0.10 µs) and up to 16 queued events and one
+operation in progress (86 clocks, 1.08 µs). A gap below 4.5 µs therefore
+always continues the flow. The end of a frame reaches the engine within about
+0.25 µs of its last byte. At line rate the engine has at least 16 clocks of
+every frame time left after lookups, frame ends and events, which is room for
+three entries against at most one pushed, so an entry waits at most about one
+time of a 64-byte frame (0.7 µs) beyond its 512 clocks. No lookup comes
+earlier than 0.49 µs after its first preamble byte (50 bytes up to the TCP
+ports, and the receive path), so a gap above 6.9 µs always starts a new flow.
+These waits are worked out from the engine's priorities and were not
+measured.
 
 Only frame ends add entries to the closing queue, one each, and the place is
 made sure of at the lookup, before a FIN is known. A five-tuple frame is
@@ -516,13 +553,19 @@ scanned-bytes table, VLAN and Q-in-Q tags, IPv4 options and fragments, IPv6,
 headers cut at every third byte, Ethernet padding, IP lengths shorter and
 longer than the frame, stalls on every stream, FIN and RST, a blocked flow
 that keeps its slot through FIN and RST, a block that arrives while a FIN flow
-is held, block and flag pulses at every cycle from before a frame end to
-after its info is taken (with the info taken at once or held back), slot
-reuse, a release sweep, three epochs and a live sweep that waits for a release
-sweep of its lane across one more epoch boundary, a full table, frames outside
-a session, idle expiry and the blocked hold. The info of a frame must carry a
-pulse exactly when the pulse came before the info's handshake, and a frame end
-must never start while an event waits in the engine's queue.
+is held, frames in the hold of a FIN or RST flow (a retransmitted FIN with a
+block after it, a hold renewed by each frame, and a hold that runs out while a
+long frame of the flow is in flight), a FIN and a block while a live sweep is
+out, block and flag pulses at every cycle from before a frame end to after its
+info is taken (with the info taken at once or held back), the same pulses on a
+frame that joins a held FIN flow, slot reuse, a release sweep, three epochs
+and a live sweep that waits for a release sweep of its lane across one more
+epoch boundary, a full table, frames outside a session, idle expiry and the
+blocked hold. The info of a frame must carry a pulse exactly when the pulse
+came before the info's handshake, and a frame end must never start while an
+event waits in the engine's queue. A block on a frame that joined a held flow
+must leave the flow live in its slot after the hold, also when it came after
+the frame's end had kept the slot held.
 
 The testbench allows each lane one sweep out, and its scan sink takes a SWEEP
 beat only while fewer than four sweeps of the pair are out, which is the two
@@ -559,10 +602,10 @@ rule, following each slot's flow from its ``fresh`` marker.
 ========================= =========================================================
 Make target               Result
 ========================= =========================================================
-``sim``                   lint clean, 11,234 frames pass in Verilator and Icarus, and
+``sim``                   lint clean, FRAMES frames pass in Verilator and Icarus, and
                           in Verilator with the DP16KD cells and their model
-``crosscheck``            11,234 frames and scan streams agree with the reference model
-``faults``                all 19 planted faults fail the testbench
+``crosscheck``            FRAMES frames and scan streams agree with the reference model
+``faults``                all FAULTS planted faults fail the testbench
 ``ooc``                   109.9 MHz at seed 1 against 107 MHz, 45 DP16KD
 ========================= =========================================================
 

@@ -165,12 +165,23 @@ Flow life
 A flow starts with the first frame of its lane and hash in a scan session (see
 `Sessions and resets`_). It ends:
 
-* after a frame with TCP FIN or RST, unless the flow is blocked;
+* 512 scan clocks (6.4 µs) after its last frame has ended in the flow
+  tracker, once it is closing;
 * when no frame of it has arrived for the idle timeout (register
   ``IDLE_TIMEOUT``), or for the blocked hold (register ``BLOCK_HOLD``) if it
   is blocked;
 * after its only frame, for a one-frame flow;
 * at the end of the scan session.
+
+A frame with TCP FIN or RST makes a flow closing unless the flow is blocked.
+Every frame of the lane and hash that arrives before a closing flow ends
+belongs to it and continues its offset, so a retransmitted segment is scanned
+and judged with its flow. A block that reaches a closing flow makes it live
+again. Seen at the receive pins, from the last byte of the flow's last frame to
+the first preamble byte of the next frame of its lane and hash, a gap below
+4 µs keeps the frame in the flow and a gap above 8 µs starts a new flow. The
+header parser and flow tracker document derives both figures (Flow end and
+release). Test traffic keeps such gaps out of the range from 4 to 8 µs.
 
 A blocked flow is never ended by FIN or RST, because the sender retransmits
 the unacknowledged segments after them. The blocked hold therefore defaults
@@ -951,8 +962,9 @@ follow.
    at the deadline flags the flow with LATE, blocks it at once and writes
    the event.
 4. A FIN or RST marks the flow as closing, and later frames with its hash
-   belong to it. The flow ends only when none of its frames awaits a DONE and
-   it is not blocked. A blocked flow ignores the FIN.
+   belong to it until it ends. The flow ends only when none of its frames
+   awaits a DONE and it is not blocked, and `Flow life`_ gives the bound at
+   which the flow tracker ends it. A blocked flow ignores the FIN.
 5. Each chaining unit returns exactly one SWEEP_DONE for every SWEEP, even
    when it holds no entry of the slot. At most one sweep of a lane is
    outstanding. A return with no sweep outstanding, a second one from the

@@ -404,8 +404,9 @@ link_drop          CI      link drops inside frames on ports 1 and 3 while the
                            other ports carry traffic, LINK_LOSS flags
 interleave         CI      two flows interleaved on one lane with bounded and
                            minimum gaps across frames (review finding 1)
-slot_reuse         CI      a five-tuple ended by FIN and RST and reused, 1,100
-                           short flows on one lane, so slots are taken again
+slot_reuse         CI      a five-tuple ended by FIN and RST and reused 10 µs
+                           after each, 1,100 short flows on one lane, so slots
+                           are taken again
 hot_burst          CI      one signature renewed about 100 times in each of 72
                            flows on all four ports
 back_pressure      CI      one hit per 9 line bytes, half of them on one

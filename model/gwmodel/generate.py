@@ -12,6 +12,8 @@ START_NS = 13_000_000
 PORTS = 4
 EPOCH = 1 << 18
 TICK_NS = 13_107_200
+# a gap after a FIN or RST frame after which the five-tuple starts a new flow
+CLOSED_NS = 10_000
 
 
 class Case:
@@ -717,7 +719,9 @@ def slot_reuse(case, rng, frames):
     reused = Flow(rng, 4, TCP)
     case.frame(0, reused.frame(rng.randbytes(300)))
     case.frame(0, reused.frame(ending(200), ACK | FIN))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(opening(300), ACK | RST))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(rng.randbytes(100) + first.data + rng.randbytes(3) + second.data + rng.randbytes(50)))
     case.frame(0, reused.frame(rng.randbytes(80), ACK | FIN))
     retransmit = reused.sequence
@@ -727,6 +731,7 @@ def slot_reuse(case, rng, frames):
     case.idle(0, hold + 3 * TICK_NS)
     case.frame(0, reused.frame(opening(200)))
     case.frame(0, reused.frame(rng.randbytes(200) + first.data, ACK | FIN))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(opening(100)))
 
     # idle timeout on a UDP five-tuple, and a gap just inside it
@@ -1039,6 +1044,7 @@ def split_fragments(case, rng, frames):
     case.frame(0, owner.frame(split[point:] + rng.randbytes(100)))
     case.frame(2, owner.frame(split[point:] + rng.randbytes(100)), at=case.free[0])
     case.frame(0, reused.frame(rng.randbytes(80) + split[:point], ACK | FIN))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(split[point:] + rng.randbytes(80)))
     case.frame(1, reused.reverse().frame(rng.randbytes(40), ACK))
 

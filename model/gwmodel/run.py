@@ -13,6 +13,11 @@ SESSION_LATE_NS = 1_000_000
 IDLE_MARGIN_NS = 50_000
 CARRY = 31
 
+# a frame of a closing flow that starts within the first bound after the end
+# of the flow's last frame continues it, and after the second starts a new flow
+HOLD_JOIN_NS = 4_000
+HOLD_NEW_NS = 8_000
+
 
 @dataclass
 class Options:
@@ -35,6 +40,7 @@ class Flow:
     result: str = "clean"
     state: FlowState = None
     carry: bytes = b""
+    closing_end: int = None
 
 
 @dataclass
@@ -100,7 +106,15 @@ class Model:
     def lookup(self, record, lane, cls, sequence):
         flows = self.live[lane]
         flow = flows.get(cls.flow_hash)
-        if flow is not None:
+        if flow is not None and flow.closing_end is not None:
+            gap = record.time - flow.closing_end
+            if gap > HOLD_NEW_NS:
+                del flows[cls.flow_hash]
+                flow = None
+            elif gap >= HOLD_JOIN_NS:
+                raise TrafficError(record.line, f"gap of {gap} ns on lane {lane} after a closing flow's last frame "
+                                                f"is between {HOLD_JOIN_NS} and {HOLD_NEW_NS} ns")
+        elif flow is not None:
             idle = record.time - flow.last_time
             limit = self.hold_ns if flow.blocked else self.idle_ns
             if idle >= limit + TICK_NS + IDLE_MARGIN_NS:
@@ -164,8 +178,12 @@ class Model:
         else:
             results.forwarded[lane].append((sequence, record.frame))
 
-        if flow.one_frame or (cls.fin_or_rst and not flow.blocked):
+        if flow.one_frame:
             del self.live[lane][cls.flow_hash]
+        elif not flow.blocked and (cls.fin_or_rst or flow.closing_end is not None):
+            flow.closing_end = record.wire_end
+        else:
+            flow.closing_end = None
 
     def run(self, records):
         for record in records:

@@ -214,6 +214,7 @@ module gw_flow_engine #(
   op_e         op;
   logic [9:0]  op_slot;
   logic        op_restore;
+  logic [10:0] op_hold;
   logic [2:0]  event_mask;
   logic [9:0]  event_slot [3];
   logic [9:0]  clear_index;
@@ -250,7 +251,10 @@ module gw_flow_engine #(
   // slots 1,016 to 1,023, sets 62 and 63 of table 3, hold the overflow table
   // of the chaining units
   assign reserved = eval_table == 2'd3 && ctx_hash[23:19] == 5'b11111;
-  assign eval_match = !ctx_one_frame && word.state == SLOT_LIVE && word.tag == tag_of(ctx_hash, eval_table);
+
+  // a held slot still belongs to its flow until its release
+  assign eval_match = !ctx_one_frame && word.state != SLOT_FREE && word.sweep != SWEEP_RELEASE
+    && word.tag == tag_of(ctx_hash, eval_table);
   assign eval_free = word.state == SLOT_FREE && !reserved;
 
   logic [2:0] best_count;
@@ -341,7 +345,7 @@ module gw_flow_engine #(
   logic [10:0] word_start, word_advances, release_at;
   logic [5:0]  release_spread;
   logic [15:0] idle_limit;
-  logic        idle_expired;
+  logic        idle_expired, close_due;
 
   assign word_start = start_stamp_of(word.swept, word.y, word.stamp, word.offset[28:18]);
   assign word_advances = advances_of(word.swept, word.y, word.stamp, word.offset[28:18]);
@@ -353,6 +357,13 @@ module gw_flow_engine #(
   assign release_at = RELEASE_SWEEP_AT - {3'd0, release_spread, 2'(LANE)};
   assign idle_limit = word.blocked ? block_hold : idle_timeout;
   assign idle_expired = tick_now - word.tick > idle_limit;
+
+  // While a slot is held, tick bits 10:0 hold the clock count at which its
+  // newest closing entry was pushed, so an older entry of the slot is dropped.
+  // An entry is dropped as well while a frame of the slot is between its
+  // lookup and its end, because that frame's end pushes the slot again if it
+  // stays held.
+  assign close_due = word.state == SLOT_HELD && word.tick[10:0] == op_hold && !(ctx_valid && ctx_slot == op_slot);
 
   always_comb begin
     slot_word_t released;
@@ -399,11 +410,17 @@ module gw_flow_engine #(
         end
       end
       OP_CLOSE: begin
-        if (word.state == SLOT_HELD && word.sweep == SWEEP_NONE) begin
-          if (op_restore && word.blocked) update.state = SLOT_LIVE;
-          else update = released;
+        if (close_due && word.sweep == SWEEP_NONE) begin
+          if (op_restore && word.blocked) begin
+            update.state = SLOT_LIVE;
+            update.tick = tick_now;
+          end else begin
+            update = released;
+          end
           update_write = 1'b1;
-        end else if (word.state == SLOT_HELD && word.sweep == SWEEP_LIVE) begin
+        end else if (close_due && word.sweep == SWEEP_LIVE) begin
+          update.tick[10:0] = now_count;
+          update_write = 1'b1;
           update_repush = 1'b1;
         end
       end
@@ -440,7 +457,12 @@ module gw_flow_engine #(
           update.sweep = SWEEP_LIVE;
           update_live_sweep = 1'b1;
         end
-        if (ctx_one_frame || (end_fin && !word.blocked)) update.state = SLOT_HELD;
+        if (ctx_one_frame || (!word.blocked && (end_fin || word.state == SLOT_HELD))) begin
+          update.state = SLOT_HELD;
+          update.tick[10:0] = now_count;
+        end else begin
+          update.state = SLOT_LIVE;
+        end
         update_write = 1'b1;
       end
       default: ;
@@ -480,6 +502,7 @@ module gw_flow_engine #(
       op <= OP_LOOKUP;
       op_slot <= '0;
       op_restore <= 1'b0;
+      op_hold <= '0;
       event_mask <= '0;
       for (int i = 0; i < 3; i++) event_slot[i] <= '0;
       scan_pending <= 1'b0;
@@ -635,6 +658,7 @@ module gw_flow_engine #(
             op <= OP_CLOSE;
             op_slot <= closing_head[20:11];
             op_restore <= closing_head[21];
+            op_hold <= closing_head[10:0];
             ram_addr <= closing_head[20:11];
             read_request <= 1'b1;
             state <= ST_WAIT;
@@ -719,7 +743,7 @@ module gw_flow_engine #(
           end
           if (apply_repush) begin
             closing_push <= 1'b1;
-            closing_in <= {op == OP_END && !ctx_one_frame, op_slot, now_count};
+            closing_in <= {op == OP_END ? !ctx_one_frame : op_restore, op_slot, now_count};
           end
           if (op == OP_END) begin
             info_valid <= 1'b1;

@@ -10,8 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from gwmodel.frames import ACK, FIN, PSH, RST, TCP, UDP, Flow  # noqa: E402
-from gwmodel.generate import (PORTS, START_NS, Case, Stream, background, concrete, emit_flow_frames,  # noqa: E402
-                              fragment, interleave, literal, random_flow)
+from gwmodel.generate import (CLOSED_NS, PORTS, START_NS, Case, Stream, background, concrete,  # noqa: E402
+                              emit_flow_frames, fragment, interleave, literal, random_flow)
 from gwmodel.sigparse import Gap, parse  # noqa: E402
 
 GENERATOR = "tb/top/cases.py"
@@ -138,8 +138,10 @@ def blocked_fin(case, rng, frames):
             case.frame(port, blocked.frame(rng.randbytes(300), ACK | RST))
             case.frame(port, blocked.frame(rng.randbytes(300)))
 
-            # a clean flow ended by FIN starts a new flow with its next frame
+            # a clean flow ended by FIN, whose next frame comes after the hold
+            # and starts a new flow
             case.frame(port, clean.frame(rng.randbytes(100) + first.data, ACK | FIN))
+            case.idle(port, CLOSED_NS)
             case.frame(port, clean.frame(second.data + rng.randbytes(100)))
         for port in (1, 3):
             for frame in background(rng, 6, noise, ((128, 2), (594, 1))):
@@ -156,11 +158,16 @@ def slot_reuse_short(case, rng, frames):
     case.add("rs.star", [first, second], [Gap(0, None)])
     noise = noise_signatures(case, rng, "rs", 3)
 
+    # each FIN or RST ends the flow, and the next frame comes after the hold
+    # and starts a new flow in the slot
     reused = Flow(rng, 4, TCP)
     case.frame(0, reused.frame(rng.randbytes(300)))
     case.frame(0, reused.frame(rng.randbytes(192) + first.data, ACK | FIN))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(second.data + rng.randbytes(292), ACK | RST))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(rng.randbytes(200) + first.data, ACK | RST))
+    case.idle(0, CLOSED_NS)
     case.frame(0, reused.frame(second.data + rng.randbytes(100)))
     case.frame(0, reused.frame(rng.randbytes(30) + first.data + rng.randbytes(4) + second.data))
     case.frame(2, reused.frame(second.data + rng.randbytes(120)), at=START_NS + 20 * MICROSECOND)

@@ -25,6 +25,10 @@ QINQ = 0x88A8
 EPOCH = 1 << 18
 SESSION_NS = 13_000_000
 
+# from the end of a closing flow's last frame to the start of its next frame
+HOLD_JOIN_NS = 4_000
+HOLD_NEW_NS = 8_000
+
 
 # frames
 
@@ -148,6 +152,10 @@ class Traffic:
 
     def wait(self, ns):
         self.now += ns
+
+    def after(self, port, ns):
+        # the next frame of the port starts ns after the end of its last one
+        self.now = self.free[port] - 12 * 8 + ns
 
     def enable(self, value):
         self.now = max([self.now] + self.free)

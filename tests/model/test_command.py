@@ -4,8 +4,8 @@ import sys
 
 import pytest
 
-from builders import (MODEL_PATH, TCP, UDP, Traffic, error_line, ethernet, hash4, hash6, one_frame_hash, place, tcp4,
-                      udp4, udp6)
+from builders import (ACK, FIN, HOLD_JOIN_NS, HOLD_NEW_NS, MODEL_PATH, TCP, UDP, Traffic, error_line, ethernet, hash4,
+                      hash6, one_frame_hash, place, tcp4, udp4, udp6)
 
 A = bytes.fromhex("a1a2a3a4")
 B = bytes.fromhex("b1b2b3b4")
@@ -96,6 +96,17 @@ def test_bad_traffic_rejected(tmp_path, table, name):
     assert done.returncode != 0
     assert error_line(done.stderr) == line, done.stderr
     assert not (tmp_path / "results").exists() or not any((tmp_path / "results").iterdir())
+
+
+@pytest.mark.parametrize("gap", [HOLD_JOIN_NS, 6_000, HOLD_NEW_NS])
+def test_gap_in_the_hold_rejected(tmp_path, table, gap):
+    closing = tcp4(b"bye", sport=1000, flags=FIN | ACK)
+    start = 13_000_000 + (8 + len(closing)) * 8 + gap
+    lines = ["S 0 1", f"F 13000000 0 - {closing.hex()}", f"F {start} 0 - {tcp4(b'next', sport=1000).hex()}"]
+    (tmp_path / "traffic.txt").write_text("".join(text + "\n" for text in lines))
+    done = gwmodel("run", "--table", table, "--traffic", "traffic.txt", "-o", "results", cwd=tmp_path)
+    assert done.returncode != 0
+    assert error_line(done.stderr) == 3, done.stderr
 
 
 def test_idle_time_at_timeout_rejected(tmp_path, table):

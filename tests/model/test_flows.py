@@ -1,7 +1,7 @@
 import pytest
 
-from builders import (ACK, FIN, IPV4, PSH, RST, SESSION_NS, UDP, Traffic, ethernet, hash4, hash6, ipv4, one_frame_hash,
-                      place, tcp4, tcp6, udp, udp4)
+from builders import (ACK, FIN, HOLD_JOIN_NS, HOLD_NEW_NS, IPV4, PSH, RST, SESSION_NS, UDP, Traffic, ethernet, hash4,
+                      hash6, ipv4, one_frame_hash, place, tcp4, tcp6, udp, udp4)
 
 A = bytes.fromhex("a1a2a3a4")
 B = bytes.fromhex("b1b2b3b4")
@@ -28,6 +28,7 @@ def test_fin_or_rst_ends_flow(gateway, flags, version):
     traffic = Traffic()
     traffic.frame(0, frame(with_a()))
     traffic.frame(0, frame(b"bye", flags=flags))
+    traffic.after(0, HOLD_NEW_NS + 1)
     traffic.frame(0, frame(with_b()))
     outcome = gateway.run(PAIR, traffic)
     assert outcome.events == []
@@ -40,9 +41,80 @@ def test_fin_in_dropped_frame_ends_flow(gateway):
     traffic.frame(0, tcp4(with_a()))
     bad = tcp4(b"bye", flags=FIN | ACK)
     traffic.frame(0, bad[:-1] + bytes([bad[-1] ^ 1]))
+    traffic.after(0, HOLD_NEW_NS + 1)
     traffic.frame(0, tcp4(with_b()))
     outcome = gateway.run(PAIR, traffic)
     assert [row[3:] for row in outcome.flows] == [(2, 23, "clean"), (1, 20, "clean")]
+
+
+# frames that follow a FIN or RST of their flow
+
+@pytest.mark.parametrize("flags", [FIN | ACK, RST, RST | ACK])
+@pytest.mark.parametrize("gap", [0, HOLD_JOIN_NS - 1])
+def test_frame_in_the_hold_continues_the_flow(gateway, flags, gap):
+    traffic = Traffic()
+    traffic.frame(0, tcp4(with_a()))
+    traffic.frame(0, tcp4(b"bye", flags=flags))
+    traffic.after(0, gap)
+    traffic.frame(0, tcp4(with_b()))
+    outcome = gateway.run(PAIR, traffic)
+    assert outcome.named_events() == [(0, hash4(), "pair", 35)]
+    assert outcome.flows == [(0, hash4(), 0, 3, 43, "match:0@35")]
+    assert [row[1] for row in outcome.forwarded] == [0, 1]
+
+
+def test_hold_counts_from_the_last_frame(gateway):
+    traffic = Traffic()
+    traffic.frame(0, tcp4(with_a(), flags=FIN | ACK))
+    for _ in range(5):
+        traffic.after(0, HOLD_JOIN_NS - 500)
+        traffic.frame(0, tcp4(b"....."))
+    traffic.after(0, HOLD_NEW_NS + 500)
+    traffic.frame(0, tcp4(with_b()))
+    outcome = gateway.run(PAIR, traffic)
+    assert outcome.events == []
+    assert outcome.flows == [(0, hash4(), 0, 6, 45, "clean"), (0, hash4(), 6, 1, 20, "clean")]
+
+
+# the match completes in the FIN frame, and the retransmission and the next
+# segment come at once
+@pytest.mark.parametrize("flags", [FIN | ACK, RST | ACK])
+def test_match_in_fin_frame_drops_the_frames_in_its_hold(gateway, flags):
+    signature = bytes.fromhex("5a5b5c5d5e5f6061")
+    completing = tcp4(place(80, {30: signature}), flags=flags)
+    traffic = Traffic()
+    traffic.frame(0, tcp4(place(100, {})))
+    traffic.frame(0, completing)
+    traffic.frame(0, completing)
+    traffic.frame(0, tcp4(place(60, {}), flags=ACK))
+    traffic.after(0, HOLD_NEW_NS + 1)
+    traffic.frame(0, tcp4(place(60, {}), flags=ACK))
+    outcome = gateway.run(["fin: 5a5b5c5d5e5f6061"], traffic)
+    assert outcome.named_events() == [(0, hash4(), "fin", 138)]
+    assert outcome.flows == [(0, hash4(), 0, 5, 380, "match:0@138")]
+    assert [row[1] for row in outcome.forwarded] == [0]
+
+
+def test_match_in_the_hold_keeps_the_flow(gateway):
+    traffic = Traffic()
+    traffic.frame(0, tcp4(with_a(), flags=FIN | ACK))
+    traffic.frame(0, tcp4(with_b()))
+    traffic.after(0, HOLD_NEW_NS + 1)
+    traffic.frame(0, tcp4(b"blocked", flags=FIN | ACK))
+    traffic.after(0, HOLD_NEW_NS + 1)
+    traffic.frame(0, tcp4(b"still"))
+    outcome = gateway.run(PAIR, traffic)
+    assert outcome.flows == [(0, hash4(), 0, 4, 52, "match:0@32")]
+    assert [row[1] for row in outcome.forwarded] == [0]
+
+
+def test_one_frame_flow_ends_with_its_frame(gateway):
+    traffic = Traffic()
+    traffic.frame(1, ethernet(IPV4, ipv4(UDP, udp(with_a()), fragment=0x2000)))
+    traffic.frame(1, ethernet(IPV4, ipv4(UDP, udp(with_b()), fragment=0x2000)))
+    outcome = gateway.run(PAIR, traffic)
+    assert outcome.events == []
+    assert [row[:4] for row in outcome.flows] == [(1, one_frame_hash(1, 0), 0, 1), (1, one_frame_hash(1, 1), 1, 1)]
 
 
 def test_fin_frame_is_scanned(gateway):

@@ -1,6 +1,6 @@
 import pytest
 
-from builders import ACK, EPOCH, FIN, RST, SESSION_NS, Traffic, hash4, place, tcp4
+from builders import ACK, EPOCH, FIN, HOLD_NEW_NS, RST, SESSION_NS, Traffic, hash4, place, tcp4
 
 SEGMENT = 1460
 SECOND = 1_000_000_000
@@ -76,7 +76,9 @@ def test_slot_reuse_equal_position(gateway, end):
     options = ()
     traffic = Traffic()
     traffic.frame(0, tcp4(place(100, {92: first}), flags={"fin": FIN | ACK, "rst": RST}.get(end, ACK)))
-    if end == "idle":
+    if end in ("fin", "rst"):
+        traffic.after(0, HOLD_NEW_NS + 1)
+    elif end == "idle":
         options = ("--idle-timeout-s", "1")
         traffic.wait(SECOND * 12 // 10)
     elif end == "session":

@@ -2,8 +2,8 @@ from pathlib import Path
 
 import pytest
 
-from builders import (ACK, FIN, RST, SESSION_NS, Traffic, ethernet, hash4, hash6, one_frame_hash, place, tcp4,
-                      tcp6, udp4)
+from builders import (ACK, FIN, HOLD_NEW_NS, RST, SESSION_NS, Traffic, ethernet, hash4, hash6, one_frame_hash, place,
+                      tcp4, tcp6, udp4)
 
 WHOLE = bytes(range(0xC0, 0xE0))
 LATE_TAIL = bytes.fromhex("f0f1f2f3")
@@ -157,7 +157,9 @@ def split_with_event(gateway, event, happens):
     lane = 0 if happens else 1
     flags = {"fin": FIN | ACK, "rst": RST | ACK}.get(event, ACK) if happens else ACK
     traffic.frame(0, tcp4(place(60, {40: WHOLE[:20]}), flags=flags))
-    if event == "idle":
+    if event in ("fin", "rst"):
+        traffic.after(0, HOLD_NEW_NS + 1)
+    elif event == "idle":
         traffic.wait(SECOND * (12 if happens else 7) // 10)
     elif event == "receive clock loss":
         traffic.wait(SECOND // 10000)
