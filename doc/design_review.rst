@@ -132,7 +132,7 @@ Second review of the plan
        receive FIFOs, the bucket words, the frame buffers and the host's
        sticky bits and counters (specification, Resources).
      - Model tests ``test_fragment_across_frames`` and ``test_split.py``
-       (pass). Scenario ``split_fragments`` (planned in CI).
+       (pass). Scenario ``split_fragments`` in CI (passes).
    * - R3
      - A{0-10}B with A at 0, A at 8 and B at 20 is missed, because the second
        A cannot renew the state. A*C{0-3}D is missed in A, C, filler, C, D.
@@ -297,9 +297,9 @@ cases below, and the specification was changed as the fix column says.
      - Far is ``S0 - E >= 3`` and far entries are rewritten to S0 - 3, which
        the live sweep's return also gives F. Stored stamps stay within 772 of
        the slot's stamp.
-     - ``make stamp-check`` with hits that start in the carried bytes and
-       the fault ``rewrite-s0-2`` (planned). Chaining unit case
-       ``carry_after_sweep`` (planned).
+     - ``make stamp-check`` with hits that start in the carried bytes, which
+       catches the fault ``rewrite-s0-2`` (CI). Chaining unit case
+       ``sweep_far_carry`` (passes).
    * - C2
      - Seven short flows in slots whose keys share stash set 13 each spill
        one state and end. Ways and overflow entries of other slots were free
@@ -320,8 +320,9 @@ cases below, and the specification was changed as the fix column says.
      - high
      - A key found in the table is moved into its stash set, by a swap with
        the way that the set's replacement bit names when no way is free.
-     - Chaining unit case ``hot_overflow_key`` (planned). Full-length run
-       ``hot`` with all hot flows on one unit (planned).
+     - Chaining unit cases ``overflow_key_stays`` and ``overflow_same_key``
+       (pass). Full-length run ``hot`` with all hot flows on one unit
+       (planned).
    * - C4
      - With FLAG_POLICY set to block, a late one-frame flow whose frame
        completes a match is forwarded at its deadline before its MATCH
@@ -331,7 +332,7 @@ cases below, and the specification was changed as the fix column says.
        dropped and its flow flagged with LATE; with it clear it is forwarded
        unflagged and a late MATCH flags the flow with LATE.
      - Verdict unit cases ``late_pass``, ``late_block`` and ``late_match``
-       (planned).
+       (pass).
    * - C5
      - A UDP flow of 64-byte frames sends 25 DATA beats a frame instead of 9
        from its second frame on. The 16 carried beats add 0.20 µs to a stage
@@ -357,3 +358,87 @@ which shortens its carry once per wrap; the read skip tests the marker's
 ``fresh`` bit and not the offset, so it is unaffected. When the 32 records of
 a lane are held by late frames, a new frame is flagged with
 FRAME_BUFFER_FULL.
+
+Defects found in the built design
+---------------------------------
+
+The regression cases and runs of the built design found the faults below.
+Each case was added to the testbench named in the last column and seen to
+fail on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A hit that leaves its state alone hands the hit of the same key behind
+       it its own g_j as the next gap. ``a * b {10-} c * d {41} e`` with c at
+       120 - k ahead of a renewing d misses the match, ``F0 {6-25} F1 {0-}
+       F2`` with F2 in the carried bytes gives a false match, and a B ahead
+       of an A in ``A {0-5} B * C {0-60} D`` restarts the state wrongly.
+     - high
+     - Port A of the gap table reads g_p of the predicted state for every
+       hit that does not take a forwarded one, and the overflow engine reads
+       the same entry, so a state always carries its own next gap.
+     - Scenarios ``chain_renew``, ``chain_false_match`` and
+       ``chain_restart`` in CI, chaining unit cases ``next_gap_*`` and the
+       unit testbench's check of the gap handed on from C2 (pass).
+   * - E2
+     - A frame of a five-tuple that arrives in the 512-clock hold after its
+       FIN or RST frame misses the held slot and starts a new flow, so the
+       retransmission of a matching FIN segment matches again and the ACK
+       after it passes.
+     - high
+     - The lookup finds held ways, a frame in the hold joins the flow and
+       renews the hold, and a block makes the flow live again. The
+       specification (Flow life) states the bound at the pins.
+     - Scenarios ``fin_match`` and ``fin_follow`` in CI, parser unit case
+       ``run_fin_hold`` and model tests (pass).
+   * - E3
+     - A frame end that read its slot word before a block or flag was
+       applied sends its info unmarked after the verdict lane's pulse, so the
+       next frame of a matching flow passes for gaps of 15 to 42 bytes.
+     - high
+     - The flow tracker sets pulses of the frame's slot in the info from the
+       start of the frame end until the info is taken, and the verdict lane
+       marks an info taken in the pulse's own clock.
+     - Scenarios ``handover_block`` and ``handover_flag`` in CI, parser and
+       verdict unit handover sweeps with four planted faults (pass).
+   * - E4
+     - A transmit reset of 5.12 µs leaves the frame buffer too little room
+       for the next long frame, which is lost and flags its clean flow, and
+       a frame cut in its last byte counts as sent.
+     - high
+     - The tx reset lasts 640 ns, which the buffer derivation now includes,
+       and a frame counts as sent at the edge where the output cells take
+       its last byte.
+     - Scenarios ``reset_tx_room`` and ``reset_tx_sweep`` in CI, the MAC
+       unit testbench's 8 ns steps and the reset-unit bench ``transmit``
+       (pass).
+   * - E5
+     - The place-and-route report had no planned SCLK frequency, so no seed
+       could pass and hold was never written, and the release target could
+       not fail on the seed rule or on a failed full-length scenario.
+     - high
+     - SCLK is planned at 50 MHz, each seed leaves a verdict, the seed report
+       fails without the committed seed and one other, and the full-length
+       target fails after writing its record.
+     - ``make report-selftest`` (``runs/signoff-gates.rst``).
+   * - E6
+     - Release sweeps of one set fall due together on every lane, and a
+       lasting stall of a chaining unit or of the flow tracker reaches the
+       receive FIFOs, so frames are lost uncounted or cut as LINK_LOSS with
+       the link up.
+     - high
+     - Release points spread over lane, table and way, one sweep out per
+       lane, an eight-place sweep queue, release words every 8 clocks, a
+       closing-queue place reserved at the lookup, hits dropped before
+       control beats in the router, and frames dropped whole at their first
+       beat and counted (specification, Receive-path overload).
+     - Scenarios ``release_sweeps``, ``chain_behind`` and ``runts`` in CI
+       (pass), router, MAC and parser unit checks with planted faults.
