@@ -48,6 +48,7 @@ lint:
 
 stamp-check:
 	$(PYTHON) tools/stamp_check.py --all-faults
+	$(PYTHON) tools/queue_model.py check
 
 test-model:
 	PYTHONPATH=model $(PYTHON) -m gwmodel.selfcheck --work $(BUILD)/selfcheck

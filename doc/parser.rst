@@ -338,8 +338,11 @@ Each lane keeps at most one sweep out. A slot that reaches its release point
 while the lane's sweep is out stays held and joins a due queue of 16 slots.
 When the sweep returns, the engine reads the slot at the head of the due
 queue and sends its release sweep. A slot that finds the due queue full is
-found by the idle scan instead, at most one tick later. Either way the cost
-of a late sweep is a held slot, never a wait of the frame stream. The engine
+found by the idle scan instead, which sends one only while the lane has no
+sweep out, so after a burst that overflowed the due queue the held slots
+are freed at about one per tick (a 60 ms burst in the queueing model left 43
+to 44 slots per lane held at its end). Either way the cost of a late sweep
+is a held slot, never a wait of the frame stream. The engine
 counts a sweep as returned at its ``sweep_done_valid`` port, so an event lost
 to a full event queue holds the slot, not the lane's sweeps.
 
@@ -389,8 +392,9 @@ between frames. A live sweep is made at its frame's end, before the next
 lookup of the lane, so it always precedes the next frame of the flow.
 
 At one 256-address sweep per R reassignments of a slot, 1.488 M new flows per
-second on a lane cause about 2,320 release sweeps per second when they cycle
-through the 64 slots of one table and way (R is 640 on average), and never
+second on a lane cause about 2,355 release sweeps per second when they cycle
+through the 64 slots of one table and way (1.488 M times the mean of 1/R over
+the slots, whose R averages 640), and never
 more than 1.488 M / 513 = 2,900. A chaining unit takes 28.4 µs for a release
 sweep of a slot without overflow entries, so the one sweep out of each lane
 keeps up with both. A flow has its first live sweep after 512 epochs and one

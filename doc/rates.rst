@@ -75,42 +75,49 @@ round (t_rw + t_wr)
 
 The architecture's 80 % with batches of eight corresponds to four idle clocks
 per round. The chaining unit as built (``gw_chain_table``, batches of 8, a
-write batch due at 8 writes or after 16 clocks) turns the bus with one idle
-clock in a round, 94.1 % under load. Which turn needs the idle clock follows
-from the bus hand-over in the SRAM budget below, and it is the turn after a
-write batch, not the one before it. Below saturation the batch wait cuts batches short and the
-efficiency falls, but so does the load, and the queueing model below measures
-the bus time that results.
+write batch due at 8 writes or after 16 clocks) idles one clock at each turn,
+two per round, because the bus hand-over in the SRAM budget below allows
+neither turn in the next clock. That gives 88.9 % under load, 80.0 M
+accesses/s per SRAM at 90 MHz. A turn to writes that does not follow a read
+in the clock before issues its first write at once. Below saturation the
+batch wait cuts batches short and the efficiency falls, but so does the load,
+and the queueing model below measures the bus time that results.
 
 Sweeps and the clear
 ^^^^^^^^^^^^^^^^^^^^
 
-A slot is swept after R stamp advances, 513 to 768 by slot and lane
-(specification, Sweeps). The fastest advance is the churn of one-frame flows
-at minimum frames, one slot per frame, 1.488 M/s per lane, through the 64
-slots of one table and way, whose R is 640 on average. That gives
-1.488 M / 640 = 2,325 sweeps per second per lane, so each unit receives a
-sweep every 1 / (4 x 2,325) = 108 µs. A sweep takes the slot's 256 addresses
-in the unit's SRAM through the in-flight table, a read and a write each, and
-then the stash sets (256 as built, 512 in the revised design), so each SRAM
-sees 4 x 2,325 x 256 x 2 = 4.76 M sweep accesses per second (5.3 % of its
-clocks). A release sweep writes zero whatever it reads, so writing without
-the read halves that, to 2.38 M. Epochs add at most 4 x 123.4 MB/s / 2^18 = 1,883 advances
-per second over all lanes, which is negligible beside the churn.
+A slot is swept after R stamp advances, ``R = 768 - 4p - lane`` with
+``p = slot[7:2] ^ {slot[1:0], slot[9:8], 2'b00}``, 513 to 768 (specification,
+Sweeps). The fastest advance is the churn of one-frame flows at minimum
+frames, one slot per frame, 1.488 M/s per lane, through the 64 slots of one
+table and way, where p takes each value from 0 to 63 once. Each of these
+slots is taken once per 64 frames and swept once per 64 R frames, so a lane
+sends 1.488 M x mean(1 / R) release sweeps per second. With R = 768 - 4k -
+lane for k = 0 to 63 that is 2,349 to 2,361 by lane, 2,355 on average (R
+itself averages 640.5), and 1.488 M / 513 = 2,900 at most. Each unit receives
+a sweep every 1 / (4 x 2,355) = 106 µs. A sweep takes the slot's 256
+addresses in the unit's SRAM through the in-flight table, a read and a write
+each, and then the 512 stash sets, so each SRAM sees 4 x 2,355 x 256 x 2 =
+4.82 M sweep accesses per second (5.4 % of its clocks). A release sweep
+writes zero whatever it reads, so writing without the read halves that, to
+2.41 M. Epochs add at most 4 x 123.4 MB/s / 2^18 = 1,883 advances per second
+over all lanes, which is negligible beside the churn.
 
 With the sweeps the worst access load per SRAM at the stated rate is
-55.6 M + 4.76 M = 60.4 M accesses/s, 67.1 % of the 90 M clocks and 71.3 % of
-the 84.7 M accesses/s that 94.1 % efficiency offers. A sweep must be paced.
+55.6 M + 4.82 M = 60.4 M accesses/s, 67.1 % of the 90 M clocks and 75.5 % of
+the 80.0 M accesses/s that 88.9 % efficiency offers. A sweep must be paced.
 The front end gives the sweep engine every clock that the lanes leave free, so
 an unpaced sweep adds up to 256 reads and 256 writes within a few
 microseconds and stalls the hits behind it (see the results below). A live
 sweep issues one word per 24 chain clocks, 256 x 24 / 90 MHz = 68 µs a sweep,
 and a release sweep, which only writes, one per 8 clocks, 23 µs a sweep, a
-fifth of the 108 µs between sweeps. The stash sets, which need no SRAM
-access, follow unpaced. Each lane keeps one sweep out, so a unit's queue of
-eight sweeps never holds more than four and no lane waits behind its SWEEP
-beat. A sweep that falls due while its lane's sweep is out waits in the flow
-tracker, where it only holds its slot.
+fifth of the 106 µs between sweeps. The stash sets, which need no SRAM
+access, follow unpaced, so a release sweep alone takes 255 x 8 + 512 = 2,552
+chain clocks (28.4 µs) from its first word to its last stash set. Each lane
+keeps one sweep out, so a unit's queue of eight sweeps never holds more than
+four and no lane waits behind its SWEEP beat. A slot that falls due while its
+lane's sweep is out waits in the flow tracker's due queue of 16, or for the
+idle scan when that is full, where it only holds its slot.
 
 The clear at a session start writes all 2^20 addresses of each SRAM in 2^20
 chain clocks (11.65 ms). No hit is chained during it, so it takes no share of
@@ -296,7 +303,9 @@ Verifier lane       server alpha = 3 scan clocks per frame (MARKER, END and
                            arrived or the frame has ended, and its hit leaves
                            8 clocks later
 Candidate queue     queue  48 candidates
-Router splitter     fork   each hit to one unit, MARKER and END to both
+Flow tracker        source a slot table per lane (below), which sends a
+                           lane's SWEEP beat between frames, at most one out
+Router splitter     fork   each hit to one unit, MARKER, END and SWEEP to both
 Lane FIFO           queue  16 beats per lane and unit, 3 chain clocks to
                            cross, 3 scan clocks for the free space to return
 Front end           merge  round robin over the four lanes and the sweep
@@ -309,16 +318,20 @@ In-flight table     queue  32 addresses, 29 usable in the model. A hit on an
                            the frame
 SRAM port           server runs of reads, then a run of up to 8 writes once
                            8 wait or the oldest has waited 16 clocks, one idle
-                           clock after a write run and none before it, read
-                           data in the table 7 clocks after issue
+                           clock at each turn (none before a write run that
+                           follows no read), read data in the table 7 clocks
+                           after issue
 Chaining pipeline   server in order behind a 32-place queue (29 usable in
                            the model), 4 stages, one beat per clock once the
                            state of the beat at its head is present
-Sweep engine        source 256 slot words and 256 stash sets per sweep, a
-                           word every 24 chain clocks and the stash sets
-                           unpaced, behind a queue of 4 sweeps that holds a
-                           lane's SWEEP beat while it is full. A release sweep
-                           writes each word without reading it
+Sweep engine        source 256 slot words and 512 stash sets per sweep, a
+                           word every 8 chain clocks for a release sweep and
+                           every 24 for a live sweep, the stash sets unpaced,
+                           behind a queue of 8 sweeps that holds a lane's
+                           SWEEP beat while it is full. A release sweep writes
+                           each word without reading it. The sweep returns to
+                           its flow tracker 3 scan clocks after the last stash
+                           set of the later unit leaves the pipeline
 Verdict unit        fusion waits for the DONE beats of both units. A frame
                            whose last DONE beat comes after its deadline is
                            late
@@ -343,11 +356,67 @@ more than the budget of the parser and scanner, and that of a 1,518-byte frame
 the first scanned beat. They add 0.20 µs at 64 bytes and nothing from 594
 bytes up, where the scanned beats wait for their bytes to arrive in any case.
 
+Each lane's flow tracker keeps the 1,024 slots of its table with the advances
+A of each slot since its last sweep. A frame's lookup takes the first free way
+of the table whose set has the most free ways, the lowest table on a tie, with
+the one-frame hash ``0xFFFF000000000000 | lane << 32 | sequence`` for a
+one-frame flow and a random hash for a continuing flow, and adds one to the
+slot's A. A one-frame flow's slot is held from its frame end for 512 scan
+clocks in the closing queue and then released, unless A has reached the slot's
+release point R. Such a slot stays held and its release sweep leaves at once
+when the lane has no sweep out, and otherwise waits in the due queue of 16
+slots, which the next return serves, or for the idle scan when that queue is
+full. The idle scan visits every slot once per tick of 2^20 scan clocks,
+counted from the start of the run. A lookup that finds fewer than two free
+closing places (one for a continuing flow) is refused. A SWEEP beat enters the
+lane's beat stream ahead of the first frame whose lookup starts after the
+sweep is made, 14 scan clocks after it at the earliest. A continuing flow's A
+also counts its epochs, and its live sweep falls due when ``S - F`` reaches
+512 epochs, 134 MB of the flow. The run starts long after a session start,
+with each slot's A drawn uniformly from 0 to R - 1 from a random stream of its
+own, so the frames and hits of a profile and seed are those of earlier runs.
+
 ``--design before`` gives the settings before the revision: 16 places with
 three kept free (13 in the model), sweep words at every free grant that read
-and write each word, the idle clock before a write run and none after it, no
-carried bytes and no read skip. ``--set NAME=VALUE`` changes one setting, and
-``--set carry=0`` removes the carried bytes. The profiles are:
+and write each word, 256 stash sets per sweep, a queue of 4 sweeps, the idle
+clock before every write run and none after it, no carried bytes and no read
+skip, and release sweeps drawn at random after one frame in 768, each right
+behind its frame's END beat with no limit on a lane's sweeps out.
+``--set NAME=VALUE`` changes one setting. The settings that the runs below
+change are:
+
+=================== ======= ======= ==========================================
+Setting             Revised Before  Meaning
+=================== ======= ======= ==========================================
+``carry``           31      0       carried bytes per frame
+``turn_read_write`` 1       1       idle clocks at a turn to writes
+``turn_write_read`` 1       0       idle clocks at a turn to reads
+``turn_after_read`` 1       0       the idle clock before writes only after a
+                                    read in the clock before
+``release_pace``    8       1       chain clocks per release sweep word
+``live_pace``       24      1       chain clocks per live sweep word
+``sweep_read``      0       1       a release sweep reads its words
+``sweep_queue``     8       4       sweeps in a unit's queue
+``stash_sets``      512     256     stash sets per sweep
+``sweeps_out``      1       0       sweeps out per lane, 0 for no limit
+``release_points``  1       0       release points, or a sweep after one
+                                    frame in 768 drawn at random
+``release_spread``  1       0       R spread by slot and lane, or 768 for
+                                    every slot
+``table``,          29      13      usable places of the in-flight table and
+``queue``                           the in-order queue
+``batch``           8       8       longest run of reads or writes
+=================== ======= ======= ==========================================
+
+``tools/queue_model.py check`` runs the model's own checks of the revised
+settings: the release points and their spread, one idle clock at each turn and
+16 accesses in 18 clocks on a saturated bus, no idle clock before writes that
+follow no read, the pace and length of a release and a live sweep, and a burst
+of 64 due slots per lane with one sweep out per lane. ``--plant NAME=VALUE``
+changes a setting first, and each setting from ``turn_read_write`` to
+``release_spread`` that differs from the design as built makes a check fail.
+
+The profiles are:
 
 ============ ==================================================================
 Profile      Traffic
@@ -358,8 +427,8 @@ reference    frames of 64, 594 and 1,518 bytes at 7:4:1, each on one of 16
              scanned bytes (overlaps allowed), each hit on an address of its
              own, the SRAM chosen at random
 minimum      64-byte frames, each a new one-frame flow, 9.3 hits on average in
-             its 18 scanned bytes, and the release sweeps of the churn, a
-             SWEEP beat after one frame in 768 on each lane, drawn at random
+             its 18 scanned bytes, and the release sweeps that the churn
+             brings to the flow tracker's release points
 minimum-tcp  64-byte TCP frames on 16 continuing flows per lane, 9.3 hits on
              average in the 6 scanned bytes behind a 54-byte header, no sweeps
 maximum      1,518-byte frames on 16 continuing flows per lane
@@ -387,42 +456,42 @@ made the minimum profile the hardest case.
 
 The model leaves out the stash and the overflow engine, so it shows no
 STASH_FULL flag and none of the clocks for which the engine holds the
-pipeline. It has no live sweep, because none falls due within 10 ms, and no
-match, so no LATE_MATCH flag. The result FIFOs and their credits and the frame
-buffer are not modelled either.
+pipeline. Its continuing flows start with the run, so no live sweep falls due
+within 10 ms, and it has no match, so no LATE_MATCH flag. The result FIFOs
+and their credits, the frame buffer, block and flag events, FIN and RST, and
+the idle timeout are not modelled either.
 
 Results
 ^^^^^^^
 
 The command is ``tools/queue_model.py PROFILE --us 10000 --seed S``, with
 ``hot --hot-unit 0`` for the hot profile and ``reference --skew 0.55`` for the
-skew profile. Latencies count from the frame's last byte in the frame buffer,
-so the deadline is 1,250 ns, and a frame is late when its last DONE beat and
-the return path take longer. A flow is flagged when one of its hits is lost.
-SRAM load counts the access clocks of the busier SRAM, and bus busy adds its
-idle clocks.
+skew profile, and every run of this section models the design of commit
+9e2393e. Latencies count from the frame's last byte in the frame buffer, so
+the deadline is 1,250 ns, and a frame is late when its last DONE beat and the
+return path take longer. A flow is flagged when one of its hits is lost. SRAM
+load counts the access clocks of the busier SRAM, and bus busy adds its idle
+clocks.
 
 =========== ==== ====== ============== ====== ======= ====== ====== ======= =====
 Profile     Seed Frames Late frames    Hits   Flows   SRAM   Bus    99.99 % Worst
                                        lost   flagged load   busy   (µs)    (µs)
 =========== ==== ====== ============== ====== ======= ====== ====== ======= =====
-reference   1    13,375 70 (5.2e-3)    0      0       61.6 % 65.8 % 1.38    1.38
-minimum     1    59,524 0              0      0       32.8 % 36.0 % 0.95    1.09
-minimum     2    59,524 0              0      0       33.0 % 36.4 % 0.94    1.11
-minimum     3    59,524 0              0      0       32.9 % 36.2 % 0.97    1.06
-minimum-tcp 1    59,524 134 (2.3e-3)   0      0       61.8 % 65.4 % 1.36    1.46
-minimum-tcp 2    59,524 232 (3.9e-3)   0      0       61.8 % 65.1 % 1.33    1.44
-minimum-tcp 3    59,523 9 (1.5e-4)     0      0       61.8 % 65.3 % 1.26    1.29
-maximum     1    3,252  0              0      0       61.0 % 65.0 % 0.99    1.00
-hot         1    6,961  0              0      0       53.7 % 57.7 % 0.83    0.89
-skew        1    13,217 107 (8.1e-3)   0      0       67.8 % 72.2 % 1.42    1.56
+reference   1    13,375 118 (8.8e-3)   0      0       61.6 % 67.7 % 1.44    1.44
+minimum     1    59,524 0              0      0       33.6 % 36.9 % 1.00    1.05
+minimum     2    59,524 0              0      0       33.7 % 37.1 % 0.96    1.03
+minimum     3    59,524 0              0      0       33.5 % 36.8 % 1.01    1.12
+minimum-tcp 1    59,524 284 (4.8e-3)   0      0       61.8 % 67.1 % 1.39    1.49
+minimum-tcp 2    59,524 335 (5.6e-3)   0      0       61.8 % 66.6 % 1.38    1.47
+minimum-tcp 3    59,523 22 (3.7e-4)    0      0       61.8 % 66.2 % 1.31    1.34
+maximum     1    3,252  0              0      0       61.0 % 66.9 % 0.96    0.97
+hot         1    6,961  0              0      0       53.4 % 58.9 % 0.97    0.99
+skew        1    13,217 192 (1.5e-2)   0      0       67.8 % 74.7 % 1.59    1.67
 =========== ==== ====== ============== ====== ======= ====== ====== ======= =====
 
-Live sweep words are paced to one per 24 chain clocks and release sweep
-words, which only write, to one per 8 (``sweep_interval``, 8 by default, which
-the model applies to the release sweeps it draws). The minimum rows above come
-from that setting, and the runs below with "p24" give the figures with release
-words at one per 24.
+Release sweep words go out one per 8 chain clocks and live sweep words one per
+24. Only the minimum profile brings release sweeps, 90 to 96 in each run
+(see Release sweeps below), and no run has a live sweep.
 
 The highest levels of the queues in the same runs are below. The in-flight
 table and the in-order queue count the model's 29 usable places, and a lane
@@ -432,80 +501,143 @@ FIFO at 16 has dropped hits.
 Profile     Seed In-flight In-order Lane     Candidate Sweep
                  table     queue    FIFO     queue     queue
 =========== ==== ========= ======== ======== ========= =====
-reference   1    29        21       9        28        0
-minimum     1    12        0        10       26        3
-minimum     2    12        0        11       27        3
-minimum     3    12        0        10       27        3
-minimum-tcp 1    29        22       10       30        0
-minimum-tcp 2    26        20       10       34        0
+reference   1    29        22       9        28        0
+minimum     1    12        0        10       26        2
+minimum     2    12        0        10       27        3
+minimum     3    12        0        12       27        4
+minimum-tcp 1    29        24       10       30        0
+minimum-tcp 2    29        21       10       34        0
 minimum-tcp 3    29        22       9        29        0
-maximum     1    29        21       7        16        0
-hot         1    29        20       7        18        0
-skew        1    29        22       9        28        0
+maximum     1    29        21       8        16        0
+hot         1    29        22       7        18        0
+skew        1    29        23       9        28        0
 =========== ==== ========= ======== ======== ========= =====
 
-The runs below change settings of the revised design. "No carry" stands
-for ``--set carry=0``, "q16" and "q256" for ``--set sweep_queue=16``
-and ``256``, "p24" for ``--set sweep_interval=24``, "p8" for the default of
-one per 8, and "burst" for
-``--sweep-burst 64``, which replaces the random release sweeps of the minimum
-profile with 64 on each lane, one after each of 64 frames in a row from 1 ms
-on, on all four lanes at once. A frame with no result when the run ends
-counts as late, 36,851 of them in the burst run, and the worst latency is
-that of the frames with a result.
+The runs below change settings of the revised design, with the same command
+and commit. "1 idle" stands for ``--set turn_read_write=0``, one idle clock
+per round after each write run as in the model's earlier runs, "no carry"
+for ``--set carry=0``, "p24" for ``--set release_pace=24``, release words at
+the pace of live words as the unit had it before, "drawn" for ``--set
+release_points=0``, a release sweep after one frame in 768 drawn at random
+as in the model's earlier runs, "any out" for ``--set sweeps_out=0``, no
+limit on a lane's sweeps out, "q4" and "q256" for ``--set sweep_queue=4``
+and ``256``, and "burst" for ``--sweep-burst 64``, which makes the slots of
+64 frames in a row from 1 ms on due for their release sweeps, on all four
+lanes at once. "drawn, any out, q4, p24" is the
+sweep handling before each lane kept one sweep out. A frame with no result
+when the run ends counts as late, 2,467 of them in the "burst, any out" run,
+and the worst latency is that of the frames with a result.
 
-=========== =============== ==== =============== ======= ======= ===== =====
-Profile     Options         Seed Late frames     Hits    Flows   Worst Sweep
-                                                 lost    flagged (µs)  queue
-=========== =============== ==== =============== ======= ======= ===== =====
-reference   no carry        1    1 (7.5e-5)      0       0       1.27  0
-minimum-tcp no carry        1    0               0       0       1.22  0
-minimum-tcp no carry        3    0               0       0       1.09  0
-minimum     p24             1    0               0       0       1.22  4
-minimum     p24             2    4 (6.7e-5)      13      2       3.15  4
-minimum     p24             3    1,683 (2.8e-2)  15,596  1,670   456   4
-minimum     p24, q16        1    0               0       0       1.22  4
-minimum     p24, q16        2    0               0       0       1.06  5
-minimum     p24, q16        3    0               0       0       1.06  8
-minimum     p8              1    0               0       0       1.09  3
-minimum     p8              2    0               0       0       1.11  3
-minimum     p8              3    0               0       0       1.06  3
-minimum     burst, p24      1    47,057 (7.9e-1) 439,760 47,047  9,034 4
-minimum     burst, p8       1    25,865 (4.3e-1) 241,685 25,858  6,645 4
-minimum     burst, p24,     1    0               0       0       1.22  256
-            q256
-minimum     burst, p8, q256 1    0               0       0       1.10  255
-=========== =============== ==== =============== ======= ======= ===== =====
+=========== ==================== ==== =============== ======= ======= ===== =====
+Profile     Options              Seed Late frames     Hits    Flows   Worst Sweep
+                                                      lost    flagged (µs)  queue
+=========== ==================== ==== =============== ======= ======= ===== =====
+reference   1 idle               1    70 (5.2e-3)     0       0       1.38  0
+skew        1 idle               1    107 (8.1e-3)    0       0       1.56  0
+minimum-tcp 1 idle               1    134 (2.3e-3)    0       0       1.46  0
+minimum-tcp 1 idle               2    232 (3.9e-3)    0       0       1.44  0
+minimum-tcp 1 idle               3    9 (1.5e-4)      0       0       1.29  0
+reference   no carry             1    1 (7.5e-5)      0       0       1.32  0
+minimum-tcp no carry             1    1 (1.7e-5)      0       0       1.26  0
+minimum-tcp no carry             3    0               0       0       1.13  0
+minimum     p24                  1    0               0       0       1.09  4
+minimum     p24                  2    0               0       0       1.05  4
+minimum     p24                  3    0               0       0       1.11  4
+minimum     drawn                1    0               0       0       1.10  2
+minimum     drawn                2    0               0       0       1.06  3
+minimum     drawn                3    0               0       0       1.03  3
+minimum     drawn, p24           1    0               0       0       1.09  3
+minimum     drawn, p24           2    0               0       0       1.01  4
+minimum     drawn, p24           3    0               0       0       1.05  4
+minimum     drawn, any out, q4,  1    0               0       0       1.22  4
+            p24
+minimum     drawn, any out, q4,  2    34 (5.7e-4)     305     32      22.1  4
+            p24
+minimum     drawn, any out, q4,  3    1,968 (3.3e-2)  18,401  1,961   497   4
+            p24
+minimum     burst                1    0               0       0       1.08  4
+minimum     burst, p24           1    0               0       0       1.14  4
+minimum     burst, any out       1    32,122 (5.4e-1) 300,042 32,117  8,373 8
+minimum     burst, any out, q256 1    0               0       0       1.22  255
+minimum     burst, any out,      1    559 (9.4e-3)    5,067   551     100   256
+            q256, p24
+=========== ==================== ==== =============== ======= ======= ===== =====
+
+Release sweeps
+^^^^^^^^^^^^^^
+
+The flow trackers' side of the minimum runs is below, from the same runs. A
+sweep is out from the clock in which its flow tracker makes it to its return,
+and the due queue holds the slots that fell due while their lane's sweep was
+out. No lookup was refused, and the closing queue of a lane held at most 10
+slots.
+
+=========== ========== ==== ======= ========== ========== ===== ==========
+Profile     Options    Seed Release Per lane   Time out,  Due   Longest
+                            sweeps  and second mean and   queue wait in
+                                               longest    peak  it (µs)
+                                               (µs)
+=========== ========== ==== ======= ========== ========== ===== ==========
+minimum                1    95      2,375      38, 67     1     27
+minimum                2    96      2,400      40, 87     1     31
+minimum                3    90      2,250      40, 111    1     52
+minimum     p24        1    96      2,400      136, 249   2     371
+minimum     p24        2    96      2,400      146, 316   2     287
+minimum     p24        3    90      2,250      123, 315   2     220
+minimum     drawn      1    67      1,675      38, 66     1     31
+minimum     drawn      2    72      1,800      38, 88     1     63
+minimum     drawn      3    71      1,775      44, 91     1     47
+minimum     drawn, p24 1    67      1,675      109, 237   2     229
+minimum     drawn, p24 2    72      1,800      116, 261   3     216
+minimum     drawn, p24 3    71      1,775      146, 316   3     447
+minimum     burst      1    140                97, 136    16    2,136
+minimum     burst, p24 1    128                294, 317   16    5,028
+=========== ========== ==== ======= ========== ========== ===== ==========
+
+The release points give 2,250 to 2,400 sweeps per second per lane in 10 ms,
+averaged over the four lanes, against the 2,355 derived above, and the random
+draws of one frame in 768 give 1,675 to 1,800, against 1.488 M / 768 = 1,938.
+A release sweep is out for at least 28.4 µs and for up to 111 µs when the
+sweeps of other lanes are ahead of it in a unit's queue, so a slot that falls
+due meanwhile waits in the due queue for at most 52 µs. Release words at one
+per 24 clocks keep a sweep out for up to 316 µs and up to three slots in the
+due queue.
 
 Latency tail
 ^^^^^^^^^^^^
 
 The revised design builds what the runs before it asked for: 32 places in the
-in-flight table and the in-order queue, paced sweep words, release sweeps that
-write without reading, and the idle clock of each round after a write run. It
-adds the read skip and the carried bytes, and a late frame is decided at its
-deadline and counted rather than flagged, so it still leaves within the 2 µs
-bound. The runs above give these figures:
+in-flight table and the in-order queue, paced sweep words, release sweeps
+that write without reading, and one sweep out per lane. It adds the read skip
+and the carried bytes, and an idle clock at each turn of the bus, which the
+SRAM hand-over needs. A late frame is decided at its deadline and counted
+rather than flagged, so it still leaves within the 2 µs bound. The runs above
+give these figures:
 
 * No hit was dropped and no flow flagged in any profile and seed of the main
   table.
 * The read skip takes every hit read off the minimum profile. Its busier SRAM
-  is busy for 36 % of clocks against 70 % before the revision, the in-flight
-  table holds at most 12 entries and no hit waits in the in-order queue.
-* The carried bytes make frames late. Their 16 beats delay the last scanned
-  byte of a 64-byte frame by 0.20 µs, and 5.2 in 10^3 frames of the reference
-  profile, 8.1 in 10^3 of the skew profile and 1.5 in 10^4 to 3.9 in 10^3 of
-  the minimum-tcp profile are late. Without the carry the reference run has
-  one late frame and the minimum-tcp runs none. The maximum and hot profiles,
-  whose frames are 400 bytes or longer, have no late frame.
-* With release sweep words at one per 24 clocks, the four-place sweep queue
-  does not hold release sweeps drawn at random. With seed 3 of the minimum
-  profile 14 sweeps arrive within 0.5 ms, against 3.6 on average, and the
-  engine takes 71 µs for each. The queue fills, a lane waits behind its SWEEP
-  beat, and its hits overflow the lane FIFO, so 15,596 hits are dropped in
-  1,670 flows. Release words at one per 8 clocks, which cost only writes,
-  take 23 µs a sweep and remove the drops with all three seeds, and so does
-  a queue of 16 sweeps. The design paces release words at 8 clocks.
+  is busy for 37 % of clocks against 69 % before the revision, the in-flight
+  table holds at most 12 entries and no hit waits in the in-order queue. With
+  no reads the bus never turns after a read, so the second idle clock costs
+  this profile nothing, and "1 idle" gives the same figures.
+* The carried bytes and the second idle clock make frames late. The 16
+  carried beats delay the last scanned byte of a 64-byte frame by 0.20 µs.
+  With both, 8.8 in 10^3 frames of the reference profile, 1.5 in 10^2 of the
+  skew profile and 3.7 in 10^4 to 5.6 in 10^3 of the minimum-tcp profile are
+  late. With one idle clock per round ("1 idle") these are 5.2 in 10^3, 8.1
+  in 10^3 and 1.5 in 10^4 to 3.9 in 10^3, and without the carry one frame is
+  late in the reference run and in the first minimum-tcp run and none in the
+  third. The maximum and hot profiles, whose frames are 400 bytes or longer,
+  have no late frame.
+* One sweep out per lane keeps every SWEEP beat out of a full sweep queue.
+  With the sweep handling before it ("drawn, any out, q4, p24") seed 3 of the
+  minimum profile brings 14 sweeps within 0.5 ms, against 3.6 on average, the
+  engine takes 74 µs or more for each, the queue fills, a lane waits behind
+  its SWEEP beat, and its hits overflow the lane FIFO, so 18,401 hits are
+  dropped in 1,961 flows. With one sweep out per lane and the queue of eight
+  the same draws drop nothing at either pace ("drawn" and "drawn, p24"), and
+  the sweep queue holds at most four sweeps.
 
 Release sweeps also came in bursts that random draws do not show. When every
 candidate set has the same number of free ways the flow tracker places a new
@@ -513,16 +645,28 @@ flow in the first free way of table 0, and the set of a one-frame flow in
 table 0 is the low six bits of the lane's frame counter. At minimum frames
 the one-frame flows of a lane therefore take the same 64 slots in turn, and
 with one threshold of 768 advances they would fall due within 64 frames of
-each other, 33 ms after a session starts. In the burst runs such a burst holds
-the lanes for as long as the 256 sweeps take, and even at one word per 8
-clocks 241,685 hits are dropped. The threshold therefore depends on the slot,
-which spreads the 64 slots of one table and way over 252 advances, 16,128
-frames or 10.8 ms of a lane, about one release sweep per 170 µs per lane. A
-threshold that depends on the set alone brings the four ways of one set, and
-the same set on every lane, due together when the flows of all four lanes
-hash to one set quadruple, which sends 16 release sweeps to each unit within
-a few frames. The way and the lane are therefore part of the threshold as
-well (specification, Sweeps).
+each other, 33 ms after a session starts. The release points spread the 64
+slots of one table and way over 252 advances, 16,128 frames or 10.8 ms of a
+lane, about one release sweep per 170 µs per lane. A point that depends on the
+set alone brings the four ways of one set, and the same set on every lane,
+due together when the flows of all four lanes hash to one set quadruple, which
+sends 16 release sweeps to each unit within a few frames. The way and the lane
+are therefore part of the point as well (specification, Sweeps).
+
+The burst runs make 64 slots per lane due within 64 frames all the same.
+Without a limit on the sweeps out ("burst, any out") the lanes' SWEEP beats
+fill both sweep queues, frames wait behind them for up to 8.4 ms and
+300,042 hits are dropped. With one sweep out per lane nothing is dropped and
+the worst latency is 1.08 µs. The flow tracker holds the 64 slots instead.
+One has its sweep out, 16 wait in the due queue, the last of them for
+2.1 ms, and 47 per lane find the due queue full and stay held for the idle
+scan, whose first tick falls after the end of the run. The idle scan sends a
+held slot's sweep only while the lane has no sweep out. In the same run over
+60 ms (``--us 60000``, four ticks) it frees three or four slots per lane,
+about one a tick, so 43 or 44 are still held at the end, and the last one
+sent had been held for 51 ms. Such a burst therefore costs a lane up to 64
+of its 1,016 slots for about 47 ticks (47 x 13.1 ms = 0.6 s), and no
+latency.
 
 A flag at the stated rate now comes only from a dropped hit, a stash or
 overflow shortage, which the model leaves out, or a match in a late frame. The
@@ -532,9 +676,10 @@ below 10^-5 per frame to pass nine times in ten, and an hour of minimum frames
 on four lanes is 2.1 x 10^10 frames.
 
 An imbalance between the SRAMs costs more than any hit pattern. With 55 % of
-the hits on one unit the busier SRAM runs at 72 %. The parity select balances
-the units only over many flows and groups, so a traffic mix whose hits
-concentrate on a few flows of one parity is the remaining risk.
+the hits on one unit the busier SRAM is busy for 75 % of its clocks. The
+parity select balances the units only over many flows and groups, so a
+traffic mix whose hits concentrate on a few flows of one parity is the
+remaining risk.
 
 Hot signatures bunch hits on the same entries closer together than the SRAM
 round trip. The in-flight table turns such a run into one read and one write,
@@ -546,15 +691,17 @@ Before the revision
 ^^^^^^^^^^^^^^^^^^^
 
 The figures before the revision come from ``tools/queue_model.py PROFILE --us
-10000 --design before`` with the options named in the second column, which
-reproduce them exactly (checked for the "reference, before" and "minimum, 32,
-p24" rows). "32" stands for ``--set table=29 --set queue=29`` (32 places with
-three kept free), "p24" for ``--set sweep_interval=24``,
-"p32" for ``--set sweep_interval=32``, "q16" for ``--set sweep_queue=16``,
-"write-only" for ``--set sweep_read=0``, "b16" for ``--set batch=16``, and
-"2 idle", "4 idle" and "7 idle" for ``--set turn_read_write=T --set
-turn_write_read=T`` with T = 1, 2 and 3 (4 for the last). A frame that passed
-its deadline then flagged its flow.
+10000 --design before`` with the options named in the second column, with
+``--hot-unit 0`` for the hot profile and ``--skew 0.55`` on the reference
+profile for the skew profile. Every row was run again on commit 9e2393e with
+the model of the Results and gave the same figures. "32" stands for ``--set
+table=29 --set queue=29`` (32 places with three kept free), "p24" for ``--set
+release_pace=24``, "p32" for ``--set release_pace=32``, "q16" for ``--set
+sweep_queue=16``, "write-only" for ``--set sweep_read=0``, "b16" for ``--set
+batch=16``, "2 idle" and "4 idle" for ``--set turn_read_write=T --set
+turn_write_read=T`` with T = 1 and 2, and "7 idle" for ``--set
+turn_read_write=3 --set turn_write_read=4``. A frame that passed its deadline
+then flagged its flow.
 
 ========= ================ ====== ===== ====== ======= ======= ================
 Profile   Chaining unit    Bus    Table Front  Chain   Frames  Frames past
@@ -565,7 +712,7 @@ reference before           65.8 % 13    11.7 % 1.0e-2  13,375  179 (1.3e-2)
 minimum   before           69.1 % 13    20.0 % 1.7e-1  59,524  20 %, and 4,770
                                                                hits dropped
 maximum   before           65.6 % 13    12.1 % 3.8e-3  3,252   0
-hot       before           57.7 % 13    5.1 %  2.2e-3  6,961   4 (5.8e-4)
+hot       before           57.7 % 13    5.1 %  2.2e-3  6,961   4 (5.7e-4)
 reference 32, p24          65.8 % 29    0      0       13,375  1 (7.5e-5)
 minimum   32, p24          69.5 % 29    0      7.6e-5  59,524  16 (2.7e-4)
 maximum   32, p24          65.6 % 29    0      0       3,252   0
@@ -626,7 +773,8 @@ its frames are held for up to 126 µs, and its hits overflow the router FIFO.
 
 With seeds 2 and 3 the "minimum, 32, p24" row drops 13 and 15,596 hits and
 passes the deadline for 8 and 1,685 frames, because random sweeps fill the
-four-place sweep queue (see Latency tail).
+four-place sweep queue, as in the "drawn, any out, q4, p24" rows of the
+Results.
 
 Queue depths
 ^^^^^^^^^^^^
@@ -637,16 +785,17 @@ Queue              Unit depth Peak in the      Finding
 ================== ========== ================ ================================
 Candidate queue    48         16 to 34         agrees, the depth is set by
                                                dense anchor runs (below)
-Router lane FIFO   16         7 to 11          agrees on the depth, not on the
+Router lane FIFO   16         7 to 12          agrees on the depth, not on the
                                                reason (below)
 In-flight table    32         29 of 29 usable, agrees, 64 places gained nothing
                               12 at minimum    before the revision
                               frames
-In-order queue     32         22 of 29 usable  agrees
-Sweep queue        8          3 of 4           never full, since each lane
-                                               keeps one sweep out; the model
-                                               holds four and lets a lane
-                                               wait when they are taken
+In-order queue     32         24 of 29 usable  agrees
+Sweep queue        8          4 of 8           agrees, never full while each
+                                               lane keeps one sweep out
+Due queue          16 per     16 of 16 in the  a burst fills it, and the idle
+                   lane       burst runs, 3    scan takes the rest, about one
+                              otherwise        a tick
 Result FIFO        16         not modelled     agrees, one DONE per frame
 ================== ========== ================ ================================
 
@@ -685,12 +834,15 @@ case is limited by the flow count, not by the tables. Eight of the 1,024 slots
 of each lane hold the overflow region, so 4,064 flows can be live, not 4,096.
 
 Hits on overflow states go through the engine, which holds the pipeline for
-about 25 chain clocks each (eight reads behind any write run, seven clocks of
-read latency, and the rule) and moves the key into its stash set, so a key
-costs the engine once and later hits run at the pipeline's rate. In the
-second case 167 of about 49,000 live states per unit are in the table, 0.3 %
-of the hits if hits fall evenly on live states, which costs at most 2.3 % of
-the unit's clocks and 0.8 M accesses/s.
+29 chain clocks each on an idle bus (eight reads, six clocks of read latency,
+the serial, pick, gap and rule steps, up to three writes and the return, as
+the chaining unit document gives them) and moves the key into its stash set,
+so a key costs the engine once and later hits run at the pipeline's rate. In
+the second case 167 of about 49,000 live states per unit are in the table,
+0.3 % of the hits if hits fall evenly on live states. At 27.8 M hits/s per
+unit that is 83,000 engine operations a second, which hold the pipeline for
+83,000 x 29 = 2.4 M of the unit's 90 M clocks (2.7 %) and take about eight
+reads and one or two writes each, 0.8 M accesses/s.
 
 Verifier candidates
 ~~~~~~~~~~~~~~~~~~~
@@ -714,9 +866,11 @@ the END beat of a frame that ends with such a run leaves D + 8 = 56 clocks
 (0.70 µs) after it enters. That is 0.45 µs above the verifier's share of the
 budget. The deadline does not contain the reserve, so such a frame keeps its
 deadline only when the router and chaining stages together take at most
-0.25 µs, which the queueing model gives for 84 to 87 % of frames at the
-stated rate with 32 places in the chaining unit. The rest are flagged with
-DEADLINE rather than QUEUE_OVERFLOW. The depth of 48 is right for the drop
+0.25 µs. In the runs of the Results that holds for 79 to 85 % of the DONE
+beats of the reference, maximum and skew profiles, 71 to 94 % of those of the
+minimum-tcp profile and nearly all at minimum frames. The rest are late
+frames, counted and decided at their deadline by ``FLAG_POLICY``, rather than
+flagged with QUEUE_OVERFLOW. The depth of 48 is right for the drop
 limit, and the scanner and verifier document's allowance of 60 clocks, which
 counts the reserve as the verifier's, holds only while the reserve is not
 needed for the transmit lag.
@@ -757,8 +911,9 @@ Only a flow's first match writes an event, so the event rate is the rate at
 which matching flows start, which no hit rate bounds. To keep up the host must
 read events at least as fast as they arrive on average, with a poll interval
 short enough that the events arriving between polls fit in 512 (10 ms at
-50 k/s). A host that also scans the 128 flag words (82.6 µs) and the 95
-counters (61.5 µs) spends that SPI time outside the event drain. Counters wrap
+50 k/s). A host that also scans the 128 flag words (82.6 µs) and the 103
+counters ((32 + 32 x 103) x 20 ns + 40 ns = 66.6 µs) spends that SPI time
+outside the event drain. Counters wrap
 at 2^32, after 48 minutes for the frame counter of a lane at minimum frames,
 which bounds how long the host may leave them unread.
 
@@ -907,8 +1062,8 @@ a read and a write in either order, whichever of the scheduler and the
 overflow engine issues them, and the unit testbench's SRAM model flags both
 cases. A round of eight reads and eight writes takes 18 clocks, so the bus
 runs at 16 / 18 = 88.9 % under load and offers 80.0 M accesses/s per SRAM at
-90 MHz. The worst load at the stated rate with the sweeps, 59.5 M
-accesses/s, is 74.4 % of that.
+90 MHz. The worst load at the stated rate with the sweeps, 60.4 M
+accesses/s, is 75.5 % of that.
 
 SPI
 ^^^
@@ -1022,27 +1177,30 @@ customer's figure is kept and the arithmetic is recorded here.
      - Derived here
    * - Sweep accesses per SRAM
      - under 1.6 M/s (architecture, a sweep per 1,000 reassignments)
-     - 1.98 M writes/s with the specification's sweep after 768 advances:
-       4 x 1.488 M / 768 x 256. The specification's rule stands.
+     - 2.41 M writes/s with the specification's release points of 513 to
+       768 advances: 4 x 1.488 M x mean(1 / R) x 256. The specification's
+       rule stands.
    * - Scheduler efficiency needed at the stated rate
      - 80 % with batches of eight (architecture)
      - at 80 % the deadline is passed by 1 in 10^3 frames of the reference
-       profile and 9 in 10^3 at minimum frames. The unit as built reaches
-       94 %, and 89 % with an idle clock at each turn.
+       profile and 9 in 10^3 at minimum frames. The unit as built idles one
+       clock at each turn and reaches 88.9 %.
    * - Tail at 70 % efficiency
      - budget passed for one hit in 10^4 (architecture)
      - chaining budget passed for 5.3 % of frames, deadline for 5.2 %
    * - In-flight table and in-order queue
-     - 16 places each, 3 kept free (chaining unit as built)
+     - 16 places each, 3 kept free (chaining unit before the revision)
      - 11 to 12 entries in use on average at the stated rate and up to 29 in
        bursts, so 32 places each
    * - Sweep words
-     - at every free grant (chaining unit as built)
-     - one per 24 chain clocks, or one per 32 with a sweep queue of 16
+     - at every free grant (chaining unit before the revision)
+     - one per 24 chain clocks for a live sweep and one per 8 for a release
+       sweep, which only writes, with one sweep out per lane
    * - Idle clock of the SRAM bus
-     - before a write batch (chaining unit as built)
-     - after a write batch, where a read in the next clock would meet the
-       write data on the bus for 5.3 ns
+     - before a write batch only (chaining unit before the revision)
+     - at each turn, because a turn in the next clock drives the bus from
+       both sides for up to 0.94 ns from reads to writes and 5.56 ns from
+       writes to reads
    * - Parser and scanner latency
      - 0.20 µs (latency budget)
      - 0.25 µs at 64-byte frames, because the flow lookup takes 21 clocks

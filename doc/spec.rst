@@ -571,8 +571,10 @@ are fixed here.
   stops while fewer than five table places or four queue places are free.
 * Reads and writes go in runs. A write run starts when eight writes wait or
   the oldest has waited 16 clocks, and takes up to eight. The bus idles for
-  one clock when it turns from writes to reads and turns from reads to writes
-  without a gap.
+  one clock at each turn, from writes to reads and from reads to writes, so a
+  round of eight reads and eight writes takes 18 clocks (88.9 %, 80.0 M
+  accesses/s). A turn to writes that does not follow a read in the clock
+  before issues its first write at once.
 * A hit of a frame whose marker has ``fresh`` set (the frame started its
   flow) issues no read when its address is not in the in-flight table and no
   earlier hit of the frame has used the address.
@@ -585,8 +587,9 @@ are fixed here.
   a word that has left the table is read from the SRAM as usual. The unit keeps a bit per lane and group pair (256 per
   lane), cleared at such a marker and set by each hit of the frame.
 * A live sweep issues a word access at most once per 24 chain clocks and a
-  release sweep at most once per 8, behind a queue of eight sweeps, which the
-  one sweep out of each lane never fills. A release
+  release sweep at most once per 8, behind a queue of eight sweeps. Each lane
+  has at most one sweep out, so the queue holds four sweeps at most and a
+  SWEEP beat never waits for room. A release
   sweep writes zero to each word of the slot without reading it. An address
   in flight takes the zero word as a change, and any other address takes a
   table entry that starts ready with the zero word and dirty, so that it is
@@ -994,7 +997,9 @@ in-order queue     chaining unit            16           32
 sweep queue        chaining unit            4, unpaced   8, one word
                                                          per 24 clocks
                                                          (live) or 8
-                                                         (release)
+                                                         (release), at
+                                                         most one sweep
+                                                         out per lane
 result FIFO        chaining unit, per lane  16 beats     16 beats
 frame records      verdict, per lane        32           32
 frame buffer       verdict, per lane        4,096 bytes  2,048 bytes
@@ -1087,9 +1092,11 @@ SRAM accesses
 ~~~~~~~~~~~~~
 
 Per SRAM at the stated rate (27.8 M hits/s), counting every hit as if it
-missed the in-flight table, which only the bypass improves on. The bus turns
-once per round of eight reads and eight writes with one idle clock, so it
-offers 16 / 17 x 90 M = 84.7 M accesses/s.
+missed the in-flight table, which only the bypass improves on. The bus idles
+one clock at each turn, so a round of eight reads and eight writes takes 18
+clocks and the bus offers 16 / 18 x 90 M = 80.0 M accesses/s. Before the
+revision it idled once a round, 16 / 17 x 90 M = 84.7 M accesses/s. Each
+column's shares are of its own figure.
 
 ================================= ================ ================
 Access                            Before, M/s      After, M/s
@@ -1097,21 +1104,28 @@ Access                            Before, M/s      After, M/s
 hit reads, one-frame flows        27.8             0 (read skip)
 hit reads, continuing flows       27.8             27.8
 hit writes                        27.8             27.8
-sweeps, minimum-frame churn       3.97             1.98 (release
+sweeps, minimum-frame churn       3.97             2.41 (release
                                                    sweeps write only)
 overflow engine, 0.3 % of hits    not built        0.8
-Sum, one-frame flows              59.6 (70 %)      30.6 (36 %)
-Sum, continuing flows             55.6 (66 %)      56.4 (67 %)
+Sum, one-frame flows              59.6 (70 %)      31.0 (39 %)
+Sum, continuing flows             55.6 (66 %)      56.4 (70 %)
 ================================= ================ ================
 
-Sweeps at minimum-frame churn are 4 x 1.488 M / 768 = 7,752 a second in each
-unit, of 256 words each. The 0.3 % of hits for the overflow engine is the
-share of a table of 4,096 flows with 24 live signatures each (see the
-Overflow table estimate in doc/rates.rst), each engine operation reading
-eight words and writing one or two. While the engine works the pipeline holds
-for about 25 clocks, 2.3 % of the unit's clocks at that share. At
-minimum-frame churn the engine also frees the ways of ended flows by their
-serials, which costs it no SRAM access, and a slot's overflow region pass at
-its sweep happens only when the slot's overflow bit is set.
+Before the revision a slot was swept after 768 advances, 4 x 1.488 M / 768 =
+7,752 sweeps a second in each unit at minimum-frame churn, of 256 words each,
+read and written. The release points R = 768 - 4p - lane (513 to 768, see
+`Sweeps`_) sweep each of the 64 slots that the churn of a lane cycles through
+once per 64 R of its frames, 1.488 M x mean(1 / R) = 2,355 sweeps a second per
+lane on average (2,349 to 2,361 by lane), 4 x 2,355 = 9,420 a second in each
+unit. A release sweep writes its 256 words without reading them, 9,420 x 256 =
+2.41 M writes/s, and 4.82 M accesses/s if it read them too. The 0.3 % of hits
+for the overflow engine is the share of a table of 4,096 flows with 24 live
+signatures each (see the Overflow table estimate in doc/rates.rst), each
+engine operation reading eight words and writing one or two. While the engine
+works the pipeline holds for 29 clocks on an idle bus, 2.7 % of the unit's
+clocks at that share. At minimum-frame churn the engine also frees the ways of
+ended flows by their serials, which costs it no SRAM access, and a slot's
+overflow region pass at its sweep happens only when the slot's overflow bit is
+set.
 
 .. include:: rates.rst

@@ -342,8 +342,8 @@ router_hits      ``router.g_lane[l].g_unit[u].hit_level``                     sc
 router_results   ``router.g_lane[l].g_unit[u].results.wr_used``               chain_clk 16
 in_flight        entries less ``chain_a.free_count`` (``chain_b`` for unit 1) chain_clk 32
 chain_queue      ``chain_a.queue_level``                                      chain_clk 32
-sweep_queued     ``chain_a.sweep_queued``                                     chain_clk 4
-sweep_pending    ``chain_a.sweep_pending``                                    chain_clk 4
+sweep_queued     ``chain_a.sweep_queued``                                     chain_clk 8
+sweep_pending    ``chain_a.sweep_pending``                                    chain_clk 8
 events           ``host.events.count``                                        host_clk  512
 ================ ============================================================ ========= ========
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Queueing model of the hit path, from the verifier lanes to the verdict units."""
+"""Queueing model of the hit path, from the verifier lanes and flow trackers to the verdict units."""
 import argparse
+import bisect
 import collections
+import heapq
 import json
 import math
 import sys
@@ -41,24 +43,34 @@ DESIGNS = {
     "revised": {
         "batch": 8,
         "batch_wait": 16,
-        "turn_read_write": 0,
+        "turn_read_write": 1,
         "turn_write_read": 1,
+        "turn_after_read": 1,
         "read_latency": 7,
         "write_latency": 3,
         "table": 29,
         "queue": 29,
         "stages": 4,
-        "sweep_interval": 8,
+        "release_pace": 8,
+        "live_pace": 24,
         "sweep_read": 0,
-        "sweep_queue": 4,
+        "sweep_queue": 8,
+        "stash_sets": 512,
+        "sweeps_out": 1,
+        "release_points": 1,
+        "release_spread": 1,
         "read_skip": 1,
         "carry": 31,
     },
 }
 # before the revision: 16 places with three kept free, unpaced sweeps that read
-# every word, the idle clock before a write run, no carried bytes, no read skip
-DESIGNS["before"] = dict(DESIGNS["revised"], turn_read_write=1, turn_write_read=0, table=13, queue=13,
-                         sweep_interval=1, sweep_read=1, read_skip=0, carry=0)
+# every word, the idle clock before a write run only, no carried bytes, no read
+# skip, a queue of four sweeps of 256 stash sets each, no limit on the sweeps
+# out of a lane, and a release sweep after one frame in 768 drawn at random
+DESIGNS["before"] = dict(DESIGNS["revised"], turn_read_write=1, turn_write_read=0, turn_after_read=0,
+                         table=13, queue=13,
+                         release_pace=1, live_pace=1, sweep_read=1, sweep_queue=4, stash_sets=256,
+                         sweeps_out=0, release_points=0, release_spread=0, read_skip=0, carry=0)
 
 # flows: a frame of a profile with "flows" belongs to one of that many
 # continuing flows of its lane, any other frame is a one-frame flow
@@ -77,6 +89,28 @@ FCS_BYTES = 4
 SWEEP_AFTER = 768
 SWEEP_WORDS = 256
 BURST_NS = 1e6
+
+# flow tracker of a lane
+SLOTS = 1024
+RESERVED_SLOT = 1016
+RELEASE_AT = 768
+LIVE_SWEEP_AT = 512
+SWEEP_ADVANCE = 509
+EPOCH_BYTES = 1 << 18
+GRACE_CLOCKS = 512
+CLOSING_PLACES = 16
+DUE_PLACES = 16
+TICK_CLOCKS = 1 << 20
+SCAN_VISIT_CLOCKS = 6
+# a sweep marker passes the parser's output, the scanner and the verifier
+SWEEP_PATH_CLOCKS = PARSER_CLOCKS + SCANNER_CLOCKS + VERIFIER_STAGES
+
+
+def release_point(slot, lane, spread=True):
+    if not spread:
+        return RELEASE_AT
+    p = ((slot >> 2) & 63) ^ (((slot & 3) << 4) | (((slot >> 8) & 3) << 2))
+    return RELEASE_AT - 4 * p - lane
 
 
 # workload: frames and hits per lane
@@ -138,13 +172,13 @@ def make_lane(rng, extra_rng, profile, lane, duration_ns, line_bytes_per_hit, ca
             offsets[flow] += scanned
         carry = min(carry_limit, offset) if scanned else 0
         frames.append({"lane": lane, "start": time, "size": size, "header": header, "scanned": scanned,
-                       "hits": hits, "sweep": sweep, "flow": flow, "carry": carry,
+                       "hits": hits, "sweep": sweep, "flow": flow, "carry": carry, "offset": offset,
                        "first": offset == 0 and scanned > 0})
         time += line * BYTE_NS
     return frames
 
 
-def verifier_lane(rng, extra_rng, frames):
+def verifier_lane(rng, extra_rng, frames, static_sweeps=True):
     """Times (ns) at which the verifier lane emits each beat, one walk per scan clock."""
     beats = []
     walker_free = 0
@@ -169,6 +203,8 @@ def verifier_lane(rng, extra_rng, frames):
         last_byte = arrived(stream)
         parser_free = last_byte - SCANNER_CLOCKS * SCAN_NS + 2 * SCAN_NS
         frame["reference"] = frame["start"] + (8 + frame["size"]) * BYTE_NS + RECEIVE_NS
+        frame["received"] = received
+        frame["marker_beat"] = len(beats)
         beats.append((marker, "marker", index, frame["first"], None))
         ops = [(min(carry + position + REACH_BYTES, stream), key, unit)
                for position, key, unit in frame["hits"]]
@@ -207,7 +243,7 @@ def verifier_lane(rng, extra_rng, frames):
         walker_free = token + 2
         end = max(token + VERIFIER_STAGES, emit_free)
         beats.append((end * SCAN_NS, "end", index, None, None))
-        if frame["sweep"]:
+        if frame["sweep"] and static_sweeps:
             beats.append((end * SCAN_NS + SCAN_NS / 2, "sweep", index, None, None))
         frame["verifier_end"] = end * SCAN_NS
 
@@ -233,21 +269,26 @@ class Entry:
         self.writes = 0
 
 
-def run_unit(unit, lane_beats, params, duration_ns):
+def run_unit(unit, lane_beats, params, duration_ns, injected=None, returned=None, trace=None):
+    """One chaining unit, one chain clock per next(), returning its figures at the end."""
     batch = params["batch"]
     batch_wait = params["batch_wait"]
     table_size = params["table"]
     queue_size = params["queue"]
     stages = params["stages"]
+    sweep_length = SWEEP_WORDS + params["stash_sets"]
+    injected = [] if injected is None else injected
 
-    # router fifo write side: hits drop on a full fifo, markers wait for room
+    # router fifo write side: hits drop on a full fifo, markers wait for room.
+    # The flow trackers' SWEEP beats arrive in injected during the run, and
+    # the sequence number keeps them between the beats of their lane.
     pending = []
     for lane in range(LANES):
-        for time, kind, frame, key, target in lane_beats[lane]:
+        for seq, (time, kind, frame, key, target) in enumerate(lane_beats[lane]):
             if kind == "hit" and target != unit:
                 continue
-            pending.append((time + SCAN_NS, lane, kind, frame, key))
-    pending.sort(key=lambda beat: beat[0])
+            pending.append((time + SCAN_NS, lane, 2 * seq, kind, frame, key))
+    pending.sort(key=lambda beat: beat[:3])
     pending = collections.deque(pending)
 
     fifo = [collections.deque() for _ in range(LANES)]
@@ -255,6 +296,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
     fifo_peak = [0] * LANES
     blocked = [collections.deque() for _ in range(LANES)]
     sweep_jobs = collections.deque()
+    jobs = {}
     sweeps_taken = 0
     sweep_waits = 0
     sweep_step = 0
@@ -268,6 +310,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
     queue = collections.deque()
     pipe = [None] * stages
     writing = False
+    read_last = False
     run = 0
     turn_left = 0
     write_age = 0
@@ -304,8 +347,15 @@ def run_unit(unit, lane_beats, params, duration_ns):
             while blocked[lane] and len(fifo[lane]) + len(frees) < ROUTER_FIFO:
                 time, kind, frame, key = blocked[lane].popleft()
                 fifo[lane].append((cycle + CROSSING_CYCLES, kind, frame, key, now))
-        while pending and pending[0][0] <= now:
-            time, lane, kind, frame, key = pending.popleft()
+        while True:
+            if injected and (not pending or injected[0][:3] < pending[0][:3]):
+                if injected[0][0] > now:
+                    break
+                time, lane, _, kind, frame, key = heapq.heappop(injected)
+            elif pending and pending[0][0] <= now:
+                time, lane, _, kind, frame, key = pending.popleft()
+            else:
+                break
             frees = fifo_frees[lane]
             while frees and frees[0] <= time:
                 frees.popleft()
@@ -331,8 +381,11 @@ def run_unit(unit, lane_beats, params, duration_ns):
 
         # in-order pipeline
         last = pipe[-1]
-        if last is not None and last[0] == "end":
-            done[(last[1], last[2])] = (cycle * CHAIN_NS, last[5])
+        if last is not None:
+            if last[0] == "end":
+                done[(last[1], last[2])] = (cycle * CHAIN_NS, last[5])
+            elif last[0] == "stash" and last[3][2] == sweep_length - 1 and returned is not None:
+                returned.append((jobs.pop(last[3][1]), now))
         for stage in range(stages - 1, 0, -1):
             pipe[stage] = pipe[stage - 1]
         pipe[0] = None
@@ -353,7 +406,8 @@ def run_unit(unit, lane_beats, params, duration_ns):
                 pipe[0] = queue.popleft()
 
         # scheduler: runs of reads, then a run of writes once one is due, and
-        # the idle clocks of each turn
+        # the idle clocks of each turn. As built, a turn to writes that does
+        # not follow a read in the clock before issues its first write at once.
         due = len(writes) >= batch or (writes and write_age >= batch_wait)
         spent = None
         write_issued = False
@@ -367,7 +421,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
                 if current_batch:
                     batch_sizes.append(current_batch)
                 current_batch = 0
-                if params["turn_read_write"]:
+                if params["turn_read_write"] and (read_last or not params["turn_after_read"]):
                     turn_left = params["turn_read_write"] - 1
                     spent = "turn"
             elif writing and not (writes and (run < batch or not reads)):
@@ -394,10 +448,13 @@ def run_unit(unit, lane_beats, params, duration_ns):
                 spent = "read"
         if spent and cycle < cycles:
             busy[spent] += 1
+        read_last = spent == "read"
         if writes and not write_issued:
             write_age = min(write_age + 1, batch_wait)
         else:
             write_age = 0
+        if trace is not None:
+            trace["bus"].append("turn to writes" if spent == "turn" and writing else spent)
 
         # front end: four lanes and the sweep engine, round robin, held while
         # the in-flight table or the in-order queue is full
@@ -406,19 +463,23 @@ def run_unit(unit, lane_beats, params, duration_ns):
         if len(table) >= table_size or len(queue) >= queue_size:
             if cycle < cycles:
                 stall_cycles += 1
+            yield
             continue
         for step in range(LANES + 1):
             source = (turn_rr + step) % (LANES + 1)
             if source == LANES:
-                # 256 words of the slot, paced, then 256 stash sets
+                # 256 words of the slot, paced by the sweep's kind, then the stash sets
                 kind = "word" if sweep_step < SWEEP_WORDS else "stash"
                 if not sweep_jobs or (kind == "word" and cycle < sweep_next):
                     continue
-                beat = (kind, LANES, None, ("sweep", sweep_jobs[0], sweep_step), cycle, now)
+                serial = sweep_jobs[0]
+                beat = (kind, LANES, None, ("sweep", serial, sweep_step), cycle, now)
                 if kind == "word":
-                    sweep_next = cycle + params["sweep_interval"]
+                    sweep_next = cycle + params["live_pace" if jobs[serial]["live"] else "release_pace"]
+                if trace is not None:
+                    trace["sweep"].append((cycle, kind, jobs[serial]))
                 sweep_step += 1
-                if sweep_step == 2 * SWEEP_WORDS:
+                if sweep_step == sweep_length:
                     sweep_step = 0
                     sweep_jobs.popleft()
             else:
@@ -433,6 +494,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
                 beat = (kind, source, frame, key, visible, written)
             turn_rr = (source + 1) % (LANES + 1)
             if beat[0] == "sweep":
+                jobs[sweeps_taken] = beat[3] or {"lane": source, "live": False}
                 sweep_jobs.append(sweeps_taken)
                 sweeps_taken += 1
                 sweep_peak = max(sweep_peak, len(sweep_jobs))
@@ -447,7 +509,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
                     # a release sweep word and a hit of a flow's first frame
                     # need no read, unless the frame has used the address
                     if beat[0] == "word":
-                        ready = not params["sweep_read"]
+                        ready = not params["sweep_read"] and not jobs[key[1]]["live"]
                     else:
                         ready = lane_first[source] and key not in lane_used[source]
                         skipped += ready
@@ -459,6 +521,7 @@ def run_unit(unit, lane_beats, params, duration_ns):
                 table[key].refs += 1
             queue.append(beat)
             break
+        yield
 
     return {
         "sweeps_left": len(sweep_jobs),
@@ -477,6 +540,199 @@ def run_unit(unit, lane_beats, params, duration_ns):
         "cycles": cycles,
         "batch_sizes": np.array(batch_sizes),
     }
+
+
+# flow tracker of a lane: slots, release points and the sweeps out
+
+class FlowTracker:
+    def __init__(self, lane, frames, beats, params, rng, sweep_burst, inject):
+        self.lane = lane
+        self.frames = frames
+        self.beat_times = [beat[0] for beat in beats]
+        self.received = [frame["received"] for frame in frames]
+        self.inject = inject
+        self.limit = params["sweeps_out"]
+        self.rule = bool(params["release_points"])
+        self.forced = bool(sweep_burst)
+        self.points = [release_point(slot, lane, bool(params["release_spread"])) for slot in range(SLOTS)]
+        # the run starts long after the session start, each slot somewhere
+        # between two release sweeps
+        self.advances = [int(rng.integers(point)) for point in self.points]
+        self.state = ["free"] * SLOTS
+        self.sweep = [None] * SLOTS
+        self.due_since = [0.0] * SLOTS
+        self.flows = {}
+        self.rng = rng
+        self.hashes = {}
+        self.frame_slot = [None] * len(frames)
+        self.sequence = 0
+        self.closing = 0
+        self.out = 0
+        self.due = collections.deque()
+        self.events = []
+        self.order = 0
+        self.injected = 0
+        for index, frame in enumerate(frames):
+            self.push(frame["received"], "lookup", index)
+            self.push(frame["reference"] + PARSER_CLOCKS * SCAN_NS, "end", index)
+        self.stats = {"release": 0, "live": 0, "out_peak": 0, "due_peak": 0, "due_overflow": 0, "held_due_peak": 0,
+                      "due_wait_max_us": 0.0, "out_us": [], "refused": 0, "no_slot": 0, "closing_peak": 0}
+
+    def push(self, time, kind, data):
+        heapq.heappush(self.events, (time, self.order, kind, data))
+        self.order += 1
+
+    def free_to_send(self):
+        return not self.limit or self.out < self.limit
+
+    def advance(self, now):
+        while self.events and self.events[0][0] <= now:
+            time, _, kind, data = heapq.heappop(self.events)
+            getattr(self, "on_" + kind)(time, data)
+
+    def send(self, time, slot, live):
+        job = {"lane": self.lane, "live": live, "slot": slot, "made": time}
+        self.out += 1
+        self.stats["out_peak"] = max(self.stats["out_peak"], self.out)
+        self.stats["live" if live else "release"] += 1
+        self.sweep[slot] = "live" if live else "release"
+
+        # the marker goes out between frames, ahead of the first frame whose
+        # lookup starts after it
+        following = bisect.bisect_right(self.received, time)
+        ready = time + SWEEP_PATH_CLOCKS * SCAN_NS
+        self.injected += 1
+        if following < len(self.frames):
+            place = self.frames[following]["marker_beat"]
+            before = self.beat_times[place - 1] if place else 0.0
+            beat_time = max(before, min(ready, self.beat_times[place]))
+        else:
+            place = len(self.beat_times)
+            beat_time = max(ready, self.beat_times[-1] if self.beat_times else 0.0)
+        self.inject(job, beat_time, 2 * place - 1 + self.injected * 1e-6)
+
+    def on_lookup(self, time, index):
+        frame = self.frames[index]
+        flow = frame["flow"]
+        one_frame = flow[0] == "one"
+        sequence = self.sequence
+        self.sequence += 1
+        if CLOSING_PLACES - self.closing < (2 if one_frame else 1):
+            self.stats["refused"] += 1
+            return
+        if not one_frame and flow in self.flows:
+            self.closing += 1
+            self.stats["closing_peak"] = max(self.stats["closing_peak"], self.closing)
+            self.frame_slot[index] = self.flows[flow]["slot"]
+            return
+
+        # the first free way of the table whose set has the most free ways
+        if one_frame:
+            key = (0xFFFF << 48) | (self.lane << 32) | (sequence & 0xFFFFFFFF)
+        else:
+            key = self.flow_hash(flow)
+        chosen, most = None, 0
+        for table in range(4):
+            base = (table << 8) | (((key >> (6 * table)) & 63) << 2)
+            if base >= RESERVED_SLOT:
+                continue
+            free = [base | way for way in range(4) if self.state[base | way] == "free"]
+            if len(free) > most:
+                chosen, most = free[0], len(free)
+        if chosen is None:
+            self.stats["no_slot"] += 1
+            return
+        self.state[chosen] = "live"
+        self.advances[chosen] += 1
+        self.closing += 1
+        self.stats["closing_peak"] = max(self.stats["closing_peak"], self.closing)
+        self.frame_slot[index] = chosen
+        if not one_frame:
+            self.flows[flow] = {"slot": chosen, "start": 0}
+
+    def flow_hash(self, flow):
+        if flow not in self.hashes:
+            self.hashes[flow] = int(self.rng.integers(1 << 63)) << 1 | int(self.rng.integers(2))
+        return self.hashes[flow]
+
+    def on_end(self, time, index):
+        slot = self.frame_slot[index]
+        if slot is None:
+            return
+        frame = self.frames[index]
+        if frame["flow"][0] == "one":
+            self.state[slot] = "held"
+            self.push(time + GRACE_CLOCKS * SCAN_NS, "close", index)
+            return
+        self.closing -= 1
+        flow = self.flows[frame["flow"]]
+        epochs = (frame["offset"] + frame["scanned"]) // EPOCH_BYTES
+        self.advances[slot] += epochs - frame["offset"] // EPOCH_BYTES
+        # a live sweep that finds the lane's sweep out waits for a later frame end
+        if epochs - flow["start"] >= LIVE_SWEEP_AT and self.sweep[slot] is None and self.free_to_send():
+            self.send(time, slot, True)
+
+    def on_close(self, time, index):
+        slot = self.frame_slot[index]
+        frame = self.frames[index]
+        self.closing -= 1
+        if self.rule:
+            due = self.advances[slot] >= self.points[slot] or (self.forced and frame["sweep"])
+        else:
+            due = frame["sweep"]
+        if not due:
+            self.state[slot] = "free"
+            return
+        if self.free_to_send():
+            self.send(time, slot, False)
+            return
+        self.sweep[slot] = "due"
+        self.due_since[slot] = time
+        if len(self.due) < DUE_PLACES:
+            self.due.append(slot)
+            self.stats["due_peak"] = max(self.stats["due_peak"], len(self.due))
+        else:
+            self.stats["due_overflow"] += 1
+        held = sum(1 for state in self.sweep if state == "due")
+        self.stats["held_due_peak"] = max(self.stats["held_due_peak"], held)
+
+    def on_return(self, time, job):
+        slot = job["slot"]
+        self.out -= 1
+        self.stats["out_us"].append((time - job["made"]) / 1e3)
+        self.sweep[slot] = None
+        if job["live"]:
+            for flow in self.flows.values():
+                if flow["slot"] == slot:
+                    flow["start"] += SWEEP_ADVANCE
+        else:
+            self.state[slot] = "free"
+            self.advances[slot] = 0
+        while self.due and self.free_to_send():
+            self.send_due(time, self.due.popleft())
+
+    def send_due(self, time, slot):
+        if self.sweep[slot] != "due":
+            return
+        self.stats["due_wait_max_us"] = max(self.stats["due_wait_max_us"], (time - self.due_since[slot]) / 1e3)
+        self.send(time, slot, False)
+
+    def on_tick(self, time, data):
+        self.push(time, "visit", 0)
+
+    def on_visit(self, time, slot):
+        if self.sweep[slot] == "due" and self.free_to_send():
+            self.send_due(time, slot)
+        if slot + 1 < SLOTS:
+            self.push(time + SCAN_VISIT_CLOCKS * SCAN_NS, "visit", slot + 1)
+
+    def summary(self):
+        stats = dict(self.stats)
+        out = stats.pop("out_us")
+        stats["returned"] = len(out)
+        stats["out_us_mean_max"] = [round(float(np.mean(out)), 2), round(float(np.max(out)), 2)] if out else None
+        stats["held_due_at_end"] = sum(1 for state in self.sweep if state == "due")
+        return stats
 
 
 def tail(values, limit):
@@ -503,6 +759,7 @@ def run(profile_name, seed, duration_ns, line_bytes_per_hit, params, skew, hot_u
     rng = np.random.default_rng(seed)
     extra_rng = np.random.default_rng([seed, 1])
     profile = PROFILES[profile_name]
+    dynamic = bool(params["sweeps_out"] or params["release_points"])
     lanes = []
     lane_beats = []
     queue_peak = 0
@@ -514,12 +771,51 @@ def run(profile_name, seed, duration_ns, line_bytes_per_hit, params, skew, hot_u
             for frame in frames:
                 frame["hits"] = [(p, k, u if k & (1 << 23) else int(rng.random() >= skew))
                                  for p, k, u in frame["hits"]]
-        beats, peak, drops = verifier_lane(rng, extra_rng, frames)
+        beats, peak, drops = verifier_lane(rng, extra_rng, frames, not dynamic)
         queue_peak = max(queue_peak, peak)
         verifier_drops += drops
         lanes.append(frames)
         lane_beats.append(beats)
-    units = [run_unit(unit, lane_beats, params, duration_ns) for unit in range(UNITS)]
+
+    # both units and the four flow trackers in step, one chain clock at a time
+    injected = [[] for _ in range(UNITS)]
+    returned = [[] for _ in range(UNITS)]
+    returns = collections.defaultdict(list)
+
+    def inject(job, time, seq):
+        for unit in range(UNITS):
+            heapq.heappush(injected[unit], (time + SCAN_NS, job["lane"], seq, "sweep", None, job))
+
+    trackers = []
+    if dynamic:
+        slot_rng = np.random.default_rng([seed, 2])
+        trackers = [FlowTracker(lane, lanes[lane], lane_beats[lane], params, slot_rng, sweep_burst, inject)
+                    for lane in range(LANES)]
+        # idle scans, one per tick counted from the start of the run
+        for tick in range(1, int(duration_ns / (TICK_CLOCKS * SCAN_NS)) + 1):
+            for tracker in trackers:
+                tracker.push(tick * TICK_CLOCKS * SCAN_NS, "tick", None)
+    steps = [run_unit(unit, lane_beats, params, duration_ns, injected[unit],
+                      returned[unit] if dynamic else None) for unit in range(UNITS)]
+    units = [None] * UNITS
+    cycle = 0
+    while not all(units):
+        now = cycle * CHAIN_NS
+        for tracker in trackers:
+            if tracker.events and tracker.events[0][0] <= now:
+                tracker.advance(now)
+        for unit, step in enumerate(steps):
+            try:
+                next(step)
+            except StopIteration as stop:
+                units[unit] = stop.value
+        for unit in range(UNITS):
+            for job, time in returned[unit]:
+                returns[id(job)].append(time)
+                if len(returns[id(job)]) == UNITS:
+                    trackers[job["lane"]].push(max(returns.pop(id(job))) + BACK_CROSSING_NS, "return", job)
+            returned[unit].clear()
+        cycle += 1
 
     hits = sum(len(f["hits"]) for frames in lanes for f in frames)
     line_bytes = sum(f["size"] + 20 for frames in lanes for f in frames)
@@ -602,6 +898,7 @@ def run(profile_name, seed, duration_ns, line_bytes_per_hit, params, skew, hot_u
         "frame_over_deadline": tail(frame_latency, DEADLINE_NS),
         "verifier_end_ns_max": float(np.max(verifier_latency)),
         "chain_decay_per_100ns": None,
+        "flow_trackers": [tracker.summary() for tracker in trackers],
     }
     fit = decay(chain_latency, 300.0, max(float(np.percentile(chain_latency, 99.99)), 400.0), 25.0)
     if fit:
@@ -817,7 +1114,140 @@ def drift(size, ppm, verdict_ns, duration_ns, rule="lag", limit=LAG_LIMIT, words
     }
 
 
+# checks of the revised design's figures, also run with a planted setting
+
+def run_alone(lane_beats, params, cycles):
+    trace = {"bus": [], "sweep": []}
+    returned = []
+    step = run_unit(0, lane_beats, params, cycles * CHAIN_NS, [], returned, trace)
+    for _ in step:
+        pass
+    return trace, returned
+
+
+def check(params):
+    failures = []
+
+    def expect(name, ok, detail):
+        print(f"{'pass' if ok else 'FAIL'}  {name}: {detail}")
+        if not ok:
+            failures.append(name)
+
+    # settings of the chaining unit and the flow tracker as built
+    built = {"turn_read_write": 1, "turn_write_read": 1, "turn_after_read": 1, "release_pace": 8, "live_pace": 24,
+             "sweep_queue": 8, "stash_sets": 512, "sweeps_out": 1, "release_points": 1, "release_spread": 1,
+             "sweep_read": 0}
+    wrong = {name: params[name] for name, value in built.items() if params[name] != value}
+    expect("settings", not wrong, f"differ from the design as built: {wrong}" if wrong else "as built")
+
+    # release points: 768 - 4p - lane, the ways of a set 64 apart, its tables
+    # 16 apart and the lanes one apart
+    spread = bool(params["release_spread"])
+    points = {(slot, lane): release_point(slot, lane, spread)
+              for slot in range(RESERVED_SLOT) for lane in range(LANES)}
+    samples = {(0, 0): 768, (63 << 2, 0): 516, (1 << 8 | 5 << 2 | 2, 1): 768 - 4 * (5 ^ 0b100100) - 1}
+    got = {key: points[key] for key in samples}
+    expect("release point values", got == samples, f"{got}, expected {samples}")
+    low, high = min(points.values()), max(points.values())
+    expect("release point range", (low, high) == (513, 768), f"{low} to {high}")
+    ways = [sorted(points[(table << 8 | group << 2 | way, 0)] for way in range(4))
+            for table in range(4) for group in range(64) if (table << 8 | group << 2) < RESERVED_SLOT]
+    spacing = {b - a for w in ways for a, b in zip(w, w[1:])}
+    expect("ways of a set", spacing == {64}, f"{len(ways)} sets, the ways' points {sorted(spacing)} apart")
+    tables = [sorted(points[(table << 8 | group << 2, 0)] for table in range(4)) for group in range(62)]
+    spacing = {b - a for t in tables for a, b in zip(t, t[1:])}
+    expect("tables of a set", all(gap and gap % 16 == 0 for gap in spacing),
+           f"the tables' points of one set index {sorted(spacing)} apart")
+    lanes = {points[(slot, lane)] - points[(slot, 0)] + lane
+             for slot in range(RESERVED_SLOT) for lane in range(LANES)}
+    expect("lanes", lanes == {0}, f"R(lane) - R(0) + lane takes {sorted(lanes)[:4]}")
+
+    # bus turns: hits on new addresses on every lane keep the bus saturated
+    beats = []
+    for lane in range(LANES):
+        lane_beats = [(0.0, "marker", 0, False, None)]
+        lane_beats += [(SCAN_NS * (1 + n), "hit", 0, (lane, n), 0) for n in range(2000)]
+        lane_beats.append((SCAN_NS * 2001, "end", 0, None, None))
+        beats.append(lane_beats)
+    trace, _ = run_alone(beats, params, 2000)
+    bus = ["turn" if spent == "turn to writes" else spent for spent in trace["bus"][200:1800]]
+    runs = []
+    for spent in bus:
+        if runs and runs[-1][0] == spent:
+            runs[-1][1] += 1
+        else:
+            runs.append([spent, 1])
+    turns = collections.Counter()
+    for (before, _), (idle, count), (after, _) in zip(runs, runs[1:], runs[2:]):
+        if idle == "turn" and before != after:
+            turns[(before, after, count)] += 1
+    adjacent = sum(1 for (a, _), (b, _) in zip(runs, runs[1:]) if {a, b} == {"read", "write"})
+    accesses = sum(1 for spent in bus if spent in ("read", "write"))
+    share = accesses / len(bus)
+    expect("idle clock at each turn", adjacent == 0 and set(turns) == {("read", "write", 1), ("write", "read", 1)},
+           f"{adjacent} turns without an idle clock, turns seen {dict(turns)}")
+    expect("saturated bus", abs(share - 16 / 18) < 0.01, f"{share:.3f} of clocks carry an access (16 / 18 = 0.889)")
+
+    # a turn to writes on an idle bus: a fresh flow's hits read nothing, and
+    # their writes start without an idle clock unless a read came just before
+    hits = [(SCAN_NS * 5 * (1 + n), "hit", 0, (0, n), 0) for n in range(200)]
+    beats = [[(0.0, "marker", 0, True, None)] + hits + [(SCAN_NS * 1005, "end", 0, None, None)], [], [], []]
+    trace, _ = run_alone(beats, params, 1200)
+    bus = trace["bus"]
+    starts = [n for n in range(1, len(bus)) if bus[n] == "write" and bus[n - 1] != "write"]
+    idle = [n for n in starts if bus[n - 1] == "turn to writes" and bus[n - 2] != "read"]
+    expect("turn to writes on an idle bus", starts and not idle,
+           f"{len(idle)} of {len(starts)} write runs wait an idle clock that follows no read")
+
+    # pacing: a release sweep on lane 0 and a live sweep on lane 1, alone
+    release = {"lane": 0, "live": False}
+    live = {"lane": 1, "live": True}
+    beats = [[(0.0, "sweep", 0, release, None)], [(0.0, "sweep", 0, live, None)], [], []]
+    trace, returned = run_alone(beats, params, 12000)
+    for job, pace in ((release, 8), (live, 24)):
+        words = [cycle for cycle, kind, owner in trace["sweep"] if owner is job and kind == "word"]
+        stash = [cycle for cycle, kind, owner in trace["sweep"] if owner is job and kind == "stash"]
+        gaps = {b - a for a, b in zip(words, words[1:])}
+        name = "live" if job["live"] else "release"
+        expect(f"{name} pace", len(words) == 256 and gaps == {pace},
+               f"{len(words)} words {sorted(gaps)} clocks apart, expected 256 words {pace} apart")
+        span = stash[-1] - words[0] if words and stash else None
+        returns = [owner for owner, _ in returned if owner is job]
+        expect(f"{name} sweep length", len(stash) == 512 and span == 255 * pace + 512 and len(returns) == 1,
+               f"{len(stash)} stash sets, {span} clocks from the first word to the last stash set "
+               f"({255 * pace + 512} expected), returned {len(returns)} times")
+
+    # one sweep out per lane: 64 slots due in a row on every lane from 1 ms on
+    result = run("minimum", 1, 3e6, 9.0, params, 0.0, None, 64)
+    out_peak = max(tracker["out_peak"] for tracker in result["flow_trackers"])
+    expect("sweeps out per lane", out_peak <= 1, f"at most {out_peak}")
+    expect("sweep queue", result["sweep_queue_peak"] <= 4 and not any(result["sweep_wait_cycles"]),
+           f"peak {result['sweep_queue_peak']} of {params['sweep_queue']}, "
+           f"{sum(result['sweep_wait_cycles'])} clocks of a SWEEP beat waiting")
+    expect("burst absorbed", result["hits_dropped"] == 0 and result["late_frames"] == 0,
+           f"{result['hits_dropped']} hits dropped, {result['late_frames']} late frames")
+    return failures
+
+
+def apply_settings(params, settings):
+    for item in settings:
+        name, _, value = item.partition("=")
+        if name not in params or not value.isdigit():
+            sys.exit(f"bad parameter setting {item}, expected one of {', '.join(params)}=N")
+        params[name] = int(value)
+    return params
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "check":
+        parser = argparse.ArgumentParser(prog="queue_model.py check")
+        parser.add_argument("check")
+        parser.add_argument("--plant", action="append", default=[], metavar="NAME=VALUE",
+                            help="change a setting of the revised design, which some check must then catch")
+        args = parser.parse_args()
+        failures = check(apply_settings(dict(DESIGNS["revised"]), args.plant))
+        print(f"{len(failures)} checks failed" if failures else "every check passed")
+        sys.exit(1 if failures else 0)
     if len(sys.argv) > 1 and sys.argv[1] == "drift":
         parser = argparse.ArgumentParser(prog="queue_model.py drift")
         parser.add_argument("drift")
@@ -844,22 +1274,19 @@ def main():
     parser.add_argument("--skew", type=float, default=0.0,
                         help="share of cold hits sent to unit 0 (0 keeps the hash)")
     parser.add_argument("--sweep-burst", type=int, default=0, metavar="N",
-                        help="instead of random release sweeps, N on each lane after N frames in a row from 1 ms on")
+                        help="N slots on each lane due for a release sweep at the end of N frames in a row "
+                             "from 1 ms on (in place of the random draws when release_points=0)")
     parser.add_argument("--hot-unit", type=int, choices=(0, 1),
                         help="send every hot flow to one unit")
     parser.add_argument("--design", choices=sorted(DESIGNS), default="revised",
                         help="settings to start from, before the revision or revised")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
-                        help="chaining unit parameter, or carry for the parser's carried bytes")
+                        help="setting of the chaining unit or the flow trackers, or carry for the parser's "
+                             "carried bytes")
     args = parser.parse_args()
-    params = dict(DESIGNS[args.design])
-    for item in args.set:
-        name, _, value = item.partition("=")
-        if name not in params or not value.isdigit():
-            sys.exit(f"bad parameter setting {item}, expected one of {', '.join(params)}=N")
-        params[name] = int(value)
-    if params["sweep_interval"] < 1 or params["carry"] > 31:
-        sys.exit("sweep_interval must be at least 1 and carry at most 31")
+    params = apply_settings(dict(DESIGNS[args.design]), args.set)
+    if params["release_pace"] < 1 or params["live_pace"] < 1 or params["carry"] > 31:
+        sys.exit("release_pace and live_pace must be at least 1 and carry at most 31")
     result = run(args.profile, args.seed, args.us * 1e3, args.bytes_per_hit, params, args.skew,
                  args.hot_unit, args.sweep_burst)
     result["design"] = args.design
