@@ -58,8 +58,8 @@ Cause
 The design fills the device. The revision and its fixes take 63,743 LUTs
 against the customer's 52,700, and the LUT RAM (2,504 DPR16X4) and carry
 chains take whole slices, so the packed design uses 99.5 % of the logic
-cells and the router has no room to resolve congestion. The fixes of this
-run add about 1,100 LUTs. The largest parts are the two chaining units (about
+cells and the router has no room to resolve congestion. The fixes add 637
+LUTs at 475aff7 and 1,131 at dc06c15 to the 62,612 of 674d8ec. The largest parts are the two chaining units (about
 9,400 LUTs each with their overflow engines, from a synthesis of 9e46cfe
 with the hierarchy kept), the parsers' carry windows and the verdict units'
 late records. Cutting logic is the next step before another run: the carry
