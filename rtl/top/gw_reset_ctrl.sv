@@ -8,10 +8,11 @@ module gw_reset_ctrl (
   output logic [3:0] domain_reset // asynchronous assert, to each domain's reset synchronizer
 );
 
-  // Lengths in clk25 cycles for host, tx, chain and scan. The tx reset is
-  // kept to 640 ns (80 tx clocks) because the frame buffers must hold every
-  // frame decided while it lasts.
-  localparam logic [3:0][7:0] STRETCH = {8'd128, 8'd16, 8'd128, 8'd128};
+  // lengths in clk25 cycles. The tx reset is kept to 640 ns (80 tx clocks)
+  // because the frame buffers must hold every frame decided while it lasts.
+  localparam logic [7:0] STRETCH = 8'd128;
+  localparam logic [7:0] STRETCH_TX = 8'd16;
+  localparam int DOMAIN_TX = 2;
 
   logic       power_on;
   logic [7:0] power_count;
@@ -43,7 +44,7 @@ module gw_reset_ctrl (
       request_seen <= request_sync;
       for (int domain = 0; domain < 4; domain++)
         if (request_sync[domain] && !request_seen[domain])
-          stretch[domain] <= STRETCH[domain];
+          stretch[domain] <= domain == DOMAIN_TX ? STRETCH_TX : STRETCH;
         else if (stretch[domain] != '0)
           stretch[domain] <= stretch[domain] - 1'b1;
     end
