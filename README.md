@@ -60,26 +60,27 @@ known-issues list.
 
 | Item | Target | Status | Figure | Source |
 |---|---|---|---|---|
-| Units at full size | all units of the architecture and its revision, 4 lanes, 2,048 signatures, 4,096 fragments, 2 x 1M x 36 SRAM | built but one part | every unit in `rtl/`, with the carried bytes, flow serials, 512-set stash, 32-place chaining table, paced and write-only sweeps, read skip, late frames and the SRAM overflow engine; the engine does not yet free ways of ended flows by serial (known issue 1) | commit 2f28c31 |
-| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met, LUTs above the estimate | 52,310 LUT4 + 5,151 CCU2C (62,612 LUTs against the 52,700 estimate), 2,488 DPR16X4, 44,845 FF, 206 of 208 DP16KD, no multipliers; packed 81,864 of 83,640 TRELLIS_COMB (98 %); without the overflow engine (31c324e) 58,149 LUTs | `.ci/run` (make synth pack) on commit 674d8ec, `doc/spec.rst` (Resources) |
+| Units at full size | all units of the architecture and its revision, 4 lanes, 2,048 signatures, 4,096 fragments, 2 x 1M x 36 SRAM | built but one part | every unit in `rtl/`, with the carried bytes, flow serials, 512-set stash, 32-place chaining table, paced and write-only sweeps, read skip, late frames, the SRAM overflow engine and the receive-path overload handling; the engine does not yet free ways of ended flows by serial (known issue 1) | commit dc06c15 |
+| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met, LUTs above the estimate | 53,193 LUT4 + 5,275 CCU2C (63,743 LUTs against the 52,700 estimate), 2,504 DPR16X4, 45,415 FF, 206 of 208 DP16KD, no multipliers; packed 83,227 of 83,640 TRELLIS_COMB (99.5 %) | `make synth pack` on commit dc06c15 |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host with SCLK on PCLKT6_0 | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
-| Clocks on the whole device | 80/90/125/50 MHz, 125 MHz receive clocks and SCLK at 50 MHz, setup and hold, on the committed seed and one of three others | not met | commit 31c324e (before the overflow engine), seeds 1 to 4: placed at 91 % of the logic cells and stopped after 13 to 17 router2 iterations with overuse growing again on every seed, so no routed clock figure; the last routed design, 6cacd23, met every clock on seed 1 but chain_clk (77.4 MHz) | `runs/pnr-08-revised` (earlier: `runs/pnr-07-router-buffers`) |
-| Out-of-context unit timing | a third faster than each clock | met but the chaining unit | chaining unit with the overflow engine 101.8 MHz against 120 (seed 1, commit 2f28c31); parser 109.9 to 114.7 MHz (seeds 1 to 4), verifier 118.6 (seed 1), scanner 166.8 to 176.4, router 129.9 to 140.3 (scan) and 142.6 to 150.3 (chain), chaining unit before the engine 122.2 to 127.9 (seeds 1 to 6), verdict 124.5 to 131.1, host 83.8 (host_clk) and 139.4 (SCLK), MAC 175.8 to 193.6 / 179.5 to 206.7 / 145.0 to 153.8 (receive, transmit, scan) | unit documents, commits 4f3a7dd and 172d9cd |
+| Clocks on the whole device | 80/90/125/50 MHz, 125 MHz receive clocks and SCLK at 50 MHz, setup and hold, on the committed seed and one of three others | not met | commit 475aff7, seeds 1 to 4: 98 % of the logic cells; seeds 1 to 3 stopped after 9 to 12 router2 iterations with overuse growing again from the sixth, seed 4 stopped in legalisation; placer estimates scan_clk 33 to 52 MHz and chain_clk 41 to 60 MHz; no routed figure; the last routed design, 6cacd23, met every clock on seed 1 but chain_clk (77.4 MHz) | `runs/pnr-09-fixes` (earlier: `runs/pnr-08-revised`, `runs/pnr-07-router-buffers`) |
+| Out-of-context unit timing | a third faster than each clock | met but the chaining unit | chaining unit 99.3 MHz against 120 (seed 1, commit 9e2393e; 91.1 to 104.0 over the fixes' own seeds); parser 111.7 MHz (seed 1, the FIN change) and 108.3 to 116.1 over the fixes' seeds; verdict 132.5 (seed 1); router 130.6 to 136.7 (scan) and 145.1 to 148.7 (chain); MAC 194.9 to 215.1 / 174.9 to 212.4 / 144.4 to 150.8 (receive, transmit, scan); host 89.0 (host_clk), 123.7 (SCLK); verifier 118.6, scanner 166.8 to 176.4 (unchanged) | unit documents, commits 6843707 to 8f623a4 |
 | SPI timing at 50 MHz | every figure of the interface met with the assumed host and board | met, thin | MISO valid 1.27 ns before the host samples, MOSI setup 3.68 ns and hold 10.57 ns of margin, from the routed delays of the SPI cells (host and board figures assumed) | `doc/rates.rst` (External interface timing) |
-| Hold | reported on every seed | check built, no routed seed of the revised design | `tools/hold_check.py` fails the planted design (-6.97 ns) and passes its clean twin (+0.39 ns); on an earlier routed full design +0.394 ns over 117,381 register inputs; nextpnr's own hold analysis misses the planted case | `tools/hold_check.py`, `runs/hold-check.rst`, `runs/pnr-08-revised` |
-| Reference model and compiler | bit-exact semantics and table images | met | 322 model tests pass, no expected failure; fragments split across frames are found | `make test-model` at commit 31c324e |
-| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 19 of 19 pass in Verilator, split_fragments and overflow_flow among them | `.ci/run` on a clean clone of commit 674d8ec |
-| Reset boundaries | each reset alone in mid-traffic and an access in the first clock after it, on every unit port | met but one listed miss | 165 checks in 8 unit testbenches pass but `mac.tx.scan_rst.count` | `make reset-units` |
-| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 16 min 48 s, with other runs sharing the machine | `.ci/run` on a clean clone of commit 674d8ec with an empty HOME |
-| Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | 13.7 M exhaustive positions and 0.49 M simulated reads with carried bytes, 6 planted faults caught | `make stamp-check` |
+| Hold | reported on every seed | check built, no routed seed of the revised design | `tools/hold_check.py` fails the planted design (-6.97 ns) and passes its clean twin (+0.39 ns); `make report-selftest` writes hold on a routed design with an SCLK crossing whether or not its clocks pass | `runs/hold-check.rst`, `runs/signoff-gates.rst` |
+| Sign-off gates | the release fails on a missed clock, on the seed rule and on a failed full-length scenario | met | the report plans SCLK, leaves a verdict per seed and fails the seed set without the committed seed and one other; `make full-runs` fails after writing its record (it failed on the three scenarios below) | `runs/signoff-gates.rst`, `runs/full-09.rst` |
+| Reference model and compiler | bit-exact semantics and table images | met | 350 model and testbench-tool tests pass, no expected failure | `pytest tests/model tests/tb` at commit 8f623a4 |
+| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 31 of 31 pass in Verilator, among them the regression cases of the next gap, the FIN hold, the block and flag handover, the transmit reset and overload | `tb/run_scenarios.py --set ci` at commit 8f623a4 |
+| Reset boundaries | each reset alone in mid-traffic and an access in the first clock after it, on every unit port | met but one listed miss | 170 checks in 9 unit testbenches pass but `mac.tx.scan_rst.count` | `make reset-units` at commit aa6ffc7 |
+| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 11 min 35 s, 31 of 31 CI scenarios, 170 reset-boundary checks, the planted faults | `.ci/run` on a clean clone of commit 92f5c4d with an empty HOME |
+| Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | exhaustive and simulated reads with carried bytes and late live sweeps, 6 planted faults caught; the queueing model's settings check fails on 11 planted settings | `make stamp-check` |
 | Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
-| Pipeline models (rumur) | no error, under 5 minutes | met | pipeline 24,921,389 states in 54 s; overflow engine, read skip and write-only sweeps 14,106,838 states in 35 to 90 s, 8 planted faults caught, two design faults found and fixed in the specification | `make model`, `runs/model-pipeline.rst` |
+| Pipeline models (rumur) | no error, under 5 minutes | met, not rerun this session (rumur not installed here) | pipeline 24,921,389 states in 54 s; overflow engine, read skip and write-only sweeps 14,106,838 states in 35 to 90 s, 8 planted faults caught | `make model`, `runs/model-pipeline.rst` |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught | `make faults` |
-| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow, on every profile | not met | reference_rate (13,600 frames), live_2048, rate_hot, skew, hot, full_table, drift_long and epochs pass with no flag and no late frame, and maximum after the testbench fix of d092ad0; at 31c324e, before the overflow engine, flows_24 and stash_churn were flagged STASH_FULL, minimum stalled on a release-sweep burst (fixed in the parser at c69afaa) and minimum_tcp overloads the verifiers; the full set has not been repeated since; the queueing model drops no hit on any profile | `runs/full-08.rst` (commit 31c324e), `doc/rates.rst` |
-| Late frames | counted, no flag at the stated rate with FLAG_POLICY clear | met where the runs pass | RTL: 0 late frames in every passing full-length run; model: reference 5.2 in 10^3, skew 8.1 in 10^3, minimum-tcp 1.5 in 10^4 to 3.9 in 10^3, minimum, maximum and hot none | `runs/full-08.rst`, `tools/queue_model.py` |
-| Forwarding latency | 2 µs beyond the frame time | met in simulation where the runs pass | at most 1,312 ns past a busy port in every passing run | `runs/full-08.rst` |
-| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | not rerun | 95.5% at commit 4600d0a; smoke and four-state runs at 589ac55, before the revised RTL | `make coverage gate-smoke four-state` |
+| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow, on every profile | not met | 44 of 47 full-length scenarios pass, among them minimum (214,400 frames), maximum, reference_rate, live_2048, rate_hot, skew and hot; flows_24 and stash_churn drop 8 and 5 hits (known issue 1), minimum_tcp overloads the verifiers (known issue 2); the queueing model drops no hit on any profile | `runs/full-09.rst` (commit 40a3e78), `doc/rates.rst` |
+| Late frames | counted, no flag at the stated rate with FLAG_POLICY clear | met where the runs pass | RTL: minimum 1,397 late frames of 214,400 and no flag, 0 in the other passing rate profiles; model: reference 8.8 in 10^3, skew 1.5 in 10^2, minimum-tcp 3.7 in 10^4 to 5.6 in 10^3, minimum, maximum and hot none | `runs/full-09.rst`, `doc/rates.rst` |
+| Forwarding latency | 2 µs beyond the frame time | met in simulation where the runs pass | at most 1,512 ns past a busy port in every passing run (overload, one hit per 1.3 line bytes), 1,312 in the others | `runs/full-09.rst` |
+| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 96.9 % of lines over the CI set; min_max_frames passes on the synthesized netlist in Verilator; from power-up in Icarus no output pin is unknown from 12.428 µs on (1,003,787 checks), after the reset controller lost a packed-array parameter that Icarus could not elaborate | `make coverage gate-smoke` at commit dc06c15, `make four-state` at commit 92f5c4d |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
 ## Known issues
@@ -89,39 +90,51 @@ Every missed target, failing test and unbuilt part, with its reason.
 1. **Overflow engine (R5).** The engine is built (commit 2f28c31) and
    overflow_flow passes, but it does not free the stash ways of ended flows of
    other slots by their serial, which design review finding C2 asks of it, so
-   a churn of one-frame flows still fills the stash: stash_churn had 1,855
-   STASH_FULL flags at 31c324e, and flows_24 647. The full set has not been
-   run with the engine. The chaining unit with the engine reaches 101.8 MHz
-   out of context against 120 (seed 1), on a path from the engine's phase
-   register through the scheduler's pause into the in-flight entry enables.
-2. **Release sweep pacing.** The chaining unit paces release sweep words at
-   one per 24 chain clocks, where the specification asks for one per 8. With
-   the release point spread by slot (commit c69afaa) the burst that stalled
-   the minimum run at 33 ms should not recur, but the minimum run has not been
-   repeated since.
-3. **Verifier rate with carried bytes.** At 64-byte frames of continuing TCP
+   more states go to the engine than it serves at the stated rate:
+   flows_24 and stash_churn drop 8 and 5 hits at the router with the
+   in-flight table at 30 of 32 (`runs/full-09.rst`; 647 and 1,855 STASH_FULL
+   before the engine). The chaining unit reaches 99.3 MHz out of context
+   against 120 (seed 1, 91.1 to 104.0 over the seeds tried), on paths from
+   the engine's phase through the scheduler's pause.
+2. **Verifier rate with carried bytes.** At 64-byte frames of continuing TCP
    flows at the stated rate (minimum_tcp) the verifiers walk the fragments of
-   the carried anchors again and drop candidates: 94,554 QUEUE_OVERFLOW flags
-   and nearly every frame late. The queueing model counts each hit once and
-   misses this; the carry's cost at the verifier is not in the rate budget.
-4. **Late MATCH after a block by a later frame.** When two late frames of one
-   flow both hold matches and the later one's MATCH blocks the flow first, the
-   earlier frame's MATCH raises no LATE flag, so a frame that left holding a
-   match stays unflagged. The verdict unit case `late_match_after_block`
-   fails on it (`make -C tb/unit/verdict sim`).
-5. **LUTs above the estimate.** 62,612 LUTs against the customer's 52,700
-   with the overflow engine, packed into 81,864 of the device's 83,640 logic
-   cells (98 %); 58,149 LUTs before the engine. The revision cost 11,800 LUTs against the 2,300 of its
-   review, mostly the parser's carry window, the chaining unit's larger table
-   and its timing stages, and the verdict unit's late records
-   (`doc/spec.rst`, Resources).
-6. **Whole-device timing.** The revised design does not route: at 31c324e
-   it fills 91 % of the logic cells, and on four seeds router2's overuse grew
-   again after seven to nine iterations (`runs/pnr-08-revised`). No routed
-   clock, hold or bitstream figure exists for it. The revision cost 11,800
-   LUTs against the 2,300 of its review, and the engine adds about 2,200 LUT4
-   places per chaining unit. The last routed design (6cacd23,
+   the carried anchors again and drop candidates: 94,594 QUEUE_OVERFLOW flags
+   and 59,363 late frames (`runs/full-09.rst`). The queueing model counts
+   each hit once and misses this; the carry's cost at the verifier is not in
+   the rate budget.
+3. **Late matches that break one event per flow or block another flow.**
+   When two late frames of one flow both hold matches and the later one's
+   MATCH blocks the flow first, the earlier frame's MATCH raises no LATE
+   flag (verdict unit case `late_match_after_block`, a listed miss). Two late
+   matches in different frames of one flow, with a block of another flow
+   between them, can write a second event for the flow. A late MATCH that
+   reaches the verdict unit more than 512 scan clocks after its flow ended
+   names a slot that a new flow may hold, and blocks that flow. The last two
+   were found by reading the verdict unit and have no test.
+4. **LUTs above the estimate.** 63,743 LUTs against the customer's 52,700
+   (commit dc06c15), packed into 83,227 of the device's 83,640 logic cells
+   (99.5 %). The revision cost 11,800 LUTs against the 2,300 of its review,
+   mostly the parser's carry window, the chaining unit's larger table and
+   its timing stages, the overflow engine and the verdict unit's late
+   records; the fixes of this round add 1,131 (`doc/spec.rst`, Resources;
+   `runs/pnr-09-fixes`).
+5. **Whole-device timing.** The design does not route: at 475aff7 it fills
+   98 % of the logic cells, router2's overuse grows again from its sixth
+   iteration on three seeds, and the fourth seed did not finish placing
+   (`runs/pnr-09-fixes`). No routed clock, hold or bitstream figure exists for
+   the revised design. The last routed design (6cacd23,
    `runs/pnr-07-router-buffers`) met every clock but chain_clk on seed 1.
+6. **Overload of the receive path.** A frame that the parser drops whole at
+   its first beat takes no sequence number and leaves its flow unflagged, so
+   later frames of that flow are scanned with its bytes missing. At lasting
+   overload of the flow tracker a long frame that waits fills the 32-beat
+   backlog with its own beats, so long frames are dropped before short ones,
+   and the 2 µs bound does not hold under overload. A frame the MAC drops
+   whole for lack of FIFO space, which a parser that follows its rule never
+   causes, is uncounted. Refused one-frame lookups are a rule of thumb: four
+   back-to-back 22 to 31-byte cut frames above line rate were refused in the
+   unit testbench, and a continuing flow whose frame finds the closing queue
+   full skips that frame's bytes.
 7. **Renew across a cut.** The order of hits at a cut between frames follows
    the frames, so the renew rule can keep a different end than inside one
    frame: A{0-10}B with B = b1 b2 b3 b4 A b9 matches in one frame and at every
@@ -141,12 +154,11 @@ Every missed target, failing test and unbuilt part, with its reason.
     line kept in the verdict lane, which assumes that the MAC sends every
     word at line rate. After a transmit reset, an underrun or a fifth pending
     frame end the lag is misjudged until the line goes idle.
-13. **Limits of the release checks.** Coverage, the gate-level smoke test and
-    the four-state run were not repeated on the revised RTL. Verilator marks
-    only statements in procedural blocks. Every top-level run in Verilator
-    before d092ad0 drained its events at the end of the traffic rather than
-    after the transmit side went quiet, so those records would not have seen
-    a late event report; the full set of `runs/full-08.rst` predates the fix.
+13. **Limits of the release checks.** Verilator marks only statements in
+    procedural blocks. The Murphi models were not rerun this round (rumur is
+    not installed on the machine used), and the pipeline model does not model
+    the next gap that travels with a forwarded state. Coverage, the
+    gate-level smoke test and the four-state run were repeated at dc06c15.
 14. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
 15. **Receive clock that returns at once.** If a receive clock returns within
@@ -165,3 +177,32 @@ Every missed target, failing test and unbuilt part, with its reason.
 20. **Pipeline model liveness.** The drain check of liveness passes on the
     smallest traffic budget only; the models leave out stamps
     (`runs/model-pipeline.rst`).
+21. **Hold after FIN or RST.** The pin bound of the hold (a gap below 4 µs
+    keeps a frame in its flow, above 8 µs starts a new one) is derived from
+    the engine's priorities and not measured, and test traffic keeps out of
+    the band between. The closing entry's 11-bit clock count could alias
+    after 2,048 clocks of a starved engine, and a one-frame flow's
+    pseudo-hash that collides with a held flow's hash joins it.
+22. **Transmit reset.** Frames behind a frame cut by a tx reset wait until
+    the rest of the cut frame has been dropped at one word per scan clock,
+    up to 9.6 µs after the reset starts for a full-size frame, and count
+    their 2 µs from then. The buffer derivation assumes one reset at a time
+    and holds up to DEADLINE 230. The sent count and the last byte are held
+    by two flops on the same asynchronous reset, and a reset inside their
+    recovery window is not simulated.
+23. **Block and flag handover.** The exact handover relies on the verdict
+    lane's pulse registers and the flow tracker's frame-info register being
+    wired to each other with no stage between, which no top-level assertion
+    guards. Both sides compare the slot alone, so a pulse meant for an
+    earlier flow of the slot marks its current flow, which the 512-clock
+    hold limits.
+24. **Sweeps.** After a burst that overflows a lane's due queue of 16, the
+    idle scan frees held slots at about one per tick, since it sends only
+    while the lane has no sweep out (43 to 44 slots per lane still held at
+    the end of a 60 ms burst in the queueing model). The flow tracker starts
+    a live sweep only when S - F reaches 512, not also at the slot's release
+    point as the specification's Sweeps section describes, so entries of
+    earlier flows can lie up to about 1,280 stamps behind the slot's stamp
+    against the 1,024 that the stamp rules assume. This was found by reading
+    the flow tracker; such entries should still read as empty by rule 1, but
+    neither the stamp check nor a testbench covers that range.
