@@ -363,7 +363,13 @@ refuses a lookup when
   when it arrives within three clocks of the engine taking the previous one.
 
 A frame held once can follow a burst from the receive FIFO, and two frames
-held in a row mean that the engine has fallen behind the line. A refused
+held in a row mean that the engine has fallen behind the line. The receive
+front now holds a frame at its first beat until the previous lookup has been
+taken and passes frame ends through a spare register, so an end that waited
+reaches the engine without a gap in ``end_valid`` and is never counted as
+held. The second rule therefore does not fire, only the closing-queue rule
+refuses lookups, and 18-byte runts with a flag event every 48 clocks fall
+about one clock a frame behind the line in the unit testbench. A refused
 lookup reads no slot. The frame gets the marker and frame info of a
 frame whose candidate sets are full (``chained`` clear, ``no_slot`` set), so
 the verdict unit flags that frame alone with cause FLOW_TABLE_FULL, counts it
@@ -527,9 +533,10 @@ scan stream, frame buffer output into the window       103.2 MHz   window fed a 
 The frame buffer's block RAM has a clock-to-output of 4.26 ns, so its bytes
 now reach only the output port and one register. The window's turn enable was
 also cut down to registers and ``scan_ready``, after seed 2 had found it at
-the end of the carried beat's choice (101.4 MHz). With the final sources,
-seeds 1 to 4 give 109.9, 114.7, 113.6 and 113.8 MHz, so every seed passes at
-107 MHz. At seed 1 the critical path runs from the engine's frame info state
+the end of the carried beat's choice (101.4 MHz). With the carry's final
+sources, seeds 1 to 4 gave 109.9, 114.7, 113.6 and 113.8 MHz, so every seed
+passed at 107 MHz. With the handover, hold, sweep and receive-path changes
+seed 1 gives 111.7 MHz (commit 8f623a4 and its testbench). At seed 1 the critical path runs from the engine's frame info state
 through the scan stream's choice of its next beat into the marker payload,
 with 0.25 ns to spare. The sources without the carry give 110.4, 112.2, 106.7
 and 108.6 MHz with the same tools.
@@ -573,16 +580,19 @@ the frame's end had kept the slot held.
 
 The testbench allows each lane one sweep out, and its scan sink takes a SWEEP
 beat only while fewer than four sweeps of the pair are out, which is the two
-lanes' share of a chaining unit's eight places. Two runs load the engine. In the first, FIN frames
-of one five-tuple a lane arrive at line rate and take the 16 ways of table 0
-set 63, table 1 set 0, table 2 set 32 and table 3 set 61 in turn. The ways
-start at 530 advances, and each release sweep returns 2,500 clocks after it
-leaves. In the second, 18-byte runts arrive back to back at line rate with a
-76-byte UDP frame in every thirtieth place, once alone and once with a flag
-event every 48 clocks, which the engine serves first. Both must keep the line
-rate, the first with no frame left without a slot and the second with
-one-frame lookups refused. One-frame flows of 64 bytes at line rate must have
-no lookup refused.
+lanes' share of a chaining unit's eight places. Two runs load the engine. In
+the first, FIN frames arrive at line rate, each with its own five-tuple, since
+frames of one five-tuple would join the held flow. Their hashes share table 0
+set 63, table 1 set 0, table 2 set 32 and table 3 set 61, whose 16 ways they
+take in turn. The tuples differ in source address bits 23:0 and source port by
+flips that leave hash bits 23:0 unchanged, which the testbench finds by
+elimination because the hash is affine in the key. The ways start at 530
+advances, and each release sweep returns 2,500 clocks after it leaves. In the
+second, 18-byte runts arrive back to back at line rate with a 76-byte UDP
+frame in every thirtieth place, once alone and once with a flag event every 48
+clocks, which the engine serves first. Both must keep the line rate, the first
+with no frame left without a slot and the second with one-frame lookups
+refused. One-frame flows of 64 bytes at line rate must have no lookup refused.
 
 For the carried bytes it sends flows of 1 to 33 bytes a frame, which take the
 carry through every count from 0 to 31 with the frame's bytes at both
@@ -606,11 +616,12 @@ rule, following each slot's flow from its ``fresh`` marker.
 ========================= =========================================================
 Make target               Result
 ========================= =========================================================
-``sim``                   lint clean, FRAMES frames pass in Verilator and Icarus, and
-                          in Verilator with the DP16KD cells and their model
-``crosscheck``            FRAMES frames and scan streams agree with the reference model
-``faults``                all FAULTS planted faults fail the testbench
-``ooc``                   109.9 MHz at seed 1 against 107 MHz, 45 DP16KD
+``sim``                   lint clean, 12,691 frames pass in Verilator and Icarus, and
+                          in Verilator with the DP16KD cells and their model,
+                          with the listed miss ``runts_flag_events``
+``crosscheck``            12,691 frames and scan streams agree with the reference model
+``faults``                all 28 planted faults fail the testbench
+``ooc``                   111.7 MHz at seed 1 against 107 MHz, 45 DP16KD
 ========================= =========================================================
 
 Rates are measured only over these short runs. The chaining units, the

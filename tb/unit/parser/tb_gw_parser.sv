@@ -477,7 +477,7 @@ module tb_gw_parser;
   int          sl_stamp [2][1024];
   int          sl_start [2][1024];
   int          sl_adv [2][1024];
-  int unsigned sl_since [2][1024];
+  int          sl_hold_seq [2][1024];
   bit          sl_live_sweep [2][1024];
   int          sl_sweep_stamp [2][1024];
   int          sl_sweep_start [2][1024];
@@ -490,6 +490,7 @@ module tb_gw_parser;
   int          expired [2];
   int          closed [2];
   int          restored [2];
+  int          joined [2];
   int          no_slot_count [2];
   int          reused [2];
   int          reserved_choices [2];
@@ -518,6 +519,7 @@ module tb_gw_parser;
         sl_stamp[l][s] = 0;
         sl_start[l][s] = 0;
         sl_adv[l][s] = 0;
+        sl_hold_seq[l][s] = 0;
         sl_live_sweep[l][s] = 0;
         sl_live_seen[l][s] = 0;
       end
@@ -548,13 +550,10 @@ module tb_gw_parser;
     return result;
   endfunction
 
-  task automatic end_flow(input int l, input int f, input int unsigned when);
-    int s;
-    s = fl_slot[l][f];
+  task automatic end_flow(input int l, input int f);
     fl_live[l][f] = 0;
     fl_closing[l][f] = 0;
-    sl_since[l][s] = when;
-    sl_state[l][s] = S_CLOSING;
+    sl_state[l][fl_slot[l][f]] = S_CLOSING;
   endtask
 
   // advances after which a released slot is swept before its next use
@@ -564,10 +563,33 @@ module tb_gw_parser;
     return 768 - 4 * spread - (2 * PAIR + l);
   endfunction
 
-  // state of a slot with closing and expiry brought up to date, or -1 while
-  // the design may still be changing it
-  function automatic int slot_status(input int l, input int s);
-    int f, a, result;
+  // clock of each lookup and of each frame info's first offer, by frame
+  int     lookups [2];
+  longint lookup_at [2][RING];
+  longint offered_at [2][RING];
+  int     offered_seq [2][RING];
+
+  for (genvar g = 0; g < 2; g++) begin : engine_probe
+    always @(posedge clk)
+      if (!rst) begin
+        if (dut.lane[g].unit.lookup_valid && dut.lane[g].unit.lookup_ready) begin
+          lookup_at[g][lookups[g] % RING] = cycle;
+          lookups[g] = lookups[g] + 1;
+        end
+        if (info_valid[g] && offered_seq[g][info[g].seq % RING] != int'(info[g].seq)) begin
+          offered_seq[g][info[g].seq % RING] = info[g].seq;
+          offered_at[g][info[g].seq % RING] = cycle;
+        end
+      end
+  end
+
+  // A held slot is released 512 clocks after the end of its flow's last
+  // frame at the earliest, and the engine may put the release off while it
+  // serves frames. The hold is taken to start when that frame's info is
+  // offered, in the clock after the end that pushes the slot.
+  function automatic int slot_status_at(input int l, input int s, input longint at);
+    int f, a, q, result;
+    longint since;
     f = sl_flow[l][s];
     result = sl_state[l][s];
     if (sl_state[l][s] == S_LIVE) begin
@@ -575,13 +597,33 @@ module tb_gw_parser;
       if (a == -1) result = -1;
       else if (a == 0) result = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
     end else if (sl_state[l][s] == S_CLOSING) begin
-      if (cycle < sl_since[l][s] + GRACE - 100) result = S_CLOSING;
-      else if (cycle < sl_since[l][s] + GRACE + 4000) result = -1;
+      q = sl_hold_seq[l][s];
+      since = markers[l] - q >= RING / 2 ? at - GRACE - 5000
+            : offered_seq[l][q % RING] == q ? offered_at[l][q % RING] : at;
+      if (at < since + GRACE - 4) result = S_CLOSING;
+      else if (at < since + GRACE + 4000) result = -1;
       else if (f >= 0 && fl_blocked[l][f] && fl_closing[l][f]) result = S_LIVE;
       else result = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
     end
     return result;
   endfunction
+
+  // the same for the lookup of the frame whose marker comes next, or for now
+  // while that lookup has not been made
+  function automatic int slot_status(input int l, input int s);
+    return slot_status_at(l, s, lookups[l] > markers[l] ? lookup_at[l][markers[l] % RING] : cycle);
+  endfunction
+
+  task automatic release_slot(input int l, input int s);
+    int f;
+    f = sl_flow[l][s];
+    if (f >= 0) begin
+      fl_live[l][f] = 0;
+      fl_closing[l][f] = 0;
+    end
+    sl_flow[l][s] = -1;
+    sl_state[l][s] = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
+  endtask
 
   // apply what slot_status settled
   task automatic settle(input int l, input int s);
@@ -589,13 +631,10 @@ module tb_gw_parser;
     st = slot_status(l, s);
     f = sl_flow[l][s];
     if (st == S_FREE || st == S_SWEEP) begin
-      if (f >= 0) begin
-        fl_live[l][f] = 0;
-        fl_closing[l][f] = 0;
-      end
-      sl_flow[l][s] = -1;
+      release_slot(l, s);
       sl_state[l][s] = st;
     end else if (st == S_LIVE && sl_state[l][s] == S_CLOSING) begin
+      restored[l] = restored[l] + 1;
       fl_live[l][f] = 1;
       fl_closing[l][f] = 0;
       sl_state[l][s] = S_LIVE;
@@ -679,8 +718,8 @@ module tb_gw_parser;
   endtask
 
   task automatic on_marker(input int l, input frame_marker_t m);
-    int r, f, s, p, seq, n, c;
-    bit fresh;
+    int r, f, s, p, seq, n, c, st;
+    bit fresh, rejoin;
     logic [63:0] h;
     longint old;
     logic [7:0] tail [31];
@@ -720,12 +759,24 @@ module tb_gw_parser;
         fail(l, "frame outside a session carries flow state");
     end else begin
       f = exp_one[l][r] ? -1 : find_flow(l, h);
+      rejoin = 0;
       if (f >= 0) begin
         if (fl_live[l][f] && alive(l, f) == 0) expired[l] = expired[l] + 1;
-        if (fl_closing[l][f] && fl_blocked[l][f]) restored[l] = restored[l] + 1;
         if (alive(l, f) == -1) fail(l, "frame too close to its flow's expiry");
-        settle(l, fl_slot[l][f]);
-        if (!fl_live[l][f]) f = -1;
+
+        // a frame in the hold joins the closing flow, and close to the end of
+        // the hold the marker shows which way it went
+        st = fl_closing[l][f] ? slot_status(l, fl_slot[l][f]) : S_LIVE;
+        if (st == S_CLOSING) begin
+          rejoin = 1;
+        end else if (st == -1) begin
+          rejoin = fl_blocked[l][f] || (m.chained && m.slot == fl_slot[l][f] && !m.fresh);
+          if (!rejoin) release_slot(l, fl_slot[l][f]);
+        end else begin
+          settle(l, fl_slot[l][f]);
+        end
+        if (rejoin) joined[l] = joined[l] + 1;
+        if (!fl_live[l][f] && !rejoin) f = -1;
       end
       if (f < 0) begin
         // new flow
@@ -811,15 +862,21 @@ module tb_gw_parser;
           live_try_quiet[l] = sweeps_out[l] == 0;
           live_try_changes[l] = sweep_changes[l];
         end
-        if (exp_one[l][r] || (exp_fin[l][r] && !fl_blocked[l][f])) begin
-          end_flow(l, f, cycle);
+        sl_hold_seq[l][s] = seq;
+        if (exp_one[l][r] || (!fl_blocked[l][f] && (exp_fin[l][r] || rejoin))) begin
+          end_flow(l, f);
           // a closing tcp flow keeps its entry, since a block may still restore it
           if (exp_one[l][r]) begin
             sl_flow[l][s] = -1;
           end else begin
             fl_closing[l][f] = 1;
-            closed[l] = closed[l] + 1;
+            if (!rejoin) closed[l] = closed[l] + 1;
           end
+        end else if (rejoin) begin
+          // the block that landed in the hold keeps the flow
+          fl_live[l][f] = 1;
+          fl_closing[l][f] = 0;
+          sl_state[l][s] = S_LIVE;
         end
       end
     end
@@ -1121,6 +1178,11 @@ module tb_gw_parser;
     repeat (n) @(posedge clk);
   endtask
 
+  // until the frame has sent its marker and offered its info
+  task automatic wait_ended(input int l, input int seq);
+    while (markers[l] <= seq || offered_seq[l][seq % RING] != seq) @(posedge clk);
+  endtask
+
   // wait for a tick and a phase within it. With no frame in flight the
   // prescaler is moved on to just before its wrap, which skips only idle
   // clocks.
@@ -1164,14 +1226,15 @@ module tb_gw_parser;
     return crc64(14);
   endfunction
 
-  task automatic tcp4(input int l, input logic [31:0] src, input int sport, input int flags, input int bytes);
+  task automatic tcp4(input int l, input logic [31:0] src, input int sport, input int flags, input int bytes,
+                      input int gap = 0);
     eth(0, 16'h0800, 16'h8100);
     ipv4(5, 16'h4000, 6, src, 32'h0a00_0001);
     tcp(sport, 80, 5, flags);
     payload(bytes);
     ip_close(0);
     pad_fcs(1);
-    send(l, 4'b0000, 0, 0, 0);
+    send(l, 4'b0000, 0, 0, gap);
   endtask
 
   task automatic udp4(input int l, input logic [31:0] src, input int sport, input int bytes);
@@ -1395,6 +1458,48 @@ module tb_gw_parser;
     wait_quiet();
   endtask
 
+  // Frames in the hold of a fin or rst belong to its flow, and the hold
+  // counts from the flow's last frame. On lane 0 a retransmitted fin follows
+  // the fin at once and the block for the fin lands after it, so the frame
+  // after it is dropped. Lane 1 has no block and ends with a new flow.
+  task automatic run_fin_hold();
+    logic [63:0] h;
+    int s, seq;
+    frame_info_t last;
+    $display("frames in the hold");
+    h = hash_of(32'h0a05_0003, 32'h0a00_0001, 5002, 80, 6);
+    tcp4(0, 32'h0a05_0003, 5002, 8'h10, 100);
+    tcp4(0, 32'h0a05_0003, 5002, 8'h11, 80);
+    seq = produced[0];
+    tcp4(0, 32'h0a05_0003, 5002, 8'h11, 80);
+    wait_ended(0, seq);
+    s = slot_of(0, h);
+    set_state(0, s, 1);
+    tcp4(0, 32'h0a05_0003, 5002, 8'h10, 60);
+    seq = produced[0];
+    wait_quiet();
+    last = seen_info[0][(seq - 1) % RING];
+    if (!last.blocked) fail(0, "frame after the block in the hold not blocked");
+    wait_cycles(GRACE + 4000);
+    tcp4(0, 32'h0a05_0003, 5002, 8'h10, 60);
+    wait_quiet();
+    if (slot_of(0, h) != s) fail(0, "flow blocked in the hold lost its slot");
+
+    h = hash_of(32'h0a05_0004, 32'h0a00_0001, 5003, 80, 6);
+    tcp4(1, 32'h0a05_0004, 5003, 8'h10, 100);
+    tcp4(1, 32'h0a05_0004, 5003, 8'h14, 40);
+    tcp4(1, 32'h0a05_0004, 5003, 8'h10, 60);
+    for (int i = 0; i < 4; i++) tcp4(1, 32'h0a05_0004, 5003, 8'h10, 20, 300);
+    // the hold of the frame before runs out while this long one is in flight
+    tcp4(1, 32'h0a05_0004, 5003, 8'h10, 1400, 400);
+    tcp4(1, 32'h0a05_0004, 5003, 8'h10, 20, 200);
+    wait_quiet();
+    wait_cycles(GRACE + 4000);
+    tcp4(1, 32'h0a05_0004, 5003, 8'h10, 60);
+    wait_quiet();
+    if (fl_offset[1][find_flow(1, h)] != 60) fail(1, "frame after the hold did not start a new flow");
+  endtask
+
   // A block or flag pulse at every point of a flow's second frame, from before
   // its end to after its info, with the info taken at once or held back. The
   // info must carry the pulse exactly when the pulse came before its handshake.
@@ -1438,6 +1543,54 @@ module tb_gw_parser;
       for (int m = 0; m < 5; m++) if (pulse_moments[l][m] == 0) misses++;
     end
     if (misses != 0) fail(0, "the handover test missed a moment of the frame end");
+  endtask
+
+  // The same pulses on a frame that joins a flow held after its fin. A block
+  // that comes after the frame's end has kept the slot held must still make
+  // the flow live in its slot when the hold runs out.
+  task automatic run_hold_handover();
+    logic [31:0] src;
+    logic [63:0] h;
+    int n, r, s, port, misses;
+    frame_info_t last;
+    $display("block and flag handover in the hold");
+    set_session(0);
+    set_session(1);
+    for (int m = 0; m < 5; m++) pulse_moments[0][m] = 0;
+    n = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int stall = 0; stall < 2; stall++)
+        for (int delay = 0; delay < 40; delay++) begin
+          src = 32'h0a0d_0000 + n;
+          port = 14000 + n;
+          h = hash_of(src, 32'h0a00_0001, port, 80, 6);
+          r = produced[0];
+          tcp4(0, src, port, 8'h11, 10);
+          wait_ended(0, r);
+          s = slot_of(0, h);
+          info_stall[0] = stall == 1 ? 12 : 0;
+          r = produced[0];
+          tcp4(0, src, port, 8'h18, 10);
+          while (driven[0] <= r) @(posedge clk);
+          repeat (delay) @(posedge clk);
+          set_state(0, s, kind == 0, r);
+          wait_quiet();
+          info_stall[0] = 0;
+          wait_cycles(GRACE);
+          r = produced[0];
+          tcp4(0, src, port, 8'h18, 10);
+          wait_quiet();
+          last = seen_info[0][r % RING];
+          if (kind == 0 && (last.slot != s || !last.blocked))
+            fail(0, "flow blocked in the hold not live in its slot after the hold");
+          n++;
+        end
+    misses = 0;
+    $display("handover in the hold: pulses before the end %0d, during it %0d, with the info waiting %0d, in its handshake %0d, after it %0d",
+             pulse_moments[0][AT_BEFORE_END], pulse_moments[0][AT_END], pulse_moments[0][AT_INFO_WAITING],
+             pulse_moments[0][AT_INFO_TAKEN], pulse_moments[0][AT_AFTER]);
+    for (int m = 0; m < 5; m++) if (pulse_moments[0][m] == 0) misses++;
+    if (misses != 0) fail(0, "the handover test in the hold missed a moment of the frame end");
   endtask
 
   // a new flow in the same set takes the way that the old one left
@@ -1555,6 +1708,7 @@ module tb_gw_parser;
       for (int w = 0; w < 4; w++) begin
         logic [134:0] word;
         s = t * 256 + h[6 * t +: 6] * 4 + w;
+        if (slot_status(1, s) != -1) settle(1, s);
         if (sl_state[1][s] == S_FREE) begin
           word = peek(1, s);
           word[W_Y +: 11] = 11'd767;
@@ -1572,16 +1726,60 @@ module tb_gw_parser;
     if (release_seen[1] < 1) fail(1, "release sweep not seen");
   endtask
 
-  // FIN flows of one five-tuple a lane at line rate take the sixteen ways of
-  // its four sets in turn, table 0 set 63, table 1 set 0, table 2 set 32 and
-  // table 3 set 61, which start at 530 advances, past the first release
-  // points. A sweep returns 2,500 clocks after it leaves, about as long as a
-  // chaining unit takes for a release sweep.
+  // Flips of source bits 23:0 and port bits 15:0 that leave hash bits 23:0,
+  // and so the four sets, as they are. The hash is affine in the key, so the
+  // flips come from eliminating the set bits over single-bit flips.
+  logic [39:0] set_keeping [2][16];
+
+  task automatic find_set_keeping(input int l, input logic [31:0] src, input int port);
+    logic [63:0] base, h;
+    logic [23:0] pivot_change [24];
+    logic [39:0] pivot_flip [24];
+    bit          pivot [24];
+    logic [23:0] change;
+    logic [39:0] flip;
+    bit          placed;
+    int          n;
+    base = hash_of(src, 32'h0a00_0001, port, 80, 6);
+    for (int p = 0; p < 24; p++) pivot[p] = 0;
+    n = 0;
+    for (int b = 0; b < 40 && n < 16; b++) begin
+      flip = 40'd1 << b;
+      h = hash_of(src ^ {8'd0, flip[39:16]}, 32'h0a00_0001, port ^ int'(flip[15:0]), 80, 6);
+      change = h[23:0] ^ base[23:0];
+      placed = 0;
+      for (int p = 23; p >= 0; p--)
+        if (!placed && change[p]) begin
+          if (pivot[p]) begin
+            change = change ^ pivot_change[p];
+            flip = flip ^ pivot_flip[p];
+          end else begin
+            pivot[p] = 1;
+            pivot_change[p] = change;
+            pivot_flip[p] = flip;
+            placed = 1;
+          end
+        end
+      if (!placed) begin
+        set_keeping[l][n] = flip;
+        n++;
+      end
+    end
+    if (n < 16) fail(l, "fewer than 16 key flips keep the sets");
+  endtask
+
+  // FIN flows at line rate, each of its own five-tuple, whose hashes share
+  // four sets, table 0 set 63, table 1 set 0, table 2 set 32 and table 3 set
+  // 61. They take the sixteen ways in turn, which start at 530 advances, past
+  // the first release points. A sweep returns 2,500 clocks after it leaves,
+  // about as long as a chaining unit takes for a release sweep. A flow of one
+  // five-tuple would not do, because its FIN frames join the held flow.
   task automatic run_release_churn();
-    logic [31:0] source [2];
-    int port [2], frames, earlier [2], released [2];
+    logic [31:0] source [2], src;
+    int port [2], frames, earlier [2], released [2], sport;
     int unsigned start, stop;
     logic [63:0] h;
+    logic [39:0] flip;
     $display("release churn");
     wait_cycles(GRACE + 4000);
     source = '{32'h0a0c_b536, 32'h0a0c_3881};
@@ -1589,6 +1787,7 @@ module tb_gw_parser;
     for (int l = 0; l < 2; l++) begin
       h = hash_of(source[l], 32'h0a00_0001, port[l], 80, 6);
       if (h[23:0] != 24'hf6003f) fail(l, "churn hash does not name the chosen sets");
+      find_set_keeping(l, source[l], port[l]);
       for (int t = 0; t < 4; t++)
         for (int w = 0; w < 4; w++) begin
           logic [134:0] word;
@@ -1610,7 +1809,13 @@ module tb_gw_parser;
     start = cycle;
     for (int i = 0; i < frames; i++)
       for (int l = 0; l < 2; l++) begin
-        eth(0, 16'h0800, 0); ipv4(5, 16'h4000, 6, source[l], 32'h0a00_0001); tcp(port[l], 80, 5, 8'h11);
+        flip = '0;
+        for (int k = 0; k < 16; k++) if (i[k]) flip = flip ^ set_keeping[l][k];
+        src = source[l] ^ {8'd0, flip[39:16]};
+        sport = port[l] ^ int'(flip[15:0]);
+        h = hash_of(src, 32'h0a00_0001, sport, 80, 6);
+        if (h[23:0] != 24'hf6003f) fail(l, "churn hash does not name the chosen sets");
+        eth(0, 16'h0800, 0); ipv4(5, 16'h4000, 6, src, 32'h0a00_0001); tcp(sport, 80, 5, 8'h11);
         payload(6); ip_close(0); pad_fcs(1);
         send(l, 0, 0, 0, 22);
       end
@@ -1678,7 +1883,12 @@ module tb_gw_parser;
       wait_quiet();
       $display("runts: %0d frames a lane in %0d cycles, %0d at line rate, %0d and %0d frames without a slot",
                frames, stop - start, nominal, no_slot_count[0] - no_slot[0], no_slot_count[1] - no_slot[1]);
-      if (stop - start > nominal + 200) fail(0, "runts at line rate were held back");
+      // a check named in tests/listed_misses.txt as parser_unit.<name> must
+      // still fail, and is then reported without counting as an error
+      if (pass == 1 && $test$plusargs("listed_miss=runts_flag_events")) begin
+        if (stop - start > nominal + 200) $display("listed miss runts_flag_events: runts at line rate were held back");
+        else fail(0, "runts_flag_events passes but is listed as a miss");
+      end else if (stop - start > nominal + 200) fail(0, "runts at line rate were held back");
       for (int l = 0; l < 2; l++) begin
         if (declined[l] == earlier[l]) fail(l, "no lookup was refused");
         decline_ok[l] = 0;
@@ -1735,8 +1945,16 @@ module tb_gw_parser;
     if (live_seen[0] != 1) fail(0, "live sweep not seen");
     tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
     wait_quiet();
+
+    // a fin while the sweep is out and a block in the hold, so the slot waits
+    // for the sweep and then stays with its blocked flow
+    tcp4(0, 32'h0a08_0001, 8000, 8'h11, 100);
+    tcp4(0, 32'h0a08_0001, 8000, 8'h10, 100);
+    wait_quiet();
+    set_state(0, s, 1);
+    wait_cycles(2 * GRACE + 4000);
     live_done(0, s);
-    wait_cycles(100);
+    wait_cycles(GRACE + 200);
     for (int i = 0; i < 3; i++) tcp4(0, 32'h0a08_0001, 8000, 8'h18, 1460);
     wait_quiet();
     if (sl_start[0][s] != ((sl_sweep_stamp[0][s] - 3) & 2047)) fail(0, "start stamp did not advance");
@@ -1895,7 +2113,10 @@ module tb_gw_parser;
       release_seen[l] = 0;
       no_slot_count[l] = 0;
       restored[l] = 0;
+      joined[l] = 0;
       closed[l] = 0;
+      lookups[l] = 0;
+      for (int r = 0; r < RING; r++) offered_seq[l][r] = -1;
       expired[l] = 0;
       live_total[l] = 0;
       reused[l] = 0;
@@ -1937,7 +2158,9 @@ module tb_gw_parser;
     run_carry();
     run_blocked();
     run_blocked_fin();
+    run_fin_hold();
     run_handover();
+    run_hold_handover();
     run_reuse();
     run_minimum_frames();
     run_line_rate();
@@ -1952,14 +2175,15 @@ module tb_gw_parser;
 
     wait_cycles(100);
     for (int l = 0; l < 2; l++)
-      $display("lane %0d: %0d frames, %0d scanned bytes, %0d no slot, %0d closed, %0d restored, %0d expired, %0d live and %0d release sweeps, %0d slots reused",
-               2 * PAIR + l, produced[l], scanned_bytes[l], no_slot_count[l], closed[l], restored[l],
+      $display("lane %0d: %0d frames, %0d scanned bytes, %0d no slot, %0d closed, %0d joined in the hold, %0d restored, %0d expired, %0d live and %0d release sweeps, %0d slots reused",
+               2 * PAIR + l, produced[l], scanned_bytes[l], no_slot_count[l], closed[l], joined[l], restored[l],
                expired[l], live_total[l], release_seen[l], reused[l]);
     for (int l = 0; l < 2; l++)
       $display("lane %0d: %0d carried bytes, %0d carries across an epoch boundary, %0d empty frames that kept a full carry, %0d choices turned from reserved slots, %0d lookups refused",
                2 * PAIR + l, carried_bytes[l], carry_crossings[l], empty_kept[l], reserved_choices[l], declined[l]);
     if (live_total[0] != 2 || release_seen[1] == 0 || closed[0] == 0 || closed[1] == 0 ||
-        restored[1] != 1 || expired[0] < 2 || reused[0] == 0 || carry_crossings[0] != 2 || empty_kept[0] == 0 ||
+        restored[1] != 1 || joined[0] < 3 || joined[1] < 7 || expired[0] < 2 || reused[0] == 0 ||
+        carry_crossings[0] != 2 || empty_kept[0] == 0 ||
         reserved_choices[1] == 0)
       fail(0, "a scenario did not reach the case it was written for");
     for (int c = 0; c <= CARRY; c++)

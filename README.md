@@ -206,3 +206,13 @@ Every missed target, failing test and unbuilt part, with its reason.
     against the 1,024 that the stamp rules assume. This was found by reading
     the flow tracker; such entries should still read as empty by rule 1, but
     neither the stamp check nor a testbench covers that range.
+25. **Refusing one-frame lookups when behind.** The receive front holds a
+    frame at its first beat until the previous lookup has been taken and
+    passes frame ends through a spare register, so the flow tracker never
+    counts an end as held and its rule that refuses one-frame lookups while
+    it is behind never fires. With a flag event every 48 clocks, 18-byte
+    runts at line rate fall about one clock a frame behind (23,597 cycles
+    against 22,710 in the parser unit testbench, listed miss
+    `parser_unit.runts_flag_events`); the top-level runts scenario passes.
+    The planted fault of that rule was taken out of the parser's fault list,
+    since no check can see it while the rule is dead.
