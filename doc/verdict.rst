@@ -524,7 +524,7 @@ with ``new_frame``, ``add_match`` and the plan arrays and runs them with
 ``run_frame``, which predicts every output, followed by ``check_drained``.
 
 ``make -C tb/unit/verdict sim`` runs it in Verilator (seeds 1 to 3) and in
-Icarus (seed 1). Each run passes with 946 frames, of which 402 to 448 are
+Icarus (seed 1). Each run passes with 1,189 frames, of which 432 to 472 are
 late, no unknown control output and quiet ports in reset.
 ``make -C tb/unit/verdict faults`` plants each of these faults in a copy of
 the design, and the testbench fails on every one:
