@@ -161,8 +161,10 @@ Second review of the plan
        cannot (specification, Stash and Overflow table; rates, Partial-match
        capacity).
      - Pipeline model with the overflow engine (``make model``). Scenario
-       ``overflow_flow`` in CI and full-length runs ``live_2048``,
-       ``flows_24`` and ``stash_churn`` (planned).
+       ``overflow_flow`` in CI (passes). Full-length run ``live_2048``
+       passes; ``flows_24`` and ``stash_churn`` fail with 8 and 5 dropped
+       hits, because the engine does not yet free ways by serial (C2,
+       ``runs/full-09.rst``).
    * - R6
      - A{0-200}B with A at offset 0 and B 260 bytes into a frame that starts
        at 524,140 and crosses 2^19. With the frame's stamp applied to the
@@ -224,7 +226,8 @@ specification or stands in the known issues.
        deadline without a flag (specification, Chaining pipeline and Late
        frames).
      - ``tools/queue_model.py`` runs in the rates section. Full-length runs
-       of every profile (planned).
+       of every profile: 44 of 47 scenarios pass, ``minimum`` among them
+       (``runs/full-09.rst``).
    * - D5
      - At 200 ppm, frames below about 1,490 bytes pass the 2 µs bound after
        about 2.2 ms, because the backlog threshold counts bytes.
@@ -311,8 +314,10 @@ cases below, and the specification was changed as the fix column says.
        slot's current serial in the gap table's spare bits, and the overflow
        engine frees ways and entries of other slots whose serial is not
        current (specification, Flow serials).
-     - Pipeline model with serials (``make model``). Chaining unit case
-       ``dead_ways`` and full-length run ``stash_churn`` (planned).
+     - Pipeline model with serials (``make model``). The engine's freeing by
+       serial is not built, so chaining unit case ``dead_ways`` is planned
+       and full-length run ``stash_churn`` fails with 5 dropped hits
+       (``runs/full-09.rst``).
    * - C3
      - A hot key in the overflow table, one hit per 8 bytes of a 1,460-byte
        flow, costs one 25-clock engine operation per hit, 4.1 times the
@@ -343,8 +348,10 @@ cases below, and the specification was changed as the fix column says.
        bytes), and such frames become late frames. The late share of a
        profile of continuing 64-byte flows is measured. No change wins the
        16 clocks back.
-     - ``tools/queue_model.py`` profile ``minimum_tcp`` and the full-length
-       run of the same profile (planned).
+     - ``tools/queue_model.py`` profile ``minimum_tcp``. The full-length run
+       of the same profile fails: the verifiers walk the carried anchors
+       again and drop 94,594 hits (``runs/full-09.rst``, README known
+       issue 2).
 
 The review also corrected figures of the Resources section (the carry's bits,
 the LUT rows, which left 2,262 LUTs of the top level and glue unassigned, the

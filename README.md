@@ -43,6 +43,7 @@ Full-size runs are make targets outside CI:
 | `make model` | the three Murphi models with rumur (Debian package `rumur`) |
 | `make full-runs` | every scenario of set full in Verilator, written up as a record in `runs/` |
 | `make hold-check-selftest` | the hold check on its planted and clean test designs |
+| `make report-selftest` | the place-and-route report on a small routed design with an SCLK crossing, passing on planned clocks and failing off them |
 | `make coverage` | line coverage of the RTL over the CI scenarios (Verilator), failing below 90% |
 | `make gate-smoke` | one scenario on the synthesized netlist in Verilator |
 | `make four-state` | one scenario from power-up in Icarus, every output pin checked for an unknown value after reset |
