@@ -570,8 +570,9 @@ Run                               Simulated time        Wall time
 Verilator build                                         45 s
 Icarus build                                            5 s
 One CI scenario, Verilator        2.6 to 4.5 ms         15 to 80 s
-CI set, Verilator                 17 scenarios          about 3 min after the
-                                                        build on 8 cores
+CI set, Verilator                 31 scenarios          89 s after the build
+                                                        with 15 jobs (clean
+                                                        clone of 92f5c4d)
 One scenario, Icarus              2.6 to 4.5 ms         26 to 43 min
 ================================= ===================== ========================
 
