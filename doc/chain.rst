@@ -603,7 +603,7 @@ overflow engine, hold of K to W3, sweep pass, key moves       101.8 MHz 11,771
 next gap read on port A for every hit                         101.7 MHz 11,883
 idle cycle before writes                                      97.8 MHz  11,740
 overflow bit port and its address from registers              104.0 MHz 11,923
-release words every 8 cycles, sweep queue of eight            OOCFIG
+release words every 8 cycles, sweep queue of eight            99.3 MHz  11,753
 ============================================================= ========= =====
 
 The last step adds no logic to the worst paths, which still run through the
