@@ -20,7 +20,7 @@ Yosys counted 52,761 LUT4 and 5,244 CCU2C (63,249 LUTs, 5,100 more than at
 31c324e), 2,492 DPR16X4, 45,243 flip-flops and 206 of 208 DP16KD. nextpnr
 packed them into 82,605 of 83,640 TRELLIS_COMB cells (98 %, against 91 % at
 31c324e in ``runs/pnr-08-revised``). Placement took 1,177 to 1,501 s per
-seed with a full-length simulation set and helper runs sharing the machine.
+seed with a full-length simulation set and unit testbench runs sharing the machine.
 The current main (dc06c15), with the sweep and FIN changes as well, packs
 into 83,227 of 83,640 cells (99.5 %) from 63,743 LUTs.
 
