@@ -508,12 +508,13 @@ Counter i        Counts
 93               events written to the queue
 94               events lost to a full queue
 95 + l           late frames of lane l, decided at their deadline
-99 + l           frames of lane l dropped whole at the receive path (specification,
+99 + l           frames of lane l dropped at the receive path (specification,
                  Receive-path overload)
 ================ =================================================================
 
 A frame with several errors is counted in each of counters 9 l + 1 to
-9 l + 4 whose condition holds, and once in 9 l.
+9 l + 4 whose condition holds, and once in 9 l. A frame dropped at the
+receive path counts in 99 + l alone, and its flag report in 61 + 8 l.
 
 The fastest counter, frames of a lane at minimum frames (1.488 M/s), wraps
 after 2^32 / 1.488 M = 48 minutes, so the host reads the counters at least

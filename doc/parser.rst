@@ -28,7 +28,7 @@ Port                        Dir   Use
 ``block_hold``              in    blocked hold, in ticks
 ``rx_*[i]``                 in    receive stream of lane i
 ``rx_backlog[i]``           in    32 or more beats wait in lane i's receive FIFO
-``rx_drop[i]``              out   one pulse per frame dropped at its first beat
+``rx_drop[i]``              out   one pulse per frame dropped at the receive path
 ``scan_*[i]``               out   scan stream of lane i
 ``copy_*[i]``               out   frame copy of lane i, every beat unchanged
 ``info_*[i]``               out   one ``frame_info_t`` per frame of lane i
@@ -357,28 +357,30 @@ refuses a lookup when
 
 * the closing queue has no free place, or fewer than two for a one-frame
   frame (see `Flow end and release`_), or
-* the lookup is for a one-frame frame, the classifier had to hold the last
-  beat of this frame until the engine took the previous frame end, and the
-  same happened to the frame before. The engine counts a frame end as held
-  when it arrives within three clocks of the engine taking the previous one.
+* the lookup is for a one-frame frame and the receive front holds the next
+  frame of the lane, or a dropped frame's stub, at its first beat for the
+  lookup register (``start_held``, registered in the front).
 
-A frame held once can follow a burst from the receive FIFO, and two frames
-held in a row mean that the engine has fallen behind the line. The receive
-front now holds a frame at its first beat until the previous lookup has been
-taken and passes frame ends through a spare register, so an end that waited
-reaches the engine without a gap in ``end_valid`` and is never counted as
-held. The second rule therefore does not fire, only the closing-queue rule
-refuses lookups, and 18-byte runts with a flag event every 48 clocks fall
-about one clock a frame behind the line in the unit testbench. A refused
-lookup reads no slot. The frame gets the marker and frame info of a
-frame whose candidate sets are full (``chained`` clear, ``no_slot`` set), so
-the verdict unit flags that frame alone with cause FLOW_TABLE_FULL, counts it
-in the lane's FLOW_TABLE_FULL counter and passes or drops it by
-``FLAG_POLICY``. Its lookup and frame end take about 6 clocks, so the engine
-catches up within a few frames, and 18-byte runts at line rate have about a
-third of their lookups refused. A five-tuple frame, which is 46 bytes or
-longer and leaves at least 42 clocks at line rate, is never refused for
-falling behind.
+A refused one-frame lookup reads no slot, and while the front holds a frame
+it goes ahead of waiting block, flag and sweep-done events, as does the end
+of any frame without a slot, since neither touches the table. Such a lookup
+and its end take about 6 clocks, so the engine catches up within a few frames.
+A refused five-tuple lookup still reads its sixteen ways. When one of them
+holds the frame's flow, the engine flags that slot in its next operation,
+ahead of waiting events, so that the flow's later frames are flagged frames.
+
+A refused frame gets the marker and frame info of a frame whose candidate
+sets are full (``chained`` clear, ``no_slot`` set), so the verdict unit flags
+that frame alone with cause FLOW_TABLE_FULL, counts it in the lane's
+FLOW_TABLE_FULL counter and passes or drops it by ``FLAG_POLICY``.
+
+At line rate the closing-queue rule decides which frames are refused. A
+one-frame flow holds a closing place for 512 clocks, and one-frame frames of
+L bytes with 20 bytes of preamble and gap come every 0.64 (L + 20) clocks,
+so they keep more than 14 places taken below about 37 bytes; the engine's
+32 clocks fall behind such frames only below 30 bytes. Five-tuple frames are
+46 bytes or longer, so at line rate their own closing entries take at most 13
+places, and a five-tuple lookup is never refused for holding the next frame.
 
 Sweeps
 ------
@@ -443,12 +445,28 @@ at a first beat, because its queue of frames takes an entry at a frame's last
 beat, so once the first beat has gone the frame streams to its end.
 
 Otherwise the first beat waits, and the MAC's receive FIFO fills behind it.
-Once ``rx_backlog`` reports 32 beats waiting there, the frame is dropped
-whole. Its beats are read and discarded at one per clock, nothing of it
-reaches the frame copy, the flow engine or the scan stream, and ``rx_drop``
-pulses once, which the host bus counts per lane. A dropped frame takes no
-sequence number, and its flow is not known, so it is not flagged. The MAC
-document (Receive FIFO) bounds the FIFO level that this rule leaves.
+Once ``rx_backlog`` reports 32 beats waiting there, the frame is dropped and
+``rx_drop`` pulses once, which the host bus counts per lane. Its beats are
+read at one per clock and classified as usual, but none is stored or copied.
+The lookup that its header asks for is kept in a stub register with the
+frame's length. Once the frame has ended, the lookup register is free, the
+descriptor queue has a place and the spare end register is empty, the stub
+leaves as an empty frame in one clock: a lookup marked ``lookup_dropped``, a
+descriptor with an empty range and no beats, a frame end of length 0 with the
+received length, and one copy beat (``first`` and ``last``, two bytes of
+zero, no status bit). The engine gives it a sequence number, a slot and a
+marker like any frame, and sets ``dropped`` in its frame info. The verdict
+unit never sends it, counts it only as a receive drop and flags it with
+QUEUE_OVERFLOW (verdict unit, Dropped frames), so a flow that loses a frame
+is flagged from that frame on.
+
+The next frame waits at its first beat while the stub is there. A frame that
+backs up meanwhile is not dropped, because the stub has one place; it waits,
+and the receive FIFO fills beyond the level that the MAC document (Receive
+FIFO) bounds for the drop rule. The stub waits for the lookup of the frame
+before it, which waits for that frame's predecessor to end, and a frame end
+with a slot waits for queued events. A one-frame lookup in front of a stub is
+refused (`Refused lookups`_) and then goes ahead of the events.
 
 A frame that fills the buffer part way through keeps the beats it has
 stored, and the rest are copied but not stored. Its scanned range is empty
@@ -626,7 +644,5 @@ Make target               Result
 
 Rates are measured only over these short runs. The chaining units, the
 verdict unit and the SRAM clear are not part of this testbench, so sweeps
-return and verdicts arrive from the testbench itself. The testbench holds
-``rx_backlog`` low and fails on any ``rx_drop`` pulse. Frames dropped at their
-first beat and frames cut in a full buffer are exercised only by the top-level
-testbench.
+return and verdicts arrive from the testbench itself. Frames cut in a full
+buffer are exercised only by the top-level testbench.

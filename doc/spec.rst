@@ -154,7 +154,7 @@ initial value all ones, bits fed most significant first, no reflection and no
 final inversion. A one-frame flow has the hash
 ``0xFFFF000000000000 | lane << 32 | sequence``, where sequence is the frame's
 32-bit sequence number on its lane. The sequence number counts every frame
-received on the lane but those dropped at the receive path (see
+received on the lane, those dropped at the receive path included (see
 `Receive-path overload`_), in a session or not, from 0 after a reset of the
 scan domain. A flow is identified by its lane and its
 hash.
@@ -209,9 +209,12 @@ A flow that ends with its frame keeps its slot for 512 scan clocks in a
 closing queue of 16 places per lane, so that a late verdict still finds it.
 The flow tracker holds the frame stream for at most about one frame. A frame
 whose lookup finds the closing queue full, a one-frame frame that finds fewer
-than two places, and a one-frame frame that arrives while the flow tracker is
-behind get no slot and are flagged in the same way. At line rate this takes
-frames well below 64 bytes (doc/parser.rst, Refused lookups).
+than two places, and a one-frame frame whose lookup holds the next frame of
+its lane at the receive path get no slot and are flagged in the same way. A
+refused frame of a five-tuple flow that holds a slot also flags that flow, so
+the flow's later frames are flagged frames. At line rate this takes one-frame
+frames shorter than 40 bytes, and five-tuple frames, which are 46 bytes or
+longer, are not refused (doc/parser.rst, Refused lookups).
 
 Chaining rule
 -------------
@@ -834,8 +837,9 @@ Flagged frames are still scanned, and a match still blocks the flow.
 Bit Cause                Raised when
 === ==================== ======================================================
 0   QUEUE_OVERFLOW       a verifier candidate queue or router queue drops a
-                         candidate or hit of the frame, or the receive path
-                         leaves bytes of the frame unscanned (see
+                         candidate or hit of the frame, the receive path
+                         leaves bytes of the frame unscanned, or the frame
+                         was dropped at the receive path (see
                          `Receive-path overload`_)
 1   STASH_FULL           a state needs a stash entry and the stash is full
 2   LATE                 a late frame was dropped under FLAG_POLICY, or its
@@ -859,7 +863,8 @@ Receive-path overload
 
 A lasting stall of a chaining unit or of the flow tracker ends in dropped
 hits, flags and counts. No stall of the scan or chain side reaches the wire as
-LINK_LOSS, and no frame received with the link up goes uncounted.
+LINK_LOSS. A frame received with the link up goes uncounted only when the MAC
+drops it whole (below).
 
 The hit router keeps 4 of the 16 places of each lane FIFO for MARKER, END and
 SWEEP beats, which are never dropped. A hit that finds 12 or more beats in its
@@ -869,21 +874,32 @@ the scan stream then stops behind it.
 
 The parser takes a frame at its first beat only when no later beat of the
 frame will have to wait. Otherwise the first beat waits, and once 32 beats
-wait in the lane's receive FIFO the frame is dropped whole before any of it is
-copied, looked up or scanned. It counts in the lane's receive-drop counter
-(counter 99 + l), takes no sequence number (see `Flow hash`_), and leaves no
-flag, because its flow is not known. Later frames of its flow are scanned as
-if it had not been sent.
+wait in the lane's receive FIFO the frame is dropped: none of its bytes are
+stored, copied, scanned or sent, but its header is still read for its flow.
+It counts in the lane's receive-drop counter (counter 99 + l) and not in its
+frame counter. It then goes on as an empty frame marked dropped: it takes a
+sequence number (see `Flow hash`_) and a lookup like any other frame, and in
+a session the verdict unit flags it with QUEUE_OVERFLOW, so that its flow is
+a flagged flow. A one-frame frame is the whole of its flow. A dropped frame
+whose lookup is refused is flagged with FLOW_TABLE_FULL as well (see
+`Flow table`_).
+
+The empty frame waits in one place until the flow tracker has taken the
+lookup of the frame before it. A frame that backs up while the place is still
+taken is not dropped but waits at its first beat, and the receive FIFO then
+fills beyond 32 beats (MAC document, Receive FIFO).
 
 A frame whose bytes outgrow the parser's frame RAM is decided and counted like
 any other, but none of its bytes are scanned, and a chained one flags its flow
-with QUEUE_OVERFLOW. The receive FIFO cannot overflow while the parser follows
-its rule. Should it, the frame that the MAC cuts counts as an FCS error, and a
-chained one flags its flow with QUEUE_OVERFLOW.
+with QUEUE_OVERFLOW. The receive FIFO overflows only while a dropped frame's
+place is taken. A frame that the MAC then cuts counts as an FCS error, and a
+chained one flags its flow with QUEUE_OVERFLOW. A frame that the MAC drops
+whole, because its FIFO is full when the frame starts, is neither counted nor
+flagged.
 
-Every frame received therefore counts once, in the lane's frame counter or its
-receive-drop counter, and LINK_LOSS is raised only for a frame that a link or
-receive clock loss cut.
+Every frame that reaches the parser therefore counts once, in the lane's frame
+counter or its receive-drop counter, and LINK_LOSS is raised only for a frame
+that a link or receive clock loss cut.
 
 Sessions and resets
 -------------------

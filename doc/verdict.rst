@@ -53,6 +53,8 @@ LATE                a late frame (see `Late frames`_) that is not dropped for
                     policy bit set
 FRAME_BUFFER_FULL   the frame was not stored
 FLOW_TABLE_FULL     ``no_slot`` in the frame info
+QUEUE_OVERFLOW      ``dropped`` in the frame info of a chained frame or one
+                    without a slot (see `Dropped frames`_)
 STATE_DISCARD       a chained frame is decided outside a session
 LINK_LOSS           ``truncated`` in the frame info
 =================== ==========================================================
@@ -60,12 +62,13 @@ LINK_LOSS           ``truncated`` in the frame info
 A frame is flagged when its info says so, when an earlier frame of its slot
 flagged the flow while this one was waiting (see `Frames in flight`_), or
 when any cause is set. A frame is unscanned when it is neither chained nor
-short of a slot. The drop rules of the specification ("Verdicts") are applied
+short of a slot nor dropped. The drop rules of the specification ("Verdicts") are applied
 in order, and the first that holds names the frame's count:
 
 =============================================== ==================== ==========
 Rule                                            Verdict              Count
 =============================================== ==================== ==========
+dropped at the receive path                     drop                 none
 FCS bad, runt, oversize or truncated            drop                 each of 1
                                                                      to 4 whose
                                                                      condition
@@ -76,7 +79,7 @@ flagged, policy clear                           forward              7
 =============================================== ==================== ==========
 
 An unscanned frame is counted as such and is dropped when the lane's policy
-bit is set. Every frame counts once as a frame. ``count_strobe`` bit
+bit is set. Every frame but a dropped one counts once as a frame. ``count_strobe`` bit
 ``9*l+k`` pulses for lane ``l``:
 
 === ==================
@@ -102,6 +105,19 @@ report, and ``block_valid`` pulses with the slot. ``flag_valid`` pulses with the
 slot for every frame whose own causes are not zero, so the flow stays flagged.
 Neither pulse is sent for a frame without a slot, or outside a session, when
 the flow tables have been emptied.
+
+Dropped frames
+~~~~~~~~~~~~~~
+
+A frame that the parser dropped at the receive path (specification,
+Receive-path overload) arrives as an empty frame: one copy beat of two zero
+bytes and a frame info with ``dropped`` set, in its place among the lane's
+frames. It is decided like any frame, after both DONE beats when it is
+chained, and is never sent. It sets none of the count strobes, since the
+parser's ``rx_drop`` pulse has counted it, and no LATE cause. A chained one
+and one without a slot take cause QUEUE_OVERFLOW, so the flag report names
+its flow hash and the chained one's ``flag_valid`` flags its slot, and the
+flow's later frames are flagged frames. Outside a session it takes no cause.
 
 Deadline
 --------

@@ -199,6 +199,7 @@ package gw_pkg;
     logic        chained;
     logic        one_frame;
     logic        no_slot;
+    logic        dropped;
     logic        blocked;
     logic        flagged;
     logic        fcs_bad;

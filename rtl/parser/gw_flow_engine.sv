@@ -15,6 +15,8 @@ module gw_flow_engine #(
   output logic        lookup_ready,
   input  logic        lookup_one_frame,
   input  logic [63:0] lookup_hash,
+  input  logic        lookup_dropped,
+  input  logic        start_held,
 
   input  logic        end_valid,
   output logic        end_ready,
@@ -225,7 +227,12 @@ module gw_flow_engine #(
 
   // frame between its lookup and its end
   logic        awaiting_end, lookup_declined;
-  logic        ctx_valid, ctx_chained, ctx_no_slot, ctx_one_frame;
+  logic        ctx_valid, ctx_chained, ctx_no_slot, ctx_one_frame, ctx_dropped;
+  logic        lookup_reads;
+
+  // a refused five-tuple lookup whose flow holds a slot flags the slot
+  logic        own_flag_valid;
+  logic [9:0]  own_flag_slot;
   logic [9:0]  ctx_slot;
   logic [63:0] ctx_hash;
   logic [31:0] ctx_seq;
@@ -293,11 +300,18 @@ module gw_flow_engine #(
   // session, one slot per clock. Frames meanwhile are outside a session, so
   // their lookups and ends do not touch the memory; events and closing slots
   // of the ended session are taken and dropped, and idle scans wait.
-  logic start_end, start_lookup, start_close, start_due, start_scan, idle_free;
+  // A lookup that reads nothing, because it is refused while the receive
+  // front holds a frame, and the end of a frame without a slot go ahead of
+  // waiting events, since neither depends on the table.
+  logic start_end, start_lookup, start_close, start_due, start_scan, idle_free, idle_any;
+  logic quick_lookup, quick_end;
   assign start_clear = state == ST_IDLE && clear_req;
-  assign idle_free = state == ST_IDLE && !clear_req && (clearing || !event_valid);
-  assign start_end = idle_free && awaiting_end && end_valid && !info_valid && !item_valid;
-  assign start_lookup = idle_free && !awaiting_end && lookup_valid && !item_valid;
+  assign idle_any = state == ST_IDLE && !clear_req && !own_flag_valid;
+  assign idle_free = idle_any && (clearing || !event_valid);
+  assign quick_lookup = lookup_one_frame && start_held;
+  assign quick_end = !ctx_valid;
+  assign start_end = (quick_end ? idle_any : idle_free) && awaiting_end && end_valid && !info_valid && !item_valid;
+  assign start_lookup = (quick_lookup ? idle_any : idle_free) && !awaiting_end && lookup_valid && !item_valid;
   assign start_close = idle_free && !clearing && !start_end && !start_lookup && closing_expired && !item_valid;
   assign start_due = idle_free && !clearing && !start_end && !start_lookup && !start_close && due_valid
     && sweep_free && !item_valid;
@@ -305,39 +319,21 @@ module gw_flow_engine #(
     && scan_pending && !item_valid;
   assign end_ready = start_end;
   assign lookup_ready = start_lookup;
-  assign event_pop = event_valid && (clearing || (state == ST_IDLE && !clear_req));
+  assign event_pop = event_valid && (clearing || (idle_any && !start_end && !start_lookup));
   assign closing_pop = start_close || (clearing && closing_valid);
   assign due_pop = start_due || (clearing && due_valid);
 
   // A one-frame lookup is refused rather than left to hold the frame stream
-  // when the classifier had to hold the last beat of its frame and of the
-  // frame before until the engine took their ends, and its frame gets no
-  // slot. An end that comes within three clocks of the engine taking the
-  // previous one was held. Five-tuple frames are never short enough to
-  // outrun the engine. One closing place is kept for the end of a five-tuple
-  // flow, whose FIN is not known at its lookup.
-  logic [1:0] end_gap;
-  logic       end_seen, end_held, end_held_before, lookup_decline;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      end_gap <= 2'd3;
-      end_seen <= 1'b0;
-      end_held <= 1'b0;
-      end_held_before <= 1'b0;
-    end else begin
-      if (start_end) end_gap <= 2'd0;
-      else if (end_gap != 2'd3) end_gap <= end_gap + 2'd1;
-      end_seen <= end_valid;
-      if (end_valid && !end_seen) begin
-        end_held <= end_gap != 2'd3;
-        end_held_before <= end_held;
-      end
-    end
-
+  // while the receive front holds a frame, or a dropped frame's stub, at its
+  // first beat for the lookup register, and its frame gets no slot. One
+  // closing place is kept for the end of a five-tuple flow, whose FIN is not
+  // known at its lookup. A refused five-tuple lookup still reads its ways, so
+  // that a flow that holds a slot is flagged.
+  logic lookup_decline;
   assign lookup_decline = lookup_one_frame
-    ? (end_valid && end_held && end_held_before) || closing_used >= 5'(CLOSING_PLACES - 1)
+    ? start_held || closing_used >= 5'(CLOSING_PLACES - 1)
     : closing_used >= 5'(CLOSING_PLACES);
+  assign lookup_reads = active && !clearing && (!lookup_decline || !lookup_one_frame);
 
   // word update for the operation whose read has returned
   slot_word_t  update;
@@ -513,6 +509,9 @@ module gw_flow_engine #(
       ctx_chained <= 1'b0;
       ctx_no_slot <= 1'b0;
       ctx_one_frame <= 1'b0;
+      ctx_dropped <= 1'b0;
+      own_flag_valid <= 1'b0;
+      own_flag_slot <= '0;
       ctx_slot <= '0;
       ctx_hash <= '0;
       ctx_seq <= '0;
@@ -618,13 +617,15 @@ module gw_flow_engine #(
           if (clear_req) begin
             clear_req <= 1'b0;
             ctx_valid <= 1'b0;
+            own_flag_valid <= 1'b0;
             scan_pending <= 1'b0;
-          end else if (event_valid && !clearing) begin
-            event_mask <= {event_head[10], event_head[21], event_head[32]};
-            event_slot[0] <= event_head[31:22];
-            event_slot[1] <= event_head[20:11];
-            event_slot[2] <= event_head[9:0];
-            state <= ST_EVENT;
+          end else if (own_flag_valid) begin
+            own_flag_valid <= 1'b0;
+            op <= OP_FLAG;
+            op_slot <= own_flag_slot;
+            ram_addr <= own_flag_slot;
+            read_request <= 1'b1;
+            state <= ST_WAIT;
           end else if (start_end) begin
             end_len <= (end_start < end_stop) ? end_stop - end_start : 11'd0;
             end_fin <= end_fin_rst;
@@ -642,6 +643,7 @@ module gw_flow_engine #(
           end else if (start_lookup) begin
             ctx_hash <= lookup_one_frame ? {16'hffff, 14'd0, 2'(LANE), next_seq} : lookup_hash;
             ctx_one_frame <= lookup_one_frame;
+            ctx_dropped <= lookup_dropped;
             ctx_seq <= next_seq;
             next_seq <= next_seq + 32'd1;
             op <= OP_LOOKUP;
@@ -652,8 +654,14 @@ module gw_flow_engine #(
             lookup_live <= active && !clearing && !lookup_decline;
             lookup_declined <= active && !clearing && lookup_decline;
             awaiting_end <= 1'b1;
-            if (active && !clearing && !lookup_decline) state <= ST_LOOKUP_READ;
+            if (lookup_reads) state <= ST_LOOKUP_READ;
             else state <= ST_LOOKUP_CHOOSE;
+          end else if (event_valid && !clearing) begin
+            event_mask <= {event_head[10], event_head[21], event_head[32]};
+            event_slot[0] <= event_head[31:22];
+            event_slot[1] <= event_head[20:11];
+            event_slot[2] <= event_head[9:0];
+            state <= ST_EVENT;
           end else if (start_close) begin
             op <= OP_CLOSE;
             op_slot <= closing_head[20:11];
@@ -754,6 +762,7 @@ module gw_flow_engine #(
             info.chained <= ctx_chained;
             info.one_frame <= ctx_one_frame;
             info.no_slot <= ctx_no_slot;
+            info.dropped <= ctx_dropped;
             info.blocked <= ctx_valid && (word.blocked || end_blocked || block_at_end);
             info.flagged <= ctx_valid && (word.flagged || end_flagged || flag_at_end);
             info_has_slot <= ctx_valid;
@@ -801,6 +810,10 @@ module gw_flow_engine #(
           ctx_chained <= 1'b0;
           ctx_no_slot <= lookup_live || lookup_declined;
           ctx_slot <= '0;
+          if (lookup_declined && hit) begin
+            own_flag_valid <= 1'b1;
+            own_flag_slot <= hit_slot;
+          end
           if (lookup_live && hit) begin
             ctx_valid <= 1'b1;
             ctx_chained <= 1'b1;

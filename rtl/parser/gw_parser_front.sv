@@ -7,6 +7,7 @@ module gw_parser_front (
   input  gw_pkg::rx_beat_t  in_beat,
   input  logic              backlog,
   output logic              dropped,
+  output logic              start_held,
 
   output logic              copy_valid,
   input  logic              copy_ready,
@@ -23,6 +24,7 @@ module gw_parser_front (
   input  logic        lookup_ready,
   output logic        lookup_one_frame,
   output logic [63:0] lookup_hash,
+  output logic        lookup_dropped,
 
   // frame end, one per frame
   output logic        end_valid,
@@ -155,19 +157,43 @@ module gw_parser_front (
   // later beats can wait: the flow table has taken the lookup before, which
   // also leaves at most one frame end pending, the descriptor queue has a
   // place and the frame buffer a word. Otherwise the first beat waits, and
-  // once the receive FIFO backs up the frame is dropped whole.
+  // once the receive FIFO backs up the frame is dropped: its beats are read
+  // and classified but neither stored nor copied, and it leaves as an empty
+  // frame marked dropped (the stub) with its own lookup, descriptor, copy
+  // beat and end, so that its flow is flagged. The stub waits in one place
+  // until the lookup before it has been taken. A frame that backs up while
+  // the place is taken waits at its first beat instead of being dropped.
   logic [10:0] wr_ptr, used;
   logic [9:0]  kept_beats;
   logic        at_start, dropping, clipping, backlog_seen, buffer_full;
-  logic        room_to_start, drop_start, taking, fire, clip, store;
+  logic        room_to_start, drop_start, drop_beat, taking, fire, advance, clip, store;
+  logic        stub_valid, stub_one_frame, stub_present, stub_fire;
+  logic [63:0] stub_hash;
+  logic [10:0] stub_length;
+  logic        spare_valid;
   assign used = wr_ptr - free_ptr;
-  assign room_to_start = !lookup_valid && desc_room && !buffer_full;
-  assign drop_start = at_start && !room_to_start && backlog_seen;
+  assign room_to_start = !lookup_valid && desc_room && !buffer_full && !stub_valid;
+  assign drop_start = at_start && !room_to_start && backlog_seen && !stub_valid;
+  assign drop_beat = in_valid && (dropping || drop_start);
   assign taking = !dropping && (!at_start || room_to_start);
-  assign copy_valid = in_valid && taking;
-  assign copy_beat = in_beat;
-  assign fire = copy_valid && copy_ready;
+  assign fire = in_valid && taking && copy_ready;
+  assign advance = fire || drop_beat;
   assign in_ready = dropping || drop_start || (taking && copy_ready);
+
+  // the stub leaves between frames, once the lookup register, a descriptor
+  // place and the spare end register are free
+  assign stub_present = stub_valid && !lookup_valid && desc_room && !spare_valid;
+  assign stub_fire = stub_present && copy_ready;
+  assign copy_valid = (in_valid && taking) || stub_present;
+  always_comb begin
+    copy_beat = in_beat;
+    if (stub_present) begin
+      copy_beat = '0;
+      copy_beat.keep = 2'b11;
+      copy_beat.first = 1'b1;
+      copy_beat.last = 1'b1;
+    end
+  end
 
   // a frame that outgrows the frame buffer keeps the beats it has stored, and
   // its scanned range is empty
@@ -200,19 +226,20 @@ module gw_parser_front (
 
   // an empty last beat without truncated is the MAC's mark of a frame cut
   // for lack of space
-  assign desc_valid = fire && in_beat.last;
-  assign desc_start = start_final;
-  assign desc_end = clip ? 11'd0 : limit_now;
-  assign desc_beats = clipping ? kept_beats : buffer_full ? beat : beat + 10'd1;
-  assign desc_lost = clip || (in_beat.keep == 2'b00 && !in_beat.truncated);
+  assign desc_valid = (fire && in_beat.last) || stub_fire;
+  assign desc_start = stub_present ? 11'd2046 : start_final;
+  assign desc_end = (clip || stub_present) ? 11'd0 : limit_now;
+  assign desc_beats = stub_present ? 10'd0 : clipping ? kept_beats : buffer_full ? beat : beat + 10'd1;
+  assign desc_lost = !stub_present && (clip || (in_beat.keep == 2'b00 && !in_beat.truncated));
 
-  assign live_start_valid = start_valid;
+  // the geometry of a frame in progress; a dropped frame has none
+  assign live_start_valid = start_valid && !dropping;
   assign live_start = start;
 
   // holding registers towards the flow table. Each frame end goes to a spare
   // register first and moves on when the one that the flow table reads is
   // free, so the last beat of a frame never waits for the end before it.
-  logic        spare_valid, spare_fin_rst, end_free;
+  logic        spare_fin_rst, end_free;
   logic [10:0] spare_start, spare_stop, spare_length;
   logic [3:0]  spare_status;
   assign end_free = !end_valid || end_ready;
@@ -222,6 +249,12 @@ module gw_parser_front (
       lookup_valid <= 1'b0;
       lookup_one_frame <= 1'b0;
       lookup_hash <= '0;
+      lookup_dropped <= 1'b0;
+      stub_valid <= 1'b0;
+      stub_one_frame <= 1'b0;
+      stub_hash <= '0;
+      stub_length <= '0;
+      start_held <= 1'b0;
       spare_valid <= 1'b0;
       spare_start <= '0;
       spare_stop <= '0;
@@ -240,7 +273,27 @@ module gw_parser_front (
         lookup_valid <= 1'b1;
         lookup_one_frame <= !lookup_five;
         lookup_hash <= crc;
+        lookup_dropped <= 1'b0;
       end
+      // the dropped frame's lookup is kept in the stub until it can leave
+      if (drop_beat && lookup_now) begin
+        stub_one_frame <= !lookup_five;
+        stub_hash <= crc;
+      end
+      if (drop_beat && in_beat.last) begin
+        stub_valid <= 1'b1;
+        stub_length <= rcv;
+      end
+      if (stub_fire) begin
+        stub_valid <= 1'b0;
+        lookup_valid <= 1'b1;
+        lookup_one_frame <= stub_one_frame;
+        lookup_hash <= stub_hash;
+        lookup_dropped <= 1'b1;
+      end
+      // a frame waits at its first beat, or a stub waits, for the lookup
+      // register: the flow table is behind the line
+      start_held <= lookup_valid && !lookup_ready && (stub_valid || (at_start && in_valid && !dropping));
       if (end_free) begin
         end_valid <= spare_valid;
         end_start <= spare_start;
@@ -256,6 +309,13 @@ module gw_parser_front (
         spare_fin_rst <= lookup_five && is_tcp && fin_rst_raw && flags_present;
         spare_length <= rcv;
         spare_status <= {in_beat.fcs_bad, in_beat.runt, in_beat.oversize, in_beat.truncated};
+      end else if (stub_fire) begin
+        spare_valid <= 1'b1;
+        spare_start <= 11'd2046;
+        spare_stop <= 11'd0;
+        spare_fin_rst <= 1'b0;
+        spare_length <= stub_length;
+        spare_status <= '0;
       end else if (end_free) begin
         spare_valid <= 1'b0;
       end
@@ -278,7 +338,7 @@ module gw_parser_front (
     end else begin
       backlog_seen <= backlog;
       buffer_full <= used >= 11'd1019;
-      dropped <= in_valid && drop_start;
+      dropped <= drop_beat && !dropping;
       if (in_valid && in_ready) at_start <= in_beat.last;
       if (in_valid && (dropping || drop_start)) dropping <= !in_beat.last;
       if (fire) begin
@@ -317,9 +377,9 @@ module gw_parser_front (
       flags_seen <= 1'b0;
       flags_safe <= 1'b0;
       crc <= '1;
-    end else if (fire) begin
+    end else if (advance) begin
       if (store) wr_ptr <= wr_ptr + 11'd1;
-      live_limit <= in_beat.last || clip ? 11'd0 : limit_now;
+      if (fire) live_limit <= in_beat.last || clip ? 11'd0 : limit_now;
       for (int i = 0; i < 3; i++)
         fcs_less[i] <= in_beat.last ? 12'(i) - 12'd4 : fcs_less[i] + 12'd2;
       if (in_beat.last) begin

@@ -62,7 +62,7 @@ module gw_parser_lane #(
   logic [15:0] buf_data;
   logic [10:0] free_ptr;
 
-  logic        lookup_valid, lookup_ready, lookup_one_frame;
+  logic        lookup_valid, lookup_ready, lookup_one_frame, lookup_dropped, start_held;
   logic [63:0] lookup_hash;
   logic        end_valid, end_ready, end_fin_rst;
   logic [10:0] end_start, end_stop, end_length;
@@ -75,10 +75,10 @@ module gw_parser_lane #(
 
   gw_parser_front front (
     .clk, .rst,
-    .in_valid, .in_ready, .in_beat, .backlog(rx_backlog), .dropped(rx_drop),
+    .in_valid, .in_ready, .in_beat, .backlog(rx_backlog), .dropped(rx_drop), .start_held,
     .copy_valid, .copy_ready, .copy_beat,
     .buf_we, .buf_addr, .buf_data, .free_ptr,
-    .lookup_valid, .lookup_ready, .lookup_one_frame, .lookup_hash,
+    .lookup_valid, .lookup_ready, .lookup_one_frame, .lookup_hash, .lookup_dropped,
     .end_valid, .end_ready, .end_start, .end_stop, .end_fin_rst, .end_length, .end_status,
     .desc_valid(desc_push), .desc_room, .desc_start, .desc_end, .desc_beats, .desc_lost,
     .live_start_valid, .live_start, .live_limit);
@@ -116,7 +116,7 @@ module gw_parser_lane #(
   gw_flow_engine #(.LANE(LANE), .WORD_BITS(WORD_BITS)) engine (
     .clk, .rst,
     .scan_active, .idle_timeout, .block_hold, .tick_now, .tick_pulse,
-    .lookup_valid, .lookup_ready, .lookup_one_frame, .lookup_hash,
+    .lookup_valid, .lookup_ready, .lookup_one_frame, .lookup_hash, .lookup_dropped, .start_held,
     .end_valid, .end_ready, .end_start, .end_stop, .end_fin_rst, .end_length, .end_status,
     .block_valid, .block_slot, .flag_valid, .flag_slot, .done_valid, .done_slot,
     .ram_we, .ram_addr, .ram_wdata, .ram_rdata,

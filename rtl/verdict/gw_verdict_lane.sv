@@ -153,7 +153,7 @@ module gw_verdict_lane (
   // frame info awaiting a verdict; the slots are also kept in flops for the compare
   logic [PENDING_LOG2:0]    info_wr;
   logic [PENDING_LOG2:0]    info_rd;
-  logic [33:0]              pending_info [PENDING];
+  logic [34:0]              pending_info [PENDING];
   logic [PENDING-1:0][9:0]  pending_slot;
   logic [PENDING-1:0]       pending_blocked;
   logic [PENDING-1:0]       pending_flagged;
@@ -175,8 +175,8 @@ module gw_verdict_lane (
 
   always_ff @(posedge clk)
     if (info_fire)
-      pending_info[tail] <= {info.slot, info.seq[15:0], info.chained, info.no_slot, info.blocked,
-        info.flagged, info.fcs_bad, info.runt, info.oversize, info.truncated};
+      pending_info[tail] <= {info.slot, info.seq[15:0], info.chained, info.no_slot, info.dropped,
+        info.blocked, info.flagged, info.fcs_bad, info.runt, info.oversize, info.truncated};
 
   // The oldest entry is copied to flops and stays there through its verdict
   // cycle. The copy is empty in the cycle after a verdict, so no frame is
@@ -185,6 +185,7 @@ module gw_verdict_lane (
   logic [15:0] head_seq;
   logic        head_chained;
   logic        head_no_slot;
+  logic        head_dropped;
   logic        head_blocked;
   logic        head_flagged;
   logic        head_fcs_bad;
@@ -195,12 +196,12 @@ module gw_verdict_lane (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       info_present <= 1'b0;
-      {head_slot, head_seq, head_chained, head_no_slot, head_blocked, head_flagged,
+      {head_slot, head_seq, head_chained, head_no_slot, head_dropped, head_blocked, head_flagged,
         head_fcs_bad, head_runt, head_oversize, head_truncated} <= '0;
     end else begin
       info_present <= info_present ? !decide : info_waiting;
       if (!info_present && info_waiting)
-        {head_slot, head_seq, head_chained, head_no_slot, head_blocked, head_flagged,
+        {head_slot, head_seq, head_chained, head_no_slot, head_dropped, head_blocked, head_flagged,
           head_fcs_bad, head_runt, head_oversize, head_truncated} <= pending_info[head];
     end
 
@@ -456,9 +457,10 @@ module gw_verdict_lane (
 
   assign both_done = &done;
   assign discard = head_chained && !scan_active;
-  assign error = head_fcs_bad || head_runt || head_oversize || head_truncated;
+  // a frame dropped at the receive path is an empty stub that is never sent
+  assign error = head_fcs_bad || head_runt || head_oversize || head_truncated || head_dropped;
   assign was_blocked = head_blocked || pending_blocked[head];
-  assign unscanned = !head_chained && !head_no_slot;
+  assign unscanned = !head_chained && !head_no_slot && !head_dropped;
   assign late_frame = head_chained && !both_done && !discard && expired;
 
   // a late frame that nothing else drops follows the policy
@@ -467,6 +469,7 @@ module gw_verdict_lane (
     if (late_frame && flag_policy && !error && !was_blocked && !match_valid) causes[CAUSE_LATE] = 1'b1;
     if (!outcome_stored) causes[CAUSE_FRAME_BUFFER_FULL] = 1'b1;
     if (head_no_slot) causes[CAUSE_FLOW_TABLE_FULL] = 1'b1;
+    if (head_dropped && (head_chained || head_no_slot)) causes[CAUSE_QUEUE_OVERFLOW] = 1'b1;
     if (head_truncated) causes[CAUSE_LINK_LOSS] = 1'b1;
     if (discard) causes[CAUSE_STATE_DISCARD] = 1'b1;
   end
@@ -515,7 +518,7 @@ module gw_verdict_lane (
       verdict_block <= event_now && !head_no_slot && scan_active;
       verdict_flag <= causes != '0 && !head_no_slot && scan_active;
       verdict_slot <= head_slot;
-      verdict_counts[0] <= 1'b1;
+      verdict_counts[0] <= !head_dropped;
       verdict_counts[1] <= head_fcs_bad;
       verdict_counts[2] <= head_runt;
       verdict_counts[3] <= head_oversize;
