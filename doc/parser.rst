@@ -357,9 +357,11 @@ refuses a lookup when
 
 * the closing queue has no free place, or fewer than two for a one-frame
   frame (see `Flow end and release`_), or
-* the lookup is for a one-frame frame and the receive front holds the next
-  frame of the lane, or a dropped frame's stub, at its first beat for the
-  lookup register (``start_held``, registered in the front).
+* the lookup is for a one-frame frame, and the receive front has held the
+  next frame of the lane at its first beat for 16 clocks, or holds a dropped
+  frame's stub, for the lookup register (``start_held``, registered in the
+  front). A frame that waits 16 clocks at line rate has about 12 beats
+  behind it in the receive FIFO, and the drop comes at 32.
 
 A refused one-frame lookup reads no slot, and while the front holds a frame
 it goes ahead of waiting block, flag and sweep-done events, as does the end

@@ -209,8 +209,8 @@ A flow that ends with its frame keeps its slot for 512 scan clocks in a
 closing queue of 16 places per lane, so that a late verdict still finds it.
 The flow tracker holds the frame stream for at most about one frame. A frame
 whose lookup finds the closing queue full, a one-frame frame that finds fewer
-than two places, and a one-frame frame whose lookup holds the next frame of
-its lane at the receive path get no slot and are flagged in the same way. A
+than two places, and a one-frame frame whose lookup has held the next frame
+of its lane at the receive path for 16 scan clocks get no slot and are flagged in the same way. A
 refused frame of a five-tuple flow that holds a slot also flags that flow, so
 the flow's later frames are flagged frames. At line rate this takes one-frame
 frames shorter than 40 bytes, and five-tuple frames, which are 46 bytes or

@@ -50,6 +50,7 @@ module gw_parser_front (
   import gw_pkg::*;
 
   localparam logic [63:0] POLY = 64'h42F0E1EBA9EA3693;
+  localparam int HOLD_LIMIT = 16;
 
   // sixteen bits per clock, with the top word of the register folded back
   // through a fixed remainder per bit
@@ -171,6 +172,8 @@ module gw_parser_front (
   logic [63:0] stub_hash;
   logic [10:0] stub_length;
   logic        spare_valid;
+  logic        frame_waiting;
+  logic [4:0]  wait_count;
   assign used = wr_ptr - free_ptr;
   assign room_to_start = !lookup_valid && desc_room && !buffer_full && !stub_valid;
   assign drop_start = at_start && !room_to_start && backlog_seen && !stub_valid;
@@ -179,6 +182,7 @@ module gw_parser_front (
   assign fire = in_valid && taking && copy_ready;
   assign advance = fire || drop_beat;
   assign in_ready = dropping || drop_start || (taking && copy_ready);
+  assign frame_waiting = lookup_valid && at_start && in_valid && !dropping;
 
   // the stub leaves between frames, once the lookup register, a descriptor
   // place and the spare end register are free
@@ -255,6 +259,7 @@ module gw_parser_front (
       stub_hash <= '0;
       stub_length <= '0;
       start_held <= 1'b0;
+      wait_count <= '0;
       spare_valid <= 1'b0;
       spare_start <= '0;
       spare_stop <= '0;
@@ -291,9 +296,13 @@ module gw_parser_front (
         lookup_hash <= stub_hash;
         lookup_dropped <= 1'b1;
       end
-      // a frame waits at its first beat, or a stub waits, for the lookup
-      // register: the flow table is behind the line
-      start_held <= lookup_valid && !lookup_ready && (stub_valid || (at_start && in_valid && !dropping));
+      // the flow table is behind the line once a stub waits for the lookup
+      // register, or the next frame has waited for it at its first beat for
+      // HOLD_LIMIT clocks
+      if (!frame_waiting) wait_count <= '0;
+      else if (wait_count != 5'h1f) wait_count <= wait_count + 5'd1;
+      start_held <= lookup_valid && !lookup_ready
+        && (stub_valid || (frame_waiting && wait_count >= 5'(HOLD_LIMIT - 1)));
       if (end_free) begin
         end_valid <= spare_valid;
         end_start <= spare_start;
