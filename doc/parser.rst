@@ -449,15 +449,16 @@ beat, so once the first beat has gone the frame streams to its end.
 Otherwise the first beat waits, and the MAC's receive FIFO fills behind it.
 Once ``rx_backlog`` reports 32 beats waiting there, the frame is dropped and
 ``rx_drop`` pulses once, which the host bus counts per lane. Its beats are
-read at one per clock and classified as usual, but none is stored or copied.
-The lookup that its header asks for is kept in a stub register with the
-frame's length. Once the frame has ended, the lookup register is free, the
-descriptor queue has a place and the spare end register is empty, the stub
-leaves as an empty frame in one clock: a lookup marked ``lookup_dropped``, a
-descriptor with an empty range and no beats, a frame end of length 0 with the
-received length, and one copy beat (``first`` and ``last``, two bytes of
-zero, no status bit). The engine gives it a sequence number, a slot and a
-marker like any frame, and sets ``dropped`` in its frame info. The verdict
+read at one per clock and classified as usual, but none is stored or copied,
+and the classifier keeps its state, the hash included, after its last beat.
+Once the lookup register is free, the descriptor queue has a place and the
+spare end register is empty, the frame leaves as an empty frame (the stub) in
+one clock: a lookup marked ``lookup_dropped`` with the kept hash, a
+descriptor with an empty range and no beats, a frame end with an empty range,
+length 0 and no FIN or status, and one copy beat (``first`` and ``last``,
+``keep`` 2'b11, no status bit, whatever data is on the input). The engine
+gives it a sequence number, a slot and a marker like any frame, and sets
+``dropped`` in its frame info. The verdict
 unit never sends it, counts it only as a receive drop and flags it with
 QUEUE_OVERFLOW (verdict unit, Dropped frames), so a flow that loses a frame
 is flagged from that frame on.

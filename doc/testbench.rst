@@ -157,27 +157,35 @@ File             Records
 ================ ==============================================================
 ``port<n>.txt``  ``F time seq_index error_byte wire_bytes length bytes...``,
                  ``D time restart`` (link drop) and ``P time ppb``
-``control.txt``  ``S time value``, ``R time domain`` and ``C time`` (read the
-                 counters before a host reset), then ``E time``
+``control.txt``  ``S time value``, ``R time domain``, ``W time register value``
+                 and ``C time`` (read the counters before a host reset), then
+                 ``E time``
 ``settings.txt`` ``W 0 register value`` written before the traffic starts
 ``frames.txt``   every received frame with its lane sequence, for the checker
 ``traffic.txt``  the retimed traffic that the model runs
 ================ ==============================================================
 
 Times are in nanoseconds from the traffic origin, which the testbench sets 1
-µs after the tables are loaded. ``S`` and ``R`` writes start 1.2 µs early, so
-that the write ends, and takes effect, at the record's time. The event drain
-that runs in mid-traffic reads only as many events as fit before the next
-record's write starts (a count read takes 1.4 µs of SPI time at 50 MHz, and
-a read of events 0.7 µs plus 2.6 µs per event), and a record whose write
-starts more than 1 µs late is a testbench error, because the model applies it
-at its own time. A record due before the testbench reads it, such as the
-session start at time 0, is due when it is read; before that exemption the
-check failed every scenario on that record, 3.5 µs late. Counters and sticky
-bits return to zero at a host reset, so the counters are read before it, at a
-time when the read delays no record that changes the session. IDLE_TIMEOUT and
-BLOCK_HOLD come from the case's ``seed.txt`` in ticks, as the model rounds
-them, and are written again after a host reset.
+µs after the tables are loaded. ``S``, ``R`` and ``W`` writes start 1.2 µs
+early, so that the write ends, and takes effect, at the record's time. The
+event drain that runs in mid-traffic reads only as many events as fit before
+the next record's write starts (a count read takes 1.4 µs of SPI time at 50
+MHz, and a read of events 0.7 µs plus 2.6 µs per event), and a record whose
+write starts more than 1 µs late is a testbench error, because the model
+applies it at its own time. A record due before the testbench reads it, such
+as the session start at time 0, is due when it is read; before that exemption
+the check failed every scenario on that record, 3.5 µs late. Counters and
+sticky bits return to zero at a host reset, so the counters are read before
+it, at a time when the read delays no record that changes the session.
+IDLE_TIMEOUT and BLOCK_HOLD come from the case's ``seed.txt`` in ticks, as the
+model rounds them, and are written again after a host reset.
+
+A case can set other registers in its ``seed.txt``. A ``registers NAME value
+...`` line is written before the traffic, and a ``writes time NAME value ...``
+line writes at traffic times. The writes are retimed with the traffic and
+played from ``control.txt``, but they are left out of the traffic that the
+model runs, because the model has no register timing. Only the writes before
+the traffic are repeated after a host reset.
 
 Sequence numbers count every frame of a port and restart at a scan reset, as
 the model counts them.
@@ -196,7 +204,9 @@ File                   Contents
 ``flags.txt``          ``G lane flow_hash causes`` per flag report
 ``reports.txt``        every report into the host bus, events (``V``) and flags
                        (``G``), with slot and time
-``infos.txt``          frame info from each parser, with slot and flow hash
+``infos.txt``          ``I lane sequence slot flow_hash bits time`` per frame
+                       info that leaves a parser, with bits ``chained``,
+                       ``one_frame``, ``blocked``, ``flagged`` and ``dropped``
 ``counters.txt``       ``C id value`` per read, after an ``N`` line per read
 ``sticky.txt``         ``K lane slot`` per sticky bit set at the end
 ``resets.txt``         ``B domain asserted released valid...`` per domain reset
@@ -239,14 +249,19 @@ checks are made on every scenario:
 * No inter-frame gap is shorter than 8 bytes.
 * The simulation log holds no ``ERROR`` line and the completion line.
 * The frame infos of each lane are matched to its received frames in order,
-  by flow hash where the flow has a five-tuple. A frame with no info was
-  dropped at the receive path, and none may be unless the scenario allows it.
-  Its flow is not compared, and neither is any one-frame flow of that lane,
-  whose hashes then fall behind the model's.
-* Without a scan or host reset, the frames dropped at the receive path of a
-  lane equal its receive-drop counter, and its frame counter and receive
-  drops add up to the frames received, give or take those that a link drop
-  cut.
+  by flow hash. Every frame must get one, except a frame that a link drop cut
+  or that lies in the loss window of a reset. The sequence number in an info
+  must be its frame's own, and may move to another offset only after such a
+  frame.
+* A frame whose info has ``dropped`` set was dropped at the receive path.
+  None may be unless the scenario allows it, and it must never be
+  transmitted. When the model scans it, some flag report must name its flow
+  with QUEUE_OVERFLOW or FLOW_TABLE_FULL. The frame is taken out of the
+  model's forwarded frames, and every unflagged flow of the lane is still
+  compared, one-frame flows included.
+* Without a scan or host reset, the receive-drop counter of each lane
+  (99 + l) equals its infos with ``dropped``, and its frame counter (9 l)
+  equals the others.
 * A lane counts no more LINK_LOSS flags than frames that a link drop cut.
 
 A ``scenario.txt`` in the case folder adds expectations and settings:
@@ -267,9 +282,9 @@ Line                            Meaning
                                 the wire may be cut, even in its preamble
                                 (see below)
 ``expect_frames_counted``       every frame played is counted once in its
-                                lane's frame counter (9 l), and no flow is
-                                flagged with LINK_LOSS. Every link must stay
-                                up
+                                lane's frame counter (9 l) or receive-drop
+                                counter (99 + l), and no flow is flagged with
+                                LINK_LOSS. Every link must stay up
 ``expect_event_slot_reused``    a reported event's slot was taken by another
                                 flow before the event was read
 ``allow_all_flagged``           every flow with a result may be flagged, so
@@ -294,6 +309,11 @@ Line                            Meaning
 ``max_time_us n``               limit on simulated time
 =============================== ===============================================
 
+The checker tells which frames the model scans by replaying the enable and
+reset records of the retimed traffic with the model's session rules. Its
+``--clear-us`` option gives the clear that the model was run with, 182.044 µs
+by default, which ``run_scenarios.py`` passes.
+
 Frames lost to a scan or transmit reset are counted by the design but not
 modelled, so the scenarios that reset those domains allow frames near the
 reset to be missing, and a frame on the wire at the reset to be aborted with
@@ -313,12 +333,16 @@ The checker's own tests (``tests/tb``) plant faults in the outputs of a design
 that behaves exactly like the model: a missing, altered, extra or reordered
 frame, a wrong or missing event, an uncounted flag, a missing sticky bit, a
 missing or unfinished output file, an error in the log, an unknown value on
-a transmit pin, a late frame, a short gap, a frame dropped at the receive
-path without its count, a frame counted twice and a LINK_LOSS flag with no
-link drop. Each fault must fail the comparison. They also check the converter
-on truncated frames, receive resets inside frames, link drops too close to
-the next frame, malformed records and the retiming of every committed case
-with a session start.
+a transmit pin, a late frame, a short gap, a frame without a frame info, a
+frame info with another sequence number or without the ``dropped`` bit, a
+frame dropped at the receive path without its count, without its flag or
+transmitted all the same, a one-frame flow after a receive drop that differs
+from the model, a frame counted twice and a LINK_LOSS flag with no link drop.
+Each fault must fail the comparison, and a frame dropped outside a session
+must pass without a flag. They also check the converter on truncated frames,
+receive resets inside frames, link drops too close to the next frame,
+malformed records and register settings, register writes in the retimed
+traffic and the retiming of every committed case with a session start.
 
 Queue probes and run records
 ----------------------------
@@ -477,6 +501,18 @@ runts              CI      18-byte runts back to back on every port, each a
                            thirtieth place. Every frame must be counted, the
                            UDP frames forwarded within 2 µs, and no flow
                            flagged with LINK_LOSS
+late_runts         CI      400 frames back to back on port 0 with DEADLINE
+                           at 24 and FLAG_POLICY clear, a 658-byte frame of
+                           TCP flow F (600 payload bytes) in every tenth place
+                           and 26-byte non-IP runts (EtherType 0x88B5) that
+                           carry the only signature, 5a5b5c5d5e5f6061, right
+                           after the EtherType in the others. Every runt that
+                           gets a slot matches after its deadline. Once the
+                           line is quiet, DEADLINE returns to 100 and F
+                           completes the signature at offset 24,058 in a
+                           158-byte frame. Frames may be dropped at the
+                           receive path, and F must match the model unless it
+                           is flagged
 chain_behind       CI      700 one-frame TCP flows (FIN) back to back on every
                            port, FLAG_POLICY set, each frame with the first
                            fragments of eight signatures ``A * B {0-400} C``
@@ -557,6 +593,9 @@ Limits
   only after the last host reset.
 * A slot is not reused across its sweep threshold of 768 reassignments in any
   CI scenario.
+* No CI scenario drops a frame at the receive path. In late_runts at seeds 1
+  and 2, 80 runts get no slot and none is dropped, so the checks on dropped
+  frames run only in the checker's own tests.
 
 Run times
 ---------
@@ -570,9 +609,10 @@ Run                               Simulated time        Wall time
 Verilator build                                         45 s
 Icarus build                                            5 s
 One CI scenario, Verilator        2.6 to 4.5 ms         15 to 80 s
-CI set, Verilator                 31 scenarios          89 s after the build
-                                                        with 15 jobs (clean
-                                                        clone of 92f5c4d)
+CI set, Verilator                 32 scenarios          271 s after the build
+                                                        with 8 jobs, load
+                                                        average 64 (drift_short
+                                                        196 s)
 One scenario, Icarus              2.6 to 4.5 ms         26 to 43 min
 ================================= ===================== ========================
 

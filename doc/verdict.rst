@@ -110,8 +110,8 @@ Dropped frames
 ~~~~~~~~~~~~~~
 
 A frame that the parser dropped at the receive path (specification,
-Receive-path overload) arrives as an empty frame: one copy beat of two zero
-bytes and a frame info with ``dropped`` set, in its place among the lane's
+Receive-path overload) arrives as an empty frame: one copy beat of two bytes
+without a status bit and a frame info with ``dropped`` set, in its place among the lane's
 frames. It is decided like any frame, after both DONE beats when it is
 chained, and is never sent. It sets none of the count strobes, since the
 parser's ``rx_drop`` pulse has counted it, and no LATE cause. A chained one

@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+from bisect import bisect_left
 from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 
@@ -9,6 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from gwmodel.classify import classify  # noqa: E402
+from gwmodel.run import Model, Options  # noqa: E402
+from gwmodel.traffic import TrafficError, read_traffic  # noqa: E402
 
 PORTS = 4
 CAUSES = ("QUEUE_OVERFLOW", "STASH_FULL", "LATE", "FLOW_TABLE_FULL",
@@ -29,6 +32,8 @@ DEFAULT_LOSS_US = {"scan": (40, 20), "chain": (0, 0), "tx": (20, 10), "host": (0
 DEFAULT_CUT_US = 20
 CUT_MARGIN_NS = 1000
 TESTBENCH_KEYS = ("drain", "table_mode", "osc_ppm", "max_time_us", "frames_full", "set")
+TESTBENCH_CLEAR_US = 182.044
+DROP_CAUSES = ("QUEUE_OVERFLOW", "FLOW_TABLE_FULL")
 
 
 class CheckError(Exception):
@@ -149,12 +154,13 @@ class Frame:
     sequence: int
     start_ns: int
     end_ns: int
-    dropped: bool
+    cut: bool
     flags: str
     data: bytes
     flow: int = 0
     rx_end_ps: int = None
     optional: bool = False
+    info: "Info" = None
 
 
 def read_frames(stimulus):
@@ -167,8 +173,8 @@ def read_frames(stimulus):
             words = text.split()
             if len(words) != 9 or words[0] != "I":
                 raise CheckError(f"{path}:{number}: unexpected line")
-            port, position, sequence, start, end, drop = map(int, words[1:7])
-            frame = Frame(port, position, sequence, start, end, bool(drop), words[7], bytes.fromhex(words[8]))
+            port, position, sequence, start, end, cut = map(int, words[1:7])
+            frame = Frame(port, position, sequence, start, end, bool(cut), words[7], bytes.fromhex(words[8]))
             frame.flow = classify(frame.data, port, sequence).flow_hash
             ports[port].append(frame)
     if not any(ports):
@@ -231,8 +237,14 @@ def match_transmitted(observed, frames, report, cut_moments=()):
                 continue
             received = frames[lane]
             cursor = sent[lane][-1][0].position + 1 if sent[lane] else 0
-            found = next((f for f in received[cursor:] if f.data == data and not f.dropped), None)
+            found = next((f for f in received[cursor:] if f.data == data and not f.cut and not receive_dropped(f)),
+                         None)
             if found is None:
+                lost = next((f for f in received[cursor:] if f.data == data and receive_dropped(f)), None)
+                if lost is not None:
+                    report.fail(f"lane {lane}: frame {lost.sequence} (position {lost.position}) was dropped at the "
+                                f"receive path, but it left at {start // 1000} ns")
+                    continue
                 earlier = next((f for f in received[:cursor] if f.data == data), None)
                 if earlier is not None:
                     report.fail(f"lane {lane}: frame {earlier.sequence} (position {earlier.position}) "
@@ -285,7 +297,7 @@ def on_wire_at(moments, start, end):
 
 
 def link_drops(stimulus, frames):
-    if any(f.dropped for port in frames for f in port):
+    if any(f.cut for port in frames for f in port):
         return True
     path = os.path.join(stimulus, "traffic.txt")
     if not os.path.exists(path):
@@ -386,33 +398,103 @@ def one_frame(flow):
     return flow >> 34 == 0xFFFF << 14
 
 
-# A frame that the parser drops at its start gets no frame info and no
-# sequence number, so the one-frame hashes of the lane's later frames fall
-# behind the model's. The infos are matched to the frames in order, by flow
-# hash where the flow has a five-tuple. Within a run of one-frame frames the
-# dropped ones cannot be told apart, and only their number is certain. A
-# frame cut by a link drop or near a reset may reach the parser as a
-# one-frame flow, or not at all.
-def untaken_frames(observed, frames):
+@dataclass
+class Info:
+    lane: int
+    sequence: int
+    slot: int
+    flow: int
+    dropped: bool
+    time: int
+
+
+def read_infos(observed):
     infos = [[] for _ in range(PORTS)]
     for words in read_lines(os.path.join(observed, "infos.txt"), ("I",)):
-        infos[int(words[1])].append(int(words[4], 16))
+        try:
+            if len(words) != 7 or len(words[5]) != 5 or set(words[5]) - {"0", "1"}:
+                raise ValueError
+            info = Info(int(words[1]), int(words[2]), int(words[3]), int(words[4], 16), words[5][4] == "1",
+                        int(words[6]))
+        except ValueError:
+            raise CheckError(f"infos.txt: cannot read {' '.join(words)!r}") from None
+        infos[info.lane].append(info)
+    return infos
+
+
+def receive_dropped(frame):
+    return frame.info is not None and frame.info.dropped
+
+
+def next_place(places, cursor):
+    index = bisect_left(places, cursor)
+    return places[index] if index < len(places) else None
+
+
+# The infos of a lane are matched to its frames in order, by flow hash. A
+# frame cut by a link drop or near a reset may reach the parser as a
+# one-frame flow or not at all, so it needs no info, and after it the
+# sequence numbers may start again from another offset.
+def take_infos(infos, frames, report):
     untaken = [[] for _ in range(PORTS)]
     for lane in range(PORTS):
         cursor = 0
-        for flow in infos[lane]:
-            while cursor < len(frames[lane]):
-                frame = frames[lane][cursor]
-                cursor += 1
-                damaged = frame.dropped or frame.optional
-                if frame.flow == flow or (one_frame(flow) and (one_frame(frame.flow) or damaged)):
-                    break
-                if not frame.dropped:
-                    untaken[lane].append(frame)
-            else:
-                raise CheckError(f"lane {lane}: frame info of flow {flow:016x} matches no received frame")
-        untaken[lane] += [f for f in frames[lane][cursor:] if not f.dropped]
+        offset = 0
+        damaged = False
+        strays = []
+        renumbered = []
+        places = defaultdict(list)
+        for index, frame in enumerate(frames[lane]):
+            places[frame.flow].append(index)
+        damaged_places = [k for k, f in enumerate(frames[lane]) if f.cut or f.optional]
+        for info in infos[lane]:
+            found = [next_place(places.get(info.flow, []), cursor)]
+            if one_frame(info.flow):
+                found.append(next_place(damaged_places, cursor))
+            found = [k for k in found if k is not None]
+            if not found:
+                strays.append(info)
+                continue
+            match = min(found)
+            for frame in frames[lane][cursor:match + 1]:
+                damaged |= frame.cut or frame.optional
+            untaken[lane] += [f for f in frames[lane][cursor:match] if not f.cut and not f.optional]
+            cursor = match + 1
+            frame = frames[lane][match]
+            frame.info = info
+            shift = (frame.sequence - info.sequence) & 0xFFFFFFFF
+            if damaged:
+                offset = shift
+                damaged = False
+            elif shift != offset:
+                renumbered.append(frame)
+        untaken[lane] += [f for f in frames[lane][cursor:] if not f.cut and not f.optional]
+        if renumbered:
+            first = renumbered[0]
+            report.fail(f"lane {lane}: {len(renumbered)} frame infos carry another sequence than their frame, the "
+                        f"first frame {first.sequence} (position {first.position}) with {first.info.sequence}")
+        if strays:
+            report.fail(f"lane {lane}: {len(strays)} frame infos match no received frame, the first with sequence "
+                        f"{strays[0].sequence} and flow {strays[0].flow:016x}")
     return untaken
+
+
+# positions of the frames that the model scans, from the retimed traffic
+def scanned_positions(stimulus, clear_us):
+    model = Model(None, Options(clear_us=clear_us))
+    positions = [0] * PORTS
+    scanned = set()
+    try:
+        for record in read_traffic(os.path.join(stimulus, "traffic.txt")):
+            if record.kind != "F":
+                model.control(record)
+                continue
+            if model.in_session(record):
+                scanned.add((record.port, positions[record.port]))
+            positions[record.port] += 1
+    except (OSError, TrafficError) as error:
+        raise CheckError(f"cannot replay the sessions of {stimulus}/traffic.txt: {error}") from None
+    return scanned
 
 
 def dropped_hits(totals):
@@ -473,7 +555,8 @@ def check_blocked_count(expected, observed, frames, expected_forwarded, flagged,
         want = 0
         for frame in frames[lane]:
             kind = classify(frame.data, lane, frame.sequence)
-            good = kind.fcs_ok and kind.length_error is None and not frame.dropped and "e" not in frame.flags
+            good = kind.fcs_ok and kind.length_error is None and not frame.cut and "e" not in frame.flags
+            good = good and not receive_dropped(frame)
             want += good and id(frame) not in forwarded
         have = totals[LANE_COUNTERS * lane + DROPPED_BLOCKED]
         if have != want:
@@ -509,6 +592,19 @@ def check(args):
     cut_moments = []
     if scenario.cut_us is not None:
         cut_moments = [asserted for domain, asserted, _ in resets if domain == "tx"]
+
+    # frames around a reset may be lost
+    for lane in range(PORTS):
+        for frame in frames[lane]:
+            frame.optional = in_window(windows, frame.start_ns, frame.end_ns)
+
+            # a frame received whole before a transmit reset may have been
+            # on the wire or in the transmit FIFO when it came
+            if any(moment - scenario.cut_us * 1000 <= frame.end_ns <= moment for moment in cut_moments):
+                frame.optional = True
+    optional_flows = {(lane, f.flow) for lane in range(PORTS) for f in frames[lane] if f.optional}
+
+    untaken = take_infos(read_infos(observed), frames, report)
     sent, unmatched, aborted = match_transmitted(observed, frames, report, cut_moments)
 
     # observed forwarded frames in the model's format
@@ -626,56 +722,49 @@ def check(args):
         if (lane, slot) not in slots:
             report.fail(f"lane {lane} slot {slot} has its sticky bit set without a flag report")
 
-    # frames around a reset may be lost
-    for lane in range(PORTS):
-        for frame in frames[lane]:
-            frame.optional = in_window(windows, frame.start_ns, frame.end_ns)
-
-            # a frame received whole before a transmit reset may have been
-            # on the wire or in the transmit FIFO when it came
-            if any(moment - scenario.cut_us * 1000 <= frame.end_ns <= moment for moment in cut_moments):
-                frame.optional = True
-    optional_flows = {(lane, f.flow) for lane in range(PORTS) for f in frames[lane] if f.optional}
-
-    # Every frame counts once, as a frame or as a receive drop, and LINK_LOSS
-    # needs a frame that a link drop cut. The flows of dropped frames, and
-    # every one-frame flow of their lane, are not compared.
-    untaken = untaken_frames(observed, frames)
+    # Every frame gets a frame info and counts once, as a frame or, when the
+    # info says dropped, as a receive drop. A dropped frame in a session
+    # flags its flow. LINK_LOSS needs a frame that a link drop cut.
     drops = receive_drops(totals)
-    excluded = set()
-    drop_lanes = set()
+    scanned = scanned_positions(args.stimulus, args.clear_us)
     counted_whole = not any(domain in ("scan", "host") for domain, _, _ in resets)
     for lane in range(PORTS):
-        missed = [f for f in untaken[lane] if not f.optional]
-        if missed:
-            drop_lanes.add(lane)
-            excluded |= {(lane, f.flow) for f in missed}
-            excluded |= {(lane, f.flow) for f in frames[lane] if one_frame(f.flow)}
-            if not scenario.receive_drops:
-                report.fail(f"lane {lane}: {len(missed)} frames dropped at the receive path, the first near frame "
-                            f"{missed[0].sequence} (position {missed[0].position}), none allowed")
-        cut = sum(1 for f in frames[lane] if f.dropped)
+        if untaken[lane]:
+            first = untaken[lane][0]
+            report.fail(f"lane {lane}: {len(untaken[lane])} frames got no frame info, the first frame "
+                        f"{first.sequence} (position {first.position})")
+        dropped = [f for f in frames[lane] if receive_dropped(f)]
+        if dropped and not scenario.receive_drops:
+            report.fail(f"lane {lane}: {len(dropped)} frames dropped at the receive path, the first frame "
+                        f"{dropped[0].sequence} (position {dropped[0].position}), none allowed")
+        for frame in dropped:
+            if (lane, frame.position) not in scanned or frame.optional:
+                continue
+            if not flagged.get((lane, frame.info.flow), set()) & set(DROP_CAUSES):
+                report.fail(f"lane {lane}: frame {frame.sequence} (position {frame.position}) was dropped at the "
+                            f"receive path in a session, but flow {frame.info.flow:016x} is not flagged with "
+                            f"{' or '.join(DROP_CAUSES)}")
         if counted_whole:
-            if len(missed) != drops[lane]:
-                report.fail(f"lane {lane}: {len(missed)} frames got no frame info, "
-                            f"{drops[lane]} counted as receive drops")
-            whole = sum(1 for f in frames[lane] if not f.dropped)
-            counted = totals[FRAMES_STEP * lane] + drops[lane]
-            if not whole <= counted <= whole + cut:
-                report.fail(f"lane {lane}: {whole} whole and {cut} cut frames received, {counted} counted "
-                            f"as frames or receive drops")
+            taken = sum(1 for f in frames[lane] if f.info is not None)
+            if len(dropped) != drops[lane]:
+                report.fail(f"lane {lane}: {len(dropped)} frame infos say dropped, {drops[lane]} counted as "
+                            f"receive drops")
+            if taken - len(dropped) != totals[FRAMES_STEP * lane]:
+                report.fail(f"lane {lane}: {taken - len(dropped)} frame infos of frames not dropped, "
+                            f"{totals[FRAMES_STEP * lane]} counted as frames")
+        cut = sum(1 for f in frames[lane] if f.cut)
         if totals[counter_id(lane, "LINK_LOSS")] > cut:
             report.fail(f"lane {lane}: {totals[counter_id(lane, 'LINK_LOSS')]} LINK_LOSS flags, but a link drop "
                         f"cut {cut} frames")
     for lane in scenario.drop_lanes:
         if not drops[lane]:
             report.fail(f"no frame dropped at the receive path on lane {lane}")
-    skipped = set(flagged) | excluded
+    skipped = set(flagged)
 
     # forwarded frames and events of unflagged flows
     summary = []
     for lane in range(PORTS):
-        expected = [f for f in expected_forwarded[lane] if (lane, f.flow) not in skipped]
+        expected = [f for f in expected_forwarded[lane] if (lane, f.flow) not in skipped and not receive_dropped(f)]
         have = [f for f, _, _, _ in sent[lane] if (lane, f.flow) not in skipped]
         lost = compare_lane(lane, expected, have, report)
         if lost and "tx" in scenario.losses and "scan" not in scenario.losses:
@@ -687,8 +776,7 @@ def check(args):
             if lost > counted:
                 report.fail(f"lane {lane}: {lost} frames cut at the transmit reset, {counted} counted lost")
         want_events = [e for e in expected_events[lane] if (lane, e[0]) not in skipped]
-        got_events = [e for e in observed_events[lane] if (lane, e[0]) not in skipped
-                      and not (lane in drop_lanes and one_frame(e[0]))]
+        got_events = [e for e in observed_events[lane] if (lane, e[0]) not in skipped]
         if want_events != got_events:
             optional = [e for e in want_events if (lane, e[0]) in optional_flows]
             rest = [e for e in want_events if e not in optional]
@@ -764,8 +852,9 @@ def check(args):
             raise CheckError("expect_frames_counted needs every link up, and the traffic drops one")
         for lane in range(PORTS):
             counted = totals[FRAMES_PER_LANE * lane]
-            if counted != len(frames[lane]):
-                report.fail(f"lane {lane}: {counted} frames counted, {len(frames[lane])} received")
+            if counted + drops[lane] != len(frames[lane]):
+                report.fail(f"lane {lane}: {counted} frames and {drops[lane]} receive drops counted, "
+                            f"{len(frames[lane])} received")
             causes = totals[counter_id(lane, "LINK_LOSS")]
             flows = sum(1 for (l, _), c in flagged.items() if l == lane and "LINK_LOSS" in c)
             if causes or flows:
@@ -860,6 +949,8 @@ def main(argv=None):
     parser.add_argument("--stimulus", required=True, help="stimulus written by the converter")
     parser.add_argument("--observed", required=True, help="testbench outputs")
     parser.add_argument("--scenario", help="scenario.txt of the case")
+    parser.add_argument("--clear-us", type=float, default=TESTBENCH_CLEAR_US,
+                        help="session start delay that the model was run with")
     args = parser.parse_args(argv)
     try:
         return check(args)

@@ -54,6 +54,7 @@ SCENARIOS = (
     ("reset_tx_room", "reset_tx_room", "ci full", None),
     ("reset_tx_sweep", "reset_tx_sweep", "ci full", None),
     ("runts", "runts", "ci full", None),
+    ("late_runts", "late_runts", "ci full", None),
     ("chain_behind", "chain_behind", "ci full", None),
     ("release_sweeps", "release_sweeps", "ci full", 5200),
     ("full_table", "full_table", "full", None),
@@ -193,7 +194,7 @@ def prepare(name, case, frames, work):
     if result.returncode != 0:
         raise RuntimeError(f"compile failed: {result.stderr.strip()[-300:]}")
 
-    options = {key: seed[key] for key in ("idle_timeout_s", "block_hold_s", "unscanned") if key in seed}
+    options = stimulus.seed_options(seed)
     retimed = stimulus.convert(os.path.join(source, "traffic.txt"), os.path.join(work, "stimulus"), CLEAR_NS,
                                options)
     result = model("gwmodel.run", "--table", table, "--traffic", retimed, "-o", os.path.join(work, "expected"),
@@ -247,7 +248,8 @@ def run_one(name, case, frames, simulator, binary, build_dir, timeout, coverage=
         return name, False, f"simulation {reason}: " + " | ".join(tail)[-300:], simulated, time.time() - started
 
     arguments = ["--expected", os.path.join(work, "expected"), "--stimulus", os.path.join(work, "stimulus"),
-                 "--observed", os.path.join(work, "output"), "--scenario", scenario_path]
+                 "--observed", os.path.join(work, "output"), "--scenario", scenario_path,
+                 "--clear-us", f"{CLEAR_NS / 1000:.3f}"]
     with open(os.path.join(work, "compare.log"), "w") as out:
         result = subprocess.run([sys.executable, os.path.join(ROOT, "tb", "compare.py")] + arguments,
                                 stdout=out, stderr=subprocess.STDOUT)

@@ -229,10 +229,6 @@ module gw_flow_engine #(
   logic        awaiting_end, lookup_declined;
   logic        ctx_valid, ctx_chained, ctx_no_slot, ctx_one_frame, ctx_dropped;
   logic        lookup_reads;
-
-  // a refused five-tuple lookup whose flow holds a slot flags the slot
-  logic        own_flag_valid;
-  logic [9:0]  own_flag_slot;
   logic [9:0]  ctx_slot;
   logic [63:0] ctx_hash;
   logic [31:0] ctx_seq;
@@ -306,7 +302,7 @@ module gw_flow_engine #(
   logic start_end, start_lookup, start_close, start_due, start_scan, idle_free, idle_any;
   logic quick_lookup, quick_end;
   assign start_clear = state == ST_IDLE && clear_req;
-  assign idle_any = state == ST_IDLE && !clear_req && !own_flag_valid;
+  assign idle_any = state == ST_IDLE && !clear_req;
   assign idle_free = idle_any && (clearing || !event_valid);
   assign quick_lookup = lookup_one_frame && start_held;
   assign quick_end = !ctx_valid;
@@ -510,8 +506,6 @@ module gw_flow_engine #(
       ctx_no_slot <= 1'b0;
       ctx_one_frame <= 1'b0;
       ctx_dropped <= 1'b0;
-      own_flag_valid <= 1'b0;
-      own_flag_slot <= '0;
       ctx_slot <= '0;
       ctx_hash <= '0;
       ctx_seq <= '0;
@@ -617,15 +611,7 @@ module gw_flow_engine #(
           if (clear_req) begin
             clear_req <= 1'b0;
             ctx_valid <= 1'b0;
-            own_flag_valid <= 1'b0;
             scan_pending <= 1'b0;
-          end else if (own_flag_valid) begin
-            own_flag_valid <= 1'b0;
-            op <= OP_FLAG;
-            op_slot <= own_flag_slot;
-            ram_addr <= own_flag_slot;
-            read_request <= 1'b1;
-            state <= ST_WAIT;
           end else if (start_end) begin
             end_len <= (end_start < end_stop) ? end_stop - end_start : 11'd0;
             end_fin <= end_fin_rst;
@@ -810,10 +796,6 @@ module gw_flow_engine #(
           ctx_chained <= 1'b0;
           ctx_no_slot <= lookup_live || lookup_declined;
           ctx_slot <= '0;
-          if (lookup_declined && hit) begin
-            own_flag_valid <= 1'b1;
-            own_flag_slot <= hit_slot;
-          end
           if (lookup_live && hit) begin
             ctx_valid <= 1'b1;
             ctx_chained <= 1'b1;
@@ -843,7 +825,16 @@ module gw_flow_engine #(
             item_serial <= update.stamp[2:0];
             item_carry_stamp <= update.stamp;
           end
-          state <= ST_IDLE;
+
+          // a refused lookup whose flow holds a slot flags it at once, as an
+          // event of its own
+          if (lookup_declined && hit) begin
+            event_mask <= 3'b010;
+            event_slot[1] <= hit_slot;
+            state <= ST_EVENT;
+          end else begin
+            state <= ST_IDLE;
+          end
         end
 
         default: state <= ST_IDLE;

@@ -161,16 +161,15 @@ module gw_parser_front (
   // once the receive FIFO backs up the frame is dropped: its beats are read
   // and classified but neither stored nor copied, and it leaves as an empty
   // frame marked dropped (the stub) with its own lookup, descriptor, copy
-  // beat and end, so that its flow is flagged. The stub waits in one place
-  // until the lookup before it has been taken. A frame that backs up while
-  // the place is taken waits at its first beat instead of being dropped.
+  // beat and end, so that its flow is flagged. The classifier keeps the
+  // dropped frame's state, hash included, until the stub has left, and the
+  // next frame waits at its first beat meanwhile, even with the FIFO backed
+  // up.
   logic [10:0] wr_ptr, used;
   logic [9:0]  kept_beats;
   logic        at_start, dropping, clipping, backlog_seen, buffer_full;
   logic        room_to_start, drop_start, drop_beat, taking, fire, advance, clip, store;
-  logic        stub_valid, stub_one_frame, stub_present, stub_fire;
-  logic [63:0] stub_hash;
-  logic [10:0] stub_length;
+  logic        stub_valid, stub_present, stub_fire, parse_reset;
   logic        spare_valid;
   logic        frame_waiting;
   logic [4:0]  wait_count;
@@ -189,13 +188,19 @@ module gw_parser_front (
   assign stub_present = stub_valid && !lookup_valid && desc_room && !spare_valid;
   assign stub_fire = stub_present && copy_ready;
   assign copy_valid = (in_valid && taking) || stub_present;
+  assign parse_reset = (fire && in_beat.last) || stub_fire;
+
+  // the stub's copy beat carries whatever data is on the input
   always_comb begin
     copy_beat = in_beat;
     if (stub_present) begin
-      copy_beat = '0;
       copy_beat.keep = 2'b11;
       copy_beat.first = 1'b1;
       copy_beat.last = 1'b1;
+      copy_beat.fcs_bad = 1'b0;
+      copy_beat.runt = 1'b0;
+      copy_beat.oversize = 1'b0;
+      copy_beat.truncated = 1'b0;
     end
   end
 
@@ -231,13 +236,13 @@ module gw_parser_front (
   // an empty last beat without truncated is the MAC's mark of a frame cut
   // for lack of space
   assign desc_valid = (fire && in_beat.last) || stub_fire;
-  assign desc_start = stub_present ? 11'd2046 : start_final;
+  assign desc_start = start_final;
   assign desc_end = (clip || stub_present) ? 11'd0 : limit_now;
   assign desc_beats = stub_present ? 10'd0 : clipping ? kept_beats : buffer_full ? beat : beat + 10'd1;
   assign desc_lost = !stub_present && (clip || (in_beat.keep == 2'b00 && !in_beat.truncated));
 
   // the geometry of a frame in progress; a dropped frame has none
-  assign live_start_valid = start_valid && !dropping;
+  assign live_start_valid = start_valid && !dropping && !stub_valid;
   assign live_start = start;
 
   // holding registers towards the flow table. Each frame end goes to a spare
@@ -255,9 +260,6 @@ module gw_parser_front (
       lookup_hash <= '0;
       lookup_dropped <= 1'b0;
       stub_valid <= 1'b0;
-      stub_one_frame <= 1'b0;
-      stub_hash <= '0;
-      stub_length <= '0;
       start_held <= 1'b0;
       wait_count <= '0;
       spare_valid <= 1'b0;
@@ -274,28 +276,15 @@ module gw_parser_front (
       end_status <= '0;
     end else begin
       if (lookup_ready) lookup_valid <= 1'b0;
-      if (fire && lookup_now) begin
+      // the stub's lookup comes from the kept state of its frame
+      if ((fire && lookup_now) || stub_fire) begin
         lookup_valid <= 1'b1;
-        lookup_one_frame <= !lookup_five;
+        lookup_one_frame <= stub_fire ? !five_tuple : !lookup_five;
         lookup_hash <= crc;
-        lookup_dropped <= 1'b0;
+        lookup_dropped <= stub_fire;
       end
-      // the dropped frame's lookup is kept in the stub until it can leave
-      if (drop_beat && lookup_now) begin
-        stub_one_frame <= !lookup_five;
-        stub_hash <= crc;
-      end
-      if (drop_beat && in_beat.last) begin
-        stub_valid <= 1'b1;
-        stub_length <= rcv;
-      end
-      if (stub_fire) begin
-        stub_valid <= 1'b0;
-        lookup_valid <= 1'b1;
-        lookup_one_frame <= stub_one_frame;
-        lookup_hash <= stub_hash;
-        lookup_dropped <= 1'b1;
-      end
+      if (drop_beat && in_beat.last) stub_valid <= 1'b1;
+      else if (stub_fire) stub_valid <= 1'b0;
       // the flow table is behind the line once a stub waits for the lookup
       // register, or the next frame has waited for it at its first beat for
       // HOLD_LIMIT clocks
@@ -311,20 +300,14 @@ module gw_parser_front (
         end_length <= spare_length;
         end_status <= spare_status;
       end
-      if (fire && in_beat.last) begin
+      // a stub ends empty, without FIN or status
+      if (parse_reset) begin
         spare_valid <= 1'b1;
         spare_start <= start_final;
-        spare_stop <= limit_now;
-        spare_fin_rst <= lookup_five && is_tcp && fin_rst_raw && flags_present;
-        spare_length <= rcv;
-        spare_status <= {in_beat.fcs_bad, in_beat.runt, in_beat.oversize, in_beat.truncated};
-      end else if (stub_fire) begin
-        spare_valid <= 1'b1;
-        spare_start <= 11'd2046;
-        spare_stop <= 11'd0;
-        spare_fin_rst <= 1'b0;
-        spare_length <= stub_length;
-        spare_status <= '0;
+        spare_stop <= stub_fire ? 11'd0 : limit_now;
+        spare_fin_rst <= !stub_fire && lookup_five && is_tcp && fin_rst_raw && flags_present;
+        spare_length <= stub_fire ? 11'd0 : rcv;
+        spare_status <= stub_fire ? 4'd0 : {in_beat.fcs_bad, in_beat.runt, in_beat.oversize, in_beat.truncated};
       end else if (end_free) begin
         spare_valid <= 1'b0;
       end
@@ -386,12 +369,15 @@ module gw_parser_front (
       flags_seen <= 1'b0;
       flags_safe <= 1'b0;
       crc <= '1;
-    end else if (advance) begin
+    end else if (advance || stub_fire) begin
       if (store) wr_ptr <= wr_ptr + 11'd1;
       if (fire) live_limit <= in_beat.last || clip ? 11'd0 : limit_now;
-      for (int i = 0; i < 3; i++)
-        fcs_less[i] <= in_beat.last ? 12'(i) - 12'd4 : fcs_less[i] + 12'd2;
-      if (in_beat.last) begin
+      if (advance)
+        for (int i = 0; i < 3; i++)
+          fcs_less[i] <= in_beat.last ? 12'(i) - 12'd4 : fcs_less[i] + 12'd2;
+
+      // a dropped frame keeps its state until its stub leaves
+      if (parse_reset) begin
         beat <= '0;
         tags <= '0;
         cls <= CLASS_NONE;

@@ -752,6 +752,40 @@ def runts(case, rng, frames):
     case.expect("expect_frames_counted")
 
 
+# 26-byte runts on lane 0 that carry the signature right after their
+# EtherType and match after a deadline of 24 scan clocks, so a runt with a
+# slot raises a late MATCH, a LATE flag and a block, with a 658-byte frame of
+# TCP flow F in every tenth place. Once the line is quiet the deadline returns
+# to 100 and F completes the signature in one more frame.
+LATE_DEADLINE = 24
+DEADLINE_RESET = 100
+
+
+def late_runts(case, rng, frames):
+    single = case.add("lr.single", [literal("5a5b5c5d5e5f6061")], [])
+    data = single.fragments[0].data
+    flow = Flow(rng, 4, TCP)
+    for index in range(frames):
+        if index % 10 == 9:
+            payload = rng.randbytes(600)
+            while data in payload:
+                payload = rng.randbytes(600)
+            case.frame(0, flow.frame(payload))
+        else:
+            addresses = bytes([0x02]) + rng.randbytes(5) + bytes([0x02]) + rng.randbytes(5)
+            case.frame(0, unpadded(ethernet(addresses[:6], addresses[6:], 0x88B5, data)))
+    quiet = case.free[0] + 20 * MICROSECOND
+    case.idle(0, 40 * MICROSECOND)
+    case.frame(0, flow.frame(placed(rng, 100, [(50, data)])))
+    case.options["registers"] = f"DEADLINE {LATE_DEADLINE}"
+    case.options["writes"] = f"{quiet} DEADLINE {DEADLINE_RESET}"
+    case.expect("allow_receive_drops")
+    case.expect("allow_all_flagged")
+    case.expect("expect_flag LATE lane 0")
+    for lane in range(1, PORTS):
+        case.expect(f"expect_no_flags lane {lane}")
+
+
 PROFILES = {
     "reset_scan": (domain_reset("scan"), 80),
     "reset_chain": (domain_reset("chain"), 80),
@@ -777,6 +811,7 @@ PROFILES = {
     "release_sweeps": (release_sweeps, 5200),
     "chain_behind": (chain_behind, 700),
     "runts": (runts, 3000),
+    "late_runts": (late_runts, 400),
 }
 
 

@@ -162,8 +162,8 @@ module gw_tb #(
         if (info_taken[lane]) begin
           frame_info_t info;
           info = infos[lane];
-          $fdisplay(infos_file, "I %0d %0d %0d %016h %b%b%b%b %0d", lane, info.seq, info.slot, info.flow_hash,
-                    info.chained, info.one_frame, info.blocked, info.flagged, now_ns());
+          $fdisplay(infos_file, "I %0d %0d %0d %016h %b%b%b%b%b %0d", lane, info.seq, info.slot, info.flow_hash,
+                    info.chained, info.one_frame, info.blocked, info.flagged, info.dropped, now_ns());
         end
     end
 

@@ -12,6 +12,8 @@ SESSION_MARGIN_NS = 20_000
 TICK_NS = 13_107_200
 DOMAINS = ("rx0", "rx1", "rx2", "rx3", "tx", "scan", "chain", "host")
 SESSION_RESETS = ("scan", "chain")
+REGISTERS = ("FLAG_POLICY", "IDLE_TIMEOUT", "BLOCK_HOLD", "DEADLINE")
+SEED_OPTIONS = ("idle_timeout_s", "block_hold_s", "unscanned")
 
 # link outage of a receive port: the clock stops, then runs with the link
 # reported down, then with the link up for the 1,024 cycles that the mac
@@ -54,6 +56,8 @@ class Record:
             return f"R {self.time} {self.domain}"
         if self.kind == "S":
             return f"S {self.time} {self.value}"
+        if self.kind == "W":
+            return f"W {self.time} {self.domain} {self.value}"
         return f"P {self.time} {self.port} {self.ppm:g}"
 
 
@@ -265,9 +269,9 @@ def write_stimulus(records, directory, settings):
 
     # counters are read before a host reset clears them, at a time when the
     # read delays no record that changes the session
-    timed = [r for r in records if r.kind == "S" or (r.kind == "R" and not r.domain.startswith("rx"))]
-    entries = [(r.time, 1, f"S {r.time} {r.value}" if r.kind == "S" else f"R {r.time} {r.domain}") for r in timed]
-    busy = [r.time for r in timed if r.kind == "S" or r.domain in SESSION_RESETS + ("host",)]
+    timed = [r for r in records if r.kind in ("S", "W") or (r.kind == "R" and not r.domain.startswith("rx"))]
+    entries = [(r.time, 1, r.text()) for r in timed]
+    busy = [r.time for r in timed if r.kind == "S" or r.kind == "R" and r.domain in SESSION_RESETS + ("host",)]
     for record in timed:
         if record.kind == "R" and record.domain == "host":
             moment = record.time - SNAPSHOT_NS
@@ -289,13 +293,45 @@ def ticks(seconds):
     return max(1, round(seconds * 1e9 / TICK_NS))
 
 
+# settings of a case from its seed.txt: "registers NAME value ..." before the
+# traffic and "writes time NAME value ..." in it, at traffic times
+def seed_options(seed):
+    options = {key: seed[key] for key in SEED_OPTIONS if key in seed}
+    registers = seed.get("registers", "").split()
+    writes = seed.get("writes", "").split()
+    try:
+        if len(registers) % 2 or len(writes) % 3:
+            raise ValueError
+        options["registers"] = [(registers[k], int(registers[k + 1])) for k in range(0, len(registers), 2)]
+        options["writes"] = [(int(writes[k]), writes[k + 1], int(writes[k + 2])) for k in range(0, len(writes), 3)]
+    except ValueError:
+        raise StimulusError(0, f"cannot read registers {' '.join(registers)!r} or writes {' '.join(writes)!r}") \
+            from None
+    names = [name for name, _ in options["registers"]] + [name for _, name, _ in options["writes"]]
+    unknown = sorted(set(names) - set(REGISTERS))
+    if unknown:
+        raise StimulusError(0, f"unknown registers {unknown}")
+    return options
+
+
+# register writes travel with the records through the retiming, and the
+# model, which has no such record, gets the traffic without them
+def with_writes(records, writes):
+    merged = list(records)
+    for time, name, value in sorted(writes):
+        place = next((k for k, r in enumerate(merged) if r.time > time), len(merged))
+        merged.insert(place, Record("W", time, 0, domain=name, value=value))
+    return merged
+
+
 def convert(traffic_path, directory, clear_ns, options=None):
     options = options or {}
     records = read_traffic(traffic_path)
-    records = retime(records, clear_ns)
+    records = retime(with_writes(records, options.get("writes", [])), clear_ns)
     os.makedirs(directory, exist_ok=True)
     retimed = os.path.join(directory, "traffic.txt")
-    write_traffic(records, retimed, f"retimed for a clear of {clear_ns} ns from {traffic_path}")
+    write_traffic([r for r in records if r.kind != "W"], retimed,
+                  f"retimed for a clear of {clear_ns} ns from {traffic_path}")
     registers = [("IDLE_TIMEOUT", ticks(float(options.get("idle_timeout_s", 30)))),
                  ("BLOCK_HOLD", ticks(float(options.get("block_hold_s", 120))))]
     if options.get("unscanned", "pass") == "drop":

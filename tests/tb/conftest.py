@@ -83,7 +83,7 @@ def perfect_outputs(work):
     write_lines(os.path.join(observed, "sticky.txt"), [])
     write_lines(os.path.join(observed, "resets.txt"), [])
     write_lines(os.path.join(observed, "infos.txt"),
-                [f"I {port} {sequence} 0 {classify(bytes.fromhex(data), port, sequence).flow_hash:016x} 1000 "
+                [f"I {port} {sequence} 0 {classify(bytes.fromhex(data), port, sequence).flow_hash:016x} 10000 "
                  f"{end + 200}" for port, items in sorted(frames.items()) for _, sequence, _, end, data in items])
     write_lines(os.path.join(observed, "clocks.txt"), ["tx_clk 1000 8000.000"])
     with open(os.path.join(observed, "sim.log"), "w") as out:

@@ -1,7 +1,11 @@
 import os
+import shutil
+
+import pytest
 
 import compare
-from conftest import write_lines
+import stimulus
+from conftest import CASE, CLEAR_NS, perfect_outputs, run_model, write_lines
 
 
 def run(work, scenario_lines=None):
@@ -356,38 +360,208 @@ def counter_value(work, counter):
         return next(int(line.split()[2]) for line in source if line.startswith(f"C {counter} "))
 
 
-def test_frame_dropped_at_the_receive_path(case, capsys):
-    # a forwarded frame of a five-tuple flow never reaches the parser's output
-    lane = busy_lane(case)
-    with open(transmitted_lane(case, lane)) as source:
+def frame_lines(work):
+    with open(os.path.join(work, "stimulus", "frames.txt")) as source:
+        return [line.split() for line in source]
+
+
+def mark_dropped(work, lane, sequence):
+    def change(lines):
+        result = []
+        for line in lines:
+            words = line.split()
+            if words[0] == "I" and int(words[1]) == lane and int(words[2]) == sequence:
+                words[5] = words[5][:4] + "1"
+                line = " ".join(words)
+            result.append(line)
+        return result
+    edit(output(work, "infos.txt"), change)
+
+
+def count_receive_drop(work, lane):
+    frames = compare.FRAMES_STEP * lane
+    set_counter(work, frames, counter_value(work, frames) - 1)
+    drops = compare.RX_DROP_BASE + lane
+    set_counter(work, drops, counter_value(work, drops) + 1)
+
+
+def flag_flow(work, lane, flow, cause, slot):
+    edit(output(work, "flags.txt"), lambda lines: [f"G {lane} {flow:016x} {cause}"] + lines)
+    edit(output(work, "reports.txt"), lambda lines: [f"G {lane} {flow:016x} {cause} {slot} 1400000"] + lines)
+    edit(output(work, "sticky.txt"), lambda lines: [f"K {lane} {slot}"] + lines)
+    set_counter(work, compare.counter_id(lane, cause), 1)
+
+
+def data_position(work, lane, data):
+    return next(w[2] for w in frame_lines(work) if int(w[1]) == lane and w[8] == data)
+
+
+def untransmit(work, lane, data):
+    edit(transmitted_lane(work, lane), lambda lines: [line for line in lines if line.split()[-1] != data])
+
+
+def second_forwarded(work):
+    lane = busy_lane(work)
+    with open(transmitted_lane(work, lane)) as source:
         data = source.read().splitlines()[1].split()[7]
-    flow = compare.classify(bytes.fromhex(data), lane, 0).flow_hash
-    assert not compare.one_frame(flow)
-    edit(transmitted_lane(case, lane), lambda lines: [line for line in lines if line.split()[-1] != data])
-    with open(output(case, "infos.txt")) as source:
-        infos = [line.split() for line in source if line.startswith("I")]
-    dropped = next(k for k, words in enumerate(infos) if int(words[1]) == lane and int(words[4], 16) == flow)
+    words = next(w for w in frame_lines(work) if int(w[1]) == lane and w[8] == data)
+    return lane, int(words[3]), data, compare.classify(bytes.fromhex(data), lane, 0).flow_hash
+
+
+def test_frame_without_info_fails(case, capsys):
+    lane, sequence, data, flow = second_forwarded(case)
     edit(output(case, "infos.txt"),
-         lambda lines: [line for k, line in enumerate(lines) if k != dropped])
+         lambda lines: [line for line in lines if line.split()[:3] != ["I", str(lane), str(sequence)]])
+    assert run(case, ["allow_receive_drops"]) == 1
+    text = capsys.readouterr().out
+    assert f"lane {lane}: 1 frames got no frame info, the first frame {sequence} " in text
+    assert "counted as frames" in text
+
+
+def test_frame_dropped_at_the_receive_path(case, capsys):
+    # a forwarded frame of a five-tuple flow is dropped at the receive path
+    lane, sequence, data, flow = second_forwarded(case)
+    assert not compare.one_frame(flow)
+    untransmit(case, lane, data)
+    mark_dropped(case, lane, sequence)
     assert run(case) == 1
     text = capsys.readouterr().out
-    assert "frames dropped at the receive path" in text
-    assert "1 frames got no frame info, 0 counted as receive drops" in text
+    assert f"lane {lane}: 1 frames dropped at the receive path, the first frame {sequence}" in text
+    assert "1 frame infos say dropped, 0 counted as receive drops" in text
+    assert "counted as frames" in text
+    assert f"but flow {flow:016x} is not flagged with QUEUE_OVERFLOW or FLOW_TABLE_FULL" in text
+    count_receive_drop(case, lane)
     assert run(case, ["allow_receive_drops"]) == 1
-    frames = compare.FRAMES_STEP * lane
-    set_counter(case, frames, counter_value(case, frames) - 1)
-    set_counter(case, compare.RX_DROP_BASE + lane, 1)
+    assert "is not flagged with QUEUE_OVERFLOW" in capsys.readouterr().out
+    flag_flow(case, lane, flow, "LATE", 7)
+    assert run(case, ["allow_receive_drops"]) == 1
+    assert "is not flagged with QUEUE_OVERFLOW" in capsys.readouterr().out
+    flag_flow(case, lane, flow, "QUEUE_OVERFLOW", 7)
     assert run(case, ["allow_receive_drops"]) == 0
+    assert run(case) == 1
     assert run(case, [f"expect_receive_drop lane {lane}"]) == 0
     assert run(case, [f"expect_receive_drop lane {lane ^ 1}"]) == 1
     assert f"no frame dropped at the receive path on lane {lane ^ 1}" in capsys.readouterr().out
+
+
+def test_dropped_frame_must_not_leave(case, capsys):
+    lane, sequence, data, flow = second_forwarded(case)
+    mark_dropped(case, lane, sequence)
+    count_receive_drop(case, lane)
+    flag_flow(case, lane, flow, "QUEUE_OVERFLOW", 7)
+    assert run(case, ["allow_receive_drops"]) == 1
+    position = data_position(case, lane, data)
+    assert f"frame {sequence} (position {position}) was dropped at the receive path, but it left" \
+        in capsys.readouterr().out
+    untransmit(case, lane, data)
+    assert run(case, ["allow_receive_drops"]) == 0
+
+
+def test_frame_info_sequence_must_follow_the_frames(case, capsys):
+    lane, sequence, data, flow = second_forwarded(case)
+
+    def renumber(lines):
+        return [" ".join(line.split()[:2] + [str(sequence + 1)] + line.split()[3:])
+                if line.split()[:3] == ["I", str(lane), str(sequence)] else line for line in lines]
+    edit(output(case, "infos.txt"), renumber)
+    assert run(case) == 1
+    assert f"1 frame infos carry another sequence than their frame, the first frame {sequence} " \
+        in capsys.readouterr().out
+
+
+def test_frame_info_without_the_dropped_bit_is_rejected(case, capsys):
+    edit(output(case, "infos.txt"), lambda lines: [line.replace(" 10000 ", " 1000 ") for line in lines])
+    assert run(case) == 1
+    assert "infos.txt: cannot read" in capsys.readouterr().out
+
+
+# one-frame flows on lane 1 after the case's traffic, and one more frame
+# after the end of the session
+ONE_FRAME_FLOWS = 6
+
+
+@pytest.fixture(scope="module")
+def one_frame_prepared(tmp_path_factory):
+    from gwmodel.frames import ethernet, with_fcs
+    work = str(tmp_path_factory.mktemp("one_frame"))
+    with open(os.path.join(CASE, "traffic.txt")) as source:
+        lines = [line.strip() for line in source if line.strip() and not line.startswith("#")]
+    time = max(int(line.split()[1]) for line in lines if line.startswith("F ")) + 20_000
+    for index in range(ONE_FRAME_FLOWS + 1):
+        if index == ONE_FRAME_FLOWS:
+            lines.append(f"S {time} 0")
+            time += 20_000
+        frame = with_fcs(ethernet(bytes([2, 0, 0, 0, 0, 1]), bytes([2, 0, 0, 0, 0, index]), 0x88B5, bytes(40)))
+        lines.append(f"F {time} 1 - {frame.hex()}")
+        time += 2_000
+    traffic = os.path.join(work, "traffic.txt")
+    with open(traffic, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    retimed = stimulus.convert(traffic, os.path.join(work, "stimulus"), CLEAR_NS)
+    run_model(retimed, os.path.join(work, "expected"))
+    return work
+
+
+@pytest.fixture
+def one_frame_case(one_frame_prepared, tmp_path):
+    work = str(tmp_path / "work")
+    shutil.copytree(one_frame_prepared, work)
+    perfect_outputs(work)
+    return work
+
+
+def one_frame_frames(work):
+    return [w for w in frame_lines(work) if int(w[1]) == 1 and compare.one_frame(
+        compare.classify(bytes.fromhex(w[8]), 1, int(w[3])).flow_hash)]
+
+
+def test_one_frame_flows_after_a_drop_are_compared(one_frame_case, capsys):
+    runts = one_frame_frames(one_frame_case)
+    assert len(runts) == ONE_FRAME_FLOWS + 1
+    dropped, later = int(runts[1][3]), runts[3]
+    flow = compare.classify(bytes.fromhex(runts[1][8]), 1, dropped).flow_hash
+    untransmit(one_frame_case, 1, runts[1][8])
+    mark_dropped(one_frame_case, 1, dropped)
+    count_receive_drop(one_frame_case, 1)
+    flag_flow(one_frame_case, 1, flow, "QUEUE_OVERFLOW", 1016)
+    assert run(one_frame_case, ["allow_receive_drops"]) == 0
+    untransmit(one_frame_case, 1, later[8])
+    assert run(one_frame_case, ["allow_receive_drops"]) == 1
+    assert f"frame {later[3]} (position {later[2]}" in capsys.readouterr().out
+
+
+def test_dropped_frame_outside_a_session_needs_no_flag(one_frame_case, capsys):
+    runts = one_frame_frames(one_frame_case)
+    last = runts[-1]
+    scanned = compare.scanned_positions(os.path.join(one_frame_case, "stimulus"), CLEAR_NS / 1000)
+    assert (1, int(last[2])) not in scanned and (1, int(runts[0][2])) in scanned
+    untransmit(one_frame_case, 1, last[8])
+    assert run(one_frame_case) == 1
+    assert "expected but not forwarded" in capsys.readouterr().out
+    mark_dropped(one_frame_case, 1, int(last[3]))
+    count_receive_drop(one_frame_case, 1)
+    assert run(one_frame_case, ["allow_receive_drops"]) == 0
+
+
+def test_frames_counted_include_receive_drops(case, capsys):
+    lane, sequence, data, flow = second_forwarded(case)
+    assert run(case, ["expect_frames_counted"]) == 0
+    untransmit(case, lane, data)
+    mark_dropped(case, lane, sequence)
+    count_receive_drop(case, lane)
+    flag_flow(case, lane, flow, "QUEUE_OVERFLOW", 7)
+    assert run(case, ["expect_frames_counted", "allow_receive_drops"]) == 0
+    set_counter(case, compare.RX_DROP_BASE + lane, 0)
+    assert run(case, ["expect_frames_counted", "allow_receive_drops"]) == 1
+    assert f"lane {lane}: {counter_value(case, compare.FRAMES_STEP * lane)} frames and 0 receive drops counted" \
+        in capsys.readouterr().out
 
 
 def test_every_frame_counts_once(case, capsys):
     counter = compare.FRAMES_STEP * 2
     set_counter(case, counter, counter_value(case, counter) + 1)
     assert run(case) == 1
-    assert "counted as frames or receive drops" in capsys.readouterr().out
+    assert "counted as frames" in capsys.readouterr().out
 
 
 def test_link_loss_needs_a_link_drop(case, capsys):

@@ -50,7 +50,7 @@ def test_retimed_case_keeps_the_model_results(name, tmp_path):
     import run_scenarios
 
     seed = run_scenarios.read_seed(os.path.join(CASES, name, "seed.txt"))
-    options = {key: seed[key] for key in ("idle_timeout_s", "block_hold_s", "unscanned") if key in seed}
+    options = stimulus.seed_options(seed)
     traffic = stimulus.convert(os.path.join(CASES, name, "traffic.txt"), str(tmp_path / "stimulus"), CLEAR_NS,
                                options)
     with open(os.path.join(CASES, name, "signatures.txt")) as source:
@@ -127,3 +127,24 @@ def test_records_out_of_order_or_without_frames_are_rejected(tmp_path):
         stimulus.read_traffic(str(path))
     with pytest.raises(FileNotFoundError):
         stimulus.read_traffic(str(tmp_path / "missing.txt"))
+
+
+def test_register_writes_follow_the_retiming(tmp_path):
+    path = tmp_path / "traffic.txt"
+    path.write_text(f"S 0 1\nF 13000000 0 - {frame()}\nF 13100000 0 - {frame()}\n")
+    options = stimulus.seed_options({"registers": "DEADLINE 24", "writes": "13050000 DEADLINE 100"})
+    retimed = stimulus.convert(str(path), str(tmp_path / "stimulus"), CLEAR_NS, options)
+    with open(retimed) as source:
+        lines = [line for line in source.read().splitlines() if not line.startswith("#")]
+    assert [line.split()[0] for line in lines] == ["S", "F", "F"]
+    first = int(lines[1].split()[1])
+    control = (tmp_path / "stimulus" / "control.txt").read_text().splitlines()
+    assert control[1] == f"W {first + 50000} DEADLINE 100"
+    assert "W 0 DEADLINE 24" in (tmp_path / "stimulus" / "settings.txt").read_text().splitlines()
+
+
+@pytest.mark.parametrize("seed", [{"registers": "DEADLINE"}, {"writes": "10 DEADLINE"}, {"registers": "SPEED 3"},
+                                  {"writes": "x DEADLINE 1"}, {"writes": "10 CONTROL 1"}])
+def test_bad_register_settings_are_rejected(seed):
+    with pytest.raises(stimulus.StimulusError):
+        stimulus.seed_options(seed)
