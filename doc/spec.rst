@@ -795,7 +795,7 @@ Late frames
 
 The deadline bounds the latency, not the scan. A frame whose deadline passes
 before both DONE beats have arrived is a late frame, and it is counted in the
-lane's late-frame counter. It is decided at the deadline on what is known
+lane's late-frame counter unless it was dropped at the receive path. It is decided at the deadline on what is known
 then. It is dropped for a bad FCS or length, or when its flow is already
 blocked. Otherwise the lane's ``FLAG_POLICY`` bit decides, as for a frame
 whose hits exceeded capacity:

@@ -494,6 +494,7 @@ module gw_verdict_lane (
   logic [9:0]           verdict_slot;
   logic [8:0]           verdict_counts;
   logic [1:0]           verdict_due;
+  logic                 verdict_late;
   logic [7:0]           verdict_seq;
   logic [1:0]           verdict_sync;
 
@@ -508,6 +509,7 @@ module gw_verdict_lane (
       verdict_slot <= '0;
       verdict_counts <= '0;
       verdict_due <= '0;
+      verdict_late <= 1'b0;
       verdict_seq <= '0;
       verdict_sync <= '0;
     end else begin
@@ -530,6 +532,7 @@ module gw_verdict_lane (
         && !flag_policy && outcome_stored;
       verdict_counts[8] <= unscanned;
       verdict_due <= late_frame ? ~done : 2'b00;
+      verdict_late <= late_frame && !head_dropped;
       verdict_seq <= head_seq[7:0];
       verdict_sync <= head_chained && !discard ? done : 2'b00;
     end
@@ -611,7 +614,7 @@ module gw_verdict_lane (
       end
 
       count_strobe <= decided ? verdict_counts : '0;
-      late_strobe <= decided && verdict_due != '0;
+      late_strobe <= decided && verdict_late;
     end
 
   // the history has no reset, because a stale bit can only hold back a late event

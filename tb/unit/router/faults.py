@@ -141,16 +141,30 @@ FAULTS = {
          "class_current[unit] <= info_present && (distance == '0"
          " || (beat.kind == RESULT_MATCH && !distance[15]));",
          "MATCH of a later frame gathered for the waiting one"),
+        ("verdict/gw_verdict_lane.sv",
+         "if (head_dropped && (head_chained || head_no_slot)) causes[CAUSE_QUEUE_OVERFLOW] = 1'b1;",
+         "if (1'b0) causes[CAUSE_QUEUE_OVERFLOW] = 1'b1;",
+         "dropped frame not flagged QUEUE_OVERFLOW"),
     ],
 }
 
 TOPS = {"router": "tb_router", "verdict": "tb_verdict"}
 
 
+# Cases listed in tests/listed_misses.txt fail on the design as it is, so they
+# are excused as in the unit's sim target. Otherwise every fault would count
+# as caught by them.
+def listed_cases(unit):
+    path = ROOT / "tests" / "listed_misses.txt"
+    prefix = f"{unit}_unit."
+    return [line.split()[0][len(prefix):] for line in path.read_text().splitlines() if line.startswith(prefix)]
+
+
 def main():
     unit = sys.argv[1]
     out = pathlib.Path(sys.argv[2]).resolve()
     bench = ROOT / "tb" / "unit" / unit / f"{TOPS[unit]}.sv"
+    listed = listed_cases(unit)
     missed = 0
     for number, (name, before, after, what) in enumerate(FAULTS[unit]):
         work = out / f"fault_{number}"
@@ -174,10 +188,12 @@ def main():
             print(f"fault {number}: does not build")
             missed += 1
             continue
-        run = subprocess.run([str(work / "obj" / f"V{TOPS[unit]}"), "+seed=1"],
+        run = subprocess.run([str(work / "obj" / f"V{TOPS[unit]}"), "+seed=1"]
+                             + [f"+listed_miss={case}" for case in listed],
                              capture_output=True, text=True)
         caught = "PASS" not in run.stdout
-        first = next((l for l in run.stdout.splitlines() if "ERROR" in l or "FAIL" in l), "")
+        first = next((l for l in run.stdout.splitlines() if ("ERROR" in l or "FAIL" in l)
+                      and not any(f"case {case}:" in l for case in listed)), "")
         print(f"fault {number} ({what}): {'caught' if caught else 'MISSED'}  {first.strip()}")
         missed += not caught
         shutil.rmtree(work / "obj", ignore_errors=True)

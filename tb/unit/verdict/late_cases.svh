@@ -84,6 +84,7 @@
   int    mark_flags [2];
   int    mark_lates [2];
   int    mark_decided [2];
+  int    mark_counts [2][10];
 
   task automatic case_begin(input string name);
     case_name = name;
@@ -97,6 +98,7 @@
       mark_flags[l] = seen_flags[l];
       mark_lates[l] = seen_lates[l];
       mark_decided[l] = seen_decided[l];
+      for (int k = 0; k < 10; k++) mark_counts[l][k] = count_seen[l][k];
     end
     deadline = 8'd100;
     tx_ready_percent = 100;
@@ -153,13 +155,17 @@
     return -1;
   endfunction
 
-  // frames are decided in arrival order, so a frame's verdict is the one that
-  // follows those of the earlier frames of its lane in this case
+  // Frames are decided in arrival order, so a frame's verdict is the one that
+  // follows those of the earlier frames of its lane in this case. A dropped
+  // frame strobes no count and is skipped.
   function automatic int verdict_number(input int id);
     int n;
+    frame_info_t fi;
     n = mark_decided[frame_lane[id]];
-    for (int other = mark_frames; other < id; other++)
-      if (frame_lane[other] == frame_lane[id]) n++;
+    for (int other = mark_frames; other < id; other++) begin
+      fi = frame_info[other];
+      if (frame_lane[other] == frame_lane[id] && !fi.dropped) n++;
+    end
     return n;
   endfunction
 
@@ -279,6 +285,11 @@
         if (seen_flag_slot[lane][k % QUEUE] == slot_of(id)) return seen_flag_cycle[lane][k % QUEUE];
     end
     return -1;
+  endfunction
+
+  // pulses of count strobe k of the lane since the case began, 9 for late_strobe
+  function automatic int counts_seen(input int lane, input int k);
+    return count_seen[lane][k] - mark_counts[lane][k];
   endfunction
 
   function automatic int lates_seen(input int lane);

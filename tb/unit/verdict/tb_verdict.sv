@@ -59,10 +59,6 @@ module tb_verdict;
     if (errors <= 20) $display("%0t ERROR %s", $time, what);
   endtask
 
-  function automatic logic [7:0] data_byte(input int id, input int i);
-    return 8'(id * 37 + i * 11 + (i >> 3));
-  endfunction
-
   // frame plans
   int          frame_lane [FRAMES];
   int          frame_len [FRAMES];
@@ -84,6 +80,13 @@ module tb_verdict;
   int          t_last [FRAMES];
   int          earliest_tx [FRAMES];
   int          frames_made = 0;
+
+  // a frame dropped at the receive path arrives as two zero bytes
+  function automatic logic [7:0] data_byte(input int id, input int i);
+    frame_info_t fi;
+    fi = frame_info[id];
+    return fi.dropped ? 8'd0 : 8'(id * 37 + i * 11 + (i >> 3));
+  endfunction
 
   // expectations per lane
   int       tx_expect [2][QUEUE];
@@ -302,17 +305,18 @@ module tb_verdict;
           end
       end
     blocked = fi.blocked || expect_marked_blocked[id];
-    error = fi.fcs_bad || fi.runt || fi.oversize || fi.truncated;
+    error = fi.fcs_bad || fi.runt || fi.oversize || fi.truncated || fi.dropped;
 
     // a late frame that nothing else drops is dropped and flagged under the policy
     if (late && policy && !error && !blocked && !match) causes[CAUSE_LATE] = 1'b1;
     if (!stored) causes[CAUSE_FRAME_BUFFER_FULL] = 1'b1;
     if (fi.no_slot) causes[CAUSE_FLOW_TABLE_FULL] = 1'b1;
+    if (fi.dropped && (fi.chained || fi.no_slot)) causes[CAUSE_QUEUE_OVERFLOW] = 1'b1;
     if (fi.truncated) causes[CAUSE_LINK_LOSS] = 1'b1;
     if (discard) causes[CAUSE_STATE_DISCARD] = 1'b1;
 
     flagged = fi.flagged || expect_marked_flagged[id] || causes != '0;
-    unscanned = !fi.chained && !fi.no_slot;
+    unscanned = !fi.chained && !fi.no_slot && !fi.dropped;
     drop = error || blocked || match || !stored || ((flagged || unscanned) && policy);
 
     if (stored && !drop) begin
@@ -344,7 +348,7 @@ module tb_verdict;
       end
     end
 
-    count_expect[lane][0]++;
+    if (!fi.dropped) count_expect[lane][0]++;
     if (fi.fcs_bad) count_expect[lane][1]++;
     if (fi.runt) count_expect[lane][2]++;
     if (fi.oversize) count_expect[lane][3]++;
@@ -353,7 +357,7 @@ module tb_verdict;
     if (!error && !blocked && !match && flagged && (policy || !stored)) count_expect[lane][6]++;
     if (!error && !blocked && !match && flagged && !policy && stored) count_expect[lane][7]++;
     if (unscanned) count_expect[lane][8]++;
-    if (late) count_expect[lane][9]++;
+    if (late && !fi.dropped) count_expect[lane][9]++;
 
     if (late && active) predict_late(id, blocked || match);
   endtask
@@ -675,6 +679,20 @@ module tb_verdict;
           plan_mode[id][u] = $urandom_range(0, 1) ? ON_TIME : NEVER;
           plan_matches[id][u] = 0;
         end
+
+      // a frame dropped at the receive path leaves an empty frame with no match
+      if ($urandom_range(0, 19) == 0) begin
+        fi.dropped = 1'b1;
+        fi.no_slot = !fi.chained;
+        fi.length = 11'(length);
+        {fi.fcs_bad, fi.runt, fi.oversize, fi.truncated} = '0;
+        frame_info[id] = fi;
+        frame_len[id] = 2;
+        frame_status[id] = '0;
+        frame_keep_none[id] = 1'b0;
+        for (int u = 0; u < 2; u++) plan_matches[id][u] = 0;
+      end
+
       if ($urandom_range(0, 9) == 0) begin
         // sweeps are paired per lane whatever their order against the frames
         push_result(0, lane, sweep_beat(slot), cycle + $urandom_range(0, 40));
@@ -685,7 +703,7 @@ module tb_verdict;
 
       // frames are spaced so that each verdict and its late results are done
       // before the next frame's results arrive
-      start = next_start[lane] - (length + 1) / 2;
+      start = next_start[lane] - (frame_len[id] + 1) / 2;
       while (cycle < start) @(posedge clk);
       run_frame(id, $urandom_range(0, 4));
       next_start[lane] = t_last[id] + deadline + 250;
@@ -1000,6 +1018,242 @@ module tb_verdict;
 
   `include "late_cases.svh"
 
+  // Frames dropped at the receive path. Each case runs on lane 0 with its
+  // policy bit clear and on lane 1 with it set.
+
+  function automatic int new_dropped(input int lane, input int received, input int slot);
+    int id;
+    frame_info_t fi;
+    id = new_frame(lane, 2, slot);
+    fi = frame_info[id];
+    fi.dropped = 1'b1;
+    fi.length = 11'(received);
+    frame_info[id] = fi;
+    return id;
+  endfunction
+
+  task automatic set_no_slot(input int id);
+    frame_info_t fi;
+    fi = frame_info[id];
+    fi.chained = 1'b0;
+    fi.no_slot = 1'b1;
+    frame_info[id] = fi;
+  endtask
+
+  // pulses of count strobes 1 to 8 of the lane since the case began
+  function automatic int other_counts(input int lane);
+    int n;
+    n = 0;
+    for (int k = 1; k < 9; k++) n += counts_seen(lane, k);
+    return n;
+  endfunction
+
+  function automatic int flags_seen(input int lane);
+    return seen_flags[lane] - mark_flags[lane];
+  endfunction
+
+  function automatic int blocks_seen(input int lane);
+    return seen_blocks[lane] - mark_blocks[lane];
+  endfunction
+
+  // a chained one waits for both DONE beats and flags its slot
+  task automatic test_dropped_chained(input logic policy);
+    int lane;
+    int d;
+    int o;
+    int when;
+    lane = policy;
+    case_begin(policy ? "dropped_chained_set" : "dropped_chained_clear");
+    flag_policy = 2'b10;
+    d = new_dropped(lane, 400, 30);
+    plan_delay[d][0] = 10;
+    plan_delay[d][1] = 45;
+    o = new_frame(lane, 64, 31);
+    run_frame(d, 0);
+    run_frame(o, 0);
+    wait_idle(deadline + 100);
+
+    when = pulse_cycle(d, 1'b0) - t_last[d];
+    check(times_sent(d) == 0, "dropped frame sent");
+    check(times_sent(o) == 1 && decided_counts(o) === 9'h001, "next frame not forwarded and counted alone");
+    check(pulses(d, 1'b0) == 1 && flags_seen(lane) == 1, $sformatf("%0d flag pulses", flags_seen(lane)));
+    check(when >= 45 && when < deadline, $sformatf("flag pulse %0d clocks after its last byte", when));
+    check(reports_seen() == 1 && flag_report_is(d, 0, 8'(1 << CAUSE_QUEUE_OVERFLOW)),
+      "no single flag report with QUEUE_OVERFLOW and its flow hash");
+    check(blocks_seen(lane) == 0, "block pulse");
+    check(counts_seen(lane, 0) == 1, $sformatf("%0d frame strobes for one frame sent", counts_seen(lane, 0)));
+    check(other_counts(lane) == 0, $sformatf("%0d other count strobes", other_counts(lane)));
+    check(lates_seen(lane) == 0, "late strobe");
+    check(results_taken(), "results not taken");
+    case_end();
+  endtask
+
+  // one without a slot is flagged with QUEUE_OVERFLOW and FLOW_TABLE_FULL, and no slot is flagged
+  task automatic test_dropped_no_slot(input logic policy);
+    int lane;
+    int d;
+    int o;
+    lane = policy;
+    case_begin(policy ? "dropped_no_slot_set" : "dropped_no_slot_clear");
+    flag_policy = 2'b10;
+    d = new_dropped(lane, 120, 0);
+    set_no_slot(d);
+    for (int u = 0; u < 2; u++) plan_mode[d][u] = NEVER;
+    o = new_frame(lane, 64, 32);
+    run_frame(d, 0);
+    run_frame(o, 0);
+    wait_idle(deadline + 100);
+
+    check(times_sent(d) == 0, "dropped frame sent");
+    check(times_sent(o) == 1 && decided_counts(o) === 9'h001, "next frame not forwarded and counted alone");
+    check(reports_seen() == 1
+      && flag_report_is(d, 0, 8'(1 << CAUSE_QUEUE_OVERFLOW | 1 << CAUSE_FLOW_TABLE_FULL)),
+      "no single flag report with QUEUE_OVERFLOW, FLOW_TABLE_FULL and its flow hash");
+    check(flags_seen(lane) == 0 && blocks_seen(lane) == 0, "flag or block pulse for a frame without a slot");
+    check(counts_seen(lane, 0) == 1, $sformatf("%0d frame strobes for one frame sent", counts_seen(lane, 0)));
+    check(other_counts(lane) == 0, $sformatf("%0d other count strobes", other_counts(lane)));
+    check(lates_seen(lane) == 0, "late strobe");
+    case_end();
+  endtask
+
+  // Outside a session a dropped frame is neither chained nor short of a slot
+  // and takes no cause. One in flight at the end of a session is chained,
+  // so it takes STATE_DISCARD with its QUEUE_OVERFLOW and flags no slot.
+  task automatic test_dropped_outside(input logic policy);
+    int lane;
+    int d;
+    int o;
+    int f;
+    lane = policy;
+    case_begin(policy ? "dropped_outside_set" : "dropped_outside_clear");
+    flag_policy = 2'b10;
+    scan_active = 1'b0;
+    wait_idle(20);
+    d = new_dropped(lane, 200, 0);
+    set_unchained(d);
+    o = new_frame(lane, 50, 0);
+    set_unchained(o);
+    for (int u = 0; u < 2; u++) begin
+      plan_mode[d][u] = NEVER;
+      plan_mode[o][u] = NEVER;
+    end
+    run_frame(d, 0);
+    run_frame(o, 0);
+    wait_idle(200);
+
+    scan_active = 1'b1;
+    wait_idle(20);
+    f = new_dropped(lane, 200, 40);
+    for (int u = 0; u < 2; u++) plan_mode[f][u] = NEVER;
+    expect_discard[f] = 1'b1;
+    run_frame(f, 0);
+    scan_active = 1'b0;
+    wait_idle(100);
+    scan_active = 1'b1;
+    wait_idle(20);
+
+    check(times_sent(d) == 0 && times_sent(f) == 0, "dropped frame sent");
+    check(times_sent(o) == (policy ? 0 : 1), "unscanned frame not passed or dropped by its policy");
+    check(decided_counts(o) === 9'h101, $sformatf("unscanned frame count strobes %b", decided_counts(o)));
+    check(reports_of(d, 1'b0) == 0 && reports_of(d, 1'b1) == 0, "report for a frame outside a session");
+    check(reports_seen() == 1
+      && flag_report_is(f, 0, 8'(1 << CAUSE_QUEUE_OVERFLOW | 1 << CAUSE_STATE_DISCARD)),
+      "frame in flight not flagged with QUEUE_OVERFLOW and STATE_DISCARD alone");
+    check(flags_seen(lane) == 0 && blocks_seen(lane) == 0, "flag or block pulse outside a session");
+    check(counts_seen(lane, 0) == 1 && counts_seen(lane, 8) == 1, "dropped frame counted as a frame or unscanned");
+    check(other_counts(lane) == 1, $sformatf("%0d count strobes 1 to 8", other_counts(lane)));
+    check(lates_seen(lane) == 0, "late strobe");
+    case_end();
+  endtask
+
+  // A late one is decided at its deadline without LATE, whatever the policy,
+  // and does not pulse late_strobe. Its late DONE still flags the flow with
+  // its causes.
+  task automatic test_dropped_late(input logic policy);
+    int lane;
+    int d;
+    int when;
+    int arrival;
+    lane = policy;
+    case_begin(policy ? "dropped_late_set" : "dropped_late_clear");
+    flag_policy = 2'b10;
+    d = new_dropped(lane, 300, 33);
+    plan_mode[d][1] = LATE;
+    plan_late[d][1] = 20;
+    plan_causes[d][1] = 8'(1 << CAUSE_STASH_FULL);
+    run_frame(d, 0);
+    arrival = t_last[d] + deadline + plan_late[d][1];
+    wait_idle(deadline + 200);
+
+    when = pulse_cycle(d, 1'b0) - t_last[d];
+    check(times_sent(d) == 0, "dropped frame sent");
+    check(when >= deadline && when <= deadline + 8, $sformatf("first flag pulse %0d clocks after its last byte", when));
+    check(flag_report_is(d, 0, 8'(1 << CAUSE_QUEUE_OVERFLOW)), "verdict not flagged with QUEUE_OVERFLOW alone");
+    check(flag_report_is(d, 1, 8'(1 << CAUSE_STASH_FULL))
+      && seen_report_cycle[report_at(d, 1'b0, 1) % QUEUE] >= arrival, "late DONE cause not reported after it came");
+    check(reports_seen() == 2, $sformatf("%0d reports", reports_seen()));
+    check(pulses(d, 1'b0) == 2 && blocks_seen(lane) == 0, $sformatf("%0d flag and %0d block pulses",
+      pulses(d, 1'b0), blocks_seen(lane)));
+    check(lates_seen(lane) == 0, $sformatf("%0d late strobes", lates_seen(lane)));
+    check(counts_seen(lane, 0) == 0 && other_counts(lane) == 0, "count strobe");
+    check(results_taken(), "late results not taken");
+    case_end();
+  endtask
+
+  // Frame b of the slot waits in the lane when the dropped frame flags the
+  // slot, and the info of c is offered after the pulse, so the tracker sets
+  // flagged in it. Both are flagged frames.
+  task automatic test_dropped_between(input logic policy);
+    int lane;
+    int a;
+    int d;
+    int b;
+    int c;
+    int flag_at;
+    lane = policy;
+    case_begin(policy ? "dropped_between_set" : "dropped_between_clear");
+    flag_policy = 2'b10;
+    tracker_since = cycle;
+    tracker_marks = 1'b1;
+    a = new_frame(lane, 90, 34);
+    d = new_dropped(lane, 500, 34);
+    same_flow(d, a);
+    for (int u = 0; u < 2; u++) plan_delay[d][u] = 50;
+    b = new_frame(lane, 60, 34);
+    same_flow(b, a);
+    expect_marked_flagged[b] = 1'b1;
+    c = new_frame(lane, 70, 34);
+    same_flow(c, a);
+    expect_marked_flagged[c] = 1'b1;
+    run_frame(a, 0);
+    run_frame(d, 0);
+    run_frame(b, 0);
+    while (pulses(d, 1'b0) == 0 && cycle < t_last[d] + deadline + 50) @(posedge clk);
+    wait_idle(5);
+    run_frame(c, 0);
+    wait_idle(deadline + 100);
+    tracker_marks = 1'b0;
+
+    flag_at = pulse_cycle(d, 1'b0);
+    check(times_sent(a) == 1 && decided_counts(a) === 9'h001, "frame ahead not forwarded unflagged");
+    check(times_sent(d) == 0, "dropped frame sent");
+    check(flag_report_is(d, 0, 8'(1 << CAUSE_QUEUE_OVERFLOW)), "slot not flagged with QUEUE_OVERFLOW first");
+    check(pulses(d, 1'b0) == 1 && blocks_seen(lane) == 0, $sformatf("%0d flag and %0d block pulses",
+      pulses(d, 1'b0), blocks_seen(lane)));
+    check(flag_at >= 0 && info_taken[b] < flag_at, "frame b not waiting at the flag pulse");
+    check(times_sent(b) == (policy ? 0 : 1), "waiting frame not passed or dropped as flagged");
+    check(decided_counts(b) === (policy ? 9'h041 : 9'h081), $sformatf("waiting frame count strobes %b", decided_counts(b)));
+    check(flag_report_is(b, 1, 8'h00), "waiting frame without its own flag report");
+    check(flag_at >= 0 && info_taken[c] > flag_at, "info of c taken before the flag pulse");
+    check(times_sent(c) == (policy ? 0 : 1), "later frame not passed or dropped as flagged");
+    check(decided_counts(c) === (policy ? 9'h041 : 9'h081), $sformatf("later frame count strobes %b", decided_counts(c)));
+    check(flag_report_is(c, 2, 8'h00), "later frame without its own flag report");
+    check(reports_seen() == 3, $sformatf("%0d reports", reports_seen()));
+    check(counts_seen(lane, 0) == 3 && lates_seen(lane) == 0, "frame or late strobes");
+    check(results_taken(), "results not taken");
+    case_end();
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
       seed_state = seed;
@@ -1031,6 +1285,18 @@ module tb_verdict;
     check_drained("d6_late");
     test_late_match_after_block();
     check_drained("late_match_after_block");
+    for (int policy = 0; policy < 2; policy++) begin
+      test_dropped_chained(policy);
+      check_drained(case_name);
+      test_dropped_no_slot(policy);
+      check_drained(case_name);
+      test_dropped_outside(policy);
+      check_drained(case_name);
+      test_dropped_late(policy);
+      check_drained(case_name);
+      test_dropped_between(policy);
+      check_drained(case_name);
+    end
 
     flag_policy = 2'b00;
     random_both(150);
