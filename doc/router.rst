@@ -11,7 +11,7 @@ reset.
 Each lane has its own splitter (``gw_router_lane``) in scan_clk, behind a
 two-place buffer (``gw_router_buffer``) that takes the verifier's beats. The
 splitter writes into one asynchronous FIFO per unit, so the router holds eight
-hit FIFOs and eight result FIFOs, all ``gw_async_fifo`` instances of 16
+hit FIFOs and eight result FIFOs, all ``gw_router_fifo`` instances of 16
 entries. Each hit FIFO is read through a second two-place buffer at the
 chaining unit's side. The session controller (``gw_router_session``) has one
 state machine in each domain.
@@ -187,9 +187,9 @@ Clock crossings
 ============================ ========= ========= =====================================
 Signal                       From      To        Synchronizer
 ============================ ========= ========= =====================================
-hit beats, eight streams     scan_clk  chain_clk ``gw_async_fifo``, Gray pointers
-result beats, eight streams  chain_clk scan_clk  ``gw_async_fifo``, Gray pointers
-FIFO side resets             both      both      ``gw_sync`` inside ``gw_async_fifo``
+hit beats, eight streams     scan_clk  chain_clk ``gw_router_fifo``, Gray pointers
+result beats, eight streams  chain_clk scan_clk  ``gw_router_fifo``, Gray pointers
+FIFO side resets             both      both      ``gw_sync`` inside ``gw_router_fifo``
 session request              scan_clk  chain_clk ``gw_sync``
 session acknowledge          chain_clk scan_clk  ``gw_sync``
 ``chain_rst`` indication     chain_clk scan_clk  ``gw_sync``, reset value 1
@@ -206,44 +206,92 @@ each run in one clock and add no crossing.
 Resources and timing
 --------------------
 
-``make -C tb/unit/router ooc`` synthesizes the router alone with
-``synth_ecp5`` and places and routes it with ``nextpnr-ecp5
---out-of-context`` on seed 1, with scan_clk at 107 MHz and chain_clk at
-120 MHz, a third above their clocks. The figures below are from seeds 1 to 4
-run in the same way. Without the reserve is the router that held a HIT's
-place up to the last one, and before is the router without the input buffers
-and with the buffers at the chaining unit's side in distributed RAM.
+``make -C tb/unit/router ooc`` synthesizes the router alone with ``synth_ecp5`` and
+places and routes it with ``nextpnr-ecp5 --out-of-context`` on seed 1, with
+scan_clk at 107 MHz and chain_clk at 120 MHz, a third above their clocks. Seeds
+2 to 4 are run in the same way on the same netlist. LUT4 places count each
+carry cell as two and each distributed RAM block as six. Packed cells are the
+``TRELLIS_COMB`` cells that nextpnr reports after packing. Before is commit
+b098ec4, and after is the router with its crossing FIFOs in
+``gw_router_fifo`` and the splitter's decision written as a few terms.
 
-================================ ============================= ============================= =============================
-Figure                           Result                        Without the reserve           Before
-================================ ============================= ============================= =============================
-LUT4 cells (synthesis)           2,032                         1,985                         865
-Carry cells (``CCU2C``)          144                           144                           144
-Distributed RAM (``DPR16X4``)    344                           344                           528
-Flip-flops                       2,915                         2,915                         691
-Block RAM                        0                             0                             0
-LUT4 places (nextpnr)            4,384                         4,337                         4,321
-Fmax scan_clk, seeds 1 to 4      136.7, 131.5, 136.2, 130.6    129.9, 140.3, 134.6, 137.1    133.9, 145.3, 151.0, 142.5
-Fmax chain_clk, seeds 1 to 4     147.4, 145.1, 148.7, 146.6    148.3, 150.3, 148.1, 142.6    158.0, 150.2, 150.6, 155.2
-================================ ============================= ============================= =============================
+================================ ============================= =============================
+Figure                           Before                        After
+================================ ============================= =============================
+LUT4 cells (synthesis)           2,032                         2,083
+Carry cells (``CCU2C``)          144                           0
+Distributed RAM (``DPR16X4``)    344                           344
+Flip-flops                       2,915                         2,915
+Block RAM                        0                             0
+LUT4 places                      4,384                         4,147
+Packed cells                     4,578                         4,148
+Fmax scan_clk, seeds 1 to 4      136.7, 131.5, 136.2, 130.6    148.4, 144.7, 136.6, 142.9
+Fmax chain_clk, seeds 1 to 4     147.4, 145.1, 148.7, 146.6    181.7, 174.7, 185.5, 179.0
+================================ ============================= =============================
 
-The reserve costs 47 LUT4 for the eight compares of a FIFO level with 12, and
-every seed stays above both targets, the lowest at 130.6 MHz in scan_clk and
-145.1 MHz in chain_clk.
+The memories and the buffers' multiplexers follow from the queue depths and
+the two-place buffers above, so only the control logic can be reduced without
+a change of behaviour.
 
-The LUT4 places count each distributed RAM block as six and each carry cell as
-two. The four input buffers take 368 LUT4 and 736 FF. The eight buffers at the
-chaining unit's side take 736 LUT4 and 1,472 FF in flops, where in distributed
-RAM they took 184 ``DPR16X4`` (1,104 places), so the router as a whole keeps
-its LUT4 places and adds 2,224 FF. Each buffer's free place loads in every
-clock, so the wide enables depend on the buffer's pointers and not on
-``in_valid``, ``scan_active`` or a reset. The scan_clk paths that limit these
-runs go from the read pointer synchronizers of the hit FIFOs through the
-splitter's decision to its own state or to a FIFO's write pointer, inside the
-router. The chain_clk paths go from the result FIFOs' write side to their RAM
-write enable. Out of context the unit's inputs come straight from the pins,
-so the figures before leave out the path from the verifier's output register
-that the whole design has.
+========================================== ============= ============ =====
+Part                                       Places before Places after FF
+========================================== ============= ============ =====
+FIFO memories, 8 of 23 and 8 of 20 DPR16X4 2,064         2,064        0
+Buffer multiplexers, 12 of 92 LUT4         1,104         1,104        2,208
+Pointers, flags, splitters and session     1,216         979          707
+========================================== ============= ============ =====
+
+Each crossing FIFO had three five-bit carry chains, for its two pointer
+increments and its level subtraction. nextpnr adds a feed-in and a feed-out
+cell to every chain, so the 144 carry cells were packed as 240, which is 480
+packed cells and a third of the control logic. ``gw_router_fifo`` keeps the
+pointers, synchronizers and timing of ``gw_async_fifo`` and writes the
+increments and the level as gates. Full is a compare of the Gray pointers, and
+the compare of a hit FIFO's level with ``HIT_LIMIT`` sits inside the FIFO as
+``wr_high``. Together with the splitter's decision, which was a priority chain
+before, the change adds 51 LUT4 and removes the 144 carry cells, 237 places
+and 430 packed cells in all. The LUT4 count is known to about 5 %, because
+netlists of the same logic written in different ways gave between 2,083 and
+2,194 LUT4 out of context. The carry cells are the certain part of the saving.
+
+``make synth pack`` on the whole design:
+
+================================ ================= =================
+Figure                           Before (b098ec4)  After
+================================ ================= =================
+LUT4                             54,510            54,176
+CCU2C                            5,280             5,137
+DPR16X4                          2,504             2,504
+Flip-flops                       45,791            45,791
+DP16KD                           206               206
+Packed cells, of 83,640          84,558            83,748
+================================ ================= =================
+
+Both pack into more cells than the device's 83,640, so the whole design still
+needs reductions in other units before it can be placed.
+
+Every seed is faster than before and above both targets. The scan_clk paths
+that limit these runs go from an input buffer's read pointer through the
+splitter's decision to a hit FIFO's write enable or write pointer. The
+chain_clk paths go from the chain side's session register or a result FIFO's
+read-reset synchronizer to the result FIFOs' write pointers. Out of context
+Yosys merges the synchronizers of one reset in several FIFOs into one flop,
+which the whole design keeps apart, so these chain_clk paths carry a larger
+fanout here. Out of context the unit's inputs come straight from the pins, so
+the figures leave out the path from the verifier's output register that the
+whole design has. Each buffer's free place loads in every clock, so the wide
+enables depend on the buffer's pointers and not on ``in_valid``,
+``scan_active`` or a reset.
+
+The change keeps every register of the router and its behaviour in every
+clock. ``make -C tb/unit/router fifo-equiv`` proves with SymbiYosys
+(``abc pdr``) that ``gw_router_fifo`` and ``gw_async_fifo`` give the same
+outputs and levels at 4 and at 8 entries, from reset, with both clocks free and
+every reset held for six edges of both clocks. At 16 entries the same proof did
+not end within 50 minutes, and a bounded run of 40 steps found no difference.
+The splitter was proven equal to the one before
+with Yosys ``equiv_induct``. In Icarus every port of the unit testbench shows
+the same values as before in every clock of seeds 1 to 3.
 
 Verification
 ------------

@@ -97,22 +97,29 @@ module gw_router (
     );
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_unit
-      logic [HIT_DEPTH_LOG2:0]  hit_level;
-      logic [HIT_BEAT_BITS-1:0]      hit_data;
+      logic [HIT_BEAT_BITS-1:0] hit_data;
       logic                     result_push_ready;
       logic [RESULT_BEAT_BITS-1:0] result_data;
+
+      // the hit FIFO's level is read only by the testbench probes
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [HIT_DEPTH_LOG2:0]  hit_level;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       // hits into chain_clk
       logic                     crossed_valid, crossed_ready;
       logic [HIT_BEAT_BITS-1:0] crossed_data;
 
-      gw_async_fifo #(.WIDTH(HIT_BEAT_BITS), .DEPTH_LOG2(HIT_DEPTH_LOG2)) hits (
+      // a hit takes a place only while CONTROL_RESERVE places stay free for
+      // MARKER, END and SWEEP beats
+      gw_router_fifo #(.WIDTH(HIT_BEAT_BITS), .DEPTH_LOG2(HIT_DEPTH_LOG2), .HIGH(HIT_LIMIT)) hits (
         .wr_clk  (scan_clk),
         .wr_rst  (scan_flush),
         .wr_valid(push_valid[unit]),
         .wr_ready(push_ready[unit]),
         .wr_data (push_beat[unit]),
         .wr_level(hit_level),
+        .wr_high (push_crowded[unit]),
         .rd_clk  (chain_clk),
         .rd_rst  (chain_flush),
         .rd_valid(crossed_valid),
@@ -134,19 +141,17 @@ module gw_router (
         .out_data (hit_data)
       );
 
-      // a hit takes a place only while CONTROL_RESERVE places stay free for
-      // MARKER, END and SWEEP beats
-      assign push_crowded[unit] = hit_level >= (HIT_DEPTH_LOG2 + 1)'(HIT_LIMIT);
       assign chain_beat[unit][lane] = hit_beat_t'(hit_data);
 
       // results into scan_clk; outside a session they are taken and discarded
-      gw_async_fifo #(.WIDTH(RESULT_BEAT_BITS), .DEPTH_LOG2(RESULT_DEPTH_LOG2)) results (
+      gw_router_fifo #(.WIDTH(RESULT_BEAT_BITS), .DEPTH_LOG2(RESULT_DEPTH_LOG2)) results (
         .wr_clk  (chain_clk),
         .wr_rst  (chain_flush),
         .wr_valid(result_valid[unit][lane] & chain_session),
         .wr_ready(result_push_ready),
         .wr_data (result_beat[unit][lane]),
         .wr_level(),
+        .wr_high (),
         .rd_clk  (scan_clk),
         .rd_rst  (scan_flush),
         .rd_valid(res_valid[unit][lane]),

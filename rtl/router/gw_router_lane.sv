@@ -23,6 +23,12 @@ module gw_router_lane (
   logic          sel;
   logic          drop;
   logic          accept;
+  logic          is_hit;
+  logic          framed_hit;
+  logic          control;
+  logic          crowded;
+  logic          room;
+  logic          live;
 
   assign hit = hit_t'(hit_beat.payload[$bits(hit_t)-1:0]);
   assign marker = frame_marker_t'(hit_beat.payload);
@@ -38,31 +44,21 @@ module gw_router_lane (
     end
   end
 
-  always_comb begin
-    push_valid = '0;
-    accept = 1'b0;
-    drop = 1'b0;
-    if (rst) begin
-      accept = 1'b0;
-    end else if (!active) begin
-      accept = 1'b1;
-    end else if (hit_beat.kind == HIT_HIT) begin
-      if (!in_frame) begin
-        accept = 1'b1;
-      end else if (push_crowded[sel]) begin
-        drop = hit_valid;
-        accept = 1'b1;
-      end else if (push_ready[sel]) begin
-        push_valid[sel] = hit_valid;
-        accept = 1'b1;
-      end
-    end else if (hit_beat.kind == HIT_END && !in_frame) begin
-      accept = 1'b1;
-    end else begin
-      // MARKER, END and SWEEP go to both units, each as soon as it has room
-      push_valid = {2{hit_valid}} & ~sent;
-      accept = &(sent | push_ready);
-    end
+  // a HIT of an open frame goes to unit sel, and a MARKER, a SWEEP or the END
+  // of an open frame to both. a HIT or END outside a frame is taken and dropped
+  assign is_hit = hit_beat.kind == HIT_HIT;
+  assign framed_hit = is_hit && in_frame;
+  assign control = !is_hit && (in_frame || hit_beat.kind != HIT_END);
+  assign crowded = sel ? push_crowded[1] : push_crowded[0];
+  assign room = sel ? push_ready[1] : push_ready[0];
+  assign live = !rst && active;
+
+  assign accept = !rst && (!active || (framed_hit ? crowded || room : !control || &(sent | push_ready)));
+  assign drop = live && hit_valid && framed_hit && crowded;
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_push
+    assign push_valid[unit] = live && hit_valid
+                              && (framed_hit ? sel == 1'(unit) && !crowded && room : control && !sent[unit]);
   end
 
   assign hit_ready = accept;

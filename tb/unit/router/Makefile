@@ -5,7 +5,7 @@ BENCH := $(CURDIR)/tb_router.sv
 SEEDS ?= 1 2 3
 VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: sim sim-verilator sim-icarus ooc faults
+.PHONY: sim sim-verilator sim-icarus ooc faults fifo-equiv
 
 sim: sim-verilator sim-icarus
 
@@ -35,3 +35,10 @@ ooc:
 
 faults:
 	python3 $(ROOT)/tb/unit/router/faults.py router $(OUT)/faults
+
+# gw_router_fifo proven equal to gw_async_fifo at 4 and 8 entries
+fifo-equiv:
+	mkdir -p $(OUT)
+	sby -f -d $(OUT)/fifo_four $(CURDIR)/fifo_equiv.sby four > $(OUT)/fifo_four.log
+	sby -f -d $(OUT)/fifo_eight $(CURDIR)/fifo_equiv.sby eight > $(OUT)/fifo_eight.log
+	grep -h "DONE (PASS" $(OUT)/fifo_four.log $(OUT)/fifo_eight.log
