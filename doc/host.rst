@@ -435,42 +435,63 @@ nextpnr-ecp5 --out-of-context on the LFE5U-85F-8 in the CABGA554 package, seed
 on the four SPI ports, which are placed at their package pins, so that the
 MISO register goes into its I/O cell.
 
-=========================== ========= ==================================
-Resource                    Used      Note
-=========================== ========= ==================================
-LUT4, total                 6,128     estimate 2,500
-LUT4, logic                 3,912
-LUT4, carry                 1,100
-LUT4, distributed RAM       1,116     FIFO storage, flag bits, counters
-Flip-flops                  3,989     SPI slave 251
-DP16KD                      4         event queue
-=========================== ========= ==================================
+The table compares the unit at commit b098ec4 with the unit as it stands,
+both from ``make ooc`` at seed 1, and gives the packed count of the whole
+design from ``make synth pack``. abc9 maps the flattened design for depth
+first, so a change in one unit also moves the mapping of the others. A
+32-LUT4 change in the sweep moved the whole-design count by 556 cells in one
+run, and the whole-design figure carries a spread of that size.
 
-The front counters of the 69 strobe counters and the sweep that selects and
-folds all 103 counters take about 2,100 LUT4 between them, the main excess
-over the estimate. The four receive-drop counters added 166 LUT4, 16 carry
-cells and 124 flip-flops to the 99 counters before them.
+=========================== ========= ========= ===============================
+Resource                    b098ec4   Now       Note
+=========================== ========= ========= ===============================
+LUT4, total                 6,148     5,210     estimate 2,500
+LUT4, logic                 3,932     3,616
+LUT4, carry                 1,100     532       sweep, host-side front counters
+LUT4, distributed RAM       1,116     1,062     FIFO storage, flag bits, counts
+Flip-flops                  3,989     4,208     SPI slave 251
+DP16KD                      4         4         event queue
+Whole design, packed        84,558    82,947    TRELLIS_COMB of 83,640
+=========================== ========= ========= ===============================
+
+The strobe front counters keep their count in Gray code alone. A parity flop
+picks the bit to flip, so they need no carry chain and no binary copy of the
+count. The sweep registers its select one-hot beside a copy of every front
+value, and its next stage picks the value from registers alone. The 103-way
+selection is therefore built from AND and OR terms instead of a multiplexer
+tree, and it stays off the path of the first fetch's address decode. The copy
+costs about 800 flip-flops and takes every front value in the clock of its
+select. The counts sit in seven LUT RAM banks for the 103 counters. The event
+queue RAM is declared without collision checking, because a read of the entry
+being written only happens for an empty queue, whose word is replaced by zero.
+This removes the read-before-write emulation. The chaining FIFO of the table
+port leaves out the table id, which is always the gap table.
+
 Each strobe may fire on every clock of its domain, so each needs a front
-counter of its own. The same-clock block RAMs also carry logic that emulates
-read-before-write on a same-address collision (about 80 LUT4 and 400
-flip-flops), which the design never produces.
+counter of its own. The largest parts left are the flag words and the counts
+in LUT RAM with their read multiplexers, the 69 front counters and the
+103-way selection.
 
-=========== =========== =========== ===========
-Clock       Runs at     Target      Reached
-=========== =========== =========== ===========
-host_clk    50 MHz      67 MHz      89.0 MHz
-spi_sclk    50 MHz      67 MHz      123.7 MHz
-scan_clk    80 MHz      107 MHz     108.9 MHz
-chain_clk   90 MHz      120 MHz     270.2 MHz
-tx_clk      125 MHz     166 MHz     320.0 MHz
-=========== =========== =========== ===========
+=========== =========== =========== =========== ===========
+Clock       Runs at     Target      b098ec4     Now
+=========== =========== =========== =========== ===========
+host_clk    50 MHz      67 MHz      81.7 MHz    99.7 MHz
+spi_sclk    50 MHz      67 MHz      132.0 MHz   136.4 MHz
+scan_clk    80 MHz      107 MHz     110.7 MHz   140.8 MHz
+chain_clk   90 MHz      120 MHz     312.0 MHz   294.8 MHz
+tx_clk      125 MHz     166 MHz     319.5 MHz   323.3 MHz
+=========== =========== =========== =========== ===========
 
-The critical path in host_clk runs from the unit toggle compare through the
-first fetch's address decode into the counter select, which a header feeds in
-the clock in which it is seen. Out of context nextpnr builds no global
-network, so SCLK is routed through the fabric, and its skew gives hold
-violations between the shift register and the handover register that do not
-exist on the global network. Hold in host_clk is not checked out of context.
+Over seeds 1 to 4, host_clk reaches 99.7 to 104.8 MHz against 81.1 to 86.0 MHz
+at b098ec4, and tx_clk 278 to 323 MHz against 316 to 324 MHz, because the flip
+logic of the Gray front counters is now its longest path. scan_clk misses its
+target on seed 2 in both (101.0 and 103.8 MHz), on the path from the scan
+reset synchronizer into the write side of the report FIFO. The critical path
+in host_clk starts at the registered word select of the flag bits. Out of
+context nextpnr builds no global network, so SCLK is routed through the
+fabric, and its skew gives hold violations between the shift register and the
+handover register that do not exist on the global network. Hold in host_clk is
+not checked out of context.
 
 ``make ooc`` therefore also places and routes the SPI slave alone in the
 package, with its pins at their package pins, where SCLK takes its clock pin,

@@ -118,9 +118,13 @@ module gw_host_counters (
   logic [6:0] select_id;
   assign select_id = read_valid ? read_id : sweep_id;
 
+  // The select is registered one-hot beside a copy of every front value, so
+  // the pick in stage b works from registers alone and a front value is
+  // taken in the clock of its select.
   logic       b_valid, b_read, b_fresh;
   logic [6:0] b_id;
-  logic [8:0] b_front;
+  logic [COUNTERS-1:0] b_hot;
+  logic [COUNTERS-1:0][8:0] b_front;
 
   always_ff @(posedge host_clk or posedge host_rst)
     if (host_rst) begin
@@ -130,6 +134,7 @@ module gw_host_counters (
       b_read <= 1'b0;
       b_fresh <= 1'b0;
       b_id <= '0;
+      b_hot <= '0;
       b_front <= '0;
     end else begin
       if (!read_valid) begin
@@ -146,10 +151,21 @@ module gw_host_counters (
       // first pass has not reached yet reads as zero
       b_fresh <= first_pass && select_id >= sweep_id;
       b_id <= select_id;
-      b_front <= front[select_id];
+      for (int i = 0; i < COUNTERS; i++) b_hot[i] <= select_id == 7'(i);
+      b_front <= front;
     end
 
-  // stage b, decode the front value and read the stored count
+  // stage b, pick and decode the front value and read the stored count
+  logic [8:0] gray_pick, binary_pick;
+
+  always_comb begin
+    gray_pick = '0;
+    binary_pick = '0;
+    for (int i = 0; i < COUNTERS; i++)
+      if (i >= CAUSE_BASE && i < LATE_BASE) binary_pick |= b_front[i] & {9{b_hot[i]}};
+      else gray_pick |= b_front[i] & {9{b_hot[i]}};
+  end
+
   logic       c_valid, c_read, c_fresh;
   logic [6:0] c_id;
   logic [8:0] c_front;
@@ -169,13 +185,9 @@ module gw_host_counters (
       c_read <= b_read;
       c_fresh <= b_fresh;
       c_id <= b_id;
-      if (b_id >= 7'(CAUSE_BASE) && b_id < 7'(LATE_BASE)) begin
-        c_front <= b_front;
-        c_mask <= 9'h07f;
-      end else begin
-        c_front <= gray_to_binary(b_front);
-        c_mask <= b_id >= 7'(TX_BASE) && b_id < 7'(CHAIN_BASE) ? 9'h1ff : 9'h0ff;
-      end
+      c_front <= gray_to_binary(gray_pick) | binary_pick;
+      if (b_id >= 7'(CAUSE_BASE) && b_id < 7'(LATE_BASE)) c_mask <= 9'h07f;
+      else c_mask <= b_id >= 7'(TX_BASE) && b_id < 7'(CHAIN_BASE) ? 9'h1ff : 9'h0ff;
     end
 
   // stage c, add the strobes since the last visit. A visit right behind
@@ -200,7 +212,7 @@ module gw_host_counters (
 
   // The counts sit in LUT RAM, read a clock ahead of their write, so a read
   // of the address being written still returns the count before the write.
-  (* ram_style = "distributed" *) logic [31:0] counts [128];
+  (* ram_style = "distributed" *) logic [31:0] counts [COUNTERS];
 
   always_ff @(posedge host_clk) begin
     if (c_valid) counts[c_id] <= new_count;

@@ -79,9 +79,14 @@ module gw_host_events (
 
   logic [118:0] entry;
 
-  gw_ram_sdp #(.WIDTH(119), .DEPTH_LOG2(9)) event_ram (
-    .wr_clk(clk), .wr_en(write_valid && !full), .wr_addr(tail[8:0]), .wr_data(write_record),
-    .rd_clk(clk), .rd_en(fetch_valid), .rd_addr(fetch_entry[8:0]), .rd_data(entry));
+  // A read of the entry being written only happens for an empty slot, whose
+  // data is replaced by zero, so the collision logic is left out.
+  (* no_rw_check *) logic [118:0] records [512];
+
+  always_ff @(posedge clk) begin
+    if (write_valid && !full) records[tail[8:0]] <= write_record;
+    if (fetch_valid) entry <= records[fetch_entry[8:0]];
+  end
 
   // record: lane, slot, signature, flow hash, end offset
   logic [31:0] word;

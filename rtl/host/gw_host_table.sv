@@ -77,9 +77,13 @@ module gw_host_table (
 
   assign busy = scan_level != '0 || chain_level != '0;
 
-  // crossings, read on every far clock
-  logic         scan_valid, chain_valid;
-  table_write_t scan_beat, chain_beat;
+  // crossings, read on every far clock. Only the gap table goes to chain_clk,
+  // so its fifo leaves out the table id.
+  localparam int CHAIN_WIDTH = $bits(table_write_t) - 3;
+
+  logic                   scan_valid, chain_valid;
+  table_write_t           scan_beat;
+  logic [CHAIN_WIDTH-1:0] chain_beat;
 
   gw_async_fifo #(.WIDTH($bits(table_write_t)), .DEPTH_LOG2(4)) scan_fifo (
     .wr_clk(host_clk), .wr_rst(host_rst),
@@ -87,9 +91,9 @@ module gw_host_table (
     .rd_clk(scan_clk), .rd_rst(scan_rst),
     .rd_valid(scan_valid), .rd_ready(1'b1), .rd_data(scan_beat));
 
-  gw_async_fifo #(.WIDTH($bits(table_write_t)), .DEPTH_LOG2(4)) chain_fifo (
+  gw_async_fifo #(.WIDTH(CHAIN_WIDTH), .DEPTH_LOG2(4)) chain_fifo (
     .wr_clk(host_clk), .wr_rst(host_rst),
-    .wr_valid(chain_push), .wr_ready(chain_ready), .wr_data(beat), .wr_level(chain_level),
+    .wr_valid(chain_push), .wr_ready(chain_ready), .wr_data(beat[CHAIN_WIDTH-1:0]), .wr_level(chain_level),
     .rd_clk(chain_clk), .rd_rst(chain_rst),
     .rd_valid(chain_valid), .rd_ready(1'b1), .rd_data(chain_beat));
 
@@ -108,7 +112,7 @@ module gw_host_table (
       tw_chain <= '0;
     end else begin
       tw_chain_valid <= chain_valid;
-      if (chain_valid) tw_chain <= chain_beat;
+      if (chain_valid) tw_chain <= {TABLE_GAP, chain_beat};
     end
 
 endmodule
