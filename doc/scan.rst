@@ -83,9 +83,9 @@ RAM serves table writes and lane 0, port B serves lane 1.
 ==================== ================================ ======= ==============
 Memory               Organisation                     DP16KD  Read by
 ==================== ================================ ======= ==============
-Metadata, high bits  4,096 x 9 (last in bucket, last, 2       walker
-                     signature bits 10:4)
-Metadata, low bits   4,096 x 44 (the other fields)    10      stage 2
+Metadata, high bits  4,096 x 8 (last in bucket, last, 2       walker
+                     signature bits 10:5)
+Metadata, low bits   4,096 x 45 (the other fields)    10      stage 2
 Fragment bytes       16 banks of 1,024 x 18           16      stage 4
 ==================== ================================ ======= ==============
 
@@ -127,10 +127,13 @@ Stage Work
 ===== ===========================================================================
 
 Only the two block RAMs of the high metadata bits sit in the clock-to-clock
-loop of stage 1, which keeps the loop within one clock at 107 MHz. A walk
-issues only while the result FIFO can take every operation in flight, so the
-pipeline never stalls. When the output holds a walk in the middle of a bucket
-list, the next list step is parked and taken first once the output frees.
+loop of stage 1, which keeps the loop within one clock at 107 MHz. They are
+used as 4,096 x 4 cells, so no multiplexer follows them, and the last-in-bucket
+flag enters every walker decision in its last LUT. A walk issues only while
+the result FIFO can take every operation in flight, so the pipeline never
+stalls. When the output holds a walk in the middle of a bucket list, the next
+list step is parked in the stage 1 registers and taken first once the output
+frees.
 
 Payload window
 ~~~~~~~~~~~~~~
@@ -236,59 +239,103 @@ Resources and timing
 
 Each unit was synthesised alone (``synth_ecp5``) and placed and routed with
 ``nextpnr-ecp5 --out-of-context`` on the LFE5U-85F-8 in CABGA554 against
-107 MHz (80 MHz plus a third). LUT4 counts are taken from nextpnr before
-packing and include carry and distributed RAM cells, six LUT4 per 16 x 4 RAM.
-The verifier was placed and routed on seeds 1 to 4, the scanner on seed 1.
+107 MHz (80 MHz plus a third), as ``make ooc`` does at seed 1. LUT4 counts are
+taken from nextpnr before packing and include carry and distributed RAM cells,
+six LUT4 per 16 x 4 RAM. Packed is the TRELLIS_COMB count after packing.
+Before is commit b098ec4, after is the version described here. Neither unit
+uses a multiplier.
 
-=========== ====== ======== ============ ====== ======= ====== ========
-Unit        LUT4   of which RAM LUT4s    FF     DP16KD  MULT   Fmax
-            total  carry                                18X18D (MHz)
-=========== ====== ======== ============ ====== ======= ====== ========
-gw_scanner  771    0        204          579    7       0      176.4
-gw_verifier 7,088  688      1,572        3,928  28      0      118.6
-=========== ====== ======== ============ ====== ======= ====== ========
+=========== ====== ====== ===== ===== ====== ====== ====== ===========
+Unit                LUT4   of which     Packed FF     DP16KD Fmax seed 1
+                    total  carry RAM                         (MHz)
+=========== ====== ====== ===== ===== ====== ====== ====== ===========
+gw_scanner  before 719    0     204   721    579    7      179.4
+gw_scanner  after  575    0     204   577    579    7      172.9
+gw_verifier before 7,088  688   1,572 7,386  3,928  28     118.6
+gw_verifier after  6,720  640   1,572 7,010  3,771  28     120.2
+=========== ====== ====== ===== ===== ====== ====== ====== ===========
 
-The verifier was placed and routed on seed 1 in this form. A version that
+The verifier was placed and routed on seeds 1 to 8 and the scanner on seeds 1
+to 4, in MHz:
+
+=========== ====== ===== ===== ===== ===== ===== ===== ===== =====
+Unit               1     2     3     4     5     6     7     8
+=========== ====== ===== ===== ===== ===== ===== ===== ===== =====
+gw_scanner  before 179.4 174.2 168.2 180.0
+gw_scanner  after  172.9 173.9 172.1 168.0
+gw_verifier before 118.6 120.2 120.7 99.4  115.0 119.2 101.4 100.5
+gw_verifier after  120.2 125.0 119.8 121.0 124.1 130.2 124.8 115.2
+=========== ====== ===== ===== ===== ===== ===== ===== ===== =====
+
+Before the changes the verifier missed 107 MHz on seeds 4, 7 and 8, each time
+on the loop of lane 0 from the high metadata block RAMs through the list step
+decision and the table write select back to their own address. Lane 0 now puts
+the write address on that port itself and the last-in-bucket flag enters the
+last LUT, so the remaining critical paths are the walker decisions from the
+same block RAMs to the queue and credit registers and the bounds tests of
+stage 3. The scanner's critical path is, before and after, the route from a
+bitmap block RAM output to its stage 3 register, or on seed 4 after the change
+the hash into the bucket address, so its figures move with the placement.
+
+The changes keep every output of both units the same in every clock. This was
+checked by running every case of the unit testbench with the previous scanners
+and verifier beside the new ones and comparing all their outputs in every
+clock, in Verilator with testbench seeds 1 to 5 and 7 and in Icarus with
+seeds 1 and 7. Yosys counts the changes in the order they were made as follows, with
+carry cells as two LUT4 and each 16 x 4 RAM as six.
+
+=============================================================== ====== =====
+Change                                                          LUT4   FF
+=============================================================== ====== =====
+Verifier: a parked list step stays in the stage 1 registers,    -115   -82
+which hold while nothing issues, so no copy and no three-way
+select is needed
+Verifier: window rows chosen from a 16-bank mask and the half   -42    -30
+of the start, not a 32-bank mask
+Verifier: metadata split as 8 and 45 bits, the 8 in 4,096 x 4   -14    -3
+cells with no output multiplexer
+Verifier: window bank enables decoded from a group of four      -53
+banks and a place in the group
+Verifier: walker decisions formed without the last-in-bucket    +24
+flag, which selects in their last LUT
+Verifier: the next list index formed as the stage 1 index       -63    -24
+plus one, not kept in a register of its own with two sums
+Verifier: byte compare kept as one LUT per bit, which stops     -84
+the synthesis from spreading it
+Verifier: queue places hold the frame byte count and a          -20    -18
+second-byte flag, so the two anchor ends need no sum and no
+select on the write side
+Verifier: carry test on the low five bits of the end            -6
+Verifier: other small rewrites of sums                          -13
+Verifier: lane 0 puts the table write address on its metadata   +18
+port ahead of the flag
+Scanner: the candidate bits kept, which stops the synthesis     -144
+from copying the 32-way bit select into each bucket field bit
+=============================================================== ====== =====
+
+Counts from single runs of Yosys move by a few LUT4 with the order of the
+logic, so the small entries are approximate. In the whole design, with two
+verifiers and four scanners, ``make synth pack`` gives the following.
+
+========== ====== ====== ======= ====== ====== ============
+Commit     LUT4   CCU2C  DPR16X4 FF     DP16KD TRELLIS_COMB
+========== ====== ====== ======= ====== ====== ============
+b098ec4    54,510 5,280  2,504   45,791 206    84,558
+changed    53,320 5,222  2,504   45,481 206    83,230
+========== ====== ====== ======= ====== ====== ============
+
+The design takes 1,306 LUT4 places fewer, counting a CCU2C as two, and packs
+into 1,328 TRELLIS_COMB cells fewer. At b098ec4 the packed design exceeded the
+83,640 cells of the device, and it now fills 99.5 % of them.
+
+What remains of the verifier is mostly fixed by its organisation: the rotation
+by pairs (1,024 LUT4 a lane), the byte compare with the last rotation step
+(352 a lane, 11 a byte), the row selects of the window reads (124 a lane) and
+of the pattern banks (340), and distributed RAM (window 768, candidate queue
+336, control FIFO 276, result FIFO 144, length FIFO 48). A version that
 rotated by pairs in 32 MULT18X18D multipliers took 5,533 LUT4 and reached
 111.3 to 115.7 MHz on seeds 1 to 4, but the design uses no multipliers, so
-the rotation stays in LUTs. The critical paths are the walker loop from the
-high metadata block RAMs through the next index to the metadata address and
-the queue pointers, and the bounds tests of stage 3. The walker loop stays
-within the clock because the queue and window writes are registered, result
-slots are returned a clock late and the walker holds for a clock after a frame
-end. Without these it reached 105.2 MHz on two of four seeds. The carry limit
-takes about 75 LUT4 and 40 FF, most of them in the carry field that the
-walker's operations take down the pipeline and in the wider length FIFO. The
-scanner gives 166.8, 170.6 and 173.5 MHz on seeds 2, 3 and 4.
-
-The verifier before the changes below took 7,307 LUT4 (4,871 logic, 720
-carry, 1,716 RAM) and 4,620 FF and reached 114.7, 113.4, 111.1 and 107.9 MHz
-on seeds 1 to 4 in the same flow. The changes keep every output of the unit
-the same in every clock, which was checked by running every case of the unit
-testbench, in Verilator and in Icarus, with the previous verifier beside the
-new one and comparing their outputs in every clock. Yosys counts the changes
-for the whole unit as follows.
-
-============================================== ======= ====== ======== =====
-Change                                         LUT4    CCU2C  DPR16X4  FF
-============================================== ======= ====== ======== =====
-Candidate queue of single candidates in two    -43     -16    -24      +12
-banks, 25 bits a place instead of 37 an entry
-Pattern banks addressed from stage 4                                   -526
-registers, so the pairs need no stage 5
-register
-Window rows chosen in stage 4 from two rows    -5                      -178
-and a bank mask
-Total                                          -48     -16    -24      -692
-============================================== ======= ====== ======== =====
-
-With each carry cell counted as two LUT4 and each 16 x 4 RAM as six, the
-queue saves 219 LUT4 and the row selects 5, about 3 % of the unit. The rest
-is the rotation by pairs (about 1,000 LUT4 per lane), the byte compare with
-the last rotation step (about 390 per lane), the row selects of the window
-and pattern reads (about 170 per lane and 320 for the pattern banks),
-distributed RAM (window 768, candidate queue 336, control FIFO 276, result
-FIFO 144, length FIFO 48) and the walker, bounds and output logic.
+the rotation stays in LUTs.
 
 The verifier needs close to three times its estimate of 2,400 LUTs, because
 32-byte alignment for two lanes alone takes about 2,000 LUT4 in multiplexers.

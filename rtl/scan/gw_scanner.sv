@@ -155,7 +155,9 @@ module gw_scanner (
   logic [4:0]  s3_bit0, s3_bit1;
   logic [31:0] s3_bitmap0, s3_bitmap1;
   logic [11:0] s3_bucket0, s3_bucket1;
-  logic        cand0, cand1;
+  // kept, because synthesis otherwise copies the bit select into every bit
+  // of the bucket fields
+  (* keep *) logic cand0, cand1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s3_valid <= 1'b0;

@@ -45,10 +45,13 @@ module gw_verifier (
   assign meta_entry = {meta_held, write_data[31:10]};
 
   // fragment metadata, port a for lane 0 and writes, port b for lane 1.
-  // the walker reads the high bits a clock before the rest.
+  // the walker reads the high bits a clock before the rest. lane 0 puts the
+  // write address on port a of the high bits itself, so that the write select
+  // stays out of its walker loop.
+  logic [1:0]              meta_hold;
   logic [1:0][11:0]        meta_addr, meta_low_addr;
-  logic [1:0][8:0]         meta_high;
-  logic [1:0][43:0]        meta_low;
+  logic [1:0][7:0]         meta_high;
+  logic [1:0][44:0]        meta_low;
   logic [1:0][9:0]         pair_base;
   logic [1:0][15:0]        pair_below;
   logic [9:0]              base_a;
@@ -56,16 +59,18 @@ module gw_verifier (
   logic [1:0][15:0][9:0]   pair_row;
   logic [1:0][15:0][17:0]  pair_data;
 
-  gw_verifier_ram #(.WIDTH(9), .DEPTH_LOG2(12)) meta_high_ram (
+  assign meta_hold = {1'b0, meta_write};
+
+  gw_verifier_ram #(.WIDTH(8), .DEPTH_LOG2(12)) meta_high_ram (
     .clk,
-    .a_write(meta_write), .a_addr(meta_write ? write_addr[12:1] : meta_addr[0]),
-    .a_wdata(meta_entry[52:44]), .a_rdata(meta_high[0]),
+    .a_write(meta_write), .a_addr(meta_addr[0]),
+    .a_wdata(meta_entry[52:45]), .a_rdata(meta_high[0]),
     .b_addr(meta_addr[1]), .b_rdata(meta_high[1]));
 
-  gw_verifier_ram #(.WIDTH(44), .DEPTH_LOG2(12)) meta_low_ram (
+  gw_verifier_ram #(.WIDTH(45), .DEPTH_LOG2(12)) meta_low_ram (
     .clk,
     .a_write(meta_write), .a_addr(meta_write ? write_addr[12:1] : meta_low_addr[0]),
-    .a_wdata(meta_entry[43:0]), .a_rdata(meta_low[0]),
+    .a_wdata(meta_entry[44:0]), .a_rdata(meta_low[0]),
     .b_addr(meta_low_addr[1]), .b_rdata(meta_low[1]));
 
   // fragment bytes, pair a in bank a[3:0] at row a[13:4]. a read of 16 pairs
@@ -94,6 +99,7 @@ module gw_verifier (
       .in_valid(in_valid[lane]), .in_ready(in_ready[lane]), .in_beat(in_beat[lane]),
       .hit_valid(hit_valid[lane]), .hit_ready(hit_ready[lane]), .hit_beat(hit_beat[lane]),
       .overflow_strobe(overflow_strobe[lane]),
+      .meta_hold(meta_hold[lane]), .meta_hold_addr(write_addr[12:1]),
       .meta_addr(meta_addr[lane]), .meta_high(meta_high[lane]),
       .meta_low_addr(meta_low_addr[lane]), .meta_low(meta_low[lane]),
       .pair_base(pair_base[lane]), .pair_below(pair_below[lane]), .pair_data(pair_data[lane]));

@@ -10,10 +10,12 @@ module gw_verifier_lane #(
   input  logic                hit_ready,
   output gw_pkg::hit_beat_t   hit_beat,
   output logic                overflow_strobe,
+  input  logic                meta_hold,
+  input  logic [11:0]         meta_hold_addr,
   output logic [11:0]         meta_addr,
-  input  logic [8:0]          meta_high,
+  input  logic [7:0]          meta_high,
   output logic [11:0]         meta_low_addr,
-  input  logic [43:0]         meta_low,
+  input  logic [44:0]         meta_low,
   output logic [9:0]          pair_base,
   output logic [15:0]         pair_below,
   input  logic [15:0][17:0]   pair_data
@@ -29,7 +31,7 @@ module gw_verifier_lane #(
   // a candidate older than this many bytes may have lost its window bytes
   localparam logic [15:0] EXPIRY = 16'd448;
 
-  // the top nine bits come a clock ahead of the rest
+  // the top eight bits come a clock ahead of the rest
   typedef struct packed {
     logic        last_in_bucket;
     logic        last;
@@ -43,10 +45,12 @@ module gw_verifier_lane #(
 
   // a candidate, or a frame end when token is set. more marks the first of
   // two candidates from one beat, which waits for the reach of the second.
+  // the anchor ends at byte prior + 1, or prior + 2 when second is set.
   typedef struct packed {
     logic        token;
     logic        more;
-    logic [10:0] anchor_end;
+    logic        second;
+    logic [10:0] prior;
     logic [11:0] first;
   } entry_t;
 
@@ -133,7 +137,6 @@ module gw_verifier_lane #(
   logic [5:0]  queued;
   logic        is_marker, is_data, is_end, is_sweep;
   logic [1:0]  byte_count, cand;
-  logic [10:0] end0, end1;
   logic        queue_full, queue_last;
   logic [1:0]  pushed, entry_count;
   entry_t      entry_first, entry_second;
@@ -151,8 +154,6 @@ module gw_verifier_lane #(
 
   assign byte_count = is_data ? 2'(r_beat.keep[0]) + 2'(r_beat.keep[1]) : 2'd0;
   assign cand = is_data && chained ? r_beat.cand & r_beat.keep : 2'b00;
-  assign end0 = frame_bytes + 11'd1;
-  assign end1 = frame_bytes + 11'(byte_count);
   assign queue_full = queued >= 6'(QUEUE_CANDIDATES);
   assign queue_last = queued == 6'(QUEUE_CANDIDATES - 1);
 
@@ -160,11 +161,13 @@ module gw_verifier_lane #(
   always_comb begin
     entry_first.token = is_end;
     entry_first.more = 1'b0;
-    entry_first.anchor_end = cand[0] ? end0 : end1;
+    entry_first.second = !cand[0] && r_beat.keep[0];
+    entry_first.prior = frame_bytes;
     entry_first.first = cand[0] ? r_beat.cand_first0 : r_beat.cand_first1;
     entry_second.token = 1'b0;
     entry_second.more = 1'b0;
-    entry_second.anchor_end = end1;
+    entry_second.second = r_beat.keep[0];
+    entry_second.prior = frame_bytes;
     entry_second.first = r_beat.cand_first1;
     entry_count = 2'd0;
     pushed = 2'd0;
@@ -286,12 +289,26 @@ module gw_verifier_lane #(
   assign first_byte = r_beat.keep[0] ? r_beat.data[7:0] : r_beat.data[15:8];
   assign second_byte = r_beat.data[15:8];
 
+  // bank enables, decoded as a group of four banks and a place in the group
+  logic [7:0] write_group;
+  logic [3:0] write_place;
+  logic       write_across;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++)
+      write_group[g] = write_pos[4:2] == 3'(g);
+    for (int i = 0; i < 4; i++)
+      write_place[i] = (byte_count != 2'd0 && write_pos[1:0] == 2'(i))
+                    || (i > 0 && byte_count == 2'd2 && write_pos[1:0] == 2'(i - 1));
+    write_across = byte_count == 2'd2 && write_pos[1:0] == 2'd3;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) write_bank <= '0;
     else
       for (int k = 0; k < 32; k++)
-        write_bank[k] <= (byte_count != 2'd0 && write_pos[4:0] == 5'(k))
-                      || (byte_count == 2'd2 && write_pos[4:0] + 5'd1 == 5'(k));
+        write_bank[k] <= (write_group[k / 4] && write_place[k % 4])
+                      || (k % 4 == 0 && write_group[(k / 4 + 7) % 8] && write_across);
 
   always_ff @(posedge clk) begin
     even_byte <= write_pos[0] ? second_byte : first_byte;
@@ -315,49 +332,77 @@ module gw_verifier_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t      head;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] head_end;
   logic [11:0] head_need;
   logic        head_ready, head_done, refill, end_issued;
   logic [15:0] base;
   logic [4:0]  outstanding;
-  logic        credit, more, issue, from_head;
+  logic        credit, more, issue;
   logic        s1_valid, cont_valid;
-  op_t         s1, cont, issued;
-  logic [11:0] s1_index, s1_next, cont_index, other_addr;
+  op_t         s1, issued;
+  logic [11:0] s1_index, s1_next, other_addr, walk_addr;
   logic        release_slot;
+
+  // the small terms are added first, so that each sum takes one carry chain
+  logic [1:0] end_step;
+  logic [4:0] need_step;
+
+  assign end_step = 2'd1 + 2'(entry_out.second);
+  assign need_step = 5'(REACH + 1) + 5'(entry_out.second) + 5'(entry_out.more);
 
   assign head_ready = head_valid && !end_issued
                    && (head.token || length_valid || {1'b0, frame_bytes} >= head_need);
   assign credit = outstanding < 5'(1 << RESULT_LOG2);
 
   // the last-in-bucket flag read last clock picks this clock's address, so
-  // only the two block rams of the high metadata bits sit in this loop.
-  assign more = s1_valid && !s1.is_end && !meta_high[8];
-  assign from_head = !more && !cont_valid && head_ready;
-  assign issue = credit && (more || cont_valid || head_ready);
-  assign other_addr = cont_valid ? cont_index : head.first;
-  assign meta_addr = more ? s1_next : other_addr;
+  // only the two block rams of the high metadata bits sit in this loop. the
+  // flag comes late out of the block ram, so the decisions below are formed
+  // without it and the flag only selects among them in their last LUT.
+  (* keep *) logic walk_on, walk_port, take, take_candidate, take_token;
+  (* keep *) logic issue_other, issue_walk, pop_idle, pop_take;
+  (* keep *) logic [11:0] other_port;
 
+  assign walk_on = s1_valid && !s1.is_end;
+  assign take = credit && !cont_valid && head_ready;
+  assign take_candidate = take && !head.token;
+  assign take_token = take && head.token;
+  assign issue_other = credit && (cont_valid || head_ready);
+  assign issue_walk = credit && walk_on;
+  assign pop_idle = entry_valid && !head_valid;
+  assign pop_take = entry_valid && take;
+
+  assign more = walk_on && !meta_high[7];
+  assign issue = issue_other || (issue_walk && !meta_high[7]);
+  assign s1_next = s1_index + 12'd1;
+  assign other_addr = cont_valid ? s1_index : head.first;
+  assign walk_addr = more ? s1_next : other_addr;
+
+  // a table write holds the port, and its address enters ahead of the flag
+  assign walk_port = walk_on && !meta_hold;
+  assign other_port = meta_hold ? meta_hold_addr : other_addr;
+  assign meta_addr = walk_port && !meta_high[7] ? s1_next : other_port;
+
+  // a parked list step is still held in s1 and s1_index, because neither
+  // changes while nothing issues
   always_comb begin
-    if (more) begin
+    if (more || cont_valid) begin
       issued = s1;
       issued.first = 1'b0;
-    end else if (cont_valid) begin
-      issued = cont;
     end else begin
       issued.is_end = head.token;
       issued.first = 1'b1;
-      issued.anchor_end = head.anchor_end;
-      issued.anchor_pos = base + 16'(head.anchor_end);
+      issued.anchor_end = head_end;
+      issued.anchor_pos = base + 16'(head_end);
     end
     issued.closed = length_valid;
     issued.length = length_out[10:0];
     issued.carry = length_valid ? length_out[15:11] : frame_carry;
   end
 
-  assign head_done = issue && from_head;
+  assign head_done = take && !more;
   assign refill = !head_valid || head_done;
-  assign entry_pop = refill && entry_valid;
-  assign took = issue && from_head && !head.token;
+  assign entry_pop = pop_idle || (pop_take && !more);
+  assign took = take_candidate && !more;
 
   // a frame end moves the length fifo and the base a clock later, and the
   // head waits for that clock so that no candidate sees the old frame
@@ -371,7 +416,7 @@ module gw_verifier_lane #(
       end_issued <= 1'b0;
       base <= '0;
     end else begin
-      end_issued <= issue && from_head && head.token;
+      end_issued <= take_token && !more;
       if (refill) head_valid <= entry_valid;
       s1_valid <= issue;
       if (more && !issue) cont_valid <= 1'b1;
@@ -382,15 +427,11 @@ module gw_verifier_lane #(
   always_ff @(posedge clk) begin
     if (refill) begin
       head <= entry_out;
-      head_need <= 12'(entry_out.anchor_end) + 12'(entry_out.more) + 12'(REACH);
+      head_end <= entry_out.prior + 11'(end_step);
+      head_need <= 12'(entry_out.prior) + 12'(need_step);
     end
     s1 <= issued;
-    s1_index <= meta_addr;
-    s1_next <= more ? s1_next + 12'd1 : other_addr + 12'd1;
-    if (more) begin
-      cont <= issued;
-      cont_index <= s1_next;
-    end
+    s1_index <= walk_addr;
   end
 
   assign meta_low_addr = s1_index;
@@ -413,7 +454,7 @@ module gw_verifier_lane #(
   // stage 2, low metadata bits
   logic       s2_valid;
   op_t        s2;
-  logic [8:0] s2_high;
+  logic [7:0] s2_high;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s2_valid <= 1'b0;
@@ -434,7 +475,7 @@ module gw_verifier_lane #(
   logic [8:0]  window_start;
   logic [15:0] age;
   logic [4:0]  pair_top;
-  logic [31:0] window_below;
+  logic [15:0] window_below;
   logic [15:0] pair_start, pair_upto, slot;
   logic        start_ok, stop_ok, past_carry, expired, cand_expired, lost_walk, strobe_walk;
 
@@ -451,7 +492,7 @@ module gw_verifier_lane #(
   assign stop = start + 12'(s3_meta.len_m1) + 12'd1;
   assign start_ok = !start[11];
   assign stop_ok = !s3.closed || stop <= {1'b0, s3.length};
-  assign past_carry = stop > 12'(s3.carry);
+  assign past_carry = |stop[11:5] || stop[4:0] > s3.carry;
   assign window_start = s3.anchor_pos[8:0] - 9'd4 - 9'(s3_meta.anchor_offset);
   assign age = write_pos - s3.anchor_pos;
   assign expired = s3_valid && !s3.is_end && age >= EXPIRY;
@@ -468,7 +509,7 @@ module gw_verifier_lane #(
 
   // banks below the start of a read take the next row. the pair slots in use
   // wrap around from the bank of the first pair.
-  assign window_below = ~(32'hffffffff << window_start[4:0]);
+  assign window_below = ~(16'hffff << window_start[3:0]);
   assign pair_start = ~(16'hffff << s3_meta.pair[3:0]);
   assign pair_top = 5'(s3_meta.pair[3:0]) + 5'(s3_meta.len_m1[4:1]);
   assign pair_upto = ~(16'hfffe << pair_top[3:0]);
@@ -481,7 +522,8 @@ module gw_verifier_lane #(
   logic [15:0] s4_slot;
   result_t     s4_fields;
   logic [3:0]  window_row, window_next;
-  logic [31:0] window_wrap;
+  logic [15:0] window_wrap;
+  logic        window_half;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s4_valid <= 1'b0;
@@ -496,6 +538,7 @@ module gw_verifier_lane #(
     window_row <= window_start[8:5];
     window_next <= window_start[8:5] + 4'd1;
     window_wrap <= window_below;
+    window_half <= window_start[4];
     pair_base <= s3_meta.pair[13:4];
     pair_below <= pair_start;
     s4_fields.done <= s3.is_end;
@@ -508,9 +551,12 @@ module gw_verifier_lane #(
     s4_fields.len_m1 <= s3_meta.len_m1;
   end
 
+  // a bank is below the start when it is in the lower half and the start in
+  // the upper, or below the start within its half
   always_comb
     for (int k = 0; k < 32; k++)
-      read_row[k] = window_wrap[k] ? window_next : window_row;
+      read_row[k] = (k < 16 ? window_half || window_wrap[k % 16] : window_half && window_wrap[k % 16])
+                  ? window_next : window_row;
 
   // stage 5, rotation by pairs
   logic              s5_valid, s5_end, s5_lost, s5_ok;
@@ -572,10 +618,14 @@ module gw_verifier_lane #(
   for (genvar j = 0; j < 32; j++) begin : compare
     logic [7:0] payload_byte;
     logic [8:0] pattern_byte;
+    // kept, because synthesis otherwise spreads the byte compare over about
+    // a tenth more LUTs
+    (* keep *) logic [7:0] same;
 
     assign payload_byte = s6_step ? s6_window[(j + 1) % 32] : s6_window[j];
     assign pattern_byte = s6_pattern[j / 2][9 * (j % 2) +: 9];
-    assign byte_ok[j] = !s6_slot[j / 2] || pattern_byte[8] || payload_byte == pattern_byte[7:0];
+    assign same = ~(payload_byte ^ pattern_byte[7:0]);
+    assign byte_ok[j] = !s6_slot[j / 2] || pattern_byte[8] || &same;
   end
 
   // stage 7, fragment decision
