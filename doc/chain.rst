@@ -115,7 +115,9 @@ Bits 35:33 of word ``{lane, slot}`` are the flow serial of that lane and slot.
 
 A host write reads the word on port B and writes the merged word on port A
 from a register one cycle later, with a two-deep forward for writes to the
-same word in the next two cycles. The merge keeps the serial bits. Tables are
+same word in the next two cycles. The merge keeps the serial bits. Only the
+top column (bits 35:27) is merged: the low host word fills the three low
+columns whole, and the high word writes the top column alone. Tables are
 loaded outside a session, so the pipeline does not read the table while it
 changes.
 
@@ -610,6 +612,132 @@ The last step adds no logic to the worst paths, which still run through the
 overflow engine, but it moves the placement enough to cost seed 1 ten
 megahertz. Over seeds 1 to 8 the unit reaches 91.1 to 101.5 MHz (96.4 MHz on
 average) against 91.2 to 101.8 MHz (96.5 MHz) before it.
+
+Area revision
+~~~~~~~~~~~~~
+
+The whole design packs into 83,227 of the device's 83,640 logic cells at
+commit b098ec4, so the unit was made smaller without a change of function,
+queue depth or table size. After every step the Verilator runs of the unit
+testbench gave the same counts of reads, writes, bypasses, inserts and engine
+operations and the same rates as before, in all 72 scenarios. The figures are
+from the ``ooc`` flow as above. The default placer seed is the one that
+``make -f tb/unit/chain/Makefile ooc`` uses, and it is the seed 1 of the
+earlier figures (99.3 MHz). ``--seed 1`` gives a different placement.
+
+====================== ==================== ====================
+Figure                 b098ec4              After
+====================== ==================== ====================
+LUT4, total            11,753               10,666
+of which logic         8,287                6,936
+of which carry         1,156 (578 CCU2C)    1,468 (734 CCU2C)
+of which RAM           2,310 (385 DPR16X4)  2,262 (377 DPR16X4)
+TRELLIS_COMB           12,237               11,250
+carry feed cells       482                  582
+flip-flops             7,519                7,137
+DP16KD                 11                   11
+Fmax, default seed     99.3 MHz             96.4 MHz
+Fmax, seeds 1 to 3     98.4, 96.4, 98.7 MHz 96.2, 98.5, 96.6 MHz
+Fmax, seeds 1 to 8     94.2 to 101.6 MHz,   96.2 to 105.4 MHz,
+                       97.3 MHz on average  100.6 MHz on average
+====================== ==================== ====================
+
+TRELLIS_COMB is the packed count of logic cells, the figure that fills the
+device. Besides the LUT4 total it holds the CCU2C that nextpnr adds in front
+of every carry chain, and behind every chain whose carry-out feeds logic
+(the feed cells above, two logic cells each). A magnitude compare on a chain
+therefore costs two CCU2C more than its width needs.
+
+The steps, each on top of the one before:
+
+== ======================================================================== ====== ============
+#  Change                                                                   LUT4   TRELLIS_COMB
+== ======================================================================== ====== ============
+0  commit b098ec4                                                           11,753 12,237
+1  one result beat for the four result FIFOs                                11,643 12,127
+2  queue entries without window_end, end_stamp and the unused base          11,424 11,900
+3  sweep stash writes carried in the C2 set register                        11,403 11,883
+4  free entries counted in groups of four                                   11,321 11,805
+5  last op tags in LUT RAM                                                  11,271 11,751
+6  in-flight address compares on carry chains                               10,945 11,553
+7  engine rule 1 tested as words arrive, one dirty and queued flag,         10,765 11,349
+   write settling as a shift
+8  host high word writes the top gap column only, shared maximum tests      10,700 11,284
+9  serial read address without the hold, port B entry c + 1 registered      10,650 11,230
+== ======================================================================== ====== ============
+
+Synthesis scatters by about 50 LUT4 between netlists that differ in nothing
+but their structure, so a step smaller than that is not resolved. The
+source as committed, with comments and one declaration moved after step 9,
+gives the After column (10,666 LUT4).
+
+At the top, ``make synth pack`` gives 51,609 LUT4, 5,588 CCU2C, 2,488
+DPR16X4, 44,999 flip-flops and 206 DP16KD, packed into 82,381 logic cells
+(TRELLIS_COMB) against 83,227 before, 846 fewer for the two units. The top
+synthesis scatters far more than the unit's: the same pair of netlists with
+and without step 6 came out 1,029 logic cells apart in one direction at
+step 8 and 363 apart in the other direction at step 9.
+
+* Step 1 uses the rule that the engine pushes a SWEEP_DONE only while it
+  holds W1, so no FIFO takes a W1 result in that cycle.
+* Step 2 uses the rule that a hit crosses at most one 2^18 boundary after its
+  frame's first byte. The queue keeps a flag for an end one stamp on, and R
+  forms window_end (stamp + 1) and end_stamp again. Markers and sweep ops
+  take other values in these fields, which they never read.
+* Step 5 writes the tag at ``lookup_index``, the one entry that a lookup
+  touches.
+* Step 6 instantiates CCU2C in ``gw_chain_equal``, two bits to each half and
+  the carry shown on the sum of a last half, so the chain has a feed cell in
+  front only. Simulation takes the ``==`` branch of the module, and
+  ``make -f tb/unit/chain/Makefile equal`` proves the cells equal to ``==``
+  for 20 and 19 bits with Yosys's own CCU2C model. The proof failed, as it
+  must, with the LUT function of the pairs swapped and with the carry taken
+  one half early. The flow's cell list (``flow/ecp5_blackbox.sv``) has no
+  CCU2C, so the file carries the cell's port list for read_slang inside
+  ```ifdef SYNTHESIS``. A CCU2C added to that list later must be taken out
+  of this file.
+* Step 8 merges only the top column, bits 35:27, because the low host word
+  fills the three low columns whole and the high word touches the top column
+  only. In the cycle after a high-word write, port A of the low columns
+  reads the written entry instead of holding its last output, one more way
+  in which a table write disturbs a session's gap reads.
+* Step 9 picks the serial word's address on port B for a marker in L1
+  whether or not the pipeline moves, so a held marker reads its word again,
+  which nothing uses. The entry c + 1 of port B is registered in R.
+
+By block, synthesized with the hierarchy kept (figures larger than flat,
+because nothing is shared across the boundaries):
+
+=============================================== ====== =====
+Block                                           Before After
+=============================================== ====== =====
+pipeline (``gw_chain`` itself)                  5,941  5,500
+in-flight table and scheduler, with compares    2,975  2,344
+overflow engine                                 2,207  1,946
+gap table                                       470    238
+four result FIFOs                               608    608
+read and write queues                           162    162
+sweep FIFO                                      76     76
+=============================================== ====== =====
+
+The worst paths stay where they were: the overflow bits' LUT RAM read into
+C1 (its 64:1 read mux maps to a chain of LUTs), the engine's phase through
+the scheduler's pause to the next head's SRAM address, and the hold into the
+stage enables. Step 9 takes the hold and an adder off the gap table's port B
+address, which had become the worst path of three seeds out of four. Over
+seeds 1 to 8 the unit is 3.3 MHz faster on average and its slowest seed is
+2.0 MHz faster, but the default seed and seeds 1 and 3 come out 1.9 to
+2.9 MHz slower, on paths that none of the steps touch. Two
+further changes, port B of the engine reading g_(j+1) first and the fix
+selects of R and L2 kept as numbers, saved no LUT4 and left the unit at
+95.2 MHz on average over seeds 1 to 8, so they were taken out again, and so
+was a bit-by-bit form of the compares against constants, which saved 32
+logic cells and cost 10 LUT4.
+
+The overflow bits (1,024 x 4 in 64 DPR16X4) take about 480 LUT4 places with
+their read. A DP16KD would hold them, but the device has two left (206 of
+208), and the read in L2 would have to be moved to L1 with a forward for
+the engine's writes during a hold.
 
 Verification
 ------------

@@ -74,7 +74,6 @@ module gw_chain #(
     logic [3:0]            frag;
     logic                  last;
     logic [11:0]           chain;
-    logic [11:0]           base;
     logic [18:0]           start_offset;
     logic [31:0]           end_offset;
     logic [10:0]           stamp;
@@ -82,6 +81,7 @@ module gw_chain #(
     logic [10:0]           start_stamp;
     logic [10:0]           window_end;
     logic                  window_wrap;
+    logic                  end_later;
     logic [15:0]           index;
     logic [15:0]           seq;
     logic                  lost;
@@ -90,6 +90,33 @@ module gw_chain #(
     logic [8:0]            set;
     logic [2:0]            serial;
   } op_t;
+
+  // an op as it waits in the queue. window_end is stamp + 1, and end_stamp is
+  // stamp or stamp + 1, so both are formed again as the op enters R.
+  typedef struct packed {
+    op_kind_e              kind;
+    logic [1:0]            lane;
+    logic [TABLE_LOG2-1:0] entry;
+    logic [TAG_BITS-1:0]   tag;
+    logic [9:0]            slot;
+    logic [10:0]           sig;
+    logic [3:0]            frag;
+    logic                  last;
+    logic [11:0]           chain;
+    logic [18:0]           start_offset;
+    logic [31:0]           end_offset;
+    logic [10:0]           stamp;
+    logic [10:0]           start_stamp;
+    logic                  window_wrap;
+    logic                  end_later;
+    logic [15:0]           index;
+    logic [15:0]           seq;
+    logic                  lost;
+    logic                  live;
+    logic                  sweep_last;
+    logic [8:0]            set;
+    logic [2:0]            serial;
+  } queued_t;
 
   // progress, stamp and end of an entry or stash way
   typedef struct packed {
@@ -220,8 +247,10 @@ module gw_chain #(
     return 5'(progress) == 5'(op.frag) + 5'd1 ? op.chain : base + 12'(progress);
   endfunction
 
+  // only a sweep's stash access changes ways, so the set of every other op
+  // passes C1 unchanged
   function automatic logic way_swept(input logic [WAY_BITS-1:0] way, input op_t op);
-    return way[WAY_BITS-1:39] == {op.lane, op.slot} && way[33:30] != 4'd0;
+    return op.kind == OP_SWEEP_STASH && way[WAY_BITS-1:39] == {op.lane, op.slot} && way[33:30] != 4'd0;
   endfunction
 
   function automatic sweep_t sweep_plan(input logic [35:0] word, input logic [SET_BITS-1:0] set, input op_t op);
@@ -524,7 +553,6 @@ module gw_chain #(
     op.frag = d1_hit.frag;
     op.last = d1_hit.last;
     op.chain = d1_hit.chain;
-    op.base = d1_hit.chain - 12'(d1_hit.frag);
     op.start_offset = d1_start_full;
     op.end_offset = d1_end_full;
     op.stamp = d1_context.stamp;
@@ -644,7 +672,8 @@ module gw_chain #(
     op = d2_op;
     if (d2_op.kind == OP_HIT || d2_op.kind == OP_END) begin
       op.stamp = d2_op.stamp + 11'(d2_start_cross);
-      op.end_stamp = d2_op.stamp + 11'(d2_end_cross);
+      // a hit crosses at most one boundary, so its end is at most one stamp on
+      op.end_later = d2_end_cross && !d2_start_cross;
       op.window_end = d2_op.stamp + (d2_start_cross ? 11'd2 : 11'd1);
       op.window_wrap = d2_op.start_stamp > op.window_end;
     end
@@ -721,6 +750,71 @@ module gw_chain #(
   logic d3_blank;
   assign d3_blank = d3_op.kind == OP_SWEEP_WORD ? !d3_op.live : d3_skip;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic queued_t queued(input op_t op);
+    queued_t item;
+    item.kind = op.kind;
+    item.lane = op.lane;
+    item.entry = op.entry;
+    item.tag = op.tag;
+    item.slot = op.slot;
+    item.sig = op.sig;
+    item.frag = op.frag;
+    item.last = op.last;
+    item.chain = op.chain;
+    item.start_offset = op.start_offset;
+    item.end_offset = op.end_offset;
+    item.stamp = op.stamp;
+    item.start_stamp = op.start_stamp;
+    item.window_wrap = op.window_wrap;
+    item.end_later = op.end_later;
+    item.index = op.index;
+    item.seq = op.seq;
+    item.lost = op.lost;
+    item.live = op.live;
+    item.sweep_last = op.sweep_last;
+    item.set = op.set;
+    item.serial = op.serial;
+    return item;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic op_t unqueued(input queued_t item);
+    op_t op;
+    op = '0;
+    op.kind = item.kind;
+    op.lane = item.lane;
+    op.entry = item.entry;
+    op.tag = item.tag;
+    op.slot = item.slot;
+    op.sig = item.sig;
+    op.frag = item.frag;
+    op.last = item.last;
+    op.chain = item.chain;
+    op.start_offset = item.start_offset;
+    op.end_offset = item.end_offset;
+    op.stamp = item.stamp;
+    op.start_stamp = item.start_stamp;
+    op.window_wrap = item.window_wrap;
+    op.end_later = item.end_later;
+    op.index = item.index;
+    op.seq = item.seq;
+    op.lost = item.lost;
+    op.live = item.live;
+    op.sweep_last = item.sweep_last;
+    op.set = item.set;
+    op.serial = item.serial;
+    return op;
+  endfunction
+
+  function automatic op_t stamped(input op_t op);
+    op_t result;
+    result = op;
+    result.window_end = op.stamp + 11'd1;
+    result.end_stamp = op.end_later ? result.window_end : op.stamp;
+    return result;
+  endfunction
+
   // the fields of an op that decide its wait at the queue head
   typedef struct packed {
     op_kind_e              kind;
@@ -777,12 +871,12 @@ module gw_chain #(
   // for the beats in D1 to D3.
   localparam int QUEUE_DEPTH = 1 << QUEUE_LOG2;
 
-  op_t    queue_ops [QUEUE_DEPTH];
+  queued_t queue_ops [QUEUE_DEPTH];
   front_t queue_fronts [QUEUE_DEPTH];
   logic [QUEUE_LOG2:0]   queue_write, queue_read;
   logic [QUEUE_LOG2-1:0] queue_after;
   logic   queue_valid, queue_many, queue_pop;
-  op_t    queue_head;
+  queued_t queue_head;
   front_t head, popped, filled;
   logic   head_ready, head_hold;
   logic [2:0] ready_next;
@@ -792,7 +886,7 @@ module gw_chain #(
 
   always_ff @(posedge clk)
     if (d3_valid) begin
-      queue_ops[queue_write[QUEUE_LOG2-1:0]] <= queue_in;
+      queue_ops[queue_write[QUEUE_LOG2-1:0]] <= queued(queue_in);
       queue_fronts[queue_write[QUEUE_LOG2-1:0]] <= front_of(queue_in);
     end
 
@@ -902,8 +996,8 @@ module gw_chain #(
 
   always_ff @(posedge clk)
     if (move) begin
-      k_op <= queue_head;
-      r_op <= k_op;
+      k_op <= unqueued(queue_head);
+      r_op <= stamped(k_op);
       r_base <= k_op.chain - 12'(k_op.frag);
       r_word <= k_word;
       r_set <= stash_read;
@@ -935,7 +1029,7 @@ module gw_chain #(
   op_t         l1_op;
   logic [35:0] r_word_fixed, l1_word;
   logic [SET_BITS-1:0] r_set_fixed, l1_set;
-  logic [11:0] l1_gap_own, l1_gap_way [2];
+  logic [11:0] l1_gap_own, l1_gap_way [2], l1_chain_after;
   /* verilator lint_off UNUSEDSIGNAL */
   tests_t      l1_tests;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -978,6 +1072,7 @@ module gw_chain #(
       l1_word <= r_word_fixed;
       l1_set <= r_set_fixed;
       l1_gap_own <= gap_entry(r_word_fixed[35:32], r_base, r_op);
+      l1_chain_after <= r_op.chain + 12'd1;
       l1_gap_way[0] <= gap_entry(r_set_fixed[33:30], r_base, r_op);
       l1_gap_way[1] <= gap_entry(r_set_fixed[WAY_BITS+33:WAY_BITS+30], r_base, r_op);
     end
@@ -1096,7 +1191,7 @@ module gw_chain #(
   assign l1_gap_predicted = l1_lookup.own ? l1_gap_own : l1_way0_taken ? l1_gap_way[0]
                           : l1_way1_taken ? l1_gap_way[1] : l1_op.chain;
   assign gap_a_address = (!l1_from_c1 && !l1_from_c2 && !l1_from_w1) ? l1_gap_predicted : l1_op.chain;
-  assign gap_b_address = engine_gap_read ? engine_gap_entry : l1_op.chain + 12'd1;
+  assign gap_b_address = engine_gap_read ? engine_gap_entry : l1_chain_after;
 
   gap_t gap_a, gap_b, c1_gap_a, c1_gap_b;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1109,6 +1204,7 @@ module gw_chain #(
     .clk(clk), .rst(rst), .tw_valid(tw_valid), .tw(tw),
     .a_address(gap_a_address), .a_data(gap_a_word),
     .b_address(gap_b_address), .b_data(gap_b_word),
+    .serial_read(l1_valid && l1_op.kind == OP_MARKER && !engine_gap_read),
     .serial_valid(l1_valid && move && l1_op.kind == OP_MARKER), .serial_entry({l1_op.lane, l1_op.slot}),
     .serial(l1_op.serial));
 
@@ -1185,6 +1281,11 @@ module gw_chain #(
   // comes with the state when that was forwarded
   assign c1_next_b = 5'(c1_state.progress) == 5'(c1_op.frag) + 5'd1;
   assign c1_gap_next = c1_forwarded ? c1_carried : c1_next_b ? c1_gap_b : c1_gap_a;
+
+  // one test against the maximum of port A serves the own gap and, when it
+  // is g_p, the next one
+  logic c1_a_passed;
+  assign c1_a_passed = c1_distance > 19'(c1_gap_a.max);
 
   // sweeps need no rule, so their writes are decided in L2 and made here
   logic [35:0] c1_sweep_word;
@@ -1273,7 +1374,6 @@ module gw_chain #(
   logic        c_at_frag, c_after_frag, c_no_room;
   logic        c_engine, c_engine_match, c_engine_lost, c_scan;
   logic [35:0] c_sweep_word;
-  logic [SET_BITS-1:0] c_sweep_set;
   logic        c_sweep_word_write, c_sweep_set_write;
 
   always_ff @(posedge clk or posedge rst)
@@ -1283,7 +1383,7 @@ module gw_chain #(
   always_ff @(posedge clk)
     if (move) begin
       c_op <= c1_op;
-      c_set <= c1_set;
+      c_set <= c1_sweep_set;
       c_predicted <= c1_predicted;
       c_forwarded <= c1_forwarded;
       c_state <= c1_state;
@@ -1298,9 +1398,9 @@ module gw_chain #(
       c_negative <= c1_behind == 11'h7ff || (c1_behind == 11'd0 && c1_distance[18]);
       c_far <= !c1_behind[10] && c1_behind[9:1] != 9'd0;
       c_min_met <= c1_distance >= 19'(c1_gap_a.min);
-      c_max_met <= c1_distance <= 19'(c1_gap_a.max);
+      c_max_met <= !c1_a_passed;
       c_next_passed <= c1_forwarded ? c1_distance > 19'(c1_carried.max)
-                     : c1_next_b ? c1_distance > 19'(c1_gap_b.max) : c1_distance > 19'(c1_gap_a.max);
+                     : c1_next_b ? c1_distance > 19'(c1_gap_b.max) : c1_a_passed;
       c_next_open <= c1_gap_next.min == 16'd0;
       c_at_frag <= c1_state.progress == c1_op.frag;
       c_after_frag <= c1_next_b;
@@ -1310,7 +1410,6 @@ module gw_chain #(
       c_engine_match <= engine_match;
       c_engine_lost <= engine_lost;
       c_sweep_word <= c1_sweep_word;
-      c_sweep_set <= c1_sweep_set;
       // a release sweep writes every word, found in flight or started blank, and
       // a live sweep every word that started blank
       c_sweep_word_write <= !c1_op.live || c1_unread || (c1_sweep.word_clear ? c1_word != '0 : c1_sweep.word_change);
@@ -1479,7 +1578,7 @@ module gw_chain #(
       w1_set_index <= c_op.set;
       // the W1 set register doubles as the zeros that the clear writes to the stash
       if (clear_state == CLEAR_RUN) w1_base <= '0;
-      else w1_base <= c_op.kind == OP_SWEEP_STASH ? c_sweep_set : c_set;
+      else w1_base <= c_set;
       w1_payload <= {key_of(c_op), c_op.serial, c_key_state};
       w1_op <= c_op;
       w1_key_state <= c_key_state;
@@ -1558,28 +1657,32 @@ module gw_chain #(
     .sram_clk(sram_clk), .sram_addr(sram_addr), .sram_dq(sram_dq),
     .sram_ce_n(sram_ce_n), .sram_adv_ld(sram_adv_ld), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n));
 
+  // the engine pushes a SWEEP_DONE only while it holds W1, so no lane pushes
+  // from W1 in that cycle and the four fifos share one beat
+  result_beat_t push_beat;
+  sweep_result_t engine_sweep;
+
+  assign engine_sweep.slot = engine_sweep_slot;
+  assign engine_sweep.live = engine_sweep_live;
+
+  always_comb begin
+    push_beat = w_result;
+    if (engine_sweep_done) begin
+      push_beat.kind = RESULT_SWEEP_DONE;
+      push_beat.payload = RESULT_BITS'(engine_sweep);
+    end
+  end
+
   // results
   for (genvar l = 0; l < 4; l++) begin : result
-    // the engine returns a SWEEP_DONE only while it holds W1
     logic push, engine_push;
-    result_beat_t beat;
-    sweep_result_t sweep;
     assign engine_push = engine_sweep_done && engine_sweep_lane == 2'(l);
     assign push = (w_result_valid && move && w_lane == 2'(l)) || engine_push;
-    assign sweep.slot = engine_sweep_slot;
-    assign sweep.live = engine_sweep_live;
-    always_comb begin
-      beat = w_result;
-      if (engine_push) begin
-        beat.kind = RESULT_SWEEP_DONE;
-        beat.payload = RESULT_BITS'(sweep);
-      end
-    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     gw_fifo #(.WIDTH($bits(result_beat_t)), .DEPTH_LOG2(RESULT_LOG2)) fifo (
       .clk(clk), .rst(rst),
-      .wr_valid(push), .wr_ready(), .wr_data(beat),
+      .wr_valid(push), .wr_ready(), .wr_data(push_beat),
       .rd_valid(out_valid[l]), .rd_ready(out_ready[l]), .rd_data(out_beat[l]),
       .level(result_level[l]));
     /* verilator lint_on PINCONNECTEMPTY */

@@ -12,13 +12,16 @@ module gw_chain_gap (
   input  logic [11:0] b_address,
   output logic [35:0] b_data,
 
+  input  logic        serial_read,
   input  logic        serial_valid,
   input  logic [11:0] serial_entry,
   input  logic [2:0]  serial
 );
 
-  // each host word holds part of an entry, so a write reads the entry on port
-  // B and writes the merged entry on port A two cycles later, from a register,
+  // each host word holds part of an entry. the low word fills the three low
+  // columns and part of the top one, and the high word only touches the top
+  // column, so only that column is merged: a write reads the entry on port B
+  // and writes the merged column on port A two cycles later, from a register,
   // because the block RAM output leaves no time for the merge in front of the
   // write. the two merges still to be written are forwarded to a word of the
   // same entry. tables are loaded outside a session, when the pipeline reads
@@ -27,8 +30,9 @@ module gw_chain_gap (
   logic [11:0] load_entry_q;
   logic        load_high_q;
   logic [31:0] load_data_q;
-  logic [35:0] merged_q, merged_prev;
-  logic        merged_valid_q, merged_valid_prev;
+  logic [35:0] merged_q;
+  logic [8:0]  merged_prev;
+  logic        merged_valid_q, merged_valid_prev, merged_high_q;
   logic [11:0] merged_entry_q, merged_entry_prev;
 
   assign load = tw_valid && tw.table_id == gw_pkg::TABLE_GAP && tw.addr[14:13] == 2'b00;
@@ -50,16 +54,19 @@ module gw_chain_gap (
     load_data_q <= tw.data;
   end
 
-  logic [35:0] current, merged;
+  logic [8:0]  current;
+  logic [35:0] merged;
 
-  assign current = (merged_valid_q && merged_entry_q == load_entry_q) ? merged_q
-                 : (merged_valid_prev && merged_entry_prev == load_entry_q) ? merged_prev : b_data;
-  assign merged = load_high_q ? {current[35:33], load_data_q[0], current[31:0]} : {current[35:32], load_data_q};
+  assign current = (merged_valid_q && merged_entry_q == load_entry_q) ? merged_q[35:27]
+                 : (merged_valid_prev && merged_entry_prev == load_entry_q) ? merged_prev : b_data[35:27];
+  assign merged = load_high_q ? {current[8:6], load_data_q[0], current[4:0], load_data_q[26:0]}
+                              : {current[8:5], load_data_q};
 
   always_ff @(posedge clk) begin
     merged_q <= merged;
+    merged_high_q <= load_high_q;
     merged_entry_q <= load_entry_q;
-    merged_prev <= merged_q;
+    merged_prev <= merged_q[35:27];
     merged_entry_prev <= merged_entry_q;
   end
 
@@ -90,7 +97,10 @@ module gw_chain_gap (
 
   logic [11:0] port_a, port_b;
   assign port_a = merged_valid_q ? merged_entry_q : serial_write_q ? serial_entry_write_q : a_address;
-  assign port_b = load ? tw.addr[12:1] : serial_valid ? serial_entry : b_address;
+  // serial_read picks the port B address without waiting for the pipeline to
+  // move, and serial_valid starts the write. a marker held in L1 reads its
+  // word again each cycle, which nothing uses.
+  assign port_b = load ? tw.addr[12:1] : serial_read ? serial_entry : b_address;
 
   // yosys gives each read port its own copy of an inferred memory, which would
   // double the table, so the block RAMs are placed by hand: two rows of 2,048
@@ -109,7 +119,7 @@ module gw_chain_gap (
       gw_chain_gap_ram ram (
         .clk(clk),
         .a_address(port_a[10:0]),
-        .a_write(merged_valid_q && merged_entry_q[11] == row[0]),
+        .a_write(merged_valid_q && !merged_high_q && merged_entry_q[11] == row[0]),
         .a_data_in(merged_q[9*column +: 9]),
         .a_data_out(a_row[row][9*column +: 9]),
         .b_address(port_b[10:0]),

@@ -232,11 +232,19 @@ module gw_chain_overflow #(
     if (rst) arrive_valid <= '0;
     else arrive_valid <= {arrive_valid[READ_LATENCY-2:0], reading || scan_reading};
 
+  // rule 1 is tested on each state word as it arrives, so that one test
+  // serves the four entries
+  logic [3:0] current;
+
   always_ff @(posedge clk) begin
     arrive_word[0] <= count;
     for (int i = 1; i < READ_LATENCY; i++) arrive_word[i] <= arrive_word[i-1];
-    if (arrive_valid[READ_LATENCY-1] && (phase == READ || phase == ARRIVE))
+    if (arrive_valid[READ_LATENCY-1] && (phase == READ || phase == ARRIVE)) begin
       words[arrive_word[READ_LATENCY-1]] <= read_data;
+      if (arrive_word[READ_LATENCY-1][0])
+        current[arrive_word[READ_LATENCY-1][2:1]] <= belongs(word_state(read_data), op_start_stamp, op_window_end,
+                                                            op_window_wrap);
+    end
     if (arrive_valid[READ_LATENCY-1]) scan_data <= read_data;
   end
 
@@ -271,11 +279,10 @@ module gw_chain_overflow #(
 
   always_comb
     for (int i = 0; i < 4; i++) begin
-      logic own, current;
+      logic own;
       own = key_slot[i] == op_slot;
-      current = belongs(entry_state[i], op_start_stamp, op_window_end, op_window_wrap);
-      holds[i] = own && key_sig[i] == op_sig && current;
-      spare[i] = entry_progress[i] == 4'd0 || (own && !current) || (!own && key_serial[i] != serials[i]);
+      holds[i] = own && key_sig[i] == op_sig && current[i];
+      spare[i] = entry_progress[i] == 4'd0 || (own && !current[i]) || (!own && key_serial[i] != serials[i]);
     end
 
   always_ff @(posedge clk)
@@ -332,19 +339,17 @@ module gw_chain_overflow #(
       logic [10:0] behind;
       logic [18:0] distance;
       logic after;
-      gap_t next;
       behind = op_stamp - state.stamp;
       distance = op_start - state.finish;
       after = 5'(state.progress) == 5'(op_frag) + 5'd1;
-      next = after ? gap_b : gap_a;
       after_frag <= after;
       negative <= behind == 11'h7ff || (behind == 11'd0 && distance[18]);
       far <= !behind[10] && behind[9:1] != 9'd0;
       min_met <= distance >= 19'(gap_a.min);
-      max_met <= distance <= 19'(gap_a.max);
-      next_passed <= distance > 19'(next.max);
-      next_open <= next.min == 16'd0;
-      next_unbounded <= next.unbounded;
+      max_met <= !(distance > 19'(gap_a.max));
+      next_passed <= after ? distance > 19'(gap_b.max) : distance > 19'(gap_a.max);
+      next_open <= (after ? gap_b.min : gap_a.min) == 16'd0;
+      next_unbounded <= after ? gap_b.unbounded : gap_a.unbounded;
       own_unbounded <= gap_a.unbounded;
       at_frag <= state.progress == op_frag;
     end

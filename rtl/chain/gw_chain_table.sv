@@ -59,10 +59,9 @@ module gw_chain_table #(
 
   localparam int ENTRIES = 1 << TABLE_LOG2;
 
-  logic [ENTRIES-1:0] valid, ready, dirty, queued, updated, blank, referenced, settling;
+  logic [ENTRIES-1:0] valid, ready, queued, updated, blank, referenced, settling;
   logic [ENTRIES-1:0][19:0] address;
-  logic [ENTRIES-1:0][TAG_BITS-1:0] last_tag;
-  logic [ENTRIES-1:0][1:0] settle;
+  logic [WRITE_DONE-1:0][ENTRIES-1:0] settle;
 
   // lookup. hit is kept as a net, so that synthesis leaves the allocation
   // a short AND behind the match tree rather than folding it into the index
@@ -77,10 +76,16 @@ module gw_chain_table #(
   logic [ENTRIES-1:0] early_match, taken, taken_last;
   logic               same_last;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) early_match[i] <= address[i] == compare_address[i / (ENTRIES / 2)];
-    same_last <= lookup_address == next_address;
+  for (genvar i = 0; i < ENTRIES; i++) begin : compare
+    logic equal;
+    gw_chain_equal #(.WIDTH(20)) address_equal (.a(address[i]), .b(compare_address[i / (ENTRIES / 2)]), .equal(equal));
+
+    always_ff @(posedge clk)
+      early_match[i] <= equal;
   end
+
+  always_ff @(posedge clk)
+    same_last <= lookup_address == next_address;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) taken_last <= '0;
@@ -349,7 +354,8 @@ module gw_chain_table #(
                    || (allocated_q && lookup_blank && taken_at_q == ready_index[k]);
 
   // a word changed in the cycle its older value is issued stays dirty and is
-  // queued again, so only the newest value is left to write
+  // queued again, so only the newest value is left to write. an entry is
+  // dirty exactly while it is queued, so one flag serves for both.
   assign write_push = update_valid && (!queued[update_index] || (write_pop && writes_head == update_index));
 
   // entries
@@ -359,14 +365,13 @@ module gw_chain_table #(
   // its last beat's address in D1
   always_comb
     for (int i = 0; i < ENTRIES; i++)
-      retire[i] = valid[i] && ready[i] && !dirty[i] && !queued[i] && !settling[i]
+      retire[i] = valid[i] && ready[i] && !queued[i] && !settling[i]
                && !referenced[i] && !(lookup_valid && match[i]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       valid <= '0;
       ready <= '0;
-      dirty <= '0;
       queued <= '0;
       updated <= '0;
       blank <= '0;
@@ -385,12 +390,9 @@ module gw_chain_table #(
           ready[i] <= 1'b1;
           blank[i] <= 1'b1;
         end
-        if (write_pop && writes_head == TABLE_LOG2'(i)) begin
-          dirty[i] <= 1'b0;
+        if (write_pop && writes_head == TABLE_LOG2'(i))
           queued[i] <= 1'b0;
-        end
         if (update_valid && update_index == TABLE_LOG2'(i)) begin
-          dirty[i] <= 1'b1;
           queued[i] <= 1'b1;
           updated[i] <= 1'b1;
         end
@@ -401,11 +403,15 @@ module gw_chain_table #(
   logic [ENTRIES-1:0] touched, released, issued;
   logic last_left;
 
-  // last_tag is written a cycle late from registered enables, which keeps the
-  // match tree off its wide enable. a release in that cycle cannot be the
-  // last one, because the op that touched the entry is still queued.
-  logic [ENTRIES-1:0]  touched_last;
-  logic [TAG_BITS-1:0] tag_last;
+  // last_tag is written a cycle late, which keeps the match tree off its
+  // write. a release in that cycle cannot be the last one, because the op
+  // that touched the entry is still queued. a lookup touches exactly the
+  // entry that lookup_index names.
+  logic [TAG_BITS-1:0]   last_tag [ENTRIES];
+  logic [ENTRIES-1:0]    touched_last;
+  logic                  touched_any;
+  logic [TABLE_LOG2-1:0] touched_at;
+  logic [TAG_BITS-1:0]   tag_last;
 
   assign last_left = release_valid && last_tag[release_index] == release_tag;
 
@@ -421,28 +427,33 @@ module gw_chain_table #(
     if (rst) begin
       referenced <= '0;
       settle <= '0;
-    end else
-      for (int i = 0; i < ENTRIES; i++) begin
+    end else begin
+      for (int i = 0; i < ENTRIES; i++)
         if (touched[i]) referenced[i] <= 1'b1;
         else if (released[i]) referenced[i] <= 1'b0;
-        // the SRAM holds a write WRITE_DONE cycles after its issue
-        if (issued[i]) settle[i] <= 2'(WRITE_DONE);
-        else if (settle[i] != 2'd0) settle[i] <= settle[i] - 1'b1;
-      end
+      // the SRAM holds a write WRITE_DONE cycles after its issue, which a
+      // shift of the issues marks without a counter for each entry
+      settle <= {settle[WRITE_DONE-2:0], issued};
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) touched_last <= '0;
     else touched_last <= touched;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) touched_any <= 1'b0;
+    else touched_any <= touched != '0;
+
   always_ff @(posedge clk) begin
     tag_last <= lookup_tag;
-    for (int i = 0; i < ENTRIES; i++)
-      if (touched_last[i]) last_tag[i] <= tag_last;
+    touched_at <= lookup_index;
+    if (touched_any) last_tag[touched_at] <= tag_last;
   end
 
-  always_comb
-    for (int i = 0; i < ENTRIES; i++)
-      settling[i] = settle[i] != 2'd0;
+  always_comb begin
+    settling = '0;
+    for (int k = 0; k < WRITE_DONE; k++) settling = settling | settle[k];
+  end
 
   // every free entry follows the lookup address, so the one taken holds it
   // without an enable from the match tree
@@ -453,11 +464,19 @@ module gw_chain_table #(
 
   logic [TABLE_LOG2:0] free_total;
 
+  // counted in groups of four and then summed in pairs, because a chain of
+  // single-bit adds maps to several hundred LUTs
   always_comb begin : count
+    logic [ENTRIES/4-1:0][2:0] group_count;
+    logic [ENTRIES/8-1:0][3:0] pair_count;
     logic [TABLE_LOG2:0] total;
+    for (int g = 0; g < ENTRIES / 4; g++)
+      group_count[g] = 3'(free[4*g]) + 3'(free[4*g+1]) + 3'(free[4*g+2]) + 3'(free[4*g+3]);
+    for (int g = 0; g < ENTRIES / 8; g++)
+      pair_count[g] = 4'(group_count[2*g]) + 4'(group_count[2*g+1]);
     total = '0;
-    for (int i = 0; i < ENTRIES; i++)
-      total = total + (TABLE_LOG2+1)'(free[i]);
+    for (int g = 0; g < ENTRIES / 8; g++)
+      total = total + (TABLE_LOG2+1)'(pair_count[g]);
     free_total = total;
   end
 

@@ -1,17 +1,18 @@
-# chaining unit: make -f tb/unit/chain/Makefile sim | ooc | model
+# chaining unit: make -f tb/unit/chain/Makefile sim | ooc | model | equal
 
 CHAIN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 CHAIN_BUILD := $(CHAIN_ROOT)/build/chain
 CHAIN_RUN := python3 $(CHAIN_ROOT)/tb/unit/chain/run.py --build $(CHAIN_BUILD)/sim
 
 CHAIN_RTL := $(CHAIN_ROOT)/rtl/gw_pkg.sv $(CHAIN_ROOT)/rtl/lib/gw_fifo.sv $(CHAIN_ROOT)/rtl/lib/gw_ram_sdp.sv \
-  $(CHAIN_ROOT)/rtl/chain/gw_chain_index_queue.sv $(CHAIN_ROOT)/rtl/chain/gw_chain_table.sv \
+  $(CHAIN_ROOT)/rtl/chain/gw_chain_index_queue.sv $(CHAIN_ROOT)/rtl/chain/gw_chain_equal.sv \
+  $(CHAIN_ROOT)/rtl/chain/gw_chain_table.sv \
   $(CHAIN_ROOT)/rtl/chain/gw_chain_gap_ram.sv \
   $(CHAIN_ROOT)/rtl/chain/gw_chain_gap.sv $(CHAIN_ROOT)/rtl/chain/gw_sram_port.sv \
   $(CHAIN_ROOT)/rtl/chain/gw_chain_overflow.sv \
   $(CHAIN_ROOT)/rtl/chain/gw_chain.sv
 
-.PHONY: sim ooc model
+.PHONY: sim ooc model equal
 
 sim:
 	$(CHAIN_RUN) --simulator verilator --seeds 16
@@ -51,3 +52,19 @@ model:
 	sed "s/^  CHECK_DRAIN: 0;/  CHECK_DRAIN: 1;/; s/variant: 1..VARIANTS do/variant: 3..3 do/; /if variant = 3 then/d" \
 	  $(CHAIN_MODEL) > $(CHAIN_BUILD)/murphi/drain.m
 	$(CHAIN_CHECK) $(CHAIN_BUILD)/murphi/drain.m $(CHAIN_BUILD)/murphi
+
+# the carry-chain compare against a == b, with the device cell's own model,
+# for the width the table uses and an odd one
+CHAIN_EQUAL ?= $(CHAIN_ROOT)/rtl/chain/gw_chain_equal.sv
+
+equal:
+	mkdir -p $(CHAIN_BUILD)/equal
+	for width in 20 19; do \
+	  yosys -q -l $(CHAIN_BUILD)/equal/width$$width.log -p "read_slang $(CHAIN_EQUAL) --top gw_chain_equal \
+	    -G WIDTH=$$width -D SYNTHESIS; rename gw_chain_equal gate; delete CCU2C; read_verilog -overwrite +/ecp5/cells_sim.v; \
+	    setattr -mod -unset lib_whitebox -unset abc9_box -unset whitebox; hierarchy -top gate; proc; flatten; opt_clean; \
+	    read_slang $(CHAIN_EQUAL) --top gw_chain_equal -G WIDTH=$$width -U SYNTHESIS; rename gw_chain_equal gold; \
+	    miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; sat -verify -prove-asserts miter" \
+	    > /dev/null 2>&1 || { echo "width $$width: not equal, see $(CHAIN_BUILD)/equal/width$$width.log"; exit 1; }; \
+	  echo "width $$width: equal"; \
+	done

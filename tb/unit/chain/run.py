@@ -19,6 +19,7 @@ SOURCES = [
     "rtl/lib/gw_ram_sdp.sv",
     "rtl/chain/gw_chain_gap_ram.sv",
     "rtl/chain/gw_chain_gap.sv",
+    "rtl/chain/gw_chain_equal.sv",
     "rtl/chain/gw_chain_index_queue.sv",
     "rtl/chain/gw_chain_overflow.sv",
     "rtl/chain/gw_chain_table.sv",
