@@ -449,3 +449,17 @@ fail on the RTL before its fix.
        beat and counted (specification, Receive-path overload).
      - Scenarios ``release_sweeps``, ``chain_behind`` and ``runts`` in CI
        (pass), router, MAC and parser unit checks with planted faults.
+   * - E7
+     - A lasting stream of late-result events holds the flow tracker's
+       lookups back, so a long frame that waits fills the receive backlog
+       with its own beats and is dropped whole. Its flow keeps no flag, and
+       its later frames are scanned with the dropped bytes missing, so a
+       match names the wrong offset (6,658 against 24,058).
+     - high
+     - A dropped frame leaves the parser as an empty frame with its own
+       sequence number and lookup, and the verdict unit flags its flow with
+       QUEUE_OVERFLOW. A refused five-tuple lookup flags the slot that holds
+       its flow. The top-level comparison covers every unflagged flow.
+     - Scenario ``late_runts`` in CI (fails at 93cb920, passes since
+       b098ec4, ``runs/late-runts.rst``), verdict unit dropped-frame cases
+       with planted faults (pass).

@@ -228,3 +228,18 @@ three hits each: with a fourth, run 3 alone was stopped by the time limit past
 loaded machine. The test descriptions in
 tests/cases/murphi/overflow_cases.py need an overflow table in the unit
 testbench's reference and an SRAM word check, and were not run.
+
+Rerun at 27b74ee
+----------------
+
+``make model`` on commit 27b74ee with rumur v2025.02.02 from Debian's
+packages, four place-and-route runs sharing the machine. The model files are
+unchanged since the figures above, and every run ends without an error.
+
+.. code-block:: text
+
+   messages: no error, 4678998 states, 15680837 rules fired in 7s.
+   pipeline: no error, 24921389 states, 41697240 rules fired in 46s.
+   overflow: no error, 14106838 states, 23010077 rules fired in 20s.
+
+The planted faults of the models were not rerun.

@@ -61,26 +61,26 @@ known-issues list.
 
 | Item | Target | Status | Figure | Source |
 |---|---|---|---|---|
-| Units at full size | all units of the architecture and its revision, 4 lanes, 2,048 signatures, 4,096 fragments, 2 x 1M x 36 SRAM | built but one part | every unit in `rtl/`, with the carried bytes, flow serials, 512-set stash, 32-place chaining table, paced and write-only sweeps, read skip, late frames, the SRAM overflow engine and the receive-path overload handling; the engine does not yet free ways of ended flows by serial (known issue 1) | commit dc06c15 |
-| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met, LUTs above the estimate | 53,193 LUT4 + 5,275 CCU2C (63,743 LUTs against the 52,700 estimate), 2,504 DPR16X4, 45,415 FF, 206 of 208 DP16KD, no multipliers; packed 83,227 of 83,640 TRELLIS_COMB (99.5 %) | `make synth pack` on commit dc06c15 |
+| Units at full size | all units of the architecture and its revision, 4 lanes, 2,048 signatures, 4,096 fragments, 2 x 1M x 36 SRAM | built but one part | every unit in `rtl/`, with the carried bytes, flow serials, 512-set stash, 32-place chaining table, paced and write-only sweeps, read skip, late frames, the SRAM overflow engine and the receive-path overload handling with the dropped-frame stub; the engine does not yet free ways of ended flows by serial (known issue 1) | commit 27b74ee |
+| Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met, LUTs above the estimate | 50,889 LUT4 + 5,133 CCU2C (61,155 LUTs against the 52,700 estimate), 2,479 DPR16X4, 44,564 FF, 206 of 208 DP16KD, no multipliers; packed 80,241 of 83,640 TRELLIS_COMB (95.9 %) | `make synth pack` on commit 27b74ee |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host with SCLK on PCLKT6_0 | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
 | Clocks on the whole device | 80/90/125/50 MHz, 125 MHz receive clocks and SCLK at 50 MHz, setup and hold, on the committed seed and one of three others | not met | commit 475aff7, seeds 1 to 4: 98 % of the logic cells; seeds 1 to 3 stopped after 9 to 12 router2 iterations with overuse growing again from the sixth, seed 4 stopped in legalisation; placer estimates scan_clk 33 to 52 MHz and chain_clk 41 to 60 MHz; no routed figure; the last routed design, 6cacd23, met every clock on seed 1 but chain_clk (77.4 MHz) | `runs/pnr-09-fixes` (earlier: `runs/pnr-08-revised`, `runs/pnr-07-router-buffers`) |
-| Out-of-context unit timing | a third faster than each clock | met but the chaining unit | chaining unit 99.3 MHz against 120 (seed 1, commit 9e2393e; 91.1 to 104.0 over the fixes' own seeds); parser 111.7 MHz (seed 1, the FIN change) and 108.3 to 116.1 over the fixes' seeds; verdict 132.5 (seed 1); router 130.6 to 136.7 (scan) and 145.1 to 148.7 (chain); MAC 194.9 to 215.1 / 174.9 to 212.4 / 144.4 to 150.8 (receive, transmit, scan); host 89.0 (host_clk), 123.7 (SCLK); verifier 118.6, scanner 166.8 to 176.4 (unchanged) | unit documents, commits 6843707 to 8f623a4 |
+| Out-of-context unit timing | a third faster than each clock | met but the chaining unit | chaining unit 96.2 to 105.4 MHz against 120 over seeds 1 to 8 (commit 3968ed1); verifier 115.2 to 130.2 over seeds 1 to 8 and scanner 168.0 to 173.9 (3658c61); host 99.7 (host_clk) and 136.4 (SCLK) on seed 1 (dfe691e); router 136.6 to 148.4 (scan) and 174.7 to 185.5 (chain) over seeds 1 to 4 (dd61ffa); PARSER_OOC; verdict 132.5 (seed 1); MAC 194.9 to 215.1 / 174.9 to 212.4 / 144.4 to 150.8 (receive, transmit, scan) | unit documents and the commits named |
 | SPI timing at 50 MHz | every figure of the interface met with the assumed host and board | met, thin | MISO valid 1.27 ns before the host samples, MOSI setup 3.68 ns and hold 10.57 ns of margin, from the routed delays of the SPI cells (host and board figures assumed) | `doc/rates.rst` (External interface timing) |
 | Hold | reported on every seed | check built, no routed seed of the revised design | `tools/hold_check.py` fails the planted design (-6.97 ns) and passes its clean twin (+0.39 ns); `make report-selftest` writes hold on a routed design with an SCLK crossing whether or not its clocks pass | `runs/hold-check.rst`, `runs/signoff-gates.rst` |
 | Sign-off gates | the release fails on a missed clock, on the seed rule and on a failed full-length scenario | met | the report plans SCLK, leaves a verdict per seed and fails the seed set without the committed seed and one other; `make full-runs` fails after writing its record (it failed on the three scenarios below) | `runs/signoff-gates.rst`, `runs/full-09.rst` |
-| Reference model and compiler | bit-exact semantics and table images | met | 350 model and testbench-tool tests pass, no expected failure | `pytest tests/model tests/tb` at commit 8f623a4 |
-| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 31 of 31 pass in Verilator, among them the regression cases of the next gap, the FIN hold, the block and flag handover, the transmit reset and overload | `tb/run_scenarios.py --set ci` at commit 8f623a4 |
-| Reset boundaries | each reset alone in mid-traffic and an access in the first clock after it, on every unit port | met but one listed miss | 170 checks in 9 unit testbenches pass but `mac.tx.scan_rst.count` | `make reset-units` at commit aa6ffc7 |
-| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 11 min 35 s, 31 of 31 CI scenarios, 170 reset-boundary checks, the planted faults | `.ci/run` on a clean clone of commit 92f5c4d with an empty HOME |
+| Reference model and compiler | bit-exact semantics and table images | met | 364 model and testbench-tool tests pass, no expected failure | `.ci/run` on commit 27b74ee |
+| Top-level scenarios (CI set) | match the model on every unflagged flow | met | 32 of 32 pass in Verilator, among them the regression cases of the next gap, the FIN hold, the block and flag handover, the transmit reset, overload and late_runts; every flow that is not flagged is compared | `.ci/run` on commit 27b74ee |
+| Reset boundaries | each reset alone in mid-traffic and an access in the first clock after it, on every unit port | met but one listed miss | 170 checks in 9 unit testbenches pass but `mac.tx.scan_rst.count` | `.ci/run` on commit 27b74ee |
+| CI on a clean checkout | `.ci/run` with an empty HOME, about 20 minutes, under 180 | met | exit 0 in 10 min 55 s with four place-and-route runs sharing the machine; 32 of 32 CI scenarios, 170 reset-boundary checks, planted faults F001, F005, F006 and F009 caught | `.ci/run` on a clean clone of commit 27b74ee with an empty HOME |
 | Stamp and sweep arithmetic | exact against unbounded offsets | met at reduced width | exhaustive and simulated reads with carried bytes and late live sweeps, 6 planted faults caught; the queueing model's settings check fails on 11 planted settings | `make stamp-check` |
-| Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `runs/model-messages.rst` |
-| Pipeline models (rumur) | no error, under 5 minutes | met, not rerun this session (rumur not installed here) | pipeline 24,921,389 states in 54 s; overflow engine, read skip and write-only sweeps 14,106,838 states in 35 to 90 s, 8 planted faults caught | `make model`, `runs/model-pipeline.rst` |
+| Message model (rumur) | no error, under 5 minutes | met at 1 lane, 1 slot | 4,678,998 states in 7 s | `make model` on commit 27b74ee (rumur v2025.02.02), `runs/model-messages.rst` |
+| Pipeline models (rumur) | no error, under 5 minutes | met | pipeline 24,921,389 states in 46 s; overflow engine, read skip and write-only sweeps 14,106,838 states in 20 s; 8 planted faults caught at fdcc84f and not rerun (`runs/model-pipeline.rst`) | `make model` on commit 27b74ee (rumur v2025.02.02) |
 | Planted faults in CI | at least 3 caught, one in constraints | met | F001 (pin), F005, F006, F009 caught; F008 equivalent; release row F011 caught | `make faults` |
-| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow, on every profile | not met | 44 of 47 full-length scenarios pass, among them minimum (214,400 frames), maximum, reference_rate, live_2048, rate_hot, skew and hot; flows_24 and stash_churn drop 8 and 5 hits (known issue 1), minimum_tcp overloads the verifiers (known issue 2); the queueing model drops no hit on any profile | `runs/full-09.rst` (commit 40a3e78), `doc/rates.rst` |
-| Late frames | counted, no flag at the stated rate with FLAG_POLICY clear | met where the runs pass | RTL: minimum 1,397 late frames of 214,400 and no flag, 0 in the other passing rate profiles; model: reference 8.8 in 10^3, skew 1.5 in 10^2, minimum-tcp 3.7 in 10^4 to 5.6 in 10^3, minimum, maximum and hot none | `runs/full-09.rst`, `doc/rates.rst` |
-| Forwarding latency | 2 µs beyond the frame time | met in simulation where the runs pass | at most 1,512 ns past a busy port in every passing run (overload, one hit per 1.3 line bytes), 1,312 in the others | `runs/full-09.rst` |
+| Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow, on every profile | not met | 45 of 48 full-length scenarios pass, among them minimum (214,400 frames), maximum, reference_rate, live_2048, rate_hot, skew, hot and late_runts; flows_24 and stash_churn drop 8 and 5 hits (known issue 1), minimum_tcp overloads the verifiers (known issue 2); no scenario drops a frame at the receive path; the queueing model drops no hit on any profile | `runs/full-10.rst` (commit c75083c), `doc/rates.rst` |
+| Late frames | counted, no flag at the stated rate with FLAG_POLICY clear | met where the runs pass | RTL: minimum 1,397 late frames of 214,400 and no flag, 0 in the other passing rate profiles; model: reference 8.8 in 10^3, skew 1.5 in 10^2, minimum-tcp 3.7 in 10^4 to 5.6 in 10^3, minimum, maximum and hot none | `runs/full-10.rst`, `doc/rates.rst` |
+| Forwarding latency | 2 µs beyond the frame time | met in simulation where the runs pass | at most 1,512 ns past a busy port in every passing run (overload, one hit per 1.3 line bytes) | `runs/full-10.rst` |
 | Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 96.9 % of lines over the CI set; min_max_frames passes on the synthesized netlist in Verilator; from power-up in Icarus no output pin is unknown from 12.428 µs on (1,003,787 checks), after the reset controller lost a packed-array parameter that Icarus could not elaborate | `make coverage gate-smoke` at commit dc06c15, `make four-state` at commit 92f5c4d |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
@@ -112,30 +112,33 @@ Every missed target, failing test and unbuilt part, with its reason.
    reaches the verdict unit more than 512 scan clocks after its flow ended
    names a slot that a new flow may hold, and blocks that flow. The last two
    were found by reading the verdict unit and have no test.
-4. **LUTs above the estimate.** 63,743 LUTs against the customer's 52,700
-   (commit dc06c15), packed into 83,227 of the device's 83,640 logic cells
-   (99.5 %). The revision cost 11,800 LUTs against the 2,300 of its review,
+4. **LUTs above the estimate.** 61,155 LUTs against the customer's 52,700
+   (commit 27b74ee), packed into 80,241 of the device's 83,640 logic cells
+   (95.9 %). The revision cost 11,800 LUTs against the 2,300 of its review,
    mostly the parser's carry window, the chaining unit's larger table and
    its timing stages, the overflow engine and the verdict unit's late
-   records; the fixes of this round add 1,131 (`doc/spec.rst`, Resources;
-   `runs/pnr-09-fixes`).
+   records. From dc06c15 to 27b74ee the total fell by 2,588 LUTs, with the
+   area changes of the router, host bus, verifier, scanner and chaining unit
+   and the dropped-frame stub between them (`doc/spec.rst`, Resources).
 5. **Whole-device timing.** The design does not route: at 475aff7 it fills
    98 % of the logic cells, router2's overuse grows again from its sixth
    iteration on three seeds, and the fourth seed did not finish placing
    (`runs/pnr-09-fixes`). No routed clock, hold or bitstream figure exists for
    the revised design. The last routed design (6cacd23,
    `runs/pnr-07-router-buffers`) met every clock but chain_clk on seed 1.
-6. **Overload of the receive path.** A frame that the parser drops whole at
-   its first beat takes no sequence number and leaves its flow unflagged, so
-   later frames of that flow are scanned with its bytes missing. At lasting
-   overload of the flow tracker a long frame that waits fills the 32-beat
-   backlog with its own beats, so long frames are dropped before short ones,
-   and the 2 µs bound does not hold under overload. A frame the MAC drops
-   whole for lack of FIFO space, which a parser that follows its rule never
-   causes, is uncounted. Refused one-frame lookups are a rule of thumb: four
-   back-to-back 22 to 31-byte cut frames above line rate were refused in the
-   unit testbench, and a continuing flow whose frame finds the closing queue
-   full skips that frame's bytes.
+6. **Overload of the receive path.** A frame that the parser drops whole
+   for the receive backlog leaves as an empty frame with its own sequence
+   number and lookup, and its flow is flagged QUEUE_OVERFLOW
+   (specification, Receive-path overload). One such stub waits at a time,
+   and the next frame is held at its first beat meanwhile, so a backlog that
+   overflows again in that time is left to the MAC, whose receive FIFO then
+   drops frames whole, uncounted and unflagged. At lasting overload of the
+   flow tracker long frames are dropped before short ones, and the 2 µs
+   bound does not hold under overload. No top-level scenario drops a frame
+   at the receive path (`runs/full-10.rst`), so the stub is exercised by the
+   parser and verdict unit testbenches alone. The scenario ``late_runts``
+   allows every flow to be flagged, so it does not show how many frames the
+   design keeps.
 7. **Renew across a cut.** The order of hits at a cut between frames follows
    the frames, so the renew rule can keep a different end than inside one
    frame: A{0-10}B with B = b1 b2 b3 b4 A b9 matches in one frame and at every
@@ -156,10 +159,10 @@ Every missed target, failing test and unbuilt part, with its reason.
     word at line rate. After a transmit reset, an underrun or a fifth pending
     frame end the lag is misjudged until the line goes idle.
 13. **Limits of the release checks.** Verilator marks only statements in
-    procedural blocks. The Murphi models were not rerun this round (rumur is
-    not installed on the machine used), and the pipeline model does not model
-    the next gap that travels with a forwarded state. Coverage, the
-    gate-level smoke test and the four-state run were repeated at dc06c15.
+    procedural blocks. The pipeline model does not model the next gap that
+    travels with a forwarded state. Coverage, the gate-level smoke test and
+    the four-state run were last repeated at dc06c15, before the area
+    changes and the dropped-frame stub.
 14. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
 15. **Receive clock that returns at once.** If a receive clock returns within
