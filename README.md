@@ -65,7 +65,7 @@ known-issues list.
 | Synthesis of the whole design | synthesizes and packs for LFE5U-85F-8 CABGA554 | met, LUTs above the estimate | 50,889 LUT4 + 5,133 CCU2C (61,155 LUTs against the 52,700 estimate), 2,479 DPR16X4, 44,564 FF, 206 of 208 DP16KD, no multipliers; packed 80,241 of 83,640 TRELLIS_COMB (95.9 %) | `make synth pack` on commit 27b74ee |
 | Pins | every port on its pin and bank with its I/O standard | met | 182 pins, banks 0/1 SRAM A, 4/3 SRAM B, 7/2 PHYs at 2.5 V, 6 host with SCLK on PCLKT6_0 | `tools/pinplan.py`, `doc/pin_table.rst` |
 | Hand-off plans | pin and bank plan, clock and reset plan, floorplan | written | `doc/pin_table.rst`, `doc/clocks.rst`, `doc/floorplan.rst` with `flow/floorplan.py` | |
-| Clocks on the whole device | 80/90/125/50 MHz, 125 MHz receive clocks and SCLK at 50 MHz, setup and hold, on the committed seed and one of three others | not met | commit 475aff7, seeds 1 to 4: 98 % of the logic cells; seeds 1 to 3 stopped after 9 to 12 router2 iterations with overuse growing again from the sixth, seed 4 stopped in legalisation; placer estimates scan_clk 33 to 52 MHz and chain_clk 41 to 60 MHz; no routed figure; the last routed design, 6cacd23, met every clock on seed 1 but chain_clk (77.4 MHz) | `runs/pnr-09-fixes` (earlier: `runs/pnr-08-revised`, `runs/pnr-07-router-buffers`) |
+| Clocks on the whole device | 80/90/125/50 MHz, 125 MHz receive clocks and SCLK at 50 MHz, setup and hold, on the committed seed and one of three others | not met | commit 27b74ee, seeds 1 to 4: 95.9 % of the logic cells; every seed placed, router2 overuse fell to 34,476 to 49,251 by the sixth or seventh iteration and then grew, runs stopped after 17 to 25 iterations; placer estimates scan_clk 28 to 42 MHz and chain_clk 40 to 72 MHz; no routed figure; the last routed design, 6cacd23, met every clock on seed 1 but chain_clk (77.4 MHz) | `runs/pnr-10-area` (earlier: `runs/pnr-09-fixes`, `runs/pnr-08-revised`, `runs/pnr-07-router-buffers`) |
 | Out-of-context unit timing | a third faster than each clock | met but the chaining unit | chaining unit 96.2 to 105.4 MHz against 120 over seeds 1 to 8 (commit 3968ed1); verifier 115.2 to 130.2 over seeds 1 to 8 and scanner 168.0 to 173.9 (3658c61); host 99.7 (host_clk) and 136.4 (SCLK) on seed 1 (dfe691e); router 136.6 to 148.4 (scan) and 174.7 to 185.5 (chain) over seeds 1 to 4 (dd61ffa); PARSER_OOC; verdict 132.5 (seed 1); MAC 194.9 to 215.1 / 174.9 to 212.4 / 144.4 to 150.8 (receive, transmit, scan) | unit documents and the commits named |
 | SPI timing at 50 MHz | every figure of the interface met with the assumed host and board | met, thin | MISO valid 1.27 ns before the host samples, MOSI setup 3.68 ns and hold 10.57 ns of margin, from the routed delays of the SPI cells (host and board figures assumed) | `doc/rates.rst` (External interface timing) |
 | Hold | reported on every seed | check built, no routed seed of the revised design | `tools/hold_check.py` fails the planted design (-6.97 ns) and passes its clean twin (+0.39 ns); `make report-selftest` writes hold on a routed design with an SCLK crossing whether or not its clocks pass | `runs/hold-check.rst`, `runs/signoff-gates.rst` |
@@ -81,7 +81,7 @@ known-issues list.
 | Stated hit rate with no flag | 1 confirmed hit per 9 line bytes, no flagged flow, on every profile | not met | 45 of 48 full-length scenarios pass, among them minimum (214,400 frames), maximum, reference_rate, live_2048, rate_hot, skew, hot and late_runts; flows_24 and stash_churn drop 8 and 5 hits (known issue 1), minimum_tcp overloads the verifiers (known issue 2); no scenario drops a frame at the receive path; the queueing model drops no hit on any profile | `runs/full-10.rst` (commit c75083c), `doc/rates.rst` |
 | Late frames | counted, no flag at the stated rate with FLAG_POLICY clear | met where the runs pass | RTL: minimum 1,397 late frames of 214,400 and no flag, 0 in the other passing rate profiles; model: reference 8.8 in 10^3, skew 1.5 in 10^2, minimum-tcp 3.7 in 10^4 to 5.6 in 10^3, minimum, maximum and hot none | `runs/full-10.rst`, `doc/rates.rst` |
 | Forwarding latency | 2 µs beyond the frame time | met in simulation where the runs pass | at most 1,512 ns past a busy port in every passing run (overload, one hit per 1.3 line bytes) | `runs/full-10.rst` |
-| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 96.9 % of lines over the CI set; min_max_frames passes on the synthesized netlist in Verilator; from power-up in Icarus no output pin is unknown from 12.428 µs on (1,003,787 checks), after the reset controller lost a packed-array parameter that Icarus could not elaborate | `make coverage gate-smoke` at commit dc06c15, `make four-state` at commit 92f5c4d |
+| Line coverage, gate-level smoke test, four-state run | 90% lines, smoke test on the netlist, no unknown control output | met | 96.8 % of lines over the CI set; min_max_frames passes on the synthesized netlist in Verilator; from power-up in Icarus no output pin is unknown from 12.428 µs on (1,003,787 checks) | `make coverage gate-smoke four-state` on commit 27b74ee |
 | Field upgrade (offset-anchored signatures) | multiboot image beside the golden one | not started | | known issues |
 
 ## Known issues
@@ -120,12 +120,13 @@ Every missed target, failing test and unbuilt part, with its reason.
    records. From dc06c15 to 27b74ee the total fell by 2,588 LUTs, with the
    area changes of the router, host bus, verifier, scanner and chaining unit
    and the dropped-frame stub between them (`doc/spec.rst`, Resources).
-5. **Whole-device timing.** The design does not route: at 475aff7 it fills
-   98 % of the logic cells, router2's overuse grows again from its sixth
-   iteration on three seeds, and the fourth seed did not finish placing
-   (`runs/pnr-09-fixes`). No routed clock, hold or bitstream figure exists for
-   the revised design. The last routed design (6cacd23,
-   `runs/pnr-07-router-buffers`) met every clock but chain_clk on seed 1.
+5. **Whole-device timing.** The design does not route: at 27b74ee it fills
+   95.9 % of the logic cells, and router2's overuse grows again from its
+   sixth or seventh iteration on all four seeds (`runs/pnr-10-area`; 98 %
+   at 475aff7 in `runs/pnr-09-fixes` did not route either). No routed clock,
+   hold or bitstream figure exists for the revised design. The last routed
+   design (6cacd23, 73 % of the cells, `runs/pnr-07-router-buffers`) met
+   every clock but chain_clk on seed 1.
 6. **Overload of the receive path.** A frame that the parser drops whole
    for the receive backlog leaves as an empty frame with its own sequence
    number and lookup, and its flow is flagged QUEUE_OVERFLOW
@@ -160,9 +161,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     frame end the lag is misjudged until the line goes idle.
 13. **Limits of the release checks.** Verilator marks only statements in
     procedural blocks. The pipeline model does not model the next gap that
-    travels with a forwarded state. Coverage, the gate-level smoke test and
-    the four-state run were last repeated at dc06c15, before the area
-    changes and the dropped-frame stub.
+    travels with a forwarded state.
 14. **Field upgrade** (offset-anchored signatures as a multiboot image beside
     the golden one) is not started.
 15. **Receive clock that returns at once.** If a receive clock returns within
