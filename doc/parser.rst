@@ -594,8 +594,10 @@ frame that joins a held FIN flow, slot reuse, a release sweep, three epochs
 and a live sweep that waits for a release sweep of its lane across one more
 epoch boundary, a full table, frames outside a session, idle expiry and the
 blocked hold. The info of a frame must carry a pulse exactly when the pulse
-came before the info's handshake, and a frame end must never start while an
-event waits in the engine's queue. A block on a frame that joined a held flow
+came before the info's handshake. The end of a frame with a slot must never
+start while an event waits in the engine's queue, and a lookup may start with
+an event waiting only when it is a one-frame lookup that is refused for a held
+frame. A block on a frame that joined a held flow
 must leave the flow live in its slot after the hold, also when it came after
 the frame's end had kept the slot held.
 
@@ -613,7 +615,85 @@ second, 18-byte runts arrive back to back at line rate with a 76-byte UDP
 frame in every thirtieth place, once alone and once with a flag event every 48
 clocks, which the engine serves first. Both must keep the line rate, the first
 with no frame left without a slot and the second with one-frame lookups
-refused. One-frame flows of 64 bytes at line rate must have no lookup refused.
+refused. One-frame flows of 64 bytes at line rate must have no lookup
+refused. The testbench prints how many refused lookups and ends without a
+slot went ahead of a waiting event in the second run, but does not check the
+count.
+
+The testbench decides for every lookup whether it must be refused. It reads
+the closing queue's level in the clock in which the engine takes the lookup,
+and it keeps its own copy of ``start_held``, which it forms a clock earlier
+from the lookup register, the first beat at the front and a waiting stub. A
+frame must get no slot exactly when `Refused lookups`_ says so. When a refused
+five-tuple frame belongs to a flow that holds a slot, the model marks the flow
+flagged, and its later frames must carry ``flagged``. A directed case fills the
+closing queue with 15 one-frame flows and a FIN flow, 28 clocks apart, and
+then sends a frame of a live flow and a frame of a new flow. Both must be
+refused, the live flow's slot must have its flagged bit set when it is read
+back, and the flow's next frame must be flagged while the new flow's first
+frame with a slot is not.
+
+One-frame frames of 28 to 44 bytes, 200 of each size on lane 0, are sent at
+line rate (a start every 0.64 (L + 20) clocks for L bytes) under a flag event
+every 48 clocks, followed by 200 64-byte FIN frames of new five-tuples. In
+``make -C tb/unit/parser sim-verilator`` on the RTL of 27b74ee every refusal came from
+the closing queue and none from a held frame, and every size finished within
+one clock of line rate.
+
+================================ ======================== ==================
+Frames                           Refused lookups          Clocks (line rate)
+================================ ======================== ==================
+28 bytes, one-frame              49 of 200                6,128 (6,127)
+32 bytes, one-frame              39 of 200                6,639 (6,638)
+36 bytes, one-frame              23 of 200                7,151 (7,150)
+40 bytes, one-frame              0 of 200                 7,662 (7,661)
+44 bytes, one-frame              0 of 200                 8,174 (8,173)
+64 bytes, FIN of new five-tuples 0 of 200                 10,731 (10,730)
+================================ ======================== ==================
+
+The testbench fails when a one-frame frame of 40 bytes or more or a
+five-tuple frame is refused in these runs, when no 28-byte frame is refused,
+or when a size is more than 100 clocks behind line rate.
+
+Of the 13 planted faults of the overload rules in ``faults.txt`` (``stub_*``,
+``drop_backlog``, ``held_front``, ``refuse``, ``own_flag``, ``quick_*`` and
+``late_*``), each built and run alone on the RTL of 27b74ee, 11 were caught.
+``late_lookup`` and ``late_end``, which stop a refused lookup or an end
+without a slot from going ahead of waiting events, were not caught, because
+no check counts such passes. ``make -C tb/unit/parser faults`` therefore
+fails, and the 28 earlier rows were not rerun.
+
+The testbench also drives ``rx_backlog``, either from a case or once a first
+beat has waited 32 clocks at the front. Each ``rx_drop`` pulse must come one
+clock after the front read the first beat of a frame, with the backlog raised
+in the clock before that beat, and it marks the frame dropped. A dropped
+frame must copy exactly one beat (``first`` and ``last``, keep 2'b11, no
+status bit, any data), after its last beat has been read and before the next
+frame starts, and it must send a marker and an END beat with no data between
+them. Its info must carry ``dropped``, length 0 and no status bit.
+It takes a sequence number, a lookup and a slot like any frame, carries no
+bytes and leaves its flow's offset unchanged, so every later marker and info
+checks them as well. Three directed cases stop a lane's engine by holding
+``info_ready``, so that a third frame waits in the lookup register and a
+fourth at its first beat.
+
+* With four one-frame frames and no backlog, the third is refused once the
+  fourth has waited 16 clocks.
+* With five one-frame frames and the backlog raised throughout, the fourth
+  is dropped, the fifth waits behind the stub for 400 clocks without being
+  dropped and is dropped once the stub has left.
+* A five-tuple frame of a flow in its slot, and one of a new flow, is dropped
+  with the backlog raised. The stub continues the flow in its slot, and the
+  flow's next frame waits behind the stub until the backlog falls and is then
+  taken in the same slot.
+
+Under a flag event for a reserved slot every eight clocks for 6,000 clocks,
+with frames at line rate, 53 of 150 frames a lane are dropped, 32 of them
+five-tuple frames. Such a load leaves the engine no idle clock to release
+closing slots, so the model takes a slot held during the load as unknown
+until 4,512 clocks after the lanes have gone quiet. The testbench fails when no port of either lane moves
+for 100,000 clocks while frames are still to be finished, which catches a
+stub that never leaves.
 
 For the carried bytes it sends flows of 1 to 33 bytes a frame, which take the
 carry through every count from 0 to 31 with the frame's bytes at both
@@ -632,7 +712,8 @@ and the tick prescaler is moved on while the lanes are idle.
 
 The crosscheck reads every frame and every scan stream that the testbench
 saw and checks them against the reference model's classifier and its carry
-rule, following each slot's flow from its ``fresh`` marker.
+rule, following each slot's flow from its ``fresh`` marker. A dropped frame
+must have the flow hash of its bytes and scan none of them.
 
 ========================= =========================================================
 Make target               Result

@@ -55,6 +55,7 @@ def check_stream(path, frames):
     count = 0
     failures = 0
     carried = 0
+    dropped_count = 0
     with open(path) as dump:
         for line in dump:
             fields = line.split()
@@ -62,12 +63,16 @@ def check_stream(path, frames):
                 lane, slot, offset = (int(x) for x in fields[1:])
                 flows[lane, slot].offset = offset
                 continue
-            lane, seq, chained, fresh, slot, offset, carry, stamp, start, serial = (int(x) for x in fields[:10])
-            sent = bytes.fromhex(fields[10]) if len(fields) > 10 else b""
+            lane, seq, chained, fresh, slot, offset, carry, stamp, start, serial, dropped = (int(x) for x in fields[:11])
+            sent = bytes.fromhex(fields[11]) if len(fields) > 11 else b""
             cls = frames[lane, seq]
+            # a frame dropped at the receive path is read for its flow but
+            # scans nothing
+            scanned = b"" if dropped else cls.scanned
+            dropped_count += dropped
             problems = []
             if not chained:
-                if carry or offset or fresh or sent != cls.scanned:
+                if carry or offset or fresh or sent != scanned:
                     problems.append("frame without a slot sends flow state or a carry")
             else:
                 if fresh:
@@ -78,24 +83,25 @@ def check_stream(path, frames):
                     flow = flows[lane, slot] = Flow(cls.flow_hash, stamp)
                 if cls.one_frame and not fresh:
                     problems.append("one-frame flow without fresh")
-                want = min(CARRY, flow.offset) if cls.scanned else 0
+                want = min(CARRY, flow.offset) if scanned else 0
                 if carry != want or offset + carry != flow.offset:
                     problems.append(f"carry {carry} offset {offset}, flow at {flow.offset} wants {want}")
                 if stamp != (flow.first_stamp + (offset >> EPOCH_BITS)) % 2048 or serial != flow.first_stamp % 8:
                     problems.append(f"stamp {stamp} serial {serial}, first stamp {flow.first_stamp}")
                 front = flow.carry[len(flow.carry) - carry:] if carry else b""
-                if sent != front + cls.scanned:
+                if sent != front + scanned:
                     problems.append(f"sent {len(sent)} bytes, not the {len(front)} carried and "
-                                    f"{len(cls.scanned)} scanned")
-                flow.carry = (flow.carry + cls.scanned)[-CARRY:]
-                flow.offset += len(cls.scanned)
+                                    f"{len(scanned)} scanned")
+                flow.carry = (flow.carry + scanned)[-CARRY:]
+                flow.offset += len(scanned)
                 carried += carry
             if problems:
                 failures += 1
                 if failures <= 10:
                     print(f"lane {lane} frame {seq} slot {slot}: " + "; ".join(problems))
             count += 1
-    print(f"{count} scan streams compared with the carry rule, {carried} carried bytes, {failures} differ")
+    print(f"{count} scan streams compared with the carry rule, {carried} carried bytes, {dropped_count} dropped "
+          f"frames, {failures} differ")
     return count, failures
 
 

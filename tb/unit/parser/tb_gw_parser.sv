@@ -27,7 +27,7 @@ module tb_gw_parser;
 
   logic [1:0]            rx_valid, rx_ready;
   rx_beat_t [1:0]        rx_beat;
-  logic [1:0]            rx_backlog = '0;
+  logic [1:0]            rx_backlog;
   logic [1:0]            rx_drop;
   logic [1:0]            scan_valid, scan_ready;
   scan_beat_t [1:0]      scan_beat;
@@ -51,6 +51,7 @@ module tb_gw_parser;
   always @(posedge clk) cycle <= cycle + 1;
 
   int errors;
+  longint moved_at;
   bit trace;
   int dump, stream_dump;
   string dump_name;
@@ -100,6 +101,7 @@ module tb_gw_parser;
   logic [63:0] exp_hash [2][RING];
   int          exp_start [2][RING];
   int          exp_end [2][RING];
+  bit          ring_dropped [2][RING];
 
   int produced [2];
   int driven [2];
@@ -117,6 +119,35 @@ module tb_gw_parser;
   bit          want_no_slot [2][RING];
   bit          want_blocked [2][RING];
   bit          want_flagged [2][RING];
+
+  // engine and receive front, sampled in each clock ahead of the stream checks
+  bit       probe_lookup [2];
+  bit       probe_lookup_waiting [2];
+  bit       probe_end [2];
+  bit       probe_event [2];
+  int       probe_closing [2];
+  bit       probe_read [2];
+  bit       probe_first [2];
+  bit       probe_first_beat [2];
+  bit       probe_last_beat [2];
+
+  // lookups and ends that started with an event waiting, the mirror of the
+  // front's start_held, and the frames that the front dropped with their stubs
+  int     engine_ends [2];
+  bit     lookup_over_event [2][RING];
+  bit     end_over_event [2][RING];
+  bit     held_before [2];
+  int     held_clocks [2];
+  localparam int HOLD_CLOCKS = 16;
+  int     front_frames [2];
+  longint first_read_at [2];
+  bit     first_read_backlog [2];
+  bit     backlog_before [2];
+  int     stub_frame [2];
+  longint stub_ready_at [2];
+  longint stub_left_at [2];
+  int     drops [2];
+  int     tuple_drops [2];
 
   // cycles of a block or flag pulse for the frame's slot and of its info
   // handshake; the info carries a pulse exactly when the pulse came first
@@ -363,6 +394,7 @@ module tb_gw_parser;
     ring_gap[l][r] = gap;
     got_marker[l][r] = 0;
     got_info[l][r] = 0;
+    ring_dropped[l][r] = 0;
     block_at[l][r] = -1;
     flag_at[l][r] = -1;
     classify(l, r);
@@ -374,6 +406,7 @@ module tb_gw_parser;
       $fwrite(dump, "\n");
     end
     produced[l] = produced[l] + 1;
+    moved_at = cycle;
   endtask
 
   // sweeps out on each lane, a count of every sweep seen or returned, and
@@ -433,9 +466,12 @@ module tb_gw_parser;
   end
 
 
-  // info_stall holds each frame info back for that many cycles
+  // info_stall holds each frame info back for that many cycles, and
+  // info_hold holds them all, which stops the lane's flow engine at its
+  // next frame end
   int info_stall [2];
   int info_waited [2];
+  bit info_hold [2];
 
   for (genvar g = 0; g < 2; g++) begin : sink
     always @(negedge clk) begin
@@ -444,12 +480,30 @@ module tb_gw_parser;
       if (scan_valid[g] && scan_beat[g].kind == BEAT_SWEEP && sweeps_out[0] + sweeps_out[1] >= sweep_places)
         scan_ready[g] = 1'b0;
       copy_ready[g] = ($urandom % 100) < ready_pct;
-      info_ready[g] = info_waited[g] >= info_stall[g] && ($urandom % 100) < ready_pct;
+      info_ready[g] = !info_hold[g] && info_waited[g] >= info_stall[g] && ($urandom % 100) < ready_pct;
     end
 
     always @(posedge clk)
       if (info_valid[g] && !info_ready[g]) info_waited[g] <= info_waited[g] + 1;
       else info_waited[g] <= 0;
+  end
+
+  // The receive backlog is raised by a scenario, or once a first beat has
+  // waited backlog_after clocks at the parser front, as a receive FIFO that
+  // fills by a beat a clock would report it.
+  bit backlog_high [2];
+  int backlog_after [2];
+  int first_waited [2];
+
+  for (genvar g = 0; g < 2; g++) begin : backlog
+    always @(negedge clk)
+      rx_backlog[g] = backlog_high[g] || (backlog_after[g] > 0 && first_waited[g] >= backlog_after[g]);
+
+    always @(posedge clk)
+      if (dut.lane[g].unit.in_valid && dut.lane[g].unit.in_beat.first && !dut.lane[g].unit.in_ready)
+        first_waited[g] <= first_waited[g] + 1;
+      else
+        first_waited[g] <= 0;
   end
 
   // flow model
@@ -502,9 +556,16 @@ module tb_gw_parser;
   bit          live_try_quiet [2];
   int          live_try_changes [2];
 
-  // one-frame lookups that the engine may refuse, and those it did
-  bit          decline_ok [2];
-  int          declined [2];
+  // lookups that the engine must refuse, and those refused
+  bit          refuse_want [2][RING];
+  bit          lookup_held [2][RING];
+  int          refusal_slot [2][RING];
+  int          refused [2];
+  int          refused_held [2];
+  int          refused_tuple [2];
+  int          lookups_ahead [2];
+  int          ends_ahead [2];
+  int          refusal_flags [2];
 
   task automatic model_reset();
     for (int l = 0; l < 2; l++) begin
@@ -569,24 +630,13 @@ module tb_gw_parser;
   longint offered_at [2][RING];
   int     offered_seq [2][RING];
 
-  for (genvar g = 0; g < 2; g++) begin : engine_probe
-    always @(posedge clk)
-      if (!rst) begin
-        if (dut.lane[g].unit.lookup_valid && dut.lane[g].unit.lookup_ready) begin
-          lookup_at[g][lookups[g] % RING] = cycle;
-          lookups[g] = lookups[g] + 1;
-        end
-        if (info_valid[g] && offered_seq[g][info[g].seq % RING] != int'(info[g].seq)) begin
-          offered_seq[g][info[g].seq % RING] = info[g].seq;
-          offered_at[g][info[g].seq % RING] = cycle;
-        end
-      end
-  end
-
   // A held slot is released 512 clocks after the end of its flow's last
   // frame at the earliest, and the engine may put the release off while it
-  // serves frames. The hold is taken to start when that frame's info is
-  // offered, in the clock after the end that pushes the slot.
+  // serves frames, by up to release_slack clocks. The hold is taken to start
+  // when that frame's info is offered, in the clock after the end that
+  // pushes the slot.
+  int release_slack = 4000;
+
   function automatic int slot_status_at(input int l, input int s, input longint at);
     int f, a, q, result;
     longint since;
@@ -601,7 +651,7 @@ module tb_gw_parser;
       since = markers[l] - q >= RING / 2 ? at - GRACE - 5000
             : offered_seq[l][q % RING] == q ? offered_at[l][q % RING] : at;
       if (at < since + GRACE - 4) result = S_CLOSING;
-      else if (at < since + GRACE + 4000) result = -1;
+      else if (at < since + GRACE + release_slack) result = -1;
       else if (f >= 0 && fl_blocked[l][f] && fl_closing[l][f]) result = S_LIVE;
       else result = sl_adv[l][s] >= release_at(l, s) ? S_SWEEP : S_FREE;
     end
@@ -737,7 +787,8 @@ module tb_gw_parser;
     data_pos[l] = 0;
     stream_marker[l] = m;
     stream_carry[l] = m.carry;
-    n = exp_end[l][r] - exp_start[l][r];
+    // a dropped frame sends no bytes
+    n = ring_dropped[l][r] ? 0 : exp_end[l][r] - exp_start[l][r];
     stream_len[l] = n;
     for (int i = 0; i < n; i++) stream_byte[l][i] = ring_byte[l][r][exp_start[l][r] + i];
     if (trace) $display("%0d lane %0d seq %0d marker slot %0d stamp %0d start %0d offset %0d carry %0d serial %0d fresh %0d chained %0d one %0d hash %h",
@@ -745,6 +796,9 @@ module tb_gw_parser;
                         m.chained, exp_one[l][r], exp_hash[l][r]);
     if (m.seq != seq[15:0]) fail(l, $sformatf("marker seq %0d, expected %0d", m.seq, seq[15:0]));
     if (m.chained && m.slot >= RESERVED) fail(l, $sformatf("flow given reserved slot %0d", m.slot));
+    if (lookup_over_event[l][r] && !(exp_one[l][r] && lookup_held[l][r]))
+      fail(l, $sformatf("lookup of frame %0d started with an event waiting", seq));
+    else if (lookup_over_event[l][r]) lookups_ahead[l] = lookups_ahead[l] + 1;
     want_slot[l][r] = m.slot;
     want_chained[l][r] = m.chained;
     want_no_slot[l][r] = 0;
@@ -757,6 +811,35 @@ module tb_gw_parser;
       if (m.chained || m.slot != 0 || m.stamp != 0 || m.start_stamp != 0 || m.offset != 0 || m.carry != 0 ||
           m.serial != 0 || m.fresh)
         fail(l, "frame outside a session carries flow state");
+    end else if (refuse_want[l][r]) begin
+      // a refused frame gets no slot, and a refused five-tuple frame flags
+      // the slot that holds its flow
+      want_no_slot[l][r] = 1;
+      no_slot_count[l] = no_slot_count[l] + 1;
+      refused[l] = refused[l] + 1;
+      if (exp_one[l][r] && lookup_held[l][r]) refused_held[l] = refused_held[l] + 1;
+      if (m.chained || m.slot != 0 || m.stamp != 0 || m.offset != 0 || m.carry != 0 || m.serial != 0 || m.fresh)
+        fail(l, $sformatf("frame %0d not refused, slot %0d chained %0d", seq, m.slot, m.chained));
+      refusal_slot[l][r] = -1;
+      if (!exp_one[l][r]) begin
+        refused_tuple[l] = refused_tuple[l] + 1;
+        f = find_flow(l, h);
+        if (f >= 0) begin
+          if (fl_live[l][f]) begin
+            st = alive(l, f);
+            st = st == 1 ? S_LIVE : st == 0 ? S_FREE : -1;
+          end else begin
+            st = slot_status(l, fl_slot[l][f]);
+          end
+          if (st == -1) begin
+            fail(l, "refused frame too close to its flow's release");
+          end else if (st == S_LIVE || st == S_CLOSING) begin
+            fl_flagged[l][f] = 1;
+            refusal_flags[l] = refusal_flags[l] + 1;
+            refusal_slot[l][r] = fl_slot[l][f];
+          end
+        end
+      end
     end else begin
       f = exp_one[l][r] ? -1 : find_flow(l, h);
       rejoin = 0;
@@ -789,8 +872,7 @@ module tb_gw_parser;
           end
           want_no_slot[l][r] = 1;
           no_slot_count[l] = no_slot_count[l] + 1;
-          if (p >= 0 && decline_ok[l] && exp_one[l][r]) declined[l] = declined[l] + 1;
-          else if (p >= 0) fail(l, $sformatf("no slot given, slot %0d was free", p));
+          if (p >= 0) fail(l, $sformatf("frame %0d got no slot, slot %0d was free", seq, p));
           if (m.slot != 0 || m.stamp != 0 || m.offset != 0 || m.carry != 0 || m.serial != 0 || m.fresh)
             fail(l, "frame without a slot carries flow state");
         end else begin
@@ -890,8 +972,8 @@ module tb_gw_parser;
     frame_marker_t m;
     if (stream_dump != 0) begin
       m = frame_marker_t'(stream_marker[l]);
-      $fwrite(stream_dump, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d ", 2 * PAIR + l, ends[l], m.chained, m.fresh,
-              m.slot, m.offset, m.carry, m.stamp, m.start_stamp, m.serial);
+      $fwrite(stream_dump, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d ", 2 * PAIR + l, ends[l], m.chained, m.fresh,
+              m.slot, m.offset, m.carry, m.stamp, m.start_stamp, m.serial, ring_dropped[l][ends[l] % RING]);
       for (int i = 0; i < data_pos[l]; i++) $fwrite(stream_dump, "%h", seen_byte[l][i]);
       $fwrite(stream_dump, "\n");
     end
@@ -1085,7 +1167,7 @@ module tb_gw_parser;
     seq = i.seq;
     h = exp_one[l][r] ? {16'hffff, 14'd0, 2'(2 * PAIR + l), 32'(seq)} : exp_hash[l][r];
     if (i.flow_hash != h) fail(l, $sformatf("frame %0d hash %h, expected %h", seq, i.flow_hash, h));
-    if (i.length != 11'(ring_len[l][r])) fail(l, $sformatf("frame %0d length %0d", seq, i.length));
+    if (i.length != (ring_dropped[l][r] ? 11'd0 : 11'(ring_len[l][r]))) fail(l, $sformatf("frame %0d length %0d", seq, i.length));
     if (i.one_frame != exp_one[l][r]) fail(l, $sformatf("frame %0d one_frame %0d", seq, i.one_frame));
     if (i.slot != want_slot[l][r] || i.chained != want_chained[l][r] || i.no_slot != want_no_slot[l][r])
       fail(l, $sformatf("frame %0d info slot %0d chained %0d no_slot %0d, expected %0d %0d %0d", seq, i.slot,
@@ -1095,7 +1177,12 @@ module tb_gw_parser;
     if (i.blocked != want_blocked[l][r] || i.flagged != want_flagged[l][r])
       fail(l, $sformatf("frame %0d blocked %0d flagged %0d, expected %0d %0d", seq, i.blocked, i.flagged,
                         want_blocked[l][r], want_flagged[l][r]));
-    if ({i.fcs_bad, i.runt, i.oversize, i.truncated} != ring_status[l][r]) fail(l, "status bits");
+    if ({i.fcs_bad, i.runt, i.oversize, i.truncated} != (ring_dropped[l][r] ? 4'b0000 : ring_status[l][r]))
+      fail(l, $sformatf("frame %0d status bits", seq));
+    if (i.dropped != ring_dropped[l][r]) fail(l, $sformatf("frame %0d dropped %0d", seq, i.dropped));
+    if (end_over_event[l][r] && i.chained)
+      fail(l, $sformatf("end of frame %0d in slot %0d started with an event waiting", seq, i.slot));
+    else if (end_over_event[l][r]) ends_ahead[l] = ends_ahead[l] + 1;
   endtask
 
   task automatic on_info(input int l, input frame_info_t i);
@@ -1113,6 +1200,24 @@ module tb_gw_parser;
   int copy_beat_index [2];
 
   task automatic on_copy(input int l, input rx_beat_t b);
+    int r;
+    r = copies[l] % RING;
+
+    // a dropped frame leaves one beat of any data once it has been read
+    if (ring_dropped[l][r]) begin
+      if (!b.first || !b.last || b.keep != 2'b11 || {b.fcs_bad, b.runt, b.oversize, b.truncated} != 0)
+        fail(l, $sformatf("dropped frame %0d copy beat first %0d last %0d keep %b data %h status %b", copies[l],
+                          b.first, b.last, b.keep, b.data, {b.fcs_bad, b.runt, b.oversize, b.truncated}));
+      if (stub_frame[l] != copies[l] || !stub_waits(l))
+        fail(l, $sformatf("stub of frame %0d left before the frame was read", copies[l]));
+      stub_left_at[l] = cycle;
+      copies[l] = copies[l] + 1;
+    end else begin
+      on_frame_copy(l, b);
+    end
+  endtask
+
+  task automatic on_frame_copy(input int l, input rx_beat_t b);
     int r, k, beats;
     r = copies[l] % RING;
     k = copy_beat_index[l];
@@ -1130,31 +1235,115 @@ module tb_gw_parser;
     end
   endtask
 
+  // An event that reached the engine's queue before a frame end started is
+  // in the table when the end reads its slot, so the end of a frame with a
+  // slot never starts with an event waiting, except while the clear drops
+  // them. Only a refused one-frame lookup and the end of a frame without a
+  // slot go ahead of waiting events. The front counts as holding the next
+  // frame once its first beat has waited 16 clocks in a row for a full lookup
+  // register that is not taken, or while a stub waits for that register, and
+  // the engine sees this a clock later. A one-frame lookup is refused then or
+  // when fewer than two closing places are free, and a five-tuple lookup
+  // when none is.
+  task automatic watch_engine(input int l);
+    int r;
+    if (probe_lookup[l]) begin
+      r = lookups[l] % RING;
+      lookup_at[l][r] = cycle;
+      lookup_held[l][r] = held_before[l];
+      refuse_want[l][r] = session && (exp_one[l][r] ? held_before[l] || probe_closing[l] >= 15 : probe_closing[l] >= 16);
+      lookup_over_event[l][r] = probe_event[l];
+      lookups[l] = lookups[l] + 1;
+    end
+    if (probe_end[l]) begin
+      end_over_event[l][engine_ends[l] % RING] = probe_event[l];
+      engine_ends[l] = engine_ends[l] + 1;
+    end
+    if (info_valid[l] && offered_seq[l][info[l].seq % RING] != int'(info[l].seq)) begin
+      offered_seq[l][info[l].seq % RING] = info[l].seq;
+      offered_at[l][info[l].seq % RING] = cycle;
+    end
+  endtask
+
+  // rx_drop names the frame whose first beat the front read a clock before.
+  // Its stub waits from the clock after its last beat until its copy beat
+  // leaves, and no frame starts meanwhile.
+  function automatic bit stub_waits(input int l);
+    return stub_frame[l] >= 0 && stub_ready_at[l] < cycle && (stub_left_at[l] < 0 || stub_left_at[l] >= cycle);
+  endfunction
+
+  task automatic watch_receive(input int l);
+    int k, r;
+    bit stub;
+    if (rx_drop[l]) begin
+      k = front_frames[l] - 1;
+      r = k % RING;
+      if (first_read_at[l] != cycle - 1) begin
+        fail(l, "rx_drop without a first beat in the clock before");
+      end else begin
+        ring_dropped[l][r] = 1;
+        drops[l] = drops[l] + 1;
+        if (!exp_one[l][r]) tuple_drops[l] = tuple_drops[l] + 1;
+        if (trace) $display("%0d lane %0d frame %0d dropped", cycle, l, k);
+        if (!first_read_backlog[l]) fail(l, $sformatf("frame %0d dropped with no receive backlog", k));
+        if (copies[l] != k || copy_beat_index[l] != 0) fail(l, $sformatf("a beat of dropped frame %0d was copied", k));
+      end
+    end
+    stub = stub_waits(l);
+    if (probe_lookup_waiting[l] && probe_first[l]) held_clocks[l] = held_clocks[l] + 1;
+    else held_clocks[l] = 0;
+    held_before[l] = probe_lookup_waiting[l] && (stub || held_clocks[l] >= HOLD_CLOCKS);
+    if (probe_read[l]) begin
+      if (probe_first_beat[l]) begin
+        if (stub) fail(l, $sformatf("frame %0d started while the stub of frame %0d waits", front_frames[l], stub_frame[l]));
+        first_read_at[l] = cycle;
+        first_read_backlog[l] = backlog_before[l];
+        front_frames[l] = front_frames[l] + 1;
+      end
+      if (probe_last_beat[l] && ring_dropped[l][(front_frames[l] - 1) % RING]) begin
+        stub_frame[l] = front_frames[l] - 1;
+        stub_ready_at[l] = cycle;
+        stub_left_at[l] = -1;
+      end
+    end
+    backlog_before[l] = rx_backlog[l];
+  endtask
+
   for (genvar g = 0; g < 2; g++) begin : monitor
     always @(posedge clk) begin
       if (!rst) begin
+        probe_lookup[g] = dut.lane[g].unit.lookup_valid && dut.lane[g].unit.lookup_ready;
+        probe_lookup_waiting[g] = dut.lane[g].unit.lookup_valid && !dut.lane[g].unit.lookup_ready;
+        probe_end[g] = dut.lane[g].unit.engine.start_end;
+        probe_event[g] = dut.lane[g].unit.engine.event_valid && !dut.lane[g].unit.engine.clearing;
+        probe_closing[g] = dut.lane[g].unit.engine.closing_used;
+        probe_read[g] = dut.lane[g].unit.in_valid && dut.lane[g].unit.in_ready;
+        probe_first[g] = dut.lane[g].unit.in_valid && dut.lane[g].unit.in_beat.first;
+        probe_first_beat[g] = dut.lane[g].unit.in_beat.first;
+        probe_last_beat[g] = dut.lane[g].unit.in_beat.last;
+        watch_engine(g);
+        watch_receive(g);
         if (copy_valid[g] && copy_ready[g]) on_copy(g, copy_beat[g]);
         if (scan_valid[g] && scan_ready[g]) on_scan(g, scan_beat[g]);
         if (info_valid[g] && info_ready[g]) on_info(g, info[g]);
+        if (probe_read[g] || (copy_valid[g] && copy_ready[g]) || (scan_valid[g] && scan_ready[g]) ||
+            (info_valid[g] && info_ready[g]))
+          moved_at = cycle;
       end
     end
   end
 
-  // An event that reached the engine's queue before a frame end started is
-  // in the table when the end reads its slot, so an end never starts with an
-  // event waiting, except while the clear drops them.
-  for (genvar g = 0; g < 2; g++) begin : end_order
-    always @(posedge clk)
-      if (!rst && dut.lane[g].unit.engine.start_end && dut.lane[g].unit.engine.event_valid
-          && !dut.lane[g].unit.engine.clearing)
-        fail(g, "frame end started with an event waiting");
-  end
-
-  // no port may move during reset, and no frame is dropped without a backlog
+  // no port may move during reset, and a lane with frames to finish must
+  // move within 100,000 clocks
   always @(posedge clk) begin
     if (rst && (rx_ready != 0 || scan_valid != 0 || copy_valid != 0 || info_valid != 0))
       fail(0, "handshake during reset");
-    if (rx_drop != 0) fail(0, "frame dropped with no receive backlog");
+    if (!rst && cycle - moved_at > 100000 && (infos[0] < produced[0] || infos[1] < produced[1] ||
+                                              copies[0] < produced[0] || copies[1] < produced[1])) begin
+      $display("FAIL no frame moved for 100,000 clocks, %0d and %0d frames of %0d and %0d finished", infos[0],
+               infos[1], produced[0], produced[1]);
+      $finish;
+    end
   end
 
   // scenario helpers
@@ -1650,7 +1839,7 @@ module tb_gw_parser;
   // minimum frames spaced at line rate must never wait
   task automatic run_line_rate();
     int unsigned start, stop;
-    int refused;
+    int earlier;
     for (int i = 0; i < 200; i++) begin
       eth(0, 16'h0800, 0); ipv4(5, 0, 6, 32'h0a07_2000 + i % 30, 32'h0a00_0001); tcp(7002, 80, 5, 8'h18);
       payload(6); ip_close(0); pad_fcs(1);
@@ -1665,7 +1854,7 @@ module tb_gw_parser;
     wait_quiet();
 
     // one-frame flows at minimum frames and line rate take a slot each
-    refused = declined[0] + declined[1];
+    earlier = refused[0] + refused[1];
     for (int i = 0; i < 200; i++) begin
       eth(0, 16'h0806, 0); payload(46); pad_fcs(1);
       send(0, 0, 0, 0, 22);
@@ -1677,7 +1866,7 @@ module tb_gw_parser;
     $display("line-rate one-frame flows: 200 frames in %0d cycles, %0d allowed", stop - start, 200 * 54);
     if (stop - start > 200 * 54 + 100) fail(0, "one-frame flows at line rate were held back");
     wait_quiet();
-    if (declined[0] + declined[1] != refused) fail(0, "a one-frame lookup at line rate was refused");
+    if (refused[0] + refused[1] != earlier) fail(0, "a one-frame lookup at line rate was refused");
   endtask
 
   // maximum frames back to back
@@ -1839,10 +2028,12 @@ module tb_gw_parser;
   // flag event for a reserved slot every 48 clocks takes about a seventh of the
   // engine, so that the closing queue alone no longer limits its work.
   bit event_load;
+  int event_period;
+  localparam int EVENT_LOAD_PERIOD = 8;
 
   for (genvar g = 0; g < 2; g++) begin : event_source
     always @(negedge clk)
-      if (event_load && cycle % 48 == 24 * g) begin
+      if (event_load && cycle % event_period == event_period / 2 * g) begin
         flag_valid[g] = 1'b1;
         flag_slot[g] = 10'd1023;
         @(negedge clk);
@@ -1851,7 +2042,7 @@ module tb_gw_parser;
   end
 
   task automatic run_runts();
-    int frames, nominal, earlier [2], no_slot [2];
+    int frames, nominal, earlier [2], held [2], no_slot [2], lookups_before [2], ends_before [2];
     int unsigned start, stop;
     frames = 900;
     for (int pass = 0; pass < 2; pass++) begin
@@ -1859,9 +2050,11 @@ module tb_gw_parser;
       wait_cycles(GRACE + 4000);
       nominal = 0;
       for (int l = 0; l < 2; l++) begin
-        decline_ok[l] = 1;
-        earlier[l] = declined[l];
+        earlier[l] = refused[l];
+        held[l] = refused_held[l];
         no_slot[l] = no_slot_count[l];
+        lookups_before[l] = lookups_ahead[l];
+        ends_before[l] = ends_ahead[l];
       end
       event_load = pass == 1;
       start = cycle;
@@ -1890,10 +2083,277 @@ module tb_gw_parser;
         else fail(0, "runts_flag_events passes but is listed as a miss");
       end else if (stop - start > nominal + 200) fail(0, "runts at line rate were held back");
       for (int l = 0; l < 2; l++) begin
-        if (declined[l] == earlier[l]) fail(l, "no lookup was refused");
-        decline_ok[l] = 0;
+        if (refused[l] == earlier[l]) fail(l, "no lookup was refused");
+        $display("runts: lane %0d refused %0d lookups, %0d of them for a frame held at its first beat", 2 * PAIR + l,
+                 refused[l] - earlier[l], refused_held[l] - held[l]);
+        if (pass == 1) begin
+          $display("runts: lane %0d had %0d refused lookups and %0d ends without a slot go ahead of events",
+                   2 * PAIR + l, lookups_ahead[l] - lookups_before[l], ends_ahead[l] - ends_before[l]);
+        end
       end
     end
+  endtask
+
+  // the frame info of a frame in a directed case
+  task automatic expect_frame(input int l, input int seq, input bit dropped, input bit slot);
+    frame_info_t i;
+    i = seen_info[l][seq % RING];
+    if (!got_info[l][seq % RING] || i.seq != seq)
+      fail(l, $sformatf("frame %0d has no info", seq));
+    else if (i.dropped != dropped || i.chained != slot || i.no_slot == slot)
+      fail(l, $sformatf("frame %0d dropped %0d chained %0d no_slot %0d, the case wants dropped %0d and %0s", seq,
+                        i.dropped, i.chained, i.no_slot, dropped, slot ? "a slot" : "no slot"));
+  endtask
+
+  // until the lane's engine has stopped at a held frame info and the
+  // frames behind it have reached the front
+  task automatic expect_waiting(input int l, input int read, input int drops_now, input int copied);
+    wait_cycles(400);
+    if (front_frames[l] != read || drops[l] != drops_now || copies[l] != copied)
+      fail(l, $sformatf("behind a held info %0d frames read, %0d dropped, %0d copied, the case wants %0d %0d %0d",
+                        front_frames[l], drops[l], copies[l], read, drops_now, copied));
+  endtask
+
+  // The lane's engine is stopped by holding a frame info. The first frame
+  // ends and its info waits, the second takes its lookup and waits for its
+  // end, the third waits in the lookup register and the fourth at its first
+  // beat, so the third is refused once the info is taken. With the backlog
+  // raised the fourth is dropped instead, and the fifth waits behind its
+  // stub without being dropped.
+  task automatic run_dropped();
+    frame_info_t stub_info, next_info;
+    int base, earlier;
+    logic [31:0] source;
+    logic [63:0] h;
+    int s;
+    $display("dropped frames");
+    wait_cycles(GRACE + 4000);
+
+    // a refusal for the frame held at its first beat
+    for (int l = 0; l < 2; l++) begin
+      base = produced[l];
+      info_hold[l] = 1;
+      for (int i = 0; i < 4; i++) other(l, 16'h0806, 46);
+      expect_waiting(l, base + 3, drops[l], base + 3);
+      @(negedge clk);
+      info_hold[l] = 0;
+      wait_quiet();
+      expect_frame(l, base, 0, 1);
+      expect_frame(l, base + 1, 0, 1);
+      expect_frame(l, base + 2, 0, 0);
+      expect_frame(l, base + 3, 0, 1);
+    end
+
+    // one-frame frames with the backlog raised throughout, so the fifth is
+    // dropped in turn once the stub before it has left
+    for (int l = 0; l < 2; l++) begin
+      base = produced[l];
+      earlier = drops[l];
+      info_hold[l] = 1;
+      backlog_high[l] = 1;
+      for (int i = 0; i < 5; i++) other(l, 16'h0806, 46);
+      expect_waiting(l, base + 4, earlier + 1, base + 3);
+      @(negedge clk);
+      info_hold[l] = 0;
+      wait_quiet();
+      backlog_high[l] = 0;
+      expect_frame(l, base + 2, 0, 0);
+      expect_frame(l, base + 3, 1, !lookup_held[l][(base + 3) % RING]);
+      expect_frame(l, base + 4, 1, 1);
+    end
+
+    // A five-tuple frame of a flow in its slot is dropped, and the next frame
+    // of the flow waits behind the stub with the backlog raised, until the
+    // backlog falls. The stub continues the flow in its slot with no bytes.
+    // A dropped frame of a new flow takes a slot, which its next frame
+    // continues.
+    for (int l = 0; l < 2; l++)
+      for (int known = 1; known >= 0; known--) begin
+        source = 32'h0a0e_0000 + 16 * l + 2 * known;
+        h = hash_of(source, 32'h0a00_0001, 15000 + l, 80, 6);
+        if (known) begin
+          tcp4(l, source, 15000 + l, 8'h18, 100);
+          wait_quiet();
+        end
+        s = slot_of(l, h);
+        base = produced[l];
+        earlier = drops[l];
+        info_hold[l] = 1;
+        backlog_high[l] = 1;
+        for (int i = 0; i < 3; i++) udp4(l, 32'h0a0e_1000 + 16 * i + 4 * l + known, 15100, 20);
+        tcp4(l, source, 15000 + l, 8'h18, 90);
+        tcp4(l, source, 15000 + l, 8'h18, 60);
+        expect_waiting(l, base + 4, earlier + 1, base + 3);
+        @(negedge clk);
+        backlog_high[l] = 0;
+        wait_cycles(4);
+        @(negedge clk);
+        info_hold[l] = 0;
+        wait_quiet();
+        expect_frame(l, base + 3, 1, 1);
+        expect_frame(l, base + 4, 0, 1);
+        if (drops[l] != earlier + 1) fail(l, "the frame behind the stub was dropped");
+        stub_info = seen_info[l][(base + 3) % RING];
+        next_info = seen_info[l][(base + 4) % RING];
+        if (known && stub_info.slot != s) fail(l, "the dropped frame left its flow's slot");
+        if (next_info.slot != stub_info.slot) fail(l, "the frame after the dropped one is not in its slot");
+      end
+  endtask
+
+  // Frames at line rate while flag events for a reserved slot come every
+  // eight clocks, with the backlog raised once a first beat has waited 32
+  // clocks. The engine falls behind, and frames are dropped. The events stop
+  // after 6,000 clocks, because a load that keeps the engine busy holds the
+  // lane for as long as it lasts. It also leaves the engine no idle clock to
+  // release closing slots, so the model takes a slot held during the load
+  // as unknown until the load is over.
+  task automatic run_drop_load();
+    int earlier [2], tuples [2];
+    $display("dropped frames under event load");
+    wait_cycles(GRACE + 4000);
+    for (int l = 0; l < 2; l++) begin
+      earlier[l] = drops[l];
+      tuples[l] = tuple_drops[l];
+      backlog_after[l] = 32;
+    end
+    release_slack = 100000;
+    event_period = EVENT_LOAD_PERIOD;
+    event_load = 1;
+    for (int i = 0; i < 150; i++)
+      for (int l = 0; l < 2; l++)
+        case (i % 3)
+          0: begin
+            eth(0, 16'h0806, 0); payload(46); pad_fcs(1); send(l, 0, 0, 0, 22);
+          end
+          1: begin
+            eth(0, 16'h0800, 0); ipv4(5, 0, 17, 32'h0a0f_0000 + 8 * l + i % 4, 32'h0a00_0001); udp(15200, 53);
+            payload(10 + i % 40); ip_close(0); pad_fcs(1); send(l, 0, 0, 0, 22);
+          end
+          default: begin
+            eth(0, 16'h0800, 0); ipv4(5, 16'h4000, 6, 32'h0a0f_1000 + 8 * l + i % 5, 32'h0a00_0001);
+            tcp(15300, 80, 5, 8'h18); payload(6 + i % 50); ip_close(0); pad_fcs(1); send(l, 0, 0, 0, 22);
+          end
+        endcase
+    wait_cycles(6000);
+    event_load = 0;
+    event_period = 48;
+    wait_quiet();
+    wait_cycles(GRACE + 4000);
+    release_slack = 4000;
+    for (int l = 0; l < 2; l++) begin
+      backlog_after[l] = 0;
+      $display("event load: lane %0d dropped %0d of 150 frames, %0d of them five-tuple", 2 * PAIR + l,
+               drops[l] - earlier[l], tuple_drops[l] - tuples[l]);
+      if (tuple_drops[l] == tuples[l] || drops[l] - earlier[l] == tuple_drops[l] - tuples[l])
+        fail(l, "the event load did not drop both kinds of frame");
+    end
+  endtask
+
+  // A refused five-tuple lookup of a flow in its slot flags the slot. The
+  // closing queue is filled by 15 one-frame flows and a FIN flow, 28 clocks
+  // apart, and a frame of a live flow and one of a new flow follow at once.
+  // The live flow's next frame is a flagged frame.
+  task automatic run_refused_flow();
+    logic [63:0] h;
+    logic [134:0] word;
+    int s, base;
+    frame_info_t i;
+    $display("refused five-tuple lookups");
+    for (int l = 0; l < 2; l++) begin
+      wait_cycles(GRACE + 4000);
+      h = hash_of(32'h0a10_0000 + l, 32'h0a00_0001, 16000, 80, 6);
+      tcp4(l, 32'h0a10_0000 + l, 16000, 8'h18, 40);
+      wait_quiet();
+      s = slot_of(l, h);
+      word = peek(l, s);
+      if (word[61]) fail(l, "flow flagged before its refused frame");
+      base = produced[l];
+      for (int k = 0; k < 15; k++) begin
+        eth(0, 16'h88b5, 0); pad_fcs(0); send(l, 4'b0100, 0, 0, 19);
+      end
+      tcp4(l, 32'h0a10_0100 + l, 16001, 8'h11, 6, 19);
+      tcp4(l, 32'h0a10_0000 + l, 16000, 8'h18, 40);
+      eth(0, 16'h0800, 0); ipv4(5, 0, 17, 32'h0a10_0200 + l, 32'h0a00_0001); udp(16002, 53);
+      payload(20); ip_close(0); pad_fcs(1); send(l, 0, 0, 0, 0);
+      wait_quiet();
+      for (int k = 0; k < 16; k++) expect_frame(l, base + k, 0, 1);
+      expect_frame(l, base + 16, 0, 0);
+      expect_frame(l, base + 17, 0, 0);
+      if (refusal_slot[l][(base + 16) % RING] != s) fail(l, "the refused frame did not flag its flow");
+      if (refusal_slot[l][(base + 17) % RING] != -1) fail(l, "the refused frame of a new flow flagged a slot");
+      word = peek(l, s);
+      if (!word[61]) fail(l, "slot of the refused frame's flow not flagged");
+
+      wait_cycles(GRACE + 4000);
+      base = produced[l];
+      tcp4(l, 32'h0a10_0000 + l, 16000, 8'h18, 40);
+      eth(0, 16'h0800, 0); ipv4(5, 0, 17, 32'h0a10_0200 + l, 32'h0a00_0001); udp(16002, 53);
+      payload(20); ip_close(0); pad_fcs(1); send(l, 0, 0, 0, 0);
+      wait_quiet();
+      i = seen_info[l][base % RING];
+      if (i.slot != s || !i.chained || !i.flagged) fail(l, "the flow's frame after its refused one is not flagged");
+      i = seen_info[l][(base + 1) % RING];
+      if (!i.chained || i.flagged) fail(l, "the new flow after its refused frame is flagged or has no slot");
+    end
+  endtask
+
+  // One-frame frames of 28 to 44 bytes, then 64-byte FIN frames of new
+  // five-tuples, 200 a size on lane 0 at line rate (a start every
+  // 0.64 (L + 20) clocks) under the flag events of the runts case, one every
+  // 48 clocks. Each size prints a refusal_table line.
+  int refusal_sizes [5] = '{28, 32, 36, 40, 44};
+
+  int burst_refused, burst_held, burst_cycles, burst_nominal;
+
+  task automatic line_rate_burst(input int length, input bit fin);
+    int earlier, held, beats, gap;
+    int unsigned start;
+    wait_cycles(GRACE + 4000);
+    earlier = refused[0];
+    held = refused_held[0];
+    beats = (length + 1) / 2;
+    event_period = 48;
+    event_load = 1;
+    for (int i = 0; i < 200; i++) begin
+      gap = i == 0 ? 0 : (16 * (length + 20) * i) / 25 - (16 * (length + 20) * (i - 1)) / 25 - beats;
+      if (fin) begin
+        eth(0, 16'h0800, 0); ipv4(5, 16'h4000, 6, 32'h0a11_0000 + i, 32'h0a00_0001);
+        tcp(17000, 80, 5, 8'h11); payload(length - 58); ip_close(0); pad_fcs(0);
+      end else begin
+        eth(0, 16'h88b5, 0); payload(length - 18); pad_fcs(0);
+      end
+      send(0, length < 64 ? 4'b0100 : 4'b0000, 0, 0, gap);
+    end
+    start = cycle;
+    while (driven[0] < produced[0]) @(posedge clk);
+    burst_cycles = cycle - start;
+    burst_nominal = (16 * (length + 20) * 199) / 25 + beats;
+    event_load = 0;
+    wait_quiet();
+    burst_refused = refused[0] - earlier;
+    burst_held = refused_held[0] - held;
+    $display("refusal_table: bytes %0d kind %s frames 200 refused %0d held %0d closing %0d cycles %0d line_rate %0d",
+             length, fin ? "fin" : "one_frame", burst_refused, burst_held, burst_refused - burst_held, burst_cycles,
+             burst_nominal);
+    if (burst_cycles > burst_nominal + 100)
+      fail(0, $sformatf("%0d-byte frames at line rate were held back", length));
+  endtask
+
+  task automatic run_refusal_table();
+    int smallest;
+    $display("refused lookups at line rate");
+    smallest = -1;
+    foreach (refusal_sizes[k]) begin
+      line_rate_burst(refusal_sizes[k], 0);
+      if (burst_refused != 0) smallest = -1;
+      else if (smallest < 0) smallest = refusal_sizes[k];
+      if (refusal_sizes[k] >= 40 && burst_refused != 0)
+        fail(0, $sformatf("one-frame frames of %0d bytes at line rate were refused", refusal_sizes[k]));
+      if (refusal_sizes[k] == 28 && burst_refused == 0) fail(0, "no 28-byte frame was refused");
+    end
+    $display("refusal_table: smallest one_frame size never refused %0d", smallest);
+    line_rate_burst(64, 1);
+    if (burst_refused != 0) fail(0, "five-tuple frames at line rate were refused");
   endtask
 
   // one flow across several epochs, then up to its live sweep
@@ -2094,6 +2554,7 @@ module tb_gw_parser;
     sweep_delay = 300;
     sweep_places = 4;
     event_load = 0;
+    event_period = 48;
     for (int l = 0; l < 2; l++) begin
       produced[l] = 0;
       driven[l] = 0;
@@ -2108,8 +2569,25 @@ module tb_gw_parser;
       manual_done[l] = 0;
       sweeps_out[l] = 0;
       sweep_changes[l] = 0;
-      decline_ok[l] = 1;
-      declined[l] = 0;
+      refused[l] = 0;
+      refused_held[l] = 0;
+      refused_tuple[l] = 0;
+      lookups_ahead[l] = 0;
+      ends_ahead[l] = 0;
+      refusal_flags[l] = 0;
+      info_hold[l] = 0;
+      backlog_high[l] = 0;
+      backlog_after[l] = 0;
+      backlog_before[l] = 0;
+      front_frames[l] = 0;
+      first_read_at[l] = -10;
+      stub_frame[l] = -1;
+      stub_left_at[l] = -1;
+      drops[l] = 0;
+      tuple_drops[l] = 0;
+      engine_ends[l] = 0;
+      held_before[l] = 0;
+      held_clocks[l] = 0;
       release_seen[l] = 0;
       no_slot_count[l] = 0;
       restored[l] = 0;
@@ -2127,6 +2605,7 @@ module tb_gw_parser;
       empty_kept[l] = 0;
       for (int c = 0; c <= CARRY; c++) carry_counts[l][c] = 0;
     end
+    moved_at = 0;
     block_valid = '0;
     flag_valid = '0;
     done_valid = '0;
@@ -2168,6 +2647,10 @@ module tb_gw_parser;
     run_release_sweep();
     run_release_churn();
     run_runts();
+    run_refusal_table();
+    run_dropped();
+    run_drop_load();
+    run_refused_flow();
     run_epochs();
     run_full_table();
     run_no_session();
@@ -2180,7 +2663,13 @@ module tb_gw_parser;
                expired[l], live_total[l], release_seen[l], reused[l]);
     for (int l = 0; l < 2; l++)
       $display("lane %0d: %0d carried bytes, %0d carries across an epoch boundary, %0d empty frames that kept a full carry, %0d choices turned from reserved slots, %0d lookups refused",
-               2 * PAIR + l, carried_bytes[l], carry_crossings[l], empty_kept[l], reserved_choices[l], declined[l]);
+               2 * PAIR + l, carried_bytes[l], carry_crossings[l], empty_kept[l], reserved_choices[l], refused[l]);
+    for (int l = 0; l < 2; l++) begin
+      $display("lane %0d: %0d frames dropped, %0d of them five-tuple, %0d lookups refused for a held frame, %0d five-tuple lookups refused, %0d flows flagged by a refusal",
+               2 * PAIR + l, drops[l], tuple_drops[l], refused_held[l], refused_tuple[l], refusal_flags[l]);
+      if (drops[l] == 0 || tuple_drops[l] == 0 || refused_held[l] == 0 || refused_tuple[l] < 2 || refusal_flags[l] == 0)
+        fail(l, "a dropped-frame or refusal case did not reach the case it was written for");
+    end
     if (live_total[0] != 2 || release_seen[1] == 0 || closed[0] == 0 || closed[1] == 0 ||
         restored[1] != 1 || joined[0] < 3 || joined[1] < 7 || expired[0] < 2 || reused[0] == 0 ||
         carry_crossings[0] != 2 || empty_kept[0] == 0 ||

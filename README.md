@@ -209,13 +209,18 @@ Every missed target, failing test and unbuilt part, with its reason.
     against the 1,024 that the stamp rules assume. This was found by reading
     the flow tracker; such entries should still read as empty by rule 1, but
     neither the stamp check nor a testbench covers that range.
-25. **Refusing one-frame lookups when behind.** The receive front holds a
-    frame at its first beat until the previous lookup has been taken and
-    passes frame ends through a spare register, so the flow tracker never
-    counts an end as held and its rule that refuses one-frame lookups while
-    it is behind never fires. With a flag event every 48 clocks, 18-byte
-    runts at line rate fall about one clock a frame behind (23,597 cycles
-    against 22,710 in the parser unit testbench, listed miss
-    `parser_unit.runts_flag_events`); the top-level runts scenario passes.
-    The planted fault of that rule was taken out of the parser's fault list,
-    since no check can see it while the rule is dead.
+25. **Refusing one-frame lookups.** With a flag event every 48 clocks,
+    18-byte runts at line rate still fall behind (23,597 cycles against
+    22,710 in the parser unit testbench, listed miss
+    `parser_unit.runts_flag_events`). The flow tracker refuses 327 of the 900
+    runt lookups of a lane, all for the closing queue and none for a held
+    frame, because no frame waits the 16 clocks of the hold rule there. The
+    top-level runts scenario passes. The testbench prints, but does not
+    check, how many refused lookups and ends without a slot pass waiting
+    events, so the planted faults `late_lookup` and `late_end` are not
+    caught and `make -C tb/unit/parser faults` fails. The 40-byte bound below which one-frame frames are refused at
+    line rate was measured on one lane with one seed (`doc/parser.rst`,
+    Verification). The verdict unit testbench drives a dropped frame with its
+    received length and zero data, while the parser sends length 0 and any
+    data, and no top-level scenario drops a frame, so the two units have not
+    been run together on a dropped frame.
